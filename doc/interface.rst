@@ -138,24 +138,30 @@ twelve tiles give element ``i`` in the same cycle.
 ===========
 
 Registers are 32 bits wide at word addresses. Bits not listed read zero and
-are ignored on write.
+are ignored on write. A compute reset returns every register to the value in
+the Reset column. A configuration reset alone changes none of them, but it
+invalidates the pointer and the staged halves (section 4.4).
 
-==========  ===================  ======  =============================================
-Address     Name                 Access  Function
-==========  ===================  ======  =============================================
-0x000       ``ID``               R       0x4850_4701
-0x001       ``COMMAND``          W       commands, reads zero
-0x002       ``STATUS``           R       state and flags
-0x003       ``ELEMENTS``         RW      elements per refresh ``N``, reset 2,048
-0x004       ``BETA``             RW      ``beta[15:0]`` of the next beam
-0x005       ``KX``               RW      ``kx[15:0]`` of the next beam
-0x006       ``KY``               RW      ``ky[15:0]`` of the next beam
-0x008-013   ``TEMP0``-``TEMP11`` RW      ``{t[7:4], w[3:0]}`` of tile 0 to 11
-0x020       ``COORD_PTR``        RW      ``{tile[15:12], word[10:0]}``
-0x021       ``COORD_LO``         RW      ``{y[25:13], x[12:0]}``
-0x022       ``COORD_HI``         RW      ``r[12:0]``
-0x200-3FF   ``CURVE``            RW      curve SRAM window, two addresses a word
-==========  ===================  ======  =============================================
+==========  ===================  ======  ======  =============================================
+Address     Name                 Access  Reset   Function
+==========  ===================  ======  ======  =============================================
+0x000       ``ID``               R       const   0x4850_4701
+0x001       ``COMMAND``          W       0       commands, reads zero
+0x002       ``STATUS``           R       0       state and flags
+0x003       ``ELEMENTS``         RW      2048    elements per refresh ``N``
+0x004       ``BETA``             RW      0       ``beta[15:0]`` of the next beam
+0x005       ``KX``               RW      0       ``kx[15:0]`` of the next beam
+0x006       ``KY``               RW      0       ``ky[15:0]`` of the next beam
+0x008-013   ``TEMP0``-``TEMP11`` RW      0       ``{t[7:4], w[3:0]}`` of tile 0 to 11
+0x020       ``COORD_PTR``        RW      0       ``{tile[15:12], word[10:0]}``, invalid
+0x021       ``COORD_LO``         RW      0       ``{y[25:13], x[12:0]}``
+0x022       ``COORD_HI``         RW      0       ``r[12:0]``
+0x200-3FF   ``CURVE``            RW      0       curve SRAM window, two addresses a word
+==========  ===================  ======  ======  =============================================
+
+A read of ``COORD_LO`` and ``COORD_HI`` returns SRAM data as section 4.4
+states, and a read of ``CURVE`` as section 4.5 states. The latched ``r`` and
+the latched high half of a curve word reset to zero.
 
 4.1 COMMAND
 -----------
@@ -219,7 +225,10 @@ The coordinate SRAMs are reached through a pointer with auto-increment.
 Either reset invalidates the pointer and the staged half. A ``COORD_HI`` write
 with either invalid, and a ``COORD_LO`` read with an invalid pointer, are
 acknowledged but not performed, set ``STATUS.ERROR`` and leave the pointer
-unchanged. A read then returns zero.
+unchanged. A read then returns zero. A ``COORD_HI`` read always returns the
+latched ``r`` and increments the word, and never sets ``STATUS.ERROR``. The
+staged half is not used up by a write, so repeated ``COORD_HI`` writes reuse
+the same ``{y, x}``.
 
 4.5 Curve window
 ----------------

@@ -141,9 +141,9 @@ the target and rounds to a 6-bit code:
 
 ``e`` is taken as zero for the first element of a refresh. The residual never
 falls below -32. It grows by at most 63 an element while the code is
-saturated, so within one refresh of at most 2,048 elements it stays below
-63 x 2,047 + 31 = 128,992, and an 18-bit signed register holds it without
-saturation.
+saturated, so after the last of at most 2,048 elements of a refresh it is at
+most 63 x 2,048 = 129,024, below 2^17, and an 18-bit signed register holds it
+without saturation.
 
 3.6 Curve blend
 ---------------
