@@ -3,6 +3,7 @@
   "files": [
     "rtl/hpg_clock_gate.sv",
     "rtl/hpg_tile_phase.sv",
+    "rtl/hpg_tile_cosine_table.sv",
     "rtl/hpg_tile_cosine.sv",
     "rtl/hpg_tile_curve.sv",
     "rtl/hpg_tile_quant.sv",

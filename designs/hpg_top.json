@@ -7,6 +7,7 @@
     "rtl/hpg_coord_ram.sv",
     "rtl/hpg_curve_ram.sv",
     "rtl/hpg_tile_phase.sv",
+    "rtl/hpg_tile_cosine_table.sv",
     "rtl/hpg_tile_cosine.sv",
     "rtl/hpg_tile_curve.sv",
     "rtl/hpg_tile_quant.sv",
