@@ -244,8 +244,10 @@ on the broadcast kinds as they pass.
 A hop takes exactly two cycles: ``casc_in_*`` is registered at the south edge
 and ``casc_out_*`` is driven from a register at the north edge. A message
 that enters tile 0 in cycle ``n`` leaves tile 11 in cycle ``n + 24``. A
-message takes effect in a tile on the edge that registers it at the south
-edge.
+message is decoded from the south register, so it takes effect in a tile on
+the edge after the one that registers it there, the same edge that loads the
+north register. Decoding from the register keeps the bank clock-gate enables
+out of the cascade input budget.
 
 5 Top
 =====
