@@ -595,18 +595,17 @@ class HpgSystem:
         self.error = False
         self.overruns = 0
 
-        # No reset value is stated for TEMP, the pointer fields or the read
-        # latches, so they read as undetermined (None) until written.
-        self.temperature = [None] * TILES
+        # Reset values of the interface specification
+        self.temperature = [0] * TILES
         self.pointer_valid = False
-        self.pointer_tile = None
-        self.pointer_word = None
-        self.coordinate_staged = None
+        self.pointer_tile = 0
+        self.pointer_word = 0
+        self.coordinate_staged = 0
         self.coordinate_staged_valid = False
-        self.coordinate_latched_r = None
-        self.curve_staged = None
+        self.coordinate_latched_r = 0
+        self.curve_staged = 0
         self.curve_staged_valid = False
-        self.curve_latched_high = None
+        self.curve_latched_high = 0
 
         for tile in self.tiles:
             tile.compute_reset()
@@ -712,11 +711,10 @@ class HpgSystem:
             self.coordinate_latched_r = word >> 26
             return word & 0x3FFFFFF
 
-        # The contract lists no error for this read, so the word moves even
-        # with an invalid pointer.
+        # No error for this read, and an invalid pointer does not move.
         if address == REG_COORD_HI:
             value = self.coordinate_latched_r
-            if self.pointer_word is not None:
+            if self.pointer_valid and self.pointer_word is not None:
                 self.pointer_word = (self.pointer_word + 1) % WORDS
             return value
 

@@ -471,7 +471,7 @@ def test_register_basics():
     assert system.read(hpg.REG_BETA) == 0x1234
     assert system.read(hpg.REG_KX) == 0x8000
     assert system.read(hpg.REG_KY) == 0x7FFF
-    assert system.read(hpg.REG_TEMP0 + 4) is None
+    assert system.read(hpg.REG_TEMP0 + 4) == 0
     system.write(hpg.REG_TEMP0 + 4, 0x1A5)
     assert system.read(hpg.REG_TEMP0 + 4) == 0xA5
     assert system.read(hpg.REG_STATUS) & hpg.STATUS_STABLE_MASK == 0
@@ -529,7 +529,7 @@ def test_coordinate_access():
 
     # Compute reset
     system.compute_reset()
-    assert system.read(hpg.REG_COORD_PTR) is None
+    assert system.read(hpg.REG_COORD_PTR) == 0
     assert system.read(hpg.REG_COORD_LO) == 0
     assert system.error
     assert system.coordinate_sram[7][0] == (5 << 26) | 0x123
@@ -552,7 +552,7 @@ def test_curve_window():
     system.write(hpg.REG_CURVE + 3, 1)
     assert system.error
     assert system.curve_sram[1] is None
-    assert system.read(hpg.REG_CURVE + 1) is None
+    assert system.read(hpg.REG_CURVE + 1) == 0
     system.write(hpg.REG_CURVE + 2, 9)
     system.config_reset()
     system.write(hpg.REG_CURVE + 3, 1)
