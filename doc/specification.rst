@@ -2,6 +2,8 @@
 Starogard-HPG holographic modulation pattern generator
 ==========================================================
 
+.. title:: Starogard-HPG specification
+
 1 Description
 =============
 
@@ -17,7 +19,7 @@ The top level holds the twelve coordinate SRAMs, the curve SRAM, the register
 port, the refresh sequencer, the curve blend engine and the cascade source that
 streams beam coefficients and curves up the stack of tiles.
 
-The design is hardened in two levels.
+The design is hardened in the two levels listed below.
 
 =========  ============  ===========================  ====================
 Level      Module        Instances                    Routing layers
@@ -27,8 +29,9 @@ Top        ``hpg_top``   1                            M1 to M7, M8 and M9
                                                       for power
 =========  ============  ===========================  ====================
 
-The ports and registers are specified in the interface specification
-(``doc/interface.rst``).
+Section 3 is the arithmetic contract, which the reference model and the RTL
+follow bit for bit. The ports, the registers and the outcome of requests that
+meet are specified in the Starogard-HPG interface specification.
 
 2 Parameters
 ============
@@ -44,7 +47,8 @@ Parameter     Value    Meaning
 ============  =======  ==================================================
 
 ``SEGMENTS`` must be a power of two, so that the segment is selected by the
-upper bits of the depth. The value is set from the first synthesis (section 9).
+upper bits of the depth. The value is set from the first synthesis (section
+7.3).
 
 3 Arithmetic
 ============
@@ -60,8 +64,7 @@ Quantity            Bits    Signed    Unit
 ==================  ======  ========  ========================================
 ``x``, ``y``        13      yes       1/64 free-space wavelength
 ``r``               13      no        1/64 free-space wavelength
-``beta``, ``kx``,   16      yes       2^-14 turn per wavelength
-``ky``
+``beta, kx, ky``    16      yes       2^-14 turn per wavelength
 phase sum           20      mod 2^20  2^-20 turn
 phase               16      mod 2^16  2^-16 turn
 cosine              12      no        2^-11 (2048 is 1.0), magnitude only
@@ -173,7 +176,7 @@ Stage  Work
 E0     input register at the west edge
 E1     Booth recoding and first compression of the three products
 E2     final compression, carry-propagate add, rounding to the phase
-E3     quadrant fold, table read of two neighbouring entries
+E3     quadrant fold and cosine table read
 E4     interpolation multiply, depth offset, saturation to 12 bits
 E5     segment select and read of the active curve bank
 E6     slope times fraction plus base, rounding and saturation
@@ -188,15 +191,20 @@ gives ``drive_valid`` high with its code in cycle ``n + 9``.
 taken on it, each where its state is used:
 
 * the active coefficients are loaded from the shadow set on the edge that
-  registers ``elem_first`` into E0;
+  registers ``elem_first`` into E0
 * an armed curve bank exchange is performed on the edge that registers
-  ``elem_first`` into E4;
-* the residual is taken as zero in the element's own E7 cycle.
+  ``elem_first`` into E4
+* the residual is taken as zero in the element's own E7 cycle
+
+The residual is held as ``e + 32`` on 17 unsigned bits, which covers its
+whole range of -32 to 129,024 (section 3.5) and folds the rounding constant
+into the loop.
 
 4.2 Cascade
 -----------
 
-The cascade carries configuration only. A message is 72 bits with a valid.
+The cascade carries configuration only. A message is 72 bits with a valid,
+laid out as below.
 
 =======  ================================
 Bits     Field
@@ -208,18 +216,19 @@ Bits     Field
 
 The message kinds are listed below.
 
-=====  =======  =========  =====================================================
-Kind   Name     Cast       Payload and effect
-=====  =======  =========  =====================================================
-1      COEF     broadcast  ``{16'b0, beta, kx, ky}``, written into the shadow
-                           coefficient set
-2      SEG      unicast    two segment records, written into the shadow bank
-3      SWAP     broadcast  arms an exchange of the shadow and active banks
-4      FENCE    broadcast  none; it returns from the last tile to the top
-other  reserved broadcast  passed on unchanged, with no effect
-=====  =======  =========  =====================================================
+=====  ========  =========  =====================================================
+Kind   Name      Cast       Payload and effect
+=====  ========  =========  =====================================================
+1      COEF      broadcast  ``{16'b0, beta, kx, ky}``, written into the shadow
+                            coefficient set
+2      SEG       unicast    two segment records, written into the shadow bank
+3      SWAP      broadcast  arms an exchange of the shadow and active banks
+4      FENCE     broadcast  no effect in the tiles, returns from tile 11 to the
+                            top
+other  reserved  broadcast  passed on unchanged, with no effect
+=====  ========  =========  =====================================================
 
-The SEG payload holds segments ``2p`` and ``2p + 1``:
+The SEG payload holds segments ``2p`` and ``2p + 1`` as below.
 
 =======  ===================================
 Bits     Field
@@ -241,7 +250,7 @@ forwards the message. The top sends a SEG for tile ``k`` with ``k`` hops.
 Broadcast and reserved messages pass every tile unchanged, and each tile acts
 on the broadcast kinds as they pass.
 
-A hop takes exactly two cycles: ``casc_in_*`` is registered at the south edge
+A hop takes exactly two cycles. ``casc_in_*`` is registered at the south edge
 and ``casc_out_*`` is driven from a register at the north edge. A message
 that enters tile 0 in cycle ``n`` leaves tile 11 in cycle ``n + 24``. A
 message is decoded from the south register, so it takes effect in a tile on
@@ -249,14 +258,110 @@ the edge after the one that registers it there, the same edge that loads the
 north register. Decoding from the register keeps the bank clock-gate enables
 out of the cascade input budget.
 
+4.3 Configuration state
+-----------------------
+
+Each tile holds the configuration state below.
+
+=====================  ===========================  ===================================
+State                  Size                         Written
+=====================  ===========================  ===================================
+Shadow coefficients    48 bits                      by COEF
+Active coefficients    48 bits                      from the shadow set, at E0 of
+                                                    ``elem_first``
+Curve banks            2 x ``SEGMENTS`` records of  by SEG, into the bank that is not
+                       25 bits (slope and base)     active
+Bank select            1 bit, reset to 0            toggled by an armed exchange
+Armed                  1 bit, reset to 0            set by SWAP, cleared by the
+                                                    exchange
+=====================  ===========================  ===================================
+
+Only the bank select and the armed flag are reset, so a compute reset keeps
+both banks and the shadow coefficients. The active coefficients are reloaded
+at the first element of every refresh. A SEG never meets an exchange in a
+tile, because the top sends no SEG while an exchange is armed.
+
+4.4 Clock gating
+----------------
+
+The data registers of stages E0 to E7 and of the configuration state are
+clocked through integrated clock gates (``hpg_clock_gate``, the kit's
+``ICGx1``). The test enable of each gate is ``scan_en``, so every gate is open
+while the chains shift. The gates are listed below.
+
+====================  ====================  ==============================================
+Registers             Gates                 Enable
+====================  ====================  ==============================================
+Curve segment         2 x ``SEGMENTS``      SEG write of that segment of the shadow bank
+Shadow coefficients   1                     COEF in the south register
+Active coefficients   1                     ``elem_valid`` and ``elem_first``
+Stage data E0 to E7   8                     valid of the element entering the stage
+====================  ====================  ==============================================
+
+At 32 segments this gives 74 gates, the count of the first synthesis
+(tile_01_synthesis). The valid and first flags, the bank select, the armed
+flag, the cascade registers and the E8 output register run on the free clock.
+A gated valid bit would never see the edge that clears it after the last
+element, and would miss a synchronous reset while its gate is closed. The
+cascade south register stays ungated because a gate enabled from the pin
+would put ``casc_in_valid`` on a gate enable inside the short input budget.
+
+4.5 Reset
+---------
+
+The tile has no asynchronous reset, because the kit's scan flops have none.
+It registers its ``rst_n`` input once and resets from that register the valid
+and first flags, the cascade valid and output registers, the bank select, the
+armed flag and the drive register. Data registers and the residual are not
+reset, since they are written before they are used.
+
+4.6 Scan
+--------
+
+After synthesis every flop is replaced by ``SDFHx1``, which has only an
+inverted output, so every chain segment inverts. Eight chains run from
+``scan_in`` on the south edge to ``scan_out`` on the north edge, each ending
+in a lockup latch (``DLLx1``) that is open while ``clk`` is low, so the next
+tile up may be clocked up to half a period later. The chains are placed as
+the Tile floorplan, clocking and ports part, section 5, describes.
+
 5 Top
 =====
 
-5.1 Memories
+5.1 Units
+---------
+
+The top's own logic is divided into the units below.
+
+=======================  =========  ====================================================
+Unit                     Clock      Function
+=======================  =========  ====================================================
+``hpg_regport``          cfg_clk    register port handshake, holding registers, level
+                                    request to the compute domain
+``hpg_reg_target``       clk        compute side of the crossing, access and response
+                                    registers
+``hpg_regs``             clk        register file, commands, coordinate and curve
+                                    windows
+``hpg_sequencer``        clk        trigger capture, sweep, coordinate SRAM addresses,
+                                    ``elem_valid`` and ``elem_first``, port access to
+                                    the coordinate SRAMs
+``hpg_blend``            clk        curve SRAM access, blend of the bracketing curves,
+                                    SEG queue
+``hpg_cascade_src``      clk        message order into tile 0, FENCE return from
+                                    tile 11
+``hpg_reset_sync``       both       reset synchronizer, one in each domain
+``hpg_sync``             both       two-stage synchronizer of the crossing
+``hpg_clock_gate``       clk        integrated clock gate
+``hpg_coord_ram``        clk        coordinate SRAM wrapper
+``hpg_curve_ram``        clk        curve SRAM wrapper
+=======================  =========  ====================================================
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers.
+
+5.2 Memories
 ------------
 
-The memories are the kit's single-port macros, reached only through the
-wrappers ``hpg_coord_ram`` and ``hpg_curve_ram``.
+The memories are the kit's single-port macros listed below.
 
 =============  ======================  =====  =========================================
 Memory         Macro                   Count  Word
@@ -270,7 +375,41 @@ the curve at temperature point ``t``. A 32-bit segment record is
 ``{7'b0, slope[12:0], base[11:0]}``. With 16 segments, words ``16*t + 8`` to
 ``16*t + 15`` are not used.
 
-5.2 Sequencing
+The sequencer drives the address, write enable and write data of all twelve
+coordinate SRAMs from one register stage beside the SRAM array, and keeps an
+enable for each. The read data of SRAM ``k`` goes straight to the ``elem_*``
+pins of tile ``k``, and ``elem_valid`` and ``elem_first`` are registered to
+arrive with it.
+
+5.3 Reset pipeline
+------------------
+
+``rst_n`` and ``cfg_rst_n`` each pass through a two-stage synchronizer
+(``hpg_reset_sync``) in their own domain, asserted asynchronously and released
+on the clock. ``test_mode`` bypasses both. The synchronized compute reset then
+passes through two registers to the ``rst_n`` pins of the tiles, and each
+tile registers it once more. The top's compute units take their reset from a
+third register, at the same depth as the tiles. The release is listed below,
+counting as edge 1 the first ``clk`` edge at which the synchronizer samples
+``rst_n`` high.
+
+=====  ================================================================
+Edge   Event
+=====  ================================================================
+1, 2   synchronizer stages
+3      first pipeline register
+4      ``rst_n`` pins of the tiles high
+5      tile reset registers and the top's compute units released
+6      first edge at which they act, first sample of ``refresh_trigger``
+7      first edge at which a trigger can be sampled
+=====  ================================================================
+
+The synchronized configuration reset is brought into the compute domain by a
+two-stage synchronizer that the compute reset clears. While it is low, the
+coordinate pointer and the staged halves are held invalid. The minimum reset
+lengths are given in the Starogard-HPG interface specification, section 1.
+
+5.4 Sequencing
 --------------
 
 A trigger starts a sweep that reads words 0 to ``N - 1`` of all twelve
@@ -286,36 +425,181 @@ A beam commit sends COEF and then FENCE. A curve update sends the SEG
 messages of all twelve tiles, then SWAP and then FENCE. SEG messages write
 only shadow banks, so they may overlap a sweep.
 
-One arbiter orders sweep starts against COEF and SWAP messages:
+One arbiter orders sweep starts, cascade messages and port accesses to the
+SRAMs by the rules below.
 
-* A sweep starts only when the FENCE sent after the last COEF or SWAP has
-  returned from tile 11.
-* A COEF or SWAP is sent only when ``elem_first`` of the last sweep has left
-  E7 in every tile and no sweep start is due in the same cycle.
+* A sweep starts in a cycle in which a trigger is pending (registered on its
+  rising edge, or held), the sweep slot is free (no sweep runs, or the running
+  one issues its last address), no coordinate access is waiting, and no FENCE
+  is due or in flight.
+* A COEF or SWAP is chosen only when no FENCE is due or in flight and
+  ``elem_first`` of the last sweep has left E7 in every tile, which is from
+  the tenth cycle after that sweep start. It is sent unless a sweep starts in
+  the same cycle. COEF goes before SWAP, and only one of them is in flight at
+  a time.
+* The FENCE follows its COEF or SWAP in the next cycle.
+* A SEG is sent in any other cycle in which one is queued and no exchange is
+  armed. The first SEG of an update therefore waits while an exchange is
+  armed in the tiles and not yet performed.
 * When a COEF or SWAP is waiting at the moment a sweep starts, no further
   sweep starts until that message has been sent and its FENCE has returned.
   Back-to-back refreshes therefore never block a commit or an update, and a
   commit takes effect at the latest in the second refresh that starts after
   it is accepted.
-* The first SEG of a curve update waits while an exchange is armed in the
-  tiles and not yet performed.
-* A register access to a coordinate SRAM (read or write) waits for a cycle in
-  which that SRAM is free. A pending access delays a held sweep by one cycle,
-  so that the port is never starved by back-to-back refreshes. A refresh then
-  takes at most ``N + 1`` cycles plus fill.
+* A register access to the coordinate SRAMs takes the first free slot, ahead
+  of a sweep start. A pending access thus delays a held sweep by one cycle,
+  so that the port is never starved by back-to-back refreshes, and a refresh
+  then takes at most ``N + 1`` cycles plus fill.
+* A register access to the curve SRAM takes it ahead of the blend's next
+  read.
 
-The fill from the cycle in which the trigger is sampled to the first drive
-code is stated in section 6.
+5.5 Curve update
+----------------
+
+An update reads, for each tile in turn and each segment pair, the words of
+the lower and the upper curve that bracket the tile's temperature, two reads
+a pair. It blends them (section 3.6) and queues the SEG message, with up to
+four pairs read ahead of the cascade. One SEG leaves every two cycles, so
+the 192 SEG messages of an update at 32 segments take about 384 cycles,
+followed by SWAP and FENCE.
 
 6 Timing of a refresh
 =====================
 
-The latency from the trigger to the first drive code is fixed by the RTL and
-measured by the testbench. The workload run prints the cycles from the
-sampled trigger to the last drive code of a full refresh on every tile, with
-the limit of 2,112 cycles.
+Cycle figures count ``clk`` edges. A value registered at edge ``n`` is seen in
+cycle ``n``, the period that follows the edge. Edge 0 is the edge at which
+``refresh_trigger`` is sampled high after a low sample, with the sequencer
+idle, no message in flight and no coordinate access waiting. The events of the
+refresh are listed below.
 
-9 Size
-======
+==========  ===========================================================
+Edge        Event
+==========  ===========================================================
+0           trigger sampled
+1           rising edge registered, sweep start decided in cycle 1
+2           word 0 in the slot register, ``STATUS.SWEEP`` high
+3           SRAM enables and address registered beside the SRAM array
+4           SRAM reads word 0, ``elem_valid`` and ``elem_first`` registered
+5           element 0 in E0, active coefficients loaded
+9           element 0 in E4, armed bank exchange performed
+12          element 0 in E7, quantized with a zero residual
+13          first drive code registered, ``drive_valid`` high
+N + 12      last drive code of an ``N``-element refresh
+==========  ===========================================================
 
-The tile is estimated at 24,000 cells and the top's own logic at 15,000.
+A 2,048-element refresh therefore ends 2,060 edges after the trigger is
+sampled. The workload run of the testbench measures ``refresh_cycles`` 2060
+against the limit of 2,112 cycles. A held trigger starts its sweep in the
+cycle in which the running sweep issues its last address, so its first code
+follows the last code of the previous refresh in the next cycle. A pending
+coordinate access adds one cycle.
+
+A COEF or SWAP in flight delays a sweep start until its FENCE has returned.
+The FENCE is chosen in the cycle after its COEF or SWAP. For a FENCE chosen
+in cycle ``d`` the figures are listed below.
+
+==========  ===========================================================
+Cycle       Event
+==========  ===========================================================
+d           FENCE chosen by the cascade source
+d + 2       FENCE on ``casc_in_*`` of tile 0
+d + 26      FENCE on ``casc_out_*`` of tile 11
+d + 28      return seen in the control region
+d + 29      first cycle in which a sweep can start
+==========  ===========================================================
+
+A trigger that finds a FENCE in flight starts its sweep in cycle ``d + 29``
+at the earliest. After a sweep start decided in cycle ``s``, a COEF or SWAP
+waits 10 cycles, until ``elem_first`` has left E7 in every tile, and can be
+chosen from cycle ``s + 10``. Tile 0 then registers
+it one edge after ``elem_first`` of that sweep has moved into E8. A curve
+update sends one SEG every two cycles (section 5.5).
+
+7 Sizes and margins
+===================
+
+7.1 Timing budgets
+------------------
+
+The main timing budgets are derived below at SS, with 27 ps setup
+uncertainty and a 5% derate on cells and nets. The SRAMs take 10%, because
+their models have one view for every corner.
+
+======================  ==========================================  ===============
+Path                    Derivation (ps)                             Budget
+======================  ==========================================  ===============
+Element stage logic     (889 - 27 - 40 setup - 8 clock derate)      about 650 ps
+                        / 1.05 - 80 clock-to-output - 40 skew
+Cascade, pin to flop    889 - 578 port delay - 27                   284 ps each side
+Cascade hold            -50 minimum input delay at the mean clock   delay added in
+                        arrival                                     the receiving tile
+Drive outputs           889 - 445 - 27                              417 ps, E8 to
+                                                                    the top pin
+Refresh trigger         889 - 400 - 27                              462 ps
+SRAM read to E0         889 - 218 x 1.10 - 27                       622 ps
+======================  ==========================================  ===============
+
+On the cascade output the 284 ps also carries the tile's own clock
+insertion, which is bounded in the part Tile floorplan, clocking and ports,
+section 6. The split of the drive and SRAM budgets between tile and top is
+derived in section 7 of that part.
+
+7.2 Number ranges
+-----------------
+
+The ranges that set the widths of the element path are listed below.
+
+===================  ==============================  ==========================================
+Quantity             Range                           Consequence
+===================  ==============================  ==========================================
+Phase products       16 x 13 bits, kept modulo 2^20  no partial product above bit 19 is built
+Cosine table         0 to 2,048, neighbours 1 to 51  12-bit entries, a 6-bit step times the
+                     apart                           8-bit fraction
+Depth                ``2048 + c`` up to 4,096        saturates only at the 257 phases within
+                                                     128 of zero
+Target before clamp  -4,064 to 8,158 at 32 segments  saturates at both ends
+Residual             -32 to 129,024                  18 bits signed, 17 bits with the offset
+Blended field        between ``b0`` and ``b1``       no saturation
+===================  ==============================  ==========================================
+
+7.3 Cell counts
+---------------
+
+The estimates of the requirements are set against the first syntheses below.
+The top is counted without the tiles, which it holds as macros.
+
+========================  ========  =================  ====================================
+Level                     Estimate  Synthesis          Run
+========================  ========  =================  ====================================
+Tile, ``SEGMENTS`` = 32   24,000    10,352             tile_01_synthesis
+Tile, ``SEGMENTS`` = 16             7,801              tile_01_synthesis
+Top, own logic            15,000    6,859 to 7,702     top_02_placement to top_04_adders
+========================  ========  =================  ====================================
+
+``SEGMENTS`` stays at 32, the value nearest 24,000. The element pipeline maps
+to far fewer gates than estimated, so the tile comes to 43% of its estimate
+and the design to about 132,000 cells against the 303,000 estimated. The
+placed tile holds 10,166 cells (tile_03_placed).
+
+8 Clocking and floorplan
+========================
+
+The compute clock ``clk`` enters the top on its west edge and reaches each
+tile at the middle of the tile's west edge. The top's tree reaches each tile
+pin early by the tile's own insertion, so that tile and top registers are
+balanced across the hierarchy. The SRAMs are clocked from the register tree.
+The configuration clock ``cfg_clk`` enters on the north edge and clocks only
+the configuration side of the register port and its reset synchronizer, which
+form the ninth scan chain.
+
+The tile is a 2:1 rectangle with the element flowing west to east and the
+cascade south to north. The twelve tiles abut in one column of the top, with
+the coordinate SRAMs to the west and the control region and curve SRAM beside
+tiles 0 and 1. The floorplan, pins, supply grid, scan chains, clock trees and
+port budgets of the two levels are given in the two parts that follow, Tile
+floorplan, clocking and ports and Starogard-HPG top level floorplan, clocks
+and budgets. Figures in them that rest on the SRAM models are estimates.
+
+.. include:: floorplan_tile.rst
+
+.. include:: floorplan_top.rst

@@ -1,0 +1,232 @@
+=====================================================
+Starogard-HPG top level floorplan, clocks and budgets
+=====================================================
+
+1 Floorplan
+===========
+
+The top level is a rectangle 209.952 um wide and 602.640 um tall (2.9:1),
+long from south to north. The twelve tiles are stacked in one column that
+abuts from tile 0 in the south to tile 11 in the north, so that the cascade
+and scan pins of neighbouring tiles meet without wires. The twelve coordinate
+SRAMs lie west of the stack in four columns of three, with the control region
+and the curve SRAM under them beside tiles 0 and 1. A strip east of the stack
+holds only the drive port buffers.
+
+The floorplan script (``flow/top/floorplan.py``) reads the tile and SRAM sizes
+from the synthesized database and places every macro, row and pin from them,
+so the figures below follow the tile abstract.
+
+1.1 Die size
+------------
+
+The die is set by the macros. The own logic of the top needs only a few
+percent of the rows, so no figure below is sized for cell area. The table
+lists the derivation. Horizontal figures are rounded up to 0.432 um (eight
+sites and nine M5 tracks) and vertical ones to 2.16 um (eight rows and 45 M4
+tracks), except the SRAM rows, which sit on the 0.048 um M4 pitch.
+
+=======================  ================  =============================================
+Item                     Size (um)         Derivation
+=======================  ================  =============================================
+Tile                     76.734 x 38.34    tile abstract
+Tile stack               76.734 x 460.08   12 tiles
+SRAM array               96.32 x 499.8     4 x 20.33 and 3 channels of 5.0, 3 x 166.6
+Control region height    76.704            tiles 0 and 1, to the M4 pitch
+South band               10.8              cascade entry and scan inputs
+Feed channel             20.32             SRAM array to tile stack
+East strip               16.578            drive port buffers
+North band               15.32             above the SRAM array
+Die width                209.952           96.32 + 20.32 + 76.734 + 16.578
+Die height               602.640           10.8 + 76.704 + 499.816 + 15.32
+=======================  ================  =============================================
+
+Because the SRAM array (499.8 um) is taller than the ten tiles beside it
+(383.4 um), the region above tile 11 widens the north band to 131.8 um over
+the stack. It holds the FENCE return register and the buffers of the north
+pins. With a tile of 50 um or more the script instead ends the SRAM array
+level with tile 11.
+
+1.2 Macros
+----------
+
+Every macro is placed and fixed by the script. The tiles keep orientation R0,
+and the SRAMs are mirrored about the y axis (MY) so that their pins, all on
+the west edge of the LEF, face east towards the tiles. The table gives the lower
+left corner of each macro.
+
+=======================  ===========  ===========================  ===========
+Instance                 Macro        Location (um)                Orientation
+=======================  ===========  ===========================  ===========
+``g_tile[k].u_tile``     hpg_tile     116.640, 10.8 + 38.34k       R0
+``g_coord[k]`` SRAM      2048x39      25.33c, 87.504 + 166.608r    MY
+``u_curve_ram`` SRAM     256x64       69.552, 45.504               MY
+=======================  ===========  ===========================  ===========
+
+The coordinate SRAM of tile ``k`` is in row ``r = k / 4`` (integer division,
+from the south) and column ``c = 3 - k mod 4`` (from the west), so each row of
+four SRAMs serves four consecutive tiles and the lowest of them takes the
+column nearest the stack. The channels between SRAM columns are 5.0 um wide
+and carry no rows. Signals of the western columns cross the SRAMs on M5 to
+M7, which the SRAM LEF leaves free.
+
+The curve SRAM hangs under the SRAM array 30 um west of the tile stack, with
+its pins facing the blend logic between it and tiles 0 and 1.
+
+The SRAM read data goes straight to the tile's west pins through the feed
+channel. The shared address, write enable and write data nets fan out to all
+twelve SRAMs from the sequencer and are buffered in the feed channel.
+
+1.3 Pins
+--------
+
+Pins are placed by the script on M4 on the east and west edges and on M5 on
+the north and south edges. The table lists each group and its position.
+
+======  ===========================================  ==========================================
+Edge    Ports                                        Position
+======  ===========================================  ==========================================
+East    ``drive_valid[k]``, ``drive_code[6k+5:6k]``  level with the drive pins of tile ``k``
+West    ``clk``, ``rst_n``, ``scan_en``,             3.84 um apart at the middle of the
+        ``test_mode``                                control region, ``clk`` at 49.152 um
+North   ``scan_out[7:0]``                            above the ``scan_out`` pins of the stack
+North   ``scan_out[8]``                              0.96 um east of ``scan_out[7:0]``
+North   ``refresh_trigger``                          above the middle of the feed channel
+North   ``cfg_clk``, ``cfg_rst_n``, ``reg_*``        0.96 um apart, centred over the SRAM array
+South   ``scan_in[7:0]``                             below the ``scan_in`` pins of the stack
+South   ``scan_in[8]``                               0.96 um east of ``scan_in[7:0]``
+======  ===========================================  ==========================================
+
+1.4 Rows and keep-outs
+----------------------
+
+Rows are created only in the south and north bands, the control region, the
+feed channel and the east strip. The outermost two rows at the north and
+south die edges are left out, because a rail on the die edge loses its vias.
+Rows are cut 2 um from every macro edge, which leaves every row segment
+beside a macro at least 14 um long, and taps are placed every 25 um with an
+end cap at each row end.
+
+The east strip is kept free by a hard blockage during global placement. After
+it, the strip becomes an exclusive region that holds the 84 drive port
+buffers, each moved level with its own port before detailed placement.
+
+The flops of ``u_regport`` and ``u_reg_target`` are held in a 24 um square of
+the control region, 2 um west of the curve SRAM, while global placement
+runs. The register port crossing and the capture of its held word are then
+local, and the 5 ns budgets of the ``reg_*`` ports carry the 500 um to the
+north pins. The register that samples ``refresh_trigger`` is held 4 um
+inside the north edge below its pin in the same way, so that the 462 ps of
+the port cover only the pin to the first register.
+
+2 Clocks
+========
+
+``clk`` enters on the west edge of the control region and ``cfg_clk`` on the
+north edge. The compute tree must reach the clock pin of each tile, at the
+middle of its west edge, early by the tile's own insertion delay, so that
+registers in the tiles and in the top are within the limits below at SS and
+at FF. The SRAM clock pins are driven from the register tree and not from a
+separate macro tree.
+
+The table lists the limits that the tree must meet.
+
+=============================================  ===========
+Clock target                                   Limit (ps)
+=============================================  ===========
+Root to any register                           595
+Skew across the hierarchy                      100
+Clock pins of neighbouring tiles               20
+=============================================  ===========
+
+The top flow runs through placement only, so the tree has not been built or
+measured against these limits.
+
+3 Supply
+========
+
+3.1 Grid
+--------
+
+The supply grid runs from the M1 and M2 rails to an M8 and M9 mesh that is fed
+at the bumps. The table lists each layer.
+
+=====  =========  ==========  ===========  ============================================
+Layer  Direction  Width (um)  Pitch (um)   Use
+=====  =========  ==========  ===========  ============================================
+M1     x          0.018       0.54         row rails
+M2     x          0.018       0.54         row rails
+M5     y          0.12        5.4          rows, 2.7 over each SRAM's M4 supply pins
+M6     x          0.288       5.4          rows and SRAMs
+M7     y          0.544       10.8         whole die, to the tiles' M6 supply pins
+M8     x          1.6         50.0         mesh, VSS at 11.7 um and VDD at 36.7 um
+M9     y          1.6         50.0         mesh, VSS at 11.7 um and VDD at 36.7 um
+=====  =========  ==========  ===========  ============================================
+
+Vias between M6 and M7 are placed at a cut pitch of 0.078 um and between M8
+and M9 at 0.114 um, because the default arrays break the cut spacing rules of
+V6 and V8. The platform gives M8 and M9 no resistance, so any drop analysis
+of the flow must first set them to 8.4e-3 and 8.9e-3 ohm/um.
+
+3.2 Bumps
+---------
+
+Each net has a bump on every crossing of its own M8 and M9 straps, 50 um
+apart in both directions, with VSS offset 25 um from VDD in x and y. The 48
+VDD bumps are at (36.7 + 50i, 36.7 + 50j) um and the 48 VSS bumps at
+(11.7 + 50i, 11.7 + 50j) um. Each bump feeds its M9 strap at three points, at
+its centre and 6 um north and south, to stand for a 16 um pad. These points
+are the supply sources of the sign-off configuration.
+
+The static drop budget is 2% of the supply, of which the top's grid takes
+1.5% and each tile 0.5%. The IR figures use 4 mW for each 2048x39 SRAM and
+2 mW for the 256x64 SRAM.
+
+4 Budgets
+=========
+
+4.1 Ports
+---------
+
+Port delays count from the mean clock arrival at the registers. The table
+gives each budget and the time left inside the top at SS, after the 27 ps
+setup uncertainty.
+
+=====================  ========  =============  ======================================
+Port                   Clock     Delay (ps)     Inside the top (ps)
+=====================  ========  =============  ======================================
+``refresh_trigger``    clk       400            889 - 400 - 27 = 462 to a register
+``drive_*``            clk       445            889 - 445 - 27 = 417 from the tile
+                                                register through the port buffer
+``reg_*`` inputs       cfg_clk   5,000          10,000 - 5,000 - 27 = 4,973
+``reg_ack``,           cfg_clk   5,000          4,973
+``reg_rdata``
+``scan_in[7:0]``,      clk       300 (func),    562 (func), 6,973 (shift)
+``scan_out[7:0]``                3,000 (shift)
+``scan_in[8]``,        cfg_clk   3,000          6,973
+``scan_out[8]``
+=====================  ========  =============  ======================================
+
+Minimum delays are 0 ps. Every input, the clocks included, is driven by a
+``BUFx4_ASAP7_75t_R``. The drive outputs carry 4 fF, the input of a
+serializer flop beside the pin, and the register port and scan outputs 10 fF.
+
+4.2 Exceptions
+--------------
+
+The two clocks are asynchronous. Every path between them is bounded to one
+compute period (889 ps) with ``set_max_delay -ignore_clock_latency``, and
+hold is not checked across them. The bound keeps the held register port
+words settled well before the synchronized request or acknowledge is seen in
+the other domain. Both reset inputs are bounded alike, so that every
+synchronizer of a domain enters reset in the same cycle, and their removal
+is not timed because the second synchronizer stage absorbs a release near the
+clock edge.
+
+4.3 Derates and cells
+---------------------
+
+Cells and nets are derated by 5% early and late. The SRAMs take 10%, because
+their Liberty has one view for every corner, so every path that starts or
+ends at an SRAM is an estimate. The top's own logic is planned at 15,000
+cells, with sign-off's ceiling at 30,000.

@@ -1,0 +1,8 @@
+# ==============================================================================
+# layer_rc.tcl
+# Resistance of the M8 and M9 supply mesh
+# ==============================================================================
+
+# Values of the extraction rules, in the platform's units.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,60 @@
+# ==============================================================================
+# pdn.tcl
+# Top level supply grid from M1 rails to the M9 bumps
+# ==============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# M9 and M8 straps of each net repeat every 50 um, VSS 25 um from VDD, and
+# cross under the bumps. M7 straps reach the tiles' M6 pins every 10.8 um.
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.7
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.7
+
+# V6 and V8 arrays at the default pitch break the cut spacing rules, so
+# both connections take a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# SRAM grid
+# ------------------------------------------------------------------------------
+
+# M5 straps cross the SRAMs' horizontal M4 supply pins.
+define_pdn_grid -name sram -macro -cells {fakeram7_2048x39 fakeram_256x64} \
+    -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+
+add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+
+# ------------------------------------------------------------------------------
+# Tile grid
+# ------------------------------------------------------------------------------
+
+# The tiles' supply pins are their own M6 straps, met by the core M7 straps.
+define_pdn_grid -name tile -macro -cells hpg_tile -voltage_domains CORE -halo {0 0 0 0}
+
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
