@@ -74,6 +74,12 @@ module hpg_sequencer (
   logic                  stage_sweep;
   logic                  stage_first;
   logic [TILES-1:0]      port_read;
+  localparam int RAM_COLUMNS = 4;
+  localparam int RAM_ROWS    = TILES / RAM_COLUMNS;
+
+  logic [38:0]           row_gather [RAM_ROWS];
+  logic [38:0]           row_data [RAM_ROWS];
+  logic                  row_valid;
   logic [38:0]           gather;
   logic [38:0]           gather_data;
   logic                  gather_valid;
@@ -264,25 +270,38 @@ module hpg_sequencer (
   // Port read data
   // ---------------------------------------------------------------------------
 
+  // One register beside each row of four SRAMs, one beside the array and
+  // one in the control region, because the rows span 500 um.
   always_comb begin
-    gather = '0;
-    for (int k = 0; k < TILES; k++) begin
-      gather = gather | (ram_rdata[k] & {39{port_read[k]}});
+    for (int row = 0; row < RAM_ROWS; row++) begin
+      row_gather[row] = '0;
+      for (int column = 0; column < RAM_COLUMNS; column++) begin
+        row_gather[row] = row_gather[row] | (ram_rdata[row * RAM_COLUMNS + column] & {39{port_read[row * RAM_COLUMNS + column]}});
+      end
     end
   end
 
-  // One register beside the SRAM array and one in the control region.
+  always_comb begin
+    gather = '0;
+    for (int row = 0; row < RAM_ROWS; row++) begin
+      gather = gather | row_data[row];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    row_data        <= row_gather;
     gather_data     <= gather;
     coord_read_data <= gather_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      row_valid        <= 1'b0;
       gather_valid     <= 1'b0;
       coord_read_valid <= 1'b0;
     end else begin
-      gather_valid     <= |port_read;
+      row_valid        <= |port_read;
+      gather_valid     <= row_valid;
       coord_read_valid <= gather_valid;
     end
   end
