@@ -34,7 +34,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=smoke", "+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=races", "+test=banks", "+test=startup", "+test=access"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hpg_model.py",

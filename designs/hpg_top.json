@@ -28,14 +28,14 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
-  "macros": ["fakeram7_2048x39", "fakeram_256x64"],
+  "macros": ["fakeram7_2048x39", "fakeram_256x64", "hpg_tile"],
   "bench": {
     "top": "hpg_top_tb",
     "files": ["tb/hpg_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=smoke", "+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=races", "+test=banks", "+test=startup", "+test=access"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hpg_model.py",

@@ -3,6 +3,8 @@
 // Pattern generator top level
 // =============================================================================
 
+// The tile is hardened with its own SEGMENTS and is instantiated without an
+// override, so this value must equal the tile's default.
 module hpg_top #(
   parameter int SEGMENTS = 32
 ) (
@@ -345,7 +347,7 @@ module hpg_top #(
   assign scan_chain[0] = scan_in[7:0];
 
   for (genvar k = 0; k < TILES; k++) begin : g_tile
-    hpg_tile #(.SEGMENTS(SEGMENTS)) u_tile (
+    hpg_tile u_tile (
       .clk            (clk),
       .rst_n          (tile_rst_n),
       .elem_x         (coord_rdata[k][12:0]),
