@@ -1,0 +1,37 @@
+# ==============================================================================
+# ci.mk
+# Continuous-integration entry points
+# ==============================================================================
+
+CI_JOBS    ?= 6
+CI_CHECKS  ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-proofs ci-function ci-flow signoff-tile-function signoff-top-function
+
+# Three independent groups share the machine: proofs on 2 threads, sign-off
+# function checks on 6 and the flows on 6.
+ci: ## the test command: every CI group, side by side
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-proofs ci-function ci-flow
+	@echo "CI PASS"
+
+ci-proofs: ## model self-tests and register-port proofs with their fault runs
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory formal
+	$(MAKE) --no-print-directory formal-fault
+
+ci-function: ## sign-off function checks of both levels
+	$(MAKE) --no-print-directory signoff-tile-function
+	$(MAKE) --no-print-directory signoff-top-function
+
+signoff-tile-function: ## tile: lock, design, bench, coverage and mutants
+	signoff run signoff/hpg_tile.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_tile_function
+
+signoff-top-function: ## top: lock, design, bench, coverage and mutants
+	signoff run signoff/hpg_top.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_top_function
+
+ci-flow: ## tile through placement with its checks, then the top's synthesis, each with early sign-off
+	$(MAKE) --no-print-directory tile-ci
+	$(MAKE) --no-print-directory tile-early
+	$(MAKE) --no-print-directory top-tile-abstract
+	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-early
