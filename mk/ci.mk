@@ -29,9 +29,11 @@ signoff-tile-function: ## tile: lock, design, bench, coverage and mutants
 signoff-top-function: ## top: lock, design, bench, coverage and mutants
 	signoff run signoff/hpg_top.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_top_function
 
+# The flow's own Makefile is not safe under a parallel make, so this group
+# runs serially.
 ci-flow: ## tile through placement with its checks, then the top's synthesis, each with early sign-off
-	$(MAKE) --no-print-directory tile-ci
-	$(MAKE) --no-print-directory tile-early
-	$(MAKE) --no-print-directory top-tile-abstract
-	$(MAKE) --no-print-directory top-synth
-	$(MAKE) --no-print-directory top-early
+	$(MAKE) --no-print-directory -j 1 tile-ci
+	$(MAKE) --no-print-directory -j 1 tile-early
+	$(MAKE) --no-print-directory -j 1 top-tile-abstract
+	$(MAKE) --no-print-directory -j 1 top-synth
+	$(MAKE) --no-print-directory -j 1 top-early

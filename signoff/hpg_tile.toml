@@ -6,10 +6,20 @@
 include = "signoff/hpg_tile.limits.toml"
 design  = "designs/hpg_tile.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/tile/results/asap7/hpg_tile/base/1_2_yosys.v"
-odb   = "build/tile/results/asap7/hpg_tile/base/6_final.odb"
-gds   = "build/tile/results/asap7/hpg_tile/base/6_final.gds"
+synth = "build/tile/results/asap7/hpg_tile/$variant/1_2_yosys.v"
+odb   = "build/tile/results/asap7/hpg_tile/$variant/6_final.odb"
+gds   = "build/tile/results/asap7/hpg_tile/$variant/6_final.gds"
+
+# The testbench runs the whole top, so its memories need their entries here.
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
 
 # ==============================================================================
 # Modes
@@ -82,6 +92,21 @@ name      = ["scan_en"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
+
+# ==============================================================================
+# Clock offsets
+# ==============================================================================
+
+# The cascade output budget counts from the clock pin, and the balanced tree
+# reaches its registers about 200 ps after it at SS, which leaves too little of
+# the 284 ps inside the tile. Both cascade register rows hang on an early
+# branch taken from the clock port, about 70 ps before the tree's mean at SS
+# and 40 ps at FF. The neighbouring tile's rows are on the same kind of branch,
+# so the hop between them is timed as if on one tree, and the input side still
+# meets its -50 ps minimum against the mean.
+[[timing.offset]]
+name   = ["u_cascade.south_*", "u_cascade.casc_out_*"]
+reason = "cascade rows on an early branch for the output budget that counts from the clock pin"
 
 # ==============================================================================
 # Scan
