@@ -289,7 +289,9 @@ module hpg_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    row_data        <= row_gather;
+    for (int row = 0; row < RAM_ROWS; row++) begin
+      row_data[row] <= row_gather[row];
+    end
     gather_data     <= gather;
     coord_read_data <= gather_data;
   end

@@ -1,0 +1,214 @@
+=====================================
+Starogard-HPG project checks
+=====================================
+
+1 Design
+========
+
+Starogard-HPG is hardened as one tile placed twelve times under a top. The
+sign-off command judges each level on its own and times the top with the
+tile's Liberty models. What it does not measure is covered by the six project
+checks below, each a short script with a make target in ``mk/checks.mk``.
+``make checks`` runs them all and prints one line a check, and
+``make checks-faults`` runs each once on a deliberately bad input.
+
+A check passes only when it has run to the end. A missing input, tool or
+report section, a crash or a time-out fails it with the words
+``cannot run`` and exit status 2, while a missed limit gives exit status 1.
+
+2 Checks
+========
+
+The checks and the limits that they hold are listed below.
+
+=========================  ====================================  ==========================================
+Target                     Check                                 Pass rule
+=========================  ====================================  ==========================================
+``checks-reset-rtl``       four-state reset of the top RTL       no control output unknown after reset
+``checks-reset-netlist``   the same on the synthesized top and   as above
+                           tile netlists
+``checks-scan-tile``       shift through the tile's 8 chains     every chain traced, every scan flop on a
+                                                                 chain, the pattern out after the chain
+                                                                 length with its polarity
+``checks-scan-top``        shift through the top's 9 chains,     as above, and no flop without scan except
+                           tiles included                        those with an asynchronous reset
+``checks-vt-tile``,        SLVT share of each level              at most 28% of the level's own cells
+``checks-vt-top``
+``checks-clock``           clock tree across the hierarchy, at   tile insertion 350 ps, tile skew 80 ps,
+                           SS and FF, flat                       root to any flop 595 ps, skew 100 ps,
+                                                                 neighbouring tile clock pins 20 ps
+``checks-flat``            flat timing, and the tile models      flat setup and hold slack not negative in
+                           against flat timing                   both modes, model slack within 10 ps of
+                                                                 flat slack at every tile port
+``checks-ir``              static IR drop of both levels added   at most 2% per rail
+=========================  ====================================  ==========================================
+
+3 Method
+========
+
+3.1 Reset
+---------
+
+``tests/cases/checks/reset_tb.sv`` drives the top in Icarus (``iverilog -g2012``) from
+time zero with both resets asserted and every register unknown. From 30 ns,
+after the third ``cfg_clk`` edge, it samples the outputs on every falling edge
+of either clock: ``reg_ack`` and ``drive_valid`` must be known, and
+``reg_rdata`` and each ``drive_code`` field must be known while its valid is
+low. Both resets are released at 100 ns, after more than 64 ``clk`` and five
+``cfg_clk`` cycles. The testbench then reads ``ID``, writes ``ELEMENTS`` to 4
+and triggers one refresh, which must give four codes on every tile. Data
+with a high valid may be unknown, because the SRAMs start unknown and give
+unknown read data after a cycle with ``ce`` low.
+
+The kit cells come from ``scripts/sim_models.py``, which writes run-time
+copies of the kit's RVT models under the LVT and SLVT names too, delays flop
+and latch outputs by 10 ps so that a register behind a few clock buffers does
+not take its neighbour's new value, and makes the fakeram write a word
+plainly. Icarus cannot assign a whole unpacked array, so the RTL copy of the
+sequencer assigns ``row_data`` row by row.
+
+3.2 Scan shift
+--------------
+
+``scripts/scan_chains.py`` parses the structural netlist written from the
+database and traces each chain from ``scan_in[k]`` through buffers,
+inverters, scan flops (``SI`` to ``QN``), lockup latches and tile instances
+to ``scan_out[k]``. Each ``SDFH`` stage inverts, so the trace gives the length
+and polarity of every chain. A fork, a dead end or a loop fails the trace.
+The testbench (``tests/cases/checks/scan_tile_tb.sv`` or ``scan_top_tb.sv``) holds
+``scan_en`` high, and ``test_mode`` high at the top, and shifts random bits
+into every chain for the longest chain plus 100 cycles, sampling the outputs
+while ``clk`` is low and the lockup latches are open. The bit presented in
+cycle ``j`` must appear in cycle ``j`` plus the chain length, inverted for an
+odd number of inverting stages.
+
+3.3 SLVT share
+--------------
+
+``flow/scripts/vt_share.py`` counts the cells of a database by the flavour in
+their names, without fill, decap, tap cells and macros, so at the top it
+counts the top's own cells.
+
+3.4 Clock and flat timing
+-------------------------
+
+``scripts/hier_timing.tcl`` runs one OpenSTA session a corner and mode. The
+model view reads the top netlist, the top SPEF and the tile Liberty model of
+the corner. The flat view reads both netlists, the top SPEF and the tile SPEF
+once for each instance (``read_spef -path``). Both read the top's SDC. The
+flat view takes the port budgets from the registers that the model view chose
+as nearest the mean clock arrival, so both time the top's ports against the
+same edges. Each session writes its worst slack, the setup and hold slack at
+every tile port and, with derates set to 1, the clock arrival at every flop
+and at each tile clock pin.
+
+In the model view a tile port is a leaf pin of the macro. In the flat view
+its slack is that of the leaf pins on the tile's side of the port: the loads
+of an input and the driver of an output. ``scripts/model_compare.py`` compares
+the two views port by port. ``scripts/hier_clock.py`` measures the tile
+insertion from the tile's clock entry, the skew over every flop of each tile
+and of the whole design, and the difference between the clock pins of
+neighbouring tiles. Flops on the tile's early cascade branches count like
+every other flop, and the spread without them is printed beside.
+
+3.5 IR drop
+-----------
+
+``scripts/ir_budget.py`` reads ``ir_drop_pct`` from the sign-off report of
+each level and adds the figures per rail. Where a report gives only the worst
+rail, that figure stands for every rail, which can only overstate the sum.
+
+4 Bad inputs
+============
+
+Each check is run on the bad input below by ``make checks-faults``, which
+passes only when every check reports a miss.
+
+=========  ===========================================================  ======================================
+Check      Bad input                                                    Expected result
+=========  ===========================================================  ======================================
+Reset      ``tests/cases/checks/reset_fault.patch`` removes the reset of the     ``drive_valid`` unknown after reset
+           sequencer's ``slot_sweep``, the valid bit of the sweep
+           slot, in a copy of the RTL
+Scan       ``tests/cases/checks/break_scan_link.py`` ties the scan input of the  chain traced to a dead end, output
+           1,001st scan flop of the tile netlist to its own output      follows no delay
+SLVT       ``tests/cases/checks/slvt_swap.py`` swaps every logic cell of the     share over 28%
+           tile database for its SLVT twin
+Clock      ``tests/cases/checks/delay_tile_clock.py`` puts eight ``BUFx2``       neighbouring tile clock pins over
+           between the top's tree and the clock pin of tile 5           20 ps
+Flat       ``tests/cases/checks/shift_model_arc.py`` makes the ``drive_valid``   model slack of ``drive_valid`` 50 ps
+           arcs of the SS tile model 50 ps slower                       from flat slack
+IR         ``tests/cases/checks/ir_over`` holds reports with 0.62% in the tile   2.07% against 2%
+           and 1.45% in the top
+=========  ===========================================================  ======================================
+
+5 Inputs
+========
+
+Every input is a make variable, listed below with its default.
+
+=========================  ===================================================
+Variable                   Default
+=========================  ===================================================
+``CHECK_TILE_SYNTH``       ``build/tile/results/asap7/hpg_tile/base/1_2_yosys.v``
+``CHECK_TOP_SYNTH``        ``build/top/results/asap7/hpg_top/base/1_2_yosys.v``
+``CHECK_TILE_ODB``         ``build/tile/results/asap7/hpg_tile/base/6_final.odb``
+``CHECK_TOP_ODB``          ``build/top/results/asap7/hpg_top/base/6_final.odb``
+``CHECK_TILE_NETLIST``     ``build/tile/results/asap7/hpg_tile/base/6_final.v``
+``CHECK_TILE_SPEF``        ``build/tile/results/asap7/hpg_tile/base/6_final.spef``
+``CHECK_TOP_NETLIST``      ``build/top/results/asap7/hpg_top/base/6_final.v``
+``CHECK_TOP_SPEF``         ``build/top/results/asap7/hpg_top/base/6_final.spef``
+``CHECK_TILE_LIBS``        ``build/top/tile_abstract`` (``hpg_tile_ss.lib`` and so on)
+``CHECK_TILE_REPORT``      ``build/signoff/hpg_tile/report.json``
+``CHECK_TOP_REPORT``       ``build/signoff/hpg_top/report.json``
+``CHECK_CORNERS``          ``SS FF``
+=========================  ===================================================
+
+6 Results
+=========
+
+The results on the databases that exist at this stage are listed below.
+The top has no routed database yet, so the scan, SLVT, clock and flat checks
+of the top cannot run on their default inputs and fail. The dry runs marked
+as estimates used the top after its clock tree (``4_cts.odb``) with
+parasitics estimated from placement, the routed tile, and tile models written
+from the routed tile in one session a corner. Their figures show that the
+scripts work and where the top stands before routing and repair.
+
+=========================  ==========================================  ===============================================
+Check                      Run on                                      Result
+=========================  ==========================================  ===============================================
+Reset, RTL                 ``designs/hpg_top.json``                    pass, 387 samples, none unknown
+Reset, netlist             ``1_2_yosys.v`` of top and tile             pass, 387 samples, none unknown
+Scan, tile                 ``6_final.odb`` of the tile                 pass, 2,123 flops, chains of 265 and 266
+Scan, top                  placed top with the placed tile             FAIL, chains 0 to 7 pass through the 12
+                                                                       tiles (3,180 and 3,192 flops), chain 8 is
+                                                                       not stitched and 1,476 top flops have no
+                                                                       scan
+SLVT, tile                 ``6_final.odb`` of the tile                 pass, 7.4% of 12,595 cells
+SLVT, top                  ``4_cts.odb`` of the top                    pass, 0.0% of 11,371 cells
+Clock                      dry run, estimate                           FAIL at SS, tile skew 99.2 ps (26 ps without
+                                                                       the cascade branches), root to flop
+                                                                       870.1 ps (``trigger_sample`` in the north
+                                                                       band), skew 331.7 ps, tile clock pins
+                                                                       29.6 ps apart
+Flat                       dry run, estimate                           FAIL, model and flat differ by up to
+                                                                       141 ps at SS, at ``elem_valid`` and
+                                                                       ``elem_first``
+IR                         sign-off report of the tile                 FAIL, cannot run: the tile's ``ir`` check
+                                                                       ended in error and gives no figure
+=========================  ==========================================  ===============================================
+
+The largest differences are at ``elem_valid`` and ``elem_first``, which one
+``BUFx3`` of the top drives into all twelve tiles with a 404 ps slew in the
+dry run. The tile model gives the setup of these pins as a single value, while
+the flat view sees the tile's first hold buffer take 228 ps at that slew. The
+check will show whether the routed and repaired top brings the slew, and so
+the difference, down.
+
+On the bad inputs the reset, scan, SLVT and IR checks fail as they must. The
+clock and flat checks failed on their bad inputs in the dry run, the clock
+check with the clock pins of tiles 4, 5 and 6 199.8 ps apart against 29.6 ps
+without the fault. Both baselines fail as well, so these two runs do not yet
+show the faults alone. The clock and flat faults cannot run on the default
+inputs until the routed top exists.

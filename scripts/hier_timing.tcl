@@ -1,0 +1,241 @@
+# ==============================================================================
+# hier_timing.tcl
+# Top timing, flat or with tile models, one corner
+# ==============================================================================
+
+proc cannot_run {text} {
+  puts "FAIL  cannot run: $text"
+  exit 2
+}
+
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    cannot_run "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {name} {
+  set path [need $name]
+  if {![file isfile $path]} {
+    cannot_run "$name $path is missing"
+  }
+  return $path
+}
+
+set view   [need CHECK_VIEW]
+set corner [need CHECK_CORNER]
+set mode   [need CHECK_MODE]
+set out    [need CHECK_OUT]
+file mkdir $out
+
+set top_netlist [need_file TOP_NETLIST]
+set top_spef    [need_file TOP_SPEF]
+set sdc         [need_file CHECK_SDC]
+if {$view eq "flat"} {
+  set tile_netlist [need_file TILE_NETLIST]
+  set tile_spef    [need_file TILE_SPEF]
+} else {
+  set tile_lib [need_file TILE_LIB]
+}
+if {[info exists ::env(CHECK_THREADS)]} {
+  sta::set_thread_count $::env(CHECK_THREADS)
+}
+
+# ------------------------------------------------------------------------------
+# Libraries of one corner
+# ------------------------------------------------------------------------------
+
+set lib_dir [need FLOW_HOME]/platforms/asap7/lib/NLDM
+foreach vt {L R SL} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_2048x39.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+if {$view eq "model"} {
+  read_liberty $tile_lib
+}
+
+# ------------------------------------------------------------------------------
+# Netlists and parasitics
+# ------------------------------------------------------------------------------
+
+read_verilog $top_netlist
+if {$view eq "flat"} {
+  read_verilog $tile_netlist
+}
+link_design hpg_top
+
+set tile_names {}
+foreach tile [get_cells -filter "ref_name == hpg_tile" *] {
+  lappend tile_names [get_full_name $tile]
+  set tile_cell([get_full_name $tile]) $tile
+}
+set tile_names [lsort -dictionary $tile_names]
+if {[llength $tile_names] != 12} {
+  cannot_run "[llength $tile_names] tile instances in $top_netlist, 12 expected"
+}
+
+read_spef $top_spef
+if {$view eq "flat"} {
+  foreach name $tile_names {
+    read_spef -path $name $tile_spef
+  }
+}
+report_parasitic_annotation
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The flat view takes the port budgets from the registers that the model view
+# chose as nearest the mean clock arrival. Those are top registers, so both
+# views time the top's ports against the same edges, as sign-off does.
+set ::clock_tree_built 1
+if {$view eq "flat" && [info exists ::env(CHECK_REFERENCE)] && $::env(CHECK_REFERENCE) ne ""} {
+  set reference [need_file CHECK_REFERENCE]
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set override "source $reference"
+  if {![regsub -line {^(\s*source\s+\S*/sdc\.tcl\s*)$} $text "\\1\n$override" text]} {
+    cannot_run "$sdc does not source the sign-off SDC helpers"
+  }
+  set sdc $out/top_flat.sdc
+  set handle [open $sdc w]
+  puts $handle $text
+  close $handle
+}
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+if {$view eq "model" && [info exists ::clock_arrival::chosen]} {
+  set handle [open $out/reference.tcl w]
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock pin
+    puts $handle "set ::reference_pin($clock) {$pin}"
+  }
+  puts $handle {proc at_mean_arrival {clock} {
+  return [list -clock $clock -reference_pin [sta::find_pin $::reference_pin($clock)]]
+}}
+  close $handle
+}
+
+# ------------------------------------------------------------------------------
+# Worst slack
+# ------------------------------------------------------------------------------
+
+set setup [sta::worst_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+set handle [open $out/worst.txt w]
+puts $handle [format "setup %.2f\nhold %.2f" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+close $handle
+puts [format "%s %s %s  setup %.1f ps  hold %.1f ps" $view $mode $corner \
+  [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+if {$mode ne "func"} {
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Slack at every tile port
+# ------------------------------------------------------------------------------
+
+# A tile port is a leaf pin in the model view. In the flat view its slack is
+# that of the leaf pins on the tile's side of the port: the loads of an
+# input, the driver of an output.
+proc leaf_pins {tile port direction} {
+  global view
+  if {$view eq "model"} {
+    return [sta::find_pin "$tile/$port"]
+  }
+  set net [sta::find_net "$tile/$port"]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found {}
+  foreach leaf [get_pins -of_objects $net] {
+    if {[get_property $leaf is_hierarchical]} continue
+    set side [get_property $leaf direction]
+    if {($direction eq "input" && $side eq "input") || ($direction eq "output" && $side eq "output")} {
+      lappend found $leaf
+    }
+  }
+  return $found
+}
+
+proc worst {pins property} {
+  set value INF
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack eq "" || [string is alpha $slack]} continue
+    if {$value eq "INF" || $slack < $value} {
+      set value $slack
+    }
+  }
+  return $value
+}
+
+set handle [open $out/port_slack.tsv w]
+puts $handle "tile\tport\tdirection\tsetup\thold"
+foreach tile $tile_names {
+  foreach pin [get_pins -of_objects $tile_cell($tile)] {
+    set port [string range [get_full_name $pin] [string length $tile/] end]
+    set direction [get_property $pin direction]
+    if {$port eq "clk" || $direction ni {input output}} continue
+    set leaves [leaf_pins $tile $port $direction]
+    if {![llength $leaves]} {
+      puts $handle "$tile\t$port\t$direction\tMISSING\tMISSING"
+      continue
+    }
+    puts $handle "$tile\t$port\t$direction\t[worst $leaves slack_max]\t[worst $leaves slack_min]"
+  }
+}
+close $handle
+
+# ------------------------------------------------------------------------------
+# Clock arrivals without derates
+# ------------------------------------------------------------------------------
+
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late  1.0 $kind
+}
+
+set handle [open $out/tile_clock_pins.tsv w]
+puts $handle "tile\tarrival"
+foreach tile $tile_names {
+  if {$view eq "model"} {
+    set entry [get_property [sta::find_pin $tile/clk] arrival_max_rise]
+  } else {
+    set entry INF
+    foreach leaf [leaf_pins $tile clk input] {
+      set arrival [get_property $leaf arrival_max_rise]
+      if {$entry eq "INF" || $arrival < $entry} {
+        set entry $arrival
+      }
+    }
+  }
+  puts $handle "$tile\t$entry"
+}
+close $handle
+
+# Only the compute clock's tree is judged across the hierarchy. The
+# configuration clock reaches the register port alone.
+if {$view eq "flat"} {
+  set handle [open $out/flop_clock.tsv w]
+  puts $handle "pin\tcell\tnet\tarrival"
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match DFF* $cell] && ![string match SDF* $cell]} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    puts $handle "[get_full_name $pin]\t$cell\t$net\t[get_property $pin arrival_max_rise]"
+  }
+  close $handle
+}

@@ -1,0 +1,7 @@
+# ==============================================================================
+# write_netlist.tcl
+# Structural netlist of a database
+# ==============================================================================
+
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_OUT)
