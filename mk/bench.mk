@@ -4,7 +4,7 @@
 # ==============================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
-BENCH_WORK     := build/bench
+BENCH_WORK     ?= build/bench
 BENCH_THREADS  ?= 2
 BENCH_SEGMENTS ?= 32
 BENCH_PERIOD   ?= 0.889

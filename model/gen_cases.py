@@ -38,6 +38,10 @@ def make_coordinates(rng):
     Words below RESIDUAL_HIGH have x on a multiple of 256 and the next ones sit
     64 above one, so that the residual beam (kx = 4096 only) puts the first
     elements at full depth and the rest at half depth.
+
+    Above the small runs, each odd word repeats the x and y of the word before
+    with its own r, so that the testbench loads it with one COORD_HI write. The
+    draws are still made, which keeps every other case as it was.
     """
     tiles = []
     for _ in range(model.TILES):
@@ -51,6 +55,8 @@ def make_coordinates(rng):
                 x = 256 * rng.randint(-16, 15) + 64
             else:
                 x = rng.randint(-4096, 4095)
+            if word >= SMALL_WORDS and word % 2 == 1:
+                x, y = words[-1][0], words[-1][1]
             words.append((x, y, r))
         tiles.append(words)
     return tiles

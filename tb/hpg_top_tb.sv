@@ -114,7 +114,7 @@ module hpg_top_tb;
     forever begin
       if (clock_follows_config) begin
         @(cfg_clk);
-        clk = cfg_clk;
+        clk = !cfg_clk;
       end else if (clk) begin
         #(clk_high_ps * 1ps);
         clk = 1'b0;
@@ -139,10 +139,11 @@ module hpg_top_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // Bulk register loads run clk in phase with cfg_clk. Every clock edge costs
-  // the same in simulation whatever the design does, and the port crossing
-  // works at any clock ratio, so shared edges make the loads several times
-  // cheaper.
+  // Bulk register loads run clk at the period of cfg_clk, in antiphase. Every
+  // clock edge costs the same in simulation whatever the design does, and the
+  // port crossing works at any clock ratio, so shared edges make the loads
+  // several times cheaper. In antiphase each synchronizer samples half a
+  // cycle after the far side changes, which saves about a tenth again.
   task automatic clock_for_loading();
     clock_follows_config = 1'b1;
     idle_cycles(2);
@@ -709,7 +710,9 @@ module hpg_top_tb;
     for (int tile = 0; tile < TILES; tile++) begin
       write_register(REG_COORD_PTR, {16'h0, 4'(tile), 1'b0, 11'h0});
       for (int word = 0; word < words; word++) begin
-        write_register(REG_COORD_LO, {6'h0, coord_case[tile * WORDS + word][25:0]});
+        // A word that repeats {y, x} reuses the staged half, which COORD_HI keeps.
+        if (word == 0 || coord_case[tile * WORDS + word][25:0] != coord_case[tile * WORDS + word - 1][25:0])
+          write_register(REG_COORD_LO, {6'h0, coord_case[tile * WORDS + word][25:0]});
         write_register(REG_COORD_HI, {19'h0, coord_case[tile * WORDS + word][38:26]});
         coord_mirror[tile * WORDS + word] = coord_case[tile * WORDS + word];
       end
@@ -1353,6 +1356,59 @@ module hpg_top_tb;
       fail($sformatf("only %0d one-element refreshes under full-rate triggers", results.size() - first));
   endtask
 
+  // Commit and update under full-rate triggers with refreshes too short for
+  // elem_first to leave E7 between sweep starts, so that only the sweep start
+  // hold lets COEF and SWAP out.
+  task automatic changes_under_short_refreshes();
+    int          first;
+    int          coef_old;
+    int          coef_new;
+    int          temp_old;
+    int          temp_new;
+    longint      accepted;
+    longint      deadline;
+    longint      finished;
+    logic [31:0] status;
+    coef_old = shadow_coef;
+    coef_new = (coef_old == 3) ? 4 : 3;
+    temp_old = active_temp();
+    temp_new = (temp_old == 4) ? 5 : 4;
+    set_elements(8);
+    clock_for_loading();
+    write_temperatures(temp_new);
+    write_coefficients(coef_new);
+    clock_at_speed();
+    first = results.size();
+    start_stream(8, config_bit(coef_old, temp_old) | config_bit(coef_new, temp_old) |
+                    config_bit(coef_old, temp_new) | config_bit(coef_new, temp_new));
+    idle_cycles(40);
+
+    // Both busy flags clear while the triggers go on
+    write_register(REG_COMMAND, CMD_COMMIT | CMD_UPDATE);
+    accepted = ack_cycle;
+    deadline = cycle + 1500;
+    do
+      read_status(status);
+    while ((status & (ST_COMMIT_BUSY | ST_UPDATE_BUSY)) != 0 && cycle < deadline);
+    finished = ack_cycle;
+    if ((status & (ST_COMMIT_BUSY | ST_UPDATE_BUSY)) != 0)
+      fail($sformatf("STATUS %08h: a commit and an update are still busy %0d cycles into %s",
+                     status, cycle - accepted, "back-to-back refreshes of 8 elements"));
+    idle_cycles(200);
+    stop_stream();
+    note($sformatf("commit and update done within %0d cycles under %0d refreshes of 8 elements",
+                   finished - accepted, results.size() - first));
+
+    check_forward(first, '{coef_old, coef_new}, '{temp_old, temp_new}, "short refreshes");
+    check_left(first, accepted, coef_old, -1, "commit under short refreshes");
+    check_left(first, finished, -1, temp_old, "update under short refreshes");
+    shadow_coef = coef_new;
+    bank_temp[1 - bank_select] = temp_new;
+    bank_select = 1 - bank_select;
+    clear_flags();
+    check_register(REG_STATUS, 32'h0, ST_ALL, "STATUS after the short refreshes");
+  endtask
+
   // Shift-mode controls inside a reset
   task automatic test_controls_in_reset();
     @(negedge clk);
@@ -1388,6 +1444,7 @@ module hpg_top_tb;
     check_register(REG_ELEMENTS, 32'd2048, ST_ALL, "ELEMENTS after rst_n");
     trigger_through_reset();
     short_refreshes();
+    changes_under_short_refreshes();
   endtask
 
   // ===========================================================================
