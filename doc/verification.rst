@@ -124,23 +124,23 @@ rail, that figure stands for every rail, which can only overstate the sum.
 Each check is run on the bad input below by ``make checks-faults``, which
 passes only when every check reports a miss.
 
-=========  ===========================================================  ======================================
-Check      Bad input                                                    Expected result
-=========  ===========================================================  ======================================
-Reset      ``tests/cases/checks/reset_fault.patch`` removes the reset of the     ``drive_valid`` unknown after reset
-           sequencer's ``slot_sweep``, the valid bit of the sweep
-           slot, in a copy of the RTL
-Scan       ``tests/cases/checks/break_scan_link.py`` ties the scan input of the  chain traced to a dead end, output
-           1,001st scan flop of the tile netlist to its own output      follows no delay
-SLVT       ``tests/cases/checks/slvt_swap.py`` swaps every logic cell of the     share over 28%
+=========  ==================================================================  ======================================
+Check      Bad input                                                           Expected result
+=========  ==================================================================  ======================================
+Reset      ``tests/cases/checks/reset_fault.patch`` removes the reset of the   ``drive_valid`` unknown after reset
+           sequencer's ``slot_sweep``, the valid bit of the sweep slot, in a
+           copy of the RTL
+Scan       ``tests/cases/checks/break_scan_link.py`` ties the scan input of    chain traced to a dead end, output
+           the 1,001st scan flop of the tile netlist to its own output         follows no delay
+SLVT       ``tests/cases/checks/slvt_swap.py`` swaps every logic cell of the   share over 28%
            tile database for its SLVT twin
-Clock      ``tests/cases/checks/delay_tile_clock.py`` puts eight ``BUFx2``       neighbouring tile clock pins over
-           between the top's tree and the clock pin of tile 5           20 ps
-Flat       ``tests/cases/checks/shift_model_arc.py`` makes the ``drive_valid``   model slack of ``drive_valid`` 50 ps
-           arcs of the SS tile model 50 ps slower                       from flat slack
-IR         ``tests/cases/checks/ir_over`` holds reports with 0.62% in the tile   2.07% against 2%
-           and 1.45% in the top
-=========  ===========================================================  ======================================
+Clock      ``tests/cases/checks/delay_tile_clock.py`` puts eight ``BUFx2``     neighbouring tile clock pins over 20
+           between the top's tree and the clock pin of tile 5                  ps
+Flat       ``tests/cases/checks/shift_model_arc.py`` makes the                 model slack of ``drive_valid`` 50 ps
+           ``drive_valid`` arcs of the SS tile model 50 ps slower              from flat slack
+IR         ``tests/cases/checks/ir_over`` holds reports with 0.62% in the      2.07% against 2%
+           tile and 1.45% in the top
+=========  ==================================================================  ======================================
 
 5 Inputs
 ========
@@ -212,3 +212,43 @@ check with the clock pins of tiles 4, 5 and 6 199.8 ps apart against 29.6 ps
 without the fault. Both baselines fail as well, so these two runs do not yet
 show the faults alone. The clock and flat faults cannot run on the default
 inputs until the routed top exists.
+
+6 Testbench, coverage and mutants
+=================================
+
+The self-checking testbench (``tb/hpg_top_tb.sv``) is written from the
+specification and compares every drive code of every tile with cases that
+the reference model generates. Its seven runs are listed below with their
+times in the sign-off run of both levels' function checks.
+
+=============  ======  ==================================================================
+Run            s       Checks
+=============  ======  ==================================================================
+smoke          1.0     short refreshes, a commit and an update, STATUS
+workload       14.8    every coordinate word loaded, back-to-back full refreshes with a
+                       commit and an update between them, ``FIGURE refresh_cycles``
+resets         2.2     both resets at minimum length from a random start, each alone in
+                       mid-traffic and swept across a transfer, first access after each
+races          2.5     a commit and an update at every cycle offset around a trigger
+banks          1.2     held updates, commits and updates under full-rate triggers,
+                       the saturated residual case
+startup        0.9     triggers in the first cycles after reset, one- and two-element
+                       refreshes, changes under full-rate short refreshes
+access         0.9     register map, every bit of one coordinate and one curve word,
+                       accesses under back-to-back refreshes
+=============  ======  ==================================================================
+
+Both levels reach 100% of lines and branches. At the tile all 30 general and
+20 control mutants are caught. At the top 28 of 30 and 19 of 20 are caught.
+Three top mutants survive, and no test was added for them:
+
+* ``hpg_blend.sv:164`` (``issuing`` stuck at 0 in ``active``) changes
+  ``active`` only in the cycle after an update is performed, and no register
+  access can be performed in that cycle.
+* ``hpg_tile_cascade.sv:89`` (reset value of ``casc_out_valid`` stuck at 1)
+  sends one all-zero message of the reserved kind 0 after reset, which every
+  tile passes on with no effect.
+* ``hpg_blend.sv:125`` (``read_upper`` stuck at 0 in ``blend_read``) reads
+  half a pair less ahead, so a held update ends one cycle later with the same
+  messages. The specification gives no cycle count for an update, so a test
+  would pin the design's present timing. This survivor is a test gap.
