@@ -8,8 +8,11 @@ Tile floorplan, clocking and ports
 The tile is a 2:1 rectangle, wide east-west, sized from its synthesized
 netlist. The floorplan script (``flow/scripts/tile_floorplan.py``) counts every
 flop at the size of its scan twin, adds the lockup latches, one port buffer a
-port and the taps, and picks the even row count that brings the die nearest
-2:1 at 58% utilization of the core.
+port and the taps, and picks the row count that brings the die nearest 2:1
+at 58% utilization of the core. The die height must also be a multiple of
+2.16 um (eight rows, or 45 M4 tracks), so that the M4 pins of every tile
+stacked at the top lie on the top's tracks. The row count is therefore one
+of 4, 12, 20 and so on.
 
 The figures of the first full-size synthesis (``SEGMENTS`` = 32) are listed
 below.
@@ -22,10 +25,10 @@ Flops, each replaced by ``SDFH``       2,123
 Clock gates (``ICGx1``)                74
 Cell area with scan and port buffers   1,595 um2
 Tap and end cap area                   24 um2
-Core rows (0.27 um)                    138
-Core                                   75.65 x 37.26 um
-Die                                    76.73 x 38.34 um
-Starting utilization                   57.5%
+Core rows (0.27 um)                    140
+Core                                   76.68 x 37.80 um
+Die                                    77.76 x 38.88 um
+Starting utilization                   55.9%
 =====================================  ==============
 
 The core stops two rows short of the north and south die edges and ten sites
@@ -97,7 +100,10 @@ M6     horizontal  0.288 um pair   5.40 um, 0.096 space   0.513 um
 =====  ==========  ==============  =====================  ===========
 
 The tile's share of the static drop is 0.5% of the supply, and the top's grid
-takes the other 1.5%.
+takes the other 1.5%. With the grid fed over its M6 pins, a vectorless
+estimate at TT (8.3 mW, above the workload's 4.72 mW) gives 1.13% on
+``VSS`` and 1.11% on ``VDD`` (``make tile-ir``), so the share is not yet
+shown to hold.
 
 5 Scan
 ======
@@ -116,10 +122,10 @@ crosses a clock domain.
 6 Clock
 =======
 
-``clk`` enters at the middle of the west edge. The tree is limited by the
-cascade output, whose budget counts from the clock pin rather than from the
-mean register arrival. The table below derives the insertion that it leaves
-at SS.
+``clk`` enters at the middle of the west edge. The cascade output budget
+counts from the clock pin rather than from the mean register arrival, so it
+limits the insertion of the registers that drive ``casc_out_*``. The table
+below derives that limit at SS.
 
 ========================================================  ==========
 Item                                                      Value
@@ -129,14 +135,67 @@ Output delay of ``casc_out_*``                            578 ps
 Setup uncertainty                                         27 ps
 Pin to port, clock included                               284 ps
 Flop clock-to-``QN``, inverter and port buffer at SS      129 ps
-Largest tile insertion at SS                              155 ps
+Largest insertion of the cascade output registers at SS   155 ps
 ========================================================  ==========
 
-The tree must therefore reach the cascade output registers within 155 ps at
-SS, well inside the 350 ps insertion limit, and within the planned 50 ps skew.
-Until the tree is built the flow adds a planned insertion of 170 ps to the
-cascade output delay (``flow/tile/hpg_tile_flow.sdc``), so placement already
-works against it.
+6.1 Tree
+--------
+
+The tree is built by TritonCTS from BUFx12 in LVT, with the clock wire
+estimated at the resistance of M5 (``flow/tile/pre_cts.tcl``) and the root
+nets on the default routing rule. Before the build the 74 clock gates are
+resized from ``ICGx1`` in RVT to ``ICGx4`` in LVT, which takes about 8 ps
+off each gated branch. Every gated branch still passes three buffers, the
+gate and two more buffers, and the free-running flops get delay buffers at
+their root to match, so the tree reaches the flops about 200 ps after the pin
+at SS. That is well inside the 350 ps insertion limit but beyond the 155 ps
+that the cascade outputs allow.
+
+6.2 Cascade branch
+------------------
+
+After the tree is built, the 73 south input registers and the 73 north
+output registers of the cascade are moved from their leaf nets to a branch
+of their own (``flow/tile/cascade_clock.tcl``). Its buffers are listed below.
+
+==========  =================  =====================================  ======
+Level       Cell               Position                               Fanout
+==========  =================  =====================================  ======
+Root        ``BUFx16f`` (LVT)  beside the clock pin                   2
+Trunk       ``BUFx12`` (LVT)   middle of the row, one for each edge   4
+Leaf        ``BUFx12`` (LVT)   along the row, at its registers' mean  18-19
+==========  =================  =====================================  ======
+
+The branch reaches its registers about 85 ps before the tree's mean at SS
+and 49 ps before it at FF. On the input side the early capture leaves the
+-50 ps minimum input delay to one or two delay cells. On the tree the inputs
+needed more delay at FF than the setup budget at SS could hold, because the
+gated and free branches of the tree scale differently between the corners.
+Between
+two abutted tiles both rows hang on the same kind of branch, so the hop is
+timed as within one tree. The sign-off configuration lists the two rows as
+registers clocked apart for pin timing. The top must balance its own tree
+against the tile's mean arrival, not against the branch.
+
+6.3 Figures
+-----------
+
+The figures of the routed tile are listed below, from ``make tile-clock`` on
+the extracted database with derates set to 1. The script fails when the
+insertion exceeds 350 ps or the skew of the balanced tree exceeds 80 ps.
+
+===============================  ==============  ==============
+Item                             SS              FF
+===============================  ==============  ==============
+Balanced tree, 1,977 flops       183-210 ps      109-125 ps
+Skew of the balanced tree        27 ps           16 ps
+Cascade branch, 146 flops        110-115 ps      66-71 ps
+Spread over all flops            100 ps          59 ps
+===============================  ==============  ==============
+
+Sign-off reports the spread over all registers (93 ps) as its clock skew.
+The 80 ps limit is held against the balanced tree, and the branch is an
+intended offset.
 
 7 Port budgets
 ==============
@@ -165,9 +224,10 @@ All drivers are RVT. The budgets are derived as follows.
 
 * **Cascade.** The requirements fix 578 ps at both ends of the hop, which
   leaves 889 - 578 - 27 = 284 ps inside the tile on each side. The input's
-  -50 ps minimum makes the receiving tile carry the hold delay of the hop,
+  -50 ps minimum makes the receiving tile carry the hold margin of the hop,
   because the launching and capturing registers sit a few microns apart on
-  trees that share nothing.
+  trees that share nothing. The tile carries it by clocking its input row
+  early (section 6.2).
 * **Coordinates.** The SRAM gives read data 218 ps after its clock, or 240 ps
   with its 10% derate. The top keeps 280 ps for the wire from the farthest
   SRAM column and its repeaters, which gives 520 ps. The tile keeps
@@ -197,3 +257,65 @@ All drivers are RVT. The budgets are derived as follows.
 Loads are the neighbour's port buffer over a few microns (2 fF) and, for the
 drive codes, the 15 um strip and its buffer (4 fF). The clock's driver is a
 leaf buffer of the top's tree.
+
+8 Timing repair
+===============
+
+Synthesis and placement work at SS alone. From the clock tree on, the flow
+loads SS and FF in one session, so that setup is repaired at SS and hold at
+FF. After the tree is built the flow SDC is read again with
+``clock_tree_built`` set, so that every port budget counts from the mean
+register arrival of each corner, and only then is timing repaired. The
+platform bars every ``xp`` cell, and the hold buffers (``HB*``) are released
+for this repair. The margins are listed below.
+
+==============  =======  ============================================
+Margin          Value    Reason
+==============  =======  ============================================
+Setup           10 ps    slack lost between placement and extraction
+Hold            18 ps    up to 13 ps lost between global and detailed
+                         routing on paths from the cascade branch
+==============  =======  ============================================
+
+Most of the 1,977 hold buffers sit on scan shift paths, which the flow SDC
+times at the functional period with ``scan_en`` free.
+
+9 Routing
+=========
+
+Signals are routed on M2 to M5, and the clock on M4 and M5. The router's
+iterations are capped at ten, and a marker left after them is for an ECO on
+the routed database. ASAP7 has no antenna rules in its technology LEF, so
+the antenna check finds nothing to judge and no diode is inserted. Fill
+cells close every row. The routed tile is summarized below.
+
+===============================  ==========
+Item                             Value
+===============================  ==========
+Placed cells                     12,528
+Utilization of the core          64.4%
+Signal wire                      50,006 um
+Router and DRC markers           0
+===============================  ==========
+
+10 Hand-off views
+=================
+
+``make tile-views`` writes the views that the top reads into
+``build/tile/views``. Each Liberty view is written in a session that holds
+one corner, from ``constraints/hpg_tile_views.sdc``, which sets no driving
+cell, load, derate or uncertainty. The files are listed below.
+
+=========================  ============================================
+File                       Contents
+=========================  ============================================
+``hpg_tile.gds``           layout, from ``6_final.gds``
+``hpg_tile.lef``           abstract with occupied layers bloated
+``hpg_tile_ss.lib``        timing model at SS (0.63 V, 100 C)
+``hpg_tile_tt.lib``        timing model at TT (0.70 V, 25 C)
+``hpg_tile_ff.lib``        timing model at FF (0.77 V, 0 C)
+``hpg_tile.v``             final netlist, without fill and tap cells
+``hpg_tile.spef``          parasitics extracted by the flow
+``hpg_tile.sdc``           functional constraints as read on the final
+                           database
+=========================  ============================================

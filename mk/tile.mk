@@ -32,6 +32,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: tile-synth tile-plan tile-place tile-timing tile-checks tile-image
 .PHONY: tile-floorplan-check tile-early tile-faults tile-ci
+.PHONY: tile-cts tile-grt tile-route tile-gds tile-views tile-clock tile-ir tile-vt tile-own-faults tile-signoff
 
 tile-synth: ## Tile: synthesis
 	$(TILE_FLOW) synth
@@ -102,3 +103,96 @@ tile-ci: ## Tile: flow through placement with every check, for CI
 	$(MAKE) --no-print-directory tile-checks
 	$(MAKE) --no-print-directory tile-floorplan-check
 	$(MAKE) --no-print-directory tile-faults
+
+# ==============================================================================
+# Clock tree, routing and hand-off
+# ==============================================================================
+
+# From the clock tree on the flow repairs setup at SS and hold at FF in one
+# session. Earlier stages are rebuilt by the flow's own dependencies, unlike
+# tile-place, which always places again.
+TILE_LATE  = $(TILE_FLOW) TILE_CORNERS="slow fast"
+TILE_VIEWS := $(TILE_WORK)/views
+
+$(TILE_PLAN)/pins.tcl:
+	$(MAKE) --no-print-directory tile-plan
+
+tile-cts: $(TILE_PLAN)/pins.tcl ## Tile: clock tree and timing repair at SS and FF
+	$(TILE_LATE) cts
+
+tile-grt: tile-cts ## Tile: global route with repair
+	$(TILE_LATE) grt
+
+tile-route: tile-grt ## Tile: detailed route and fill cells
+	$(TILE_LATE) route
+
+tile-gds: tile-route ## Tile: final database, parasitics, netlist and GDS
+	$(TILE_LATE) finish
+
+# Each Liberty view is written in a session that holds one corner, because
+# with several loaded every view takes the slow corner's clock-to-output.
+tile-views: tile-gds ## Tile: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+	mkdir -p $(TILE_VIEWS)
+	for corner in WC TC BC; do \
+		$(TILE_FLOW) run CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
+			RUN_LOG_NAME_STEM=tile_views_$$corner TILE_VIEWS=$(TILE_VIEWS) TILE_VIEW=$$corner || exit 1; \
+	done
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
+		RUN_LOG_NAME_STEM=tile_views_abstract TILE_VIEWS=$(TILE_VIEWS) TILE_VIEW=abstract
+	cp $(TILE_RESULTS)/6_final.gds  $(TILE_VIEWS)/hpg_tile.gds
+	cp $(TILE_RESULTS)/6_final.v    $(TILE_VIEWS)/hpg_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/hpg_tile.spef
+	ls -l $(TILE_VIEWS)
+
+tile-signoff: ## Tile: full sign-off of the final tile (about 15 minutes)
+	signoff run signoff/hpg_tile.toml --out build/signoff/hpg_tile -j $(TILE_THREADS) -D variant=$(TILE_VARIANT)
+
+# ==============================================================================
+# Own checks on the final tile
+# ==============================================================================
+
+TILE_INSERTION_PS ?= 350
+TILE_SKEW_PS      ?= 80
+
+TILE_CLOCK_CHECK = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_clock.tcl \
+	TILE_SDC=$(CURDIR)/constraints/hpg_tile_func.sdc
+
+tile-clock: ## Tile: clock insertion and skew at SS and FF on the final database
+	for corner in WC BC; do \
+		$(TILE_CLOCK_CHECK) CORNER=$$corner RUN_LOG_NAME_STEM=tile_clock_$$corner \
+			TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+			TILE_INSERTION_PS=$(TILE_INSERTION_PS) TILE_SKEW_PS=$(TILE_SKEW_PS) || exit 1; \
+	done
+
+# The workload gave 4.722 mW at TT in sign-off's power check.
+TILE_IR_PCT      ?= 0.5
+TILE_ACTIVITY    ?= 0.01
+TILE_MIN_POWER_MW ?= 4.722
+
+tile-ir: ## Tile: static drop at TT with vectorless power, on the final database
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_ir.tcl RUN_LOG_NAME_STEM=tile_ir CORNER=TC \
+		TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+		TILE_SDC=$(CURDIR)/constraints/hpg_tile_func.sdc TILE_ACTIVITY=$(TILE_ACTIVITY) \
+		TILE_MIN_POWER_MW=$(TILE_MIN_POWER_MW) TILE_IR_PCT=$(TILE_IR_PCT)
+
+tile-vt: ## Tile: SLVT share of the final database
+	openroad -python -no_splash -exit flow/scripts/vt_share.py --odb $(TILE_RESULTS)/6_final.odb
+
+TILE_OWN_FAULTS := $(TILE_WORK)/own_faults
+
+# Each check must fail here: the clock check on the placed database, whose
+# flops still hang on the clock port, the share check against a 5% limit and
+# the drop check with inputs that never toggle, which gives too little power.
+tile-own-faults: ## Tile: the clock, drop and SLVT checks fail on bad inputs
+	mkdir -p $(TILE_OWN_FAULTS)
+	if $(TILE_CLOCK_CHECK) CORNER=WC RUN_LOG_NAME_STEM=tile_faults_clock \
+		TILE_ODB=$(TILE_RESULTS)/3_place.odb TILE_SPEF= \
+		TILE_INSERTION_PS=$(TILE_INSERTION_PS) TILE_SKEW_PS=$(TILE_SKEW_PS) > $(TILE_OWN_FAULTS)/clock.log 2>&1; then \
+		echo "tile_clock.tcl passed the placed database"; exit 1; fi
+	if openroad -python -no_splash -exit flow/scripts/vt_share.py --odb $(TILE_RESULTS)/6_final.odb \
+		--limit 5 > $(TILE_OWN_FAULTS)/vt.log 2>&1; then \
+		echo "vt_share.py passed a 5% limit"; exit 1; fi
+	if $(MAKE) --no-print-directory tile-ir TILE_ACTIVITY=0 > $(TILE_OWN_FAULTS)/ir.log 2>&1; then \
+		echo "tile_ir.tcl passed an activity of 0"; exit 1; fi
+	grep -h "^FAIL" $(TILE_OWN_FAULTS)/clock.log $(TILE_OWN_FAULTS)/vt.log $(TILE_OWN_FAULTS)/ir.log
+	@echo "tile-own-faults: every check failed on its bad input"

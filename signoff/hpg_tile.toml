@@ -22,6 +22,17 @@ name = "fakeram7_2048x39"
 name = "fakeram_256x64"
 
 # ==============================================================================
+# Power
+# ==============================================================================
+
+# The workload loads the coordinates with the compute clock slowed to the
+# configuration clock, and runs at speed between these two figures.
+[power]
+workload = "test=workload +period_ns=0.889"
+from_ns  = "active_start_ns"
+to_ns    = "active_end_ns"
+
+# ==============================================================================
 # Modes
 # ==============================================================================
 

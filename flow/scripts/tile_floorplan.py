@@ -84,7 +84,9 @@ row_height = site.getHeight() / micron
 # sites short of the west and east, because the grid drops the vias of a rail
 # that lies on the die edge and turns rail ends there into pins. The row count
 # is the even one that brings the die nearest 2:1 at the target utilization,
-# with taps counted as sign-off counts them.
+# with taps counted as sign-off counts them. The die height is also kept to a
+# multiple of 2.16 um (eight rows, 45 M4 tracks), so that every tile stacked
+# at the top has its M4 pins on the top's tracks.
 margin_y = 2 * row_height
 margin_x = 10 * site_width
 
@@ -97,7 +99,7 @@ def outline(rows):
     return die_width, width, height, taps, (cell_area + taps) / (width * height)
 
 
-rows = min(range(2, 2000, 2), key=lambda count: abs(outline(count)[4] - arguments.utilization))
+rows = min(range(4, 2000, 8), key=lambda count: abs(outline(count)[4] - arguments.utilization))
 die_width, width, height, tap_area, utilization = outline(rows)
 width_dbu = round(die_width * micron)
 height_dbu = round((height + 2 * margin_y) * micron)

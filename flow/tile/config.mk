@@ -3,8 +3,9 @@
 # OpenROAD flow settings of the tile
 # ==============================================================================
 
-# HPG_ROOT, TILE_SOURCES, TILE_SEGMENTS, TILE_PLAN and TILE_M5_STRAPS come from
-# mk/tile.mk. The SDC and the grid script read the first and the last.
+# HPG_ROOT, TILE_SOURCES, TILE_SEGMENTS, TILE_PLAN, TILE_M5_STRAPS and
+# TILE_CORNERS come from mk/tile.mk. The SDC and the grid script read the first
+# and the M5 straps.
 export HPG_ROOT
 export TILE_M5_STRAPS
 
@@ -56,3 +57,44 @@ export MAX_ROUTING_LAYER      = M5
 export PLACE_DENSITY          = 0.66
 export PRE_GLOBAL_PLACE_TCL   = $(HPG_ROOT)/flow/scripts/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(HPG_ROOT)/flow/tile/post_global_place.tcl
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# Synthesis and placement work at SS alone. From the clock tree on, the flow
+# repairs setup at SS and hold at FF in one session.
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES)
+ifneq ($(TILE_CORNERS),)
+export CORNERS                = $(TILE_CORNERS)
+endif
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                -buf_list BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(HPG_ROOT)/flow/tile/pre_cts.tcl
+export TILE_CASCADE_LEAVES    = 4
+
+# Timing is repaired in POST_CTS_TCL, after the SDC has been read again with
+# the tree in place, because the port budgets count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HPG_ROOT)/flow/tile/post_cts.tcl
+export TILE_FLOW_SDC          = $(HPG_ROOT)/flow/tile/hpg_tile_flow.sdc
+
+# The cascade input registers launch about 50 ps early at FF, and their paths
+# into the configuration registers lost up to 13 ps of hold slack between global
+# and detailed routing. The hold margin covers that drift.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 18
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# An iteration of the router takes about seven minutes here. Residual markers
+# after ten are left to the ECO stage on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 10

@@ -22,9 +22,12 @@ source $root/constraints/hpg_tile_common.tcl
 # ------------------------------------------------------------------------------
 
 # The clock is ideal until the tree is built, so the planned tile insertion is
-# added to the budget that counts from the clock pin.
+# added to the budget that counts from the clock pin. Once the tree is built
+# the budget of the common file stands.
 set planned_insertion 170
-set_output_delay -clock clk -max [expr {578 + $planned_insertion}] [get_ports {casc_out_*}]
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_output_delay -clock clk -max [expr {578 + $planned_insertion}] [get_ports {casc_out_*}]
+}
 
 # ------------------------------------------------------------------------------
 # Scan enable
