@@ -5,7 +5,7 @@ Starogard-HPG top level floorplan, clocks and budgets
 1 Floorplan
 ===========
 
-The top level is a rectangle 209.952 um wide and 602.640 um tall (2.9:1),
+The top level is a rectangle 210.816 um wide and 604.800 um tall (2.9:1),
 long from south to north. The twelve tiles are stacked in one column that
 abuts from tile 0 in the south to tile 11 in the north, so that the cascade
 and scan pins of neighbouring tiles meet without wires. The twelve coordinate
@@ -15,34 +15,44 @@ holds only the drive port buffers.
 
 The floorplan script (``flow/top/floorplan.py``) reads the tile and SRAM sizes
 from the synthesized database and places every macro, row and pin from them,
-so the figures below follow the tile abstract.
+so the figures below follow the tile view in use.
 
 1.1 Die size
 ------------
 
 The die is set by the macros. The own logic of the top needs only a few
 percent of the rows, so no figure below is sized for cell area. The table
-lists the derivation. Horizontal figures are rounded up to 0.432 um (eight
-sites and nine M5 tracks) and vertical ones to 2.16 um (eight rows and 45 M4
-tracks), except the SRAM rows, which sit on the 0.048 um M4 pitch.
+lists the derivation for the routed tile of 77.76 x 38.88 um. Horizontal
+figures are rounded up to 0.432 um (eight sites and nine M5 tracks) and
+vertical ones to 2.16 um (eight rows and 45 M4 tracks), except the SRAM rows
+and the tile pitch, which sit on the 0.048 um M4 pitch.
 
 =======================  ================  =============================================
 Item                     Size (um)         Derivation
 =======================  ================  =============================================
-Tile                     76.734 x 38.34    tile abstract
-Tile stack               76.734 x 460.08   12 tiles
-SRAM array               96.32 x 499.8     4 x 20.33 and 3 channels of 5.0, 3 x 166.6
-Control region height    76.704            tiles 0 and 1, to the M4 pitch
+Tile                     77.76 x 38.88     tile view, 144 rows
+Tile pitch               38.88             tile height rounded up to the M4 pitch
+Tile stack               77.76 x 466.56    12 tiles
+SRAM array               96.32 x 500.008   4 x 20.33 and 3 channels of 5.0, 3 x 166.6
+                                           and 2 gaps of 0.104
+Control region height    77.76             tiles 0 and 1
 South band               10.8              cascade entry and scan inputs
 Feed channel             20.32             SRAM array to tile stack
-East strip               16.578            drive port buffers
-North band               15.32             above the SRAM array
-Die width                209.952           96.32 + 20.32 + 76.734 + 16.578
-Die height               602.640           10.8 + 76.704 + 499.816 + 15.32
+East strip               16.416            drive port buffers
+North band               16.232            above the SRAM array
+Die width                210.816           96.32 + 20.32 + 77.76 + 16.416
+Die height               604.800           10.8 + 77.76 + 500.008 + 16.232
 =======================  ================  =============================================
 
-Because the SRAM array (499.8 um) is taller than the ten tiles beside it
-(383.4 um), the region above tile 11 widens the north band to 131.8 um over
+The tiles are stacked at their height rounded up to the M4 pitch, so that the
+west and east M4 pins of every tile lie on the top's tracks. The tile of
+38.88 um is 810 tracks high, so the tiles abut. An earlier tile of 38.34 um
+(798.75 tracks) left nine of the twelve tile clock pins without router
+access. The rounding then leaves a gap of 12 nm between neighbouring tiles,
+which each cascade and scan net crosses on M5.
+
+Because the SRAM array (500.0 um) is taller than the ten tiles beside it
+(388.8 um), the region above tile 11 widens the north band to 127.4 um over
 the stack. It holds the FENCE return register and the buffers of the north
 pins. With a tile of 50 um or more the script instead ends the SRAM array
 level with tile 11.
@@ -58,16 +68,18 @@ left corner of each macro.
 =======================  ===========  ===========================  ===========
 Instance                 Macro        Location (um)                Orientation
 =======================  ===========  ===========================  ===========
-``g_tile[k].u_tile``     hpg_tile     116.640, 10.8 + 38.34k       R0
-``g_coord[k]`` SRAM      2048x39      25.33c, 87.504 + 166.608r    MY
-``u_curve_ram`` SRAM     256x64       69.552, 45.504               MY
+``g_tile[k].u_tile``     hpg_tile     116.640, 10.8 + 38.88k       R0
+``g_coord[k]`` SRAM      2048x39      25.33c, 88.56 + 166.704r     MY
+``u_curve_ram`` SRAM     256x64       69.552, 46.464               MY
 =======================  ===========  ===========================  ===========
 
 The coordinate SRAM of tile ``k`` is in row ``r = k / 4`` (integer division,
 from the south) and column ``c = 3 - k mod 4`` (from the west), so each row of
 four SRAMs serves four consecutive tiles and the lowest of them takes the
 column nearest the stack. The channels between SRAM columns are 5.0 um wide
-and carry no rows. Signals of the western columns cross the SRAMs on M5 to
+and carry no rows. The rows of SRAMs, and the curve SRAM under them, stand
+0.104 um apart, because the lowest read data pin (``rd_out[0]``) lies on the
+south edge of the SRAM and breaks the M4 spacing to an SRAM that abuts it. Signals of the western columns cross the SRAMs on M5 to
 M7, which the SRAM LEF leaves free.
 
 The curve SRAM hangs under the SRAM array 30 um west of the tile stack, with
@@ -88,7 +100,7 @@ Edge    Ports                                        Position
 ======  ===========================================  ==========================================
 East    ``drive_valid[k]``, ``drive_code[6k+5:6k]``  level with the drive pins of tile ``k``
 West    ``clk``, ``rst_n``, ``scan_en``,             3.84 um apart at the middle of the
-        ``test_mode``                                control region, ``clk`` at 49.152 um
+        ``test_mode``                                control region, ``clk`` at 49.69 um
 North   ``scan_out[7:0]``                            above the ``scan_out`` pins of the stack
 North   ``scan_out[8]``                              0.96 um east of ``scan_out[7:0]``
 North   ``refresh_trigger``                          above the middle of the feed channel
@@ -119,17 +131,63 @@ north pins. The register that samples ``refresh_trigger`` is held 4 um
 inside the north edge below its pin in the same way, so that the 462 ps of
 the port cover only the pin to the first register.
 
-2 Clocks
+The rows hold about ten times the own logic. Global placement runs at a
+target density of 0.75, because at 0.55 the placer spread the blend logic
+over the control region and its deepest paths lost about 700 ps to wire.
+
+1.5 Routing layers
+------------------
+
+Signals route on M2 to M7. The tile view obstructs M1 to M6 over the whole
+tile, so no horizontal layer crosses the stack, and a net between the west
+of the top and the east strip must pass through the south or north band.
+The only such nets are the scan segments of section 2, which enter and leave
+at the south-west corner of the stack for this reason.
+
+2 Scan
+======
+
+After floorplanning, every flop of the top is replaced by ``SDFHx1``, except
+the asynchronous stages of the two reset synchronizers, which ``test_mode``
+bypasses. After global placement the flops are stitched by location into
+nine segments. The table lists them.
+
+=========  ===========  ==========  ==========================================
+Chain      Clock        Top flops   Route
+=========  ===========  ==========  ==========================================
+0 to 7     ``clk``      188 to 190  ``scan_in[k]``, top flops, lockup latch,
+                                    ``scan_in[k]`` of tile 0, tiles 0 to 11,
+                                    ``scan_out[k]``
+8          ``cfg_clk``  81          ``scan_in[8]``, top flops, lockup latch,
+                                    output buffer, ``scan_out[8]``
+=========  ===========  ==========  ==========================================
+
+The compute flops are ordered in bands of eight rows from south to north,
+walked in alternate directions, and cut into eight segments of equal length.
+Each segment runs out along its flops and back, so that it starts and ends
+at its southern end. A segment enters through a buffer at the south-west
+corner of the stack and leaves through a lockup latch (``DLLx1``, open while
+its clock is low) beside it. Chain 8 leaves through its latch at the north
+end of the feed channel and runs along the north band to ``scan_out[8]``.
+Every long scan wire therefore stays west of the stack.
+
+No chain mixes the two clocks. The first stage of each ``hpg_sync`` is
+followed in its chain by its own second stage, so that its output reaches no
+other flop and no chain ends on it. The top's chains hold 1,594 flops and
+nine latches, so the chains 0 to 7 of the stack are 188 to 190 flops longer
+than those of the tiles alone.
+
+3 Clocks
 ========
+
+3.1 Compute clock
+-----------------
 
 ``clk`` enters on the west edge of the control region and ``cfg_clk`` on the
 north edge. The compute tree must reach the clock pin of each tile, at the
 middle of its west edge, early by the tile's own insertion delay, so that
 registers in the tiles and in the top are within the limits below at SS and
-at FF. The SRAM clock pins are driven from the register tree and not from a
-separate macro tree.
-
-The table lists the limits that the tree must meet.
+at FF. The table lists the limits that the tree must meet.
 
 =============================================  ===========
 Clock target                                   Limit (ps)
@@ -139,13 +197,57 @@ Skew across the hierarchy                      100
 Clock pins of neighbouring tiles               20
 =============================================  ===========
 
-The top flow runs through placement only, so the tree has not been built or
-measured against these limits.
+The tree is built by the flow's clock tree synthesis with ``BUFx16f`` in
+LVT, clusters of at most ten flops within 30 um and a buffer at least every
+100 um. The tiles are sinks of their own macro tree, which the tool balances
+against the register tree by the insertion delay in the tile's Liberty view
+(the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock
+pin). Before the tree is built the SRAM clock pins are disconnected, because
+the tool would put them on the tiles' macro tree. Afterwards each SRAM gets a
+``BUFx12`` of its own, fed from the one of the twelve nearest tree nets that
+brings the SRAM closest to the mean register arrival at SS.
 
-3 Supply
+The table gives the tree of run 07 as ``make top-clock`` measured it on the
+database after global routing, with clock wires estimated on M5 and without
+the OCV derates. Top registers include the SRAM clock pins. The tile's
+registers are its clock pin's arrival plus the insertion range of the tile
+view (89 to 193 ps at SS, 57 to 118 ps at FF).
+
+=============================================  ===========  ===========  ===========
+Figure                                         SS (ps)      FF (ps)      Limit (ps)
+=============================================  ===========  ===========  ===========
+Top registers, earliest to latest              455 to 743   333 to 598
+Top registers, mean                            557          417
+Tile clock pins                                328 to 342   236 to 250
+Tile registers                                 417 to 535   293 to 368
+Root to any register                           743          598          595
+Skew across the hierarchy                      326          305          100
+Clock pins of neighbouring tiles               13.8         13.8         20
+=============================================  ===========  ===========  ===========
+
+The tree misses two of the three limits. The flow's tree reaches the sink
+region through about 180 ps of buffered wire from the west pin and then
+balances every register to the farthest, at the north edge, so the top's
+registers lie 200 ps after the tile pins. The tile's own registers spread
+over 104 ps at SS, which by itself exceeds the 100 ps across the hierarchy.
+
+The check ``make top-clock`` reads the final database with its parasitics at
+SS and at FF, without the OCV derates. It takes the latency of every top
+register and SRAM, and of each tile's registers as the tile pin's arrival
+plus the insertion range of the tile view, and fails on any limit above. It
+fails on the placed database (``make top-clock-fault``), which has no tree.
+
+3.2 Configuration clock
+-----------------------
+
+``cfg_clk`` clocks the 81 flops of the register port's configuration side and
+the lockup latch of chain 8. It has a tree of its own, built in the same step,
+and its paths to the compute clock are bounded as section 5.2 states.
+
+4 Supply
 ========
 
-3.1 Grid
+4.1 Grid
 --------
 
 The supply grid runs from the M1 and M2 rails to an M8 and M9 mesh that is fed
@@ -168,7 +270,7 @@ and M9 at 0.114 um, because the default arrays break the cut spacing rules of
 V6 and V8. The platform gives M8 and M9 no resistance, so any drop analysis
 of the flow must first set them to 8.4e-3 and 8.9e-3 ohm/um.
 
-3.2 Bumps
+4.2 Bumps
 ---------
 
 Each net has a bump on every crossing of its own M8 and M9 straps, 50 um
@@ -182,10 +284,10 @@ The static drop budget is 2% of the supply, of which the top's grid takes
 1.5% and each tile 0.5%. The IR figures use 4 mW for each 2048x39 SRAM and
 2 mW for the 256x64 SRAM.
 
-4 Budgets
+5 Budgets
 =========
 
-4.1 Ports
+5.1 Ports
 ---------
 
 Port delays count from the mean clock arrival at the registers. The table
@@ -201,17 +303,23 @@ Port                   Clock     Delay (ps)     Inside the top (ps)
 ``reg_*`` inputs       cfg_clk   5,000          10,000 - 5,000 - 27 = 4,973
 ``reg_ack``,           cfg_clk   5,000          4,973
 ``reg_rdata``
-``scan_in[7:0]``,      clk       300 (func),    562 (func), 6,973 (shift)
-``scan_out[7:0]``                3,000 (shift)
+``scan_in[7:0]``        clk       300 (func),    562 (func), 6,973 (shift)
+                                 3,000 (shift)
+``scan_out[7:0]``      clk       0 (func),      862 (func), 6,973 (shift)
+                                 3,000 (shift)
 ``scan_in[8]``,        cfg_clk   3,000          6,973
 ``scan_out[8]``
 =====================  ========  =============  ======================================
+
+The scan outputs of chains 0 to 7 leave tile 11 through lockup latches that
+open on the falling edge, so in functional mode, where nothing samples them,
+they are held only to settle within the cycle.
 
 Minimum delays are 0 ps. Every input, the clocks included, is driven by a
 ``BUFx4_ASAP7_75t_R``. The drive outputs carry 4 fF, the input of a
 serializer flop beside the pin, and the register port and scan outputs 10 fF.
 
-4.2 Exceptions
+5.2 Exceptions
 --------------
 
 The two clocks are asynchronous. Every path between them is bounded to one
@@ -223,10 +331,19 @@ synchronizer of a domain enters reset in the same cycle, and their removal
 is not timed because the second synchronizer stage absorbs a release near the
 clock edge.
 
-4.3 Derates and cells
+The flow places and repairs against its own constraints
+(``flow/top/hpg_top_flow.sdc``), which are the functional ones with
+``scan_en`` left free, so that the shift paths from flop to flop get hold
+repair. The paths of ``scan_en`` itself are not timed there, because the
+enable is static in each mode. ``test_mode`` stays at 0, because with it free
+the reset bypass put ``cfg_rst_n`` on every load enable of the register port,
+and that unbuffered net led timing-driven placement at -2.1 ns.
+
+5.3 Derates and cells
 ---------------------
 
 Cells and nets are derated by 5% early and late. The SRAMs take 10%, because
 their Liberty has one view for every corner, so every path that starts or
 ends at an SRAM is an estimate. The top's own logic is planned at 15,000
-cells, with sign-off's ceiling at 30,000.
+cells, with sign-off's ceiling at 30,000. Synthesis maps to LVT and RVT, and
+timing repair may swap a cell on a failing path to SLVT.

@@ -14,11 +14,15 @@ TOP_LOGS     = build/top/logs/asap7/hpg_top/$(TOP_VARIANT)
 # line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# routed:   the views of the routed tile, with its GDS, once they exist
+# abstract: the top's own abstract of a tile database, without GDS
+TOP_TILE ?= $(if $(wildcard build/tile/views/hpg_tile_ss.lib),routed,abstract)
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
            NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
-           $(TOP_ORFS_VARS)
+           TOP_TILE=$(TOP_TILE) $(TOP_ORFS_VARS)
 
 # ------------------------------------------------------------------------------
 # Tile views
@@ -28,7 +32,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TILE_ODB      ?= build/tile/results/asap7/hpg_tile/base/3_place.odb
 TILE_ABSTRACT := build/top/tile_abstract
 
-$(TILE_ABSTRACT)/hpg_tile_SS.lib: $(TILE_ODB) flow/top/tile_abstract.tcl flow/top/tile_model.sdc
+$(TILE_ABSTRACT)/hpg_tile_ss.lib: $(TILE_ODB) flow/top/tile_abstract.tcl flow/top/tile_model.sdc
 	@mkdir -p $(TILE_ABSTRACT)
 	for corner in FF TT SS; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TILE_ABSTRACT) TILE_ODB=$(TILE_ODB) \
@@ -38,16 +42,21 @@ $(TILE_ABSTRACT)/hpg_tile_SS.lib: $(TILE_ODB) flow/top/tile_abstract.tcl flow/to
 	done
 
 .PHONY: top-tile-abstract
-top-tile-abstract: $(TILE_ABSTRACT)/hpg_tile_SS.lib ## tile LEF and SS/TT/FF timing models from TILE_ODB
+top-tile-abstract: $(TILE_ABSTRACT)/hpg_tile_ss.lib ## tile LEF and SS/TT/FF timing models from TILE_ODB
+
+TOP_TILE_VIEWS  = $(if $(filter routed,$(TOP_TILE)),build/tile/views,$(TILE_ABSTRACT))
+TOP_TILE_LIB_SS = $(TOP_TILE_VIEWS)/hpg_tile_ss.lib
+TOP_TILE_LIB_FF = $(TOP_TILE_VIEWS)/hpg_tile_ff.lib
 
 # ------------------------------------------------------------------------------
 # Flow stages
 # ------------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-place top-report top-early top-image
+.PHONY: top-cts top-grt top-route top-gds top-clock top-clock-fault top-signoff
 
-top-synth: $(TILE_ABSTRACT)/hpg_tile_SS.lib ## synthesize the top's own logic with the tiles as macros
-	$(TOP_ORFS) synth
+top-synth: $(TOP_TILE_LIB_SS) ## synthesize the top's own logic with the tiles as macros
+	$(TOP_ORFS) synth DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_SL"
 	flow/top/count_cells.sh $(TOP_RESULTS)/1_2_yosys.v $(TOP_REPORTS)/synth_cells.txt
 
 top-floorplan: top-synth ## die, macros, pins, rows and supply grid
@@ -66,17 +75,65 @@ TOP_STAGE ?= 3_place
 top-report: ## setup and hold at SS and FF of TOP_STAGE, one corner a session
 	for corner in SS FF; do \
 	  TOP_CORNER=$$corner TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_SDC=constraints/hpg_top_func.sdc \
-	  TILE_VIEWS=$(TILE_ABSTRACT) \
+	  TILE_LIB=$$([ $$corner = SS ] && echo $(TOP_TILE_LIB_SS) || echo $(TOP_TILE_LIB_FF)) \
 	  openroad -exit -no_splash -threads $(TOP_THREADS) flow/top/report_timing.tcl \
 	  > $(TOP_REPORTS)/$(TOP_STAGE)_timing_$$corner.txt 2>&1 || exit 1; \
 	  grep -E "^(corner|worst slack|tns)" $(TOP_REPORTS)/$(TOP_STAGE)_timing_$$corner.txt; \
 	done
 
 top-early: ## sign-off early check on the synthesized netlist
-	signoff run signoff/hpg_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/hpg_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile_views=$(TOP_TILE_VIEWS)
 
 TOP_IMAGE_ODB ?= $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
 top-image: ## layout picture of the placed database
 	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_IMAGE_ODB) TOP_IMAGE=$(TOP_REPORTS)/placed.png \
 	  openroad -exit -no_splash flow/top/layout_image.tcl > $(TOP_LOGS)/layout_image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+# These stages take the placement as it stands.
+top-cts: ## clock trees, SRAM clocks on the register tree, repair at SS and FF
+	$(TOP_ORFS) cts
+
+top-grt: top-cts ## global route with repair
+	$(TOP_ORFS) grt
+
+top-route: top-grt ## detailed route and fill
+	$(TOP_ORFS) route
+
+top-gds: top-route ## final database, parasitics, reports and merged GDS
+	$(TOP_ORFS) finish
+
+# ------------------------------------------------------------------------------
+# Own checks and sign-off
+# ------------------------------------------------------------------------------
+
+TOP_CLOCK_ODB  ?= $(TOP_RESULTS)/6_final.odb
+TOP_CLOCK_SPEF ?= $(TOP_RESULTS)/6_final.spef
+
+top-clock: ## clock latency and skew across the hierarchy at SS and FF
+	failed=0; \
+	for corner in SS FF; do \
+	  TOP_CORNER=$$corner TOP_ODB=$(TOP_CLOCK_ODB) TOP_SPEF=$(TOP_CLOCK_SPEF) \
+	  TOP_SDC=constraints/hpg_top_func.sdc \
+	  TILE_LIB=$$([ $$corner = SS ] && echo $(TOP_TILE_LIB_SS) || echo $(TOP_TILE_LIB_FF)) \
+	  openroad -exit -no_splash -threads $(TOP_THREADS) flow/top/clock_check.tcl \
+	  > $(TOP_REPORTS)/clock_$$corner.txt 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL|corner)" $(TOP_REPORTS)/clock_$$corner.txt; \
+	done; \
+	exit $$failed
+
+# The clock check must fail on the placed database, which has no tree.
+top-clock-fault: ## the clock check fails on the placed database
+	if $(MAKE) --no-print-directory top-clock TOP_CLOCK_ODB=$(TOP_RESULTS)/3_place.odb TOP_CLOCK_SPEF= \
+	  > $(TOP_REPORTS)/clock_fault.log 2>&1; then \
+	  echo "clock_check.tcl passed the placed database"; exit 1; fi
+	grep -h "^FAIL" $(TOP_REPORTS)/clock_fault.log
+	@echo "top-clock-fault: the clock check failed on the placed database"
+
+top-signoff: ## full sign-off of the final top
+	signoff run signoff/hpg_top.toml --out build/signoff/hpg_top -j $(TOP_THREADS) \
+	  -D variant=$(TOP_VARIANT) -D tile_views=$(TOP_TILE_VIEWS)

@@ -10,10 +10,16 @@ design  = "designs/hpg_top.json"
 # Build products
 # ==============================================================================
 
+# The routed tile's views. The top's own abstract of a tile database
+# (build/top/tile_abstract) serves only while they do not exist.
+[vars]
+variant    = "base"
+tile_views = "build/tile/views"
+
 [files]
-synth = "build/top/results/asap7/hpg_top/base/1_2_yosys.v"
-odb   = "build/top/results/asap7/hpg_top/base/6_final.odb"
-gds   = "build/top/results/asap7/hpg_top/base/6_final.gds"
+synth = "build/top/results/asap7/hpg_top/$variant/1_2_yosys.v"
+odb   = "build/top/results/asap7/hpg_top/$variant/6_final.odb"
+gds   = "build/top/results/asap7/hpg_top/$variant/6_final.gds"
 
 # ==============================================================================
 # Modes
@@ -89,9 +95,9 @@ output_ns = [0.0, 3.0]
 # The tile views are written from the tile database one corner a session.
 [[macro]]
 name = "hpg_tile"
-lef  = "build/top/tile_abstract/hpg_tile.lef"
-gds  = "build/tile/results/asap7/hpg_tile/base/6_final.gds"
-lib  = { slow = "build/top/tile_abstract/hpg_tile_SS.lib", typical = "build/top/tile_abstract/hpg_tile_TT.lib", fast = "build/top/tile_abstract/hpg_tile_FF.lib" }
+lef  = "$tile_views/hpg_tile.lef"
+gds  = "build/tile/views/hpg_tile.gds"
+lib  = { slow = "$tile_views/hpg_tile_ss.lib", typical = "$tile_views/hpg_tile_tt.lib", fast = "$tile_views/hpg_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -259,6 +265,11 @@ reason = "The top's own flops are stitched into the chains after synthesis, ahea
 # ==============================================================================
 # Allowed structures
 # ==============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Each top scan segment ends in a lockup latch on its own clock, so that tile 0 and the scan_out[8] port may be clocked later than the last top flop."
 
 [[allow]]
 what   = "unread_input"

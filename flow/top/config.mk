@@ -22,29 +22,44 @@ TOP_RTL = hpg_sync hpg_reset_sync hpg_clock_gate hpg_coord_ram hpg_curve_ram \
 export VERILOG_FILES ?= $(foreach module,$(TOP_RTL),$(HPG_ROOT)/rtl/$(module).sv)
 export SYNTH_HDL_FRONTEND = slang
 
-export SDC_FILE = $(HPG_ROOT)/constraints/hpg_top_func.sdc
+export SDC_FILE = $(TOP_FLOW)/hpg_top_flow.sdc
 
-# Tile views come from the tile flow, or from the top's own abstract of a
-# tile database while the tile flow has none.
-export TILE_VIEWS ?= $(HPG_ROOT)/build/top/tile_abstract
+# The flow reads the synthesis target from a -period in SDC_FILE, which the
+# flow SDC takes from the functional file. Without it ABC maps for area.
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# Tile views come from the routed tile (TOP_TILE = routed) or from the top's
+# own abstract of the placed tile. The abstract has no GDS.
+export TOP_TILE ?= abstract
+ifeq ($(TOP_TILE),routed)
+export TILE_VIEWS     ?= $(HPG_ROOT)/build/tile/views
+export ADDITIONAL_GDS  = $(TILE_VIEWS)/hpg_tile.gds
+else
+export TILE_VIEWS     ?= $(HPG_ROOT)/build/top/tile_abstract
+export GDS_ALLOW_EMPTY = fakeram.*|hpg_tile
+endif
+TILE_SLOW_LIB = $(TILE_VIEWS)/hpg_tile_ss.lib
+TILE_FAST_LIB = $(TILE_VIEWS)/hpg_tile_ff.lib
 SRAMS = fakeram7_2048x39 fakeram_256x64
 
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
                          $(TILE_VIEWS)/hpg_tile.lef
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/hpg_tile_SS.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_SLOW_LIB)
 
 # ------------------------------------------------------------------------------
 # Corners and libraries
 # ------------------------------------------------------------------------------
 
-# Flops and clock buffers take the first flavour. SLVT is kept out.
-export ASAP7_USE_VT ?= LVT RVT
+# Flops and clock buffers take the first flavour. Synthesis maps to LVT and
+# RVT alone (mk/top.mk bars SLVT there), so SLVT enters only where repair
+# swaps a cell on a failing path.
+export ASAP7_USE_VT ?= LVT RVT SLVT
 export CORNER        = WC
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/hpg_tile_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/hpg_tile_FF.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_FAST_LIB)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -68,16 +83,44 @@ export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
 export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
 
+# Flops become scan flops before the grid is built, and are stitched after
+# global placement.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
 # The east strip is blocked during global placement and then takes the
-# drive port buffers alone.
+# drive port buffers alone. The rows hold about ten times the own logic, and
+# at a density of 0.55 the placer spread the blend logic so far that its
+# queue paths missed by 1 ns before repair. At 0.75 they missed by 270 ps.
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
 export GPL_TIMING_DRIVEN      = 1
-export PLACE_DENSITY          = 0.55
+export PLACE_DENSITY          = 0.75
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tiles are sinks of the macro tree, which the builder balances by the
+# insertion delay of their Liberty, so their pins lead the top's registers
+# by the tile's own tree. Clusters of at most 10 flops within 30 um and
+# BUFx16f throughout gave the narrowest spread of register arrivals.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
+                                -buf_list BUFx16f_ASAP7_75t_L -distance_between_buffers 100
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
+
+# Timing is repaired in POST_CTS_TCL, after the SDC has been read again with
+# the tree in place, because the port budgets count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export TOP_FLOW_SDC           = $(TOP_FLOW)/hpg_top_flow.sdc
+
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
 
 # ------------------------------------------------------------------------------
 # Routing

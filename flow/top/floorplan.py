@@ -18,6 +18,7 @@ SRAM_COLUMNS    = 4
 SRAM_ROWS       = 3
 
 COLUMN_CHANNEL  = 5.0
+SRAM_GAP        = 0.096
 FEED_CHANNEL    = 20.0
 EAST_STRIP      = 16.2
 CURVE_CLEARANCE = 30.0
@@ -83,6 +84,12 @@ curve_ram = curve_rams[0]
 tile_master = tiles[0].getMaster()
 sram_master = coord_rams[0].getMaster()
 tile_width, tile_height = um(tile_master.getWidth()), um(tile_master.getHeight())
+
+# Tiles stack at the height rounded up to the M4 pitch, so that the west and
+# east pins of every tile lie on the top's tracks. A tile of a whole number
+# of M4 tracks abuts its neighbours. Any other leaves a gap of less than one
+# track, which the cascade and scan nets cross on M5.
+tile_pitch = snap_up(tile_height, SRAM_Y_GRID)
 sram_width, sram_height = um(sram_master.getWidth()), um(sram_master.getHeight())
 curve_width, curve_height = um(curve_ram.getMaster().getWidth()), um(curve_ram.getMaster().getHeight())
 
@@ -106,9 +113,9 @@ feed_x = snap_up(array_width, site_width)
 # array is taller than the other ten tiles, the north band widens over the
 # stack, otherwise the array ends level with tile 11.
 tile_y = snap_up(SOUTH_BAND, Y_GRID)
-stack_top = tile_y + TILES * tile_height
-array_bottom = snap_up(max(tile_y + 2 * tile_height, stack_top - array_height), SRAM_Y_GRID)
-array_top = snap_up(array_bottom + (SRAM_ROWS - 1) * sram_height, SRAM_Y_GRID) + sram_height
+stack_top = tile_y + TILES * tile_pitch
+array_bottom = snap_up(max(tile_y + 2 * tile_pitch, stack_top - array_height), SRAM_Y_GRID)
+array_top = snap_up(array_bottom + (SRAM_ROWS - 1) * (sram_height + SRAM_GAP), SRAM_Y_GRID) + sram_height
 north_y = max(stack_top, array_top)
 die_height = snap_up(north_y + NORTH_BAND, Y_GRID)
 
@@ -129,22 +136,24 @@ def place(inst, x, y, orient):
 
 # Tiles stack from south to north and abut, so cascade and scan pins meet.
 for index, tile in tiles.items():
-    place(tile, tile_x, tile_y + index * tile_height, "R0")
+    place(tile, tile_x, tile_y + index * tile_pitch, "R0")
 
 # Coordinate RAMs are mirrored so that their pins face east. Each row of
 # four serves four tiles, the lowest tile taking the east column. Rows sit
-# on the M4 pitch, which puts every pin on a track.
+# on the M4 pitch, which puts every pin on a track, and two tracks apart,
+# because the lowest read data pin of an SRAM lies on its south edge and
+# broke the M4 spacing to the SRAM below when the rows abutted.
 for index, ram in coord_rams.items():
     row = index // SRAM_COLUMNS
     column = SRAM_COLUMNS - 1 - index % SRAM_COLUMNS
     x = column * (sram_width + COLUMN_CHANNEL)
-    y = snap_up(array_bottom + row * sram_height, SRAM_Y_GRID)
+    y = snap_up(array_bottom + row * (sram_height + SRAM_GAP), SRAM_Y_GRID)
     place(ram, x, y, "MY")
 
 # The curve RAM hangs under the SRAM array with its pins facing the blend
 # logic, which sits between it and the tile stack.
 curve_x = snap_down(tile_x - CURVE_CLEARANCE - curve_width, X_GRID)
-curve_y = snap_down(array_bottom - curve_height, SRAM_Y_GRID)
+curve_y = snap_down(array_bottom - SRAM_GAP - curve_height, SRAM_Y_GRID)
 place(curve_ram, curve_x, curve_y, "MY")
 
 # ------------------------------------------------------------------------------
@@ -197,7 +206,7 @@ def put(name, layer, x, y):
 
 # East: each tile's drive port level with its own drive pins
 for index in range(TILES):
-    base = tile_y + index * tile_height
+    base = tile_y + index * tile_pitch
     put(f"drive_valid[{index}]", "M4", die_width, base + pin_offset(tile_master, "drive_valid")[1])
     for bit in range(6):
         y = base + pin_offset(tile_master, f"drive_code[{bit}]")[1]
@@ -243,7 +252,7 @@ design.writeDef(os.environ["FLOORPLAN_OUT"])
 
 figures = [
     ("die width", die_width), ("die height", die_height),
-    ("tile", f"{tile_width:.3f} x {tile_height:.3f}"),
+    ("tile", f"{tile_width:.3f} x {tile_height:.3f}"), ("tile pitch", tile_pitch),
     ("tile stack x", tile_x), ("tile stack y", tile_y), ("stack top", stack_top),
     ("SRAM array width", array_width), ("SRAM array bottom", array_bottom),
     ("SRAM array top", array_top), ("north band y", north_y),

@@ -1,6 +1,6 @@
 # ==============================================================================
 # post_global_place.tcl
-# Drive buffers fenced east, register port flops released
+# Drive buffers fenced east, flops released, scan stitched
 # ==============================================================================
 
 source $::env(TOP_FLOW)/east_strip.tcl
@@ -42,3 +42,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+
+# Scan segments of the top
+source $::env(TOP_FLOW)/scan_chains.tcl

@@ -56,7 +56,7 @@ proc sampling_flops {net depth} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match {DFF*} $master]} {
+        if {[string match {DFF*} $master] || [string match {SDF*} $master]} {
             lappend found $inst
         } elseif {$depth > 0} {
             foreach output [$inst getITerms] {

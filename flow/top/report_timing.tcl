@@ -18,7 +18,7 @@ foreach vt {L R SL} {
 }
 read_liberty $lib_dir/fakeram7_2048x39.lib
 read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $::env(TILE_VIEWS)/hpg_tile_${corner}.lib
+read_liberty $::env(TILE_LIB)
 
 read_sdc $::env(TOP_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

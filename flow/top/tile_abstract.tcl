@@ -35,4 +35,5 @@ if {$placed} {
 if {$::env(ABSTRACT_LEF) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 }
-write_timing_model -library_name hpg_tile_${corner} $out_dir/hpg_tile_${corner}.lib
+set suffix [string tolower $corner]
+write_timing_model -library_name hpg_tile_$suffix -cell_name hpg_tile $out_dir/hpg_tile_$suffix.lib
