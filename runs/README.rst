@@ -1,0 +1,24 @@
+===================
+Starogard-HPG runs
+===================
+
+1 Runs
+======
+
+Each run that decided something has a record beside this file, named after
+the run, with its layout picture and the lines of the reports that mattered.
+The table below lists every run. Slacks are in ps at SS for setup and at FF
+for hold, read by the flow at the stage given, or by the sign-off command
+where the stage is sign-off. Area is the standard-cell area in um2 and cells
+are the placed instances without fill.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+2 Sign-off figures
+==================
+
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+level made with ``--record``. The sign-off command compares later runs with
+it.

@@ -1,0 +1,22 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+tile_01_synthesis,tile,synthesis,,,,,,1423,10352,tile_01_synthesis.rst
+tile_02_edge_rails,tile,detailed placement,-10.3,-22.1,-39.2,,,1579,10114,tile_02_edge_rails.rst
+tile_03_placed,tile,detailed placement,-14.7,-32.2,-39.2,,,1586,10166,tile_03_placed.rst
+tile_04_clock_tree,tile,global route,11.4,0,8.0,0,,1788,11790,tile_04_clock_tree.rst
+tile_05_route_rules,tile,detailed route (stopped),,,,0,3,,,tile_05_route_rules.rst
+tile_06_routed,tile,sign-off,6.9,0,-3.1,0,0,1781,11829,tile_06_routed.rst
+tile_07_hold_margin,tile,sign-off,2.5,0,11.9,0,0,1859,12595,tile_07_hold_margin.rst
+tile_08_track_outline,tile,sign-off,19.3,0,6.0,0,0,1853,12528,tile_08_track_outline.rst
+top_01_floorplan,top,floorplan,,,,,,,6859,top_01_floorplan.rst
+top_02_placement,top,detailed placement,-461.0,-13598.2,-13.8,,,1011,8017,top_02_placement.rst
+top_03_register_port,top,detailed placement,-234.6,-3606.0,-14.8,,,1077,8298,top_03_register_port.rst
+top_04_adders,top,detailed placement,-93.5,-93.5,-14.9,,,1160,8918,top_04_adders.rst
+top_05_placed,top,detailed placement,-63.8,-353.0,-14.9,,,1292,9895,top_05_placed.rst
+top_05_placed,top,placement repair,-0.8,-1.7,0.3,,,1299,9963,top_05_placed.rst
+top_06_scan_route,top,detailed placement,-285.0,-8108.4,-9.0,,,,,top_06_scan_route.rst
+top_06_scan_route,top,placement repair,-77.2,-674.0,1.7,,,,,top_06_scan_route.rst
+top_06_scan_route,top,global route,-254.2,-13423.8,-57.8,0,,1684,12137,top_06_scan_route.rst
+top_07_routed_tile,top,detailed placement,-60.6,-456.0,-10.6,,,,,top_07_routed_tile.rst
+top_07_routed_tile,top,placement repair,-47.3,-352.4,0.3,,,,,top_07_routed_tile.rst
+top_07_routed_tile,top,global route,-88.2,-312.7,10.0,0,,1832,13162,top_07_routed_tile.rst
+top_07_routed_tile,top,detailed route (stopped),,,,0,9,,,top_07_routed_tile.rst
