@@ -208,28 +208,28 @@ the tool would put them on the tiles' macro tree. Afterwards each SRAM gets a
 brings the SRAM closest to the mean register arrival at SS.
 
 The table gives the tree of run 07 as ``make top-clock`` measured it on the
-database after global routing, with clock wires estimated on M5 and without
-the OCV derates. Top registers include the SRAM clock pins. The tile's
-registers are its clock pin's arrival plus the insertion range of the tile
-view (89 to 193 ps at SS, 57 to 118 ps at FF).
+routed database with the flow's parasitics, without the OCV derates. Top
+registers include the SRAM clock pins. The tile's registers are its clock
+pin's arrival plus the insertion range of the tile view (89 to 193 ps at SS,
+57 to 118 ps at FF).
 
 =============================================  ===========  ===========  ===========
 Figure                                         SS (ps)      FF (ps)      Limit (ps)
 =============================================  ===========  ===========  ===========
-Top registers, earliest to latest              455 to 743   333 to 598
-Top registers, mean                            557          417
-Tile clock pins                                328 to 342   236 to 250
-Tile registers                                 417 to 535   293 to 368
-Root to any register                           743          598          595
-Skew across the hierarchy                      326          305          100
-Clock pins of neighbouring tiles               13.8         13.8         20
+Top registers, earliest to latest              380 to 722   279 to 568
+Top registers, mean                            517          393
+Tile clock pins                                268 to 292   194 to 212
+Tile registers                                 357 to 485   251 to 330
+Root to any register                           722          568          595
+Skew across the hierarchy                      365          317          100
+Clock pins of neighbouring tiles               14.9         14.9         20
 =============================================  ===========  ===========  ===========
 
-The tree misses two of the three limits. The flow's tree reaches the sink
-region through about 180 ps of buffered wire from the west pin and then
-balances every register to the farthest, at the north edge, so the top's
-registers lie 200 ps after the tile pins. The tile's own registers spread
-over 104 ps at SS, which by itself exceeds the 100 ps across the hierarchy.
+The tree misses the skew limit at both corners and the latency limit at SS.
+The flow's tree reaches the sink region through about 180 ps of buffered
+wire from the west pin and then balances every register to the farthest, at
+the north edge, so the top's registers lie about 230 ps after the tile pins.
+The tile's own registers spread over 104 ps at SS, which by itself exceeds the 100 ps across the hierarchy.
 
 The check ``make top-clock`` reads the final database with its parasitics at
 SS and at FF, without the OCV derates. It takes the latency of every top
@@ -303,17 +303,15 @@ Port                   Clock     Delay (ps)     Inside the top (ps)
 ``reg_*`` inputs       cfg_clk   5,000          10,000 - 5,000 - 27 = 4,973
 ``reg_ack``,           cfg_clk   5,000          4,973
 ``reg_rdata``
-``scan_in[7:0]``        clk       300 (func),    562 (func), 6,973 (shift)
-                                 3,000 (shift)
-``scan_out[7:0]``      clk       0 (func),      862 (func), 6,973 (shift)
-                                 3,000 (shift)
+``scan_in[7:0]``,      clk       300 (func),    562 (func), 6,973 (shift)
+``scan_out[7:0]``                3,000 (shift)
 ``scan_in[8]``,        cfg_clk   3,000          6,973
 ``scan_out[8]``
 =====================  ========  =============  ======================================
 
 The scan outputs of chains 0 to 7 leave tile 11 through lockup latches that
-open on the falling edge, so in functional mode, where nothing samples them,
-they are held only to settle within the cycle.
+open on the falling edge, so in functional mode they miss their 300 ps by
+about 20 ps after routing, although nothing samples them there.
 
 Minimum delays are 0 ps. Every input, the clocks included, is driven by a
 ``BUFx4_ASAP7_75t_R``. The drive outputs carry 4 fF, the input of a

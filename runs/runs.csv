@@ -20,3 +20,4 @@ top_07_routed_tile,top,detailed placement,-60.6,-456.0,-10.6,,,,,top_07_routed_t
 top_07_routed_tile,top,placement repair,-47.3,-352.4,0.3,,,,,top_07_routed_tile.rst
 top_07_routed_tile,top,global route,-88.2,-312.7,10.0,0,,1832,13162,top_07_routed_tile.rst
 top_07_routed_tile,top,detailed route (stopped),,,,0,9,,,top_07_routed_tile.rst
+top_07_routed_tile,top,sign-off (partial),-173.1,-18420.0,-79.9,,12,1832,13162,top_07_routed_tile.rst

@@ -57,6 +57,9 @@ Own cell area at global route            1,684 um2       1,832 um2
 Root to any register, SS / FF            not measured    743 / 598 ps
 Skew across the hierarchy, SS / FF       not measured    326 / 305 ps
 Neighbouring tile clock pins, SS / FF    not measured    13.8 / 13.8 ps
+Same three after detailed routing        not measured    722 / 568 ps,
+                                                         365 / 317 ps,
+                                                         14.9 / 14.9 ps
 =======================================  ==============  ==============
 
 The worst setup endpoints at global route were the eight ``scan_out`` ports
@@ -69,10 +72,9 @@ the falling edge::
     -300.0 1091.0   output external delay
                             -116.4   slack (VIOLATED)
 
-Nothing samples these ports in functional mode, so their budget there is
-now 0 ps, which leaves them settled within the cycle. The sign-off
-configuration and the functional constraints were changed together, after
-this run had been repaired against the old budget.
+Nothing samples these ports in functional mode, but a budget of 0 ps there
+is refused by the sign-off command's constraint check, so they keep 300 ps
+and stand as a miss.
 
 Detailed routing of the first attempt went from 4,001 markers to 9 in four
 passes and then stayed at 9 through pass 21::
@@ -85,19 +87,47 @@ passes and then stayed at 9 through pass 21::
 All nine are the lowest read data pin of an SRAM against the SRAM that abuts
 it from the south, in both rows of the array and at the curve SRAM. That
 route was stopped, and the database was routed again with three passes to
-reach a GDS. The floorplan script now leaves 0.104 um between the rows,
-which takes the nine places away, but no run has been built with it yet.
+reach a GDS, which kept 12 markers. The floorplan script now leaves
+0.104 um between the rows, which takes the nine places away, but no run has
+been built with it yet.
+
+The sign-off command judged the routed database in part (timing, placement,
+macros, grid, structure, crossings). With its own extraction, setup at SS
+fell to -173 ps on the shared SRAM address, whose three-pass route is longer
+than the global route had it::
+
+    fail setup/func/SS: -0.17307 ns (at least 0), u_sequencer.ram_addr[8]$_DFF_P_/QN
+         to g_coord[9].u_coord_ram.u_sram/addr_in[8]; 382 of 5367 endpoints miss
+    fail hold/func/FF: -0.079942 ns (at least 0), u_regs.decoded$_SDFF_PN0_/QN
+         to u_blend.lower_tag[2]$_DFFE_PP_/SI; 373 of 5365 endpoints miss
+    fail port_skew/func/SS/clk: 0.13053 ns (at most 0.04445)
+
+The table lists the verdicts of that partial run.
+
+=============================  ========  ============================================
+Check                          Verdict   Figure
+=============================  ========  ============================================
+placement, macros, grid        pass
+crossings, corners             pass
+sdc, constrained, exceptions   pass
+slack                          fail      setup -173 ps SS, hold -80 ps FF, shift-mode
+                                         setup -211 ps from ``cfg_rst_n``
+clocks                         fail      port registers 130 ps from the mean, cfg_clk
+                                         tree slew 290 ps at TT
+electrical                     fail      36 pins over the 320 ps slew limit at SS
+parasitics                     fail      891 nets between abutted tiles unextracted
+structure                      fail      two stale [[allow]] rows (now removed)
+routing                        open      12 markers
+levels                         open      the tile's own run failed
+=============================  ========  ============================================
 
 4 Not run
 =========
 
-No whole sign-off run of the top was made on this database. DRC, LVS, IR
-and the flat and hierarchy clock checks were not run on it, and the second
-detailed route with three passes had not ended when this record was written.
-The clock figures above miss the targets by far: the flow's tree balances
-every top register to the north edge, 200 ps after the tile clock pins, so
-root to register is 743 ps at SS against 595 ps and the spread across the
-hierarchy 326 ps against 100 ps. The scan outputs keep their 300 ps budget in
-functional mode, which the repaired database misses by about 116 ps, because
-an output budget of 0 ps is refused by the sign-off command's constraint
-check. Each of these stands in ``signoff/pending``.
+DRC, LVS, power, drop and the function checks of the sign-off command were
+not run on this database. The flow's own drop analysis reported 13.9% on
+VDD and 14.9% on VSS against 1.5%, worst in the feed channel south of the
+SRAM array, and was not investigated. The clock tree misses the latency
+limit at SS and the skew across the hierarchy at both corners, as the table
+above gives. Every figure that rests on the SRAM models is an estimate, and
+each miss stands in ``signoff/pending``.

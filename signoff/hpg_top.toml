@@ -270,13 +270,3 @@ reason = "The top's own flops are stitched into the chains after synthesis, ahea
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Each top scan segment ends in a lockup latch on its own clock, so that tile 0 and the scan_out[8] port may be clocked later than the last top flop."
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in[8]"]
-reason = "Chain 8 holds only configuration-domain flops, which are stitched after synthesis, so the port drives nothing in the synthesized netlist."
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out[8]"]
-reason = "Tied low in the RTL until chain 8 is stitched after synthesis."

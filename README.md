@@ -31,11 +31,11 @@ measured figure and the run that gave it.
 | Refresh of 2,048 elements | at most 2,112 cycles | 2,060 cycles | bench `workload` | met |
 | Cascade in-to-out latency | at most 3 cycles | 2 cycles, every tile | specification, bench | met |
 | Tile setup at SS, hold at FF, with 5% OCV | slack at least 0 | +19.3 ps, +6.0 ps (sign-off, func and shift) | tile_08_track_outline | met |
-| Top setup at SS, hold at FF | slack at least 0 | -88.2 ps, +10.0 ps at global route; 9 routing markers | top_07_routed_tile | open |
+| Top setup at SS, hold at FF | slack at least 0 | -173 ps, -80 ps with sign-off's extraction (-88.2 ps, +10.0 ps at global route); 12 routing markers | top_07_routed_tile | open |
 | Placed timing at SS, both levels | no worse than -44 ps | tile -14.7 ps, top -0.8 ps after placement repair | tile_03_placed, top_05_placed | met |
 | SLVT share | at most 28% of cells | tile 7.6%, top's own cells 10.0% | tile_08_track_outline, top_07_routed_tile | met |
 | Tile clock insertion and skew | at most 350 ps, 80 ps | 183 to 210 ps, 27 ps on the balanced tree at SS; 100 ps over every flop with the early cascade branch | tile_08_track_outline | see note 1 |
-| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 743 ps, 326 ps at SS after global route (clock wires estimated) | top_07_routed_tile | open |
+| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 722 ps, 365 ps at SS on the routed database (no OCV) | top_07_routed_tile | open |
 | Static IR drop | 2% a rail, 0.5% in the tile | tile 1.13% (vectorless estimate, not sign-off) | tile_08_track_outline | open |
 | Tile models against flat timing | within 10 ps at every tile port | not measured on a routed top | | open |
 | Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,528 placed | tile_01_synthesis, tile_08_track_outline | met |
