@@ -99,12 +99,11 @@ set_output_delay {*}$config -min 0    [get_ports {scan_out[8]}]
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through two-stage
-# synchronizers. Their arrival is bounded to 889 ps, one functional compute
-# period, so that every synchronizer of a domain enters reset in the same
-# cycle. Removal is not timed, because the second stage absorbs a release
-# near the edge.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# With test_mode high the reset synchronizers pass both resets straight to
+# the synchronous reset logic of every flop, where they arrive as data at the
+# 10 ns test clocks. The tester changes them only between shift and capture
+# sequences, so their arrival is bounded to half the test period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # ------------------------------------------------------------------------------

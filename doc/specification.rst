@@ -375,9 +375,12 @@ the curve at temperature point ``t``. A 32-bit segment record is
 ``{7'b0, slope[12:0], base[11:0]}``. With 16 segments, words ``16*t + 8`` to
 ``16*t + 15`` are not used.
 
-The sequencer drives the address, write enable and write data of all twelve
-coordinate SRAMs from one register stage beside the SRAM array, and keeps an
-enable for each. The read data of SRAM ``k`` goes straight to the ``elem_*``
+The sequencer drives the coordinate SRAMs from one register stage beside the
+SRAM array. It keeps an enable for each SRAM, and an address, a write enable
+and a write data register for each row of four SRAMs, because one register
+cannot reach all three rows of the array within a cycle. A row's copy loads
+the address on every sweep cycle and on accesses to its own SRAMs, and the
+write data only on writes to them. The read data of SRAM ``k`` goes straight to the ``elem_*``
 pins of tile ``k``, and ``elem_valid`` and ``elem_first`` are registered to
 arrive with it.
 

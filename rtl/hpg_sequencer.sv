@@ -34,9 +34,9 @@ module hpg_sequencer (
   output logic                   first_passed,
 
   output logic [11:0]            ram_ce,
-  output logic                   ram_we,
-  output logic [10:0]            ram_addr,
-  output logic [38:0]            ram_wdata,
+  output logic [2:0]             ram_we,
+  output logic [2:0][10:0]       ram_addr,
+  output logic [2:0][38:0]       ram_wdata,
   input  logic [11:0][38:0]      ram_rdata,
 
   output logic                   elem_valid,
@@ -183,9 +183,13 @@ module hpg_sequencer (
     end
   end
 
+  // Each row copy loads only the words written to its own SRAMs, which also
+  // keeps synthesis from merging the copies.
   always_ff @(posedge clk) begin
-    if (coord_grant && coord_write) begin
-      ram_wdata <= coord_wdata;
+    for (int row = 0; row < RAM_ROWS; row++) begin
+      if (coord_grant && coord_write && |tile_decode[row * RAM_COLUMNS +: RAM_COLUMNS]) begin
+        ram_wdata[row] <= coord_wdata;
+      end
     end
   end
 
@@ -230,7 +234,9 @@ module hpg_sequencer (
   // ---------------------------------------------------------------------------
 
   // The slot crosses to the SRAM array in one register stage, and only wire
-  // follows it to the SRAM pins. Enables are kept per SRAM.
+  // follows it to the SRAM pins. Enables are kept per SRAM, and address,
+  // write enable and write data per row of four SRAMs, because one copy
+  // cannot reach all three rows of the 500 um array in a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_ce      <= '0;
@@ -244,8 +250,12 @@ module hpg_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    ram_we   <= slot_write;
-    ram_addr <= slot_addr;
+    for (int row = 0; row < RAM_ROWS; row++) begin
+      ram_we[row] <= slot_write && |slot_select[row * RAM_COLUMNS +: RAM_COLUMNS];
+      if (slot_sweep || |slot_select[row * RAM_COLUMNS +: RAM_COLUMNS]) begin
+        ram_addr[row] <= slot_addr;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -262,7 +272,7 @@ module hpg_sequencer (
     end else begin
       elem_valid <= stage_sweep;
       elem_first <= stage_first;
-      port_read  <= (stage_sweep || ram_we) ? '0 : ram_ce;
+      port_read  <= (stage_sweep || |ram_we) ? '0 : ram_ce;
     end
   end
 

@@ -96,9 +96,9 @@ module hpg_top #(
   logic [63:0]            curve_read_data;
 
   logic [TILES-1:0]       coord_ce;
-  logic                   coord_we;
-  logic [10:0]            coord_addr;
-  logic [38:0]            coord_ram_wdata;
+  logic [2:0]             coord_we;
+  logic [2:0][10:0]       coord_addr;
+  logic [2:0][38:0]       coord_ram_wdata;
   logic [TILES-1:0][38:0] coord_rdata;
   logic                   elem_valid;
   logic                   elem_first;
@@ -269,9 +269,9 @@ module hpg_top #(
     hpg_coord_ram u_coord_ram (
       .clk   (clk),
       .ce    (coord_ce[k]),
-      .we    (coord_we),
-      .addr  (coord_addr),
-      .wdata (coord_ram_wdata),
+      .we    (coord_we[k / 4]),
+      .addr  (coord_addr[k / 4]),
+      .wdata (coord_ram_wdata[k / 4]),
       .rdata (coord_rdata[k])
     );
   end

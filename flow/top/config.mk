@@ -100,6 +100,10 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
 export GPL_TIMING_DRIVEN      = 1
 export PLACE_DENSITY          = 0.75
 
+# Detailed routing lengthened long feed-channel nets past the 320 ps slew
+# limit that repair had just met, so repair keeps a fifth in hand.
+export SLEW_MARGIN            = 20
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
