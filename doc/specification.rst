@@ -382,7 +382,7 @@ cannot reach all three rows of the array within a cycle. A row's copy loads
 the address on every sweep cycle and on accesses to its own SRAMs, and the
 write data only on writes to them. The read data of SRAM ``k`` goes straight to the ``elem_*``
 pins of tile ``k``, and ``elem_valid`` and ``elem_first`` are registered to
-arrive with it.
+arrive with it, in a copy for each tile.
 
 5.3 Reset pipeline
 ------------------

@@ -39,8 +39,8 @@ module hpg_sequencer (
   output logic [2:0][38:0]       ram_wdata,
   input  logic [11:0][38:0]      ram_rdata,
 
-  output logic                   elem_valid,
-  output logic                   elem_first
+  output logic [11:0]            elem_valid,
+  output logic [11:0]            elem_first
 );
 
   localparam int TILES = 12;
@@ -263,16 +263,27 @@ module hpg_sequencer (
   // ---------------------------------------------------------------------------
 
   // Aligned with the read data, which leaves the SRAM one cycle after its
-  // enable and goes to every tile without a register.
+  // enable and goes to every tile without a register. Each tile has its own
+  // copy beside its pins, because one register cannot drive the 466 um stack
+  // with a sharp edge. The copies are kept apart in synthesis.
+  for (genvar k = 0; k < TILES; k++) begin : g_elem
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        elem_valid[k] <= 1'b0;
+        elem_first[k] <= 1'b0;
+      end else begin
+        elem_valid[k] <= stage_sweep;
+        elem_first[k] <= stage_first;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      elem_valid <= 1'b0;
-      elem_first <= 1'b0;
-      port_read  <= '0;
+      port_read <= '0;
     end else begin
-      elem_valid <= stage_sweep;
-      elem_first <= stage_first;
-      port_read  <= (stage_sweep || |ram_we) ? '0 : ram_ce;
+      port_read <= (stage_sweep || |ram_we) ? '0 : ram_ce;
     end
   end
 

@@ -100,8 +100,8 @@ module hpg_top #(
   logic [2:0][10:0]       coord_addr;
   logic [2:0][38:0]       coord_ram_wdata;
   logic [TILES-1:0][38:0] coord_rdata;
-  logic                   elem_valid;
-  logic                   elem_first;
+  logic [TILES-1:0]       elem_valid;
+  logic [TILES-1:0]       elem_first;
 
   logic                   curve_ce;
   logic                   curve_we;
@@ -353,8 +353,8 @@ module hpg_top #(
       .elem_x         (coord_rdata[k][12:0]),
       .elem_y         (coord_rdata[k][25:13]),
       .elem_r         (coord_rdata[k][38:26]),
-      .elem_valid     (elem_valid),
-      .elem_first     (elem_first),
+      .elem_valid     (elem_valid[k]),
+      .elem_first     (elem_first[k]),
       .scan_en        (scan_en),
       .casc_in_valid  (casc_valid[k]),
       .casc_in_data   (casc_data[k]),
