@@ -87,7 +87,10 @@ set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 
 set_input_delay  {*}$compute -max 300 $compute_scan_in
 set_input_delay  {*}$compute -min 0   $compute_scan_in
-set_output_delay {*}$compute -max 300 $compute_scan_out
+# Chains 0 to 7 leave tile 11 from lockup latches that open on the falling
+# edge, so the output budget is kept at 100 ps. Nothing samples these ports
+# in functional mode.
+set_output_delay {*}$compute -max 100 $compute_scan_out
 set_output_delay {*}$compute -min 0   $compute_scan_out
 
 set_input_delay  {*}$config -max 3000 [get_ports {scan_in[8]}]

@@ -213,30 +213,46 @@ without the fault. Both baselines fail as well, so these two runs do not yet
 show the faults alone. The clock and flat faults cannot run on the default
 inputs until the routed top exists.
 
-6 Testbench, coverage and mutants
+7 Testbench, coverage and mutants
 =================================
 
 The self-checking testbench (``tb/hpg_top_tb.sv``) is written from the
 specification and compares every drive code of every tile with cases that
 the reference model generates. Its seven runs are listed below with their
-times in the sign-off run of both levels' function checks.
+times in the sign-off function checks of the tile and of the top.
 
-=============  ======  ==================================================================
-Run            s       Checks
-=============  ======  ==================================================================
-smoke          1.0     short refreshes, a commit and an update, STATUS
-workload       14.8    every coordinate word loaded, back-to-back full refreshes with a
-                       commit and an update between them, ``FIGURE refresh_cycles``
-resets         2.2     both resets at minimum length from a random start, each alone in
-                       mid-traffic and swept across a transfer, first access after each
-races          2.5     a commit and an update at every cycle offset around a trigger
-banks          1.2     held updates, commits and updates under full-rate triggers,
-                       the saturated residual case
-startup        0.9     triggers in the first cycles after reset, one- and two-element
-                       refreshes, changes under full-rate short refreshes
-access         0.9     register map, every bit of one coordinate and one curve word,
-                       accesses under back-to-back refreshes
-=============  ======  ==================================================================
+=============  ======  ======  ==========================================================
+Run            Tile s  Top s   Checks
+=============  ======  ======  ==========================================================
+smoke          0.7     1.1     short refreshes, a commit and an update, STATUS
+workload       49.5    72.7    every coordinate word loaded at speed, back-to-back full
+                               refreshes with a commit and an update between them,
+                               ``FIGURE refresh_cycles``
+resets         2.4     2.7     both resets at minimum length from a random start, each
+                               alone in mid-traffic and swept across a transfer, first
+                               access after each
+races          1.6     2.0     a commit and an update at every cycle offset around a
+                               trigger
+banks          0.9     1.3     held updates, commits and updates under full-rate
+                               triggers, the saturated residual case
+startup        0.6     1.0     triggers in the first cycles after reset, one- and
+                               two-element refreshes, changes under full-rate short
+                               refreshes
+access         0.8     1.3     register map, every bit of one coordinate and one curve
+                               word, accesses under back-to-back refreshes
+=============  ======  ======  ==========================================================
+
+The workload is also the power workload of both levels, and sign-off reads
+the period of ``clk`` over the run, not only in the power window. The run
+therefore keeps ``clk`` at 889 ps from reset to the end, and fails if the
+mean period over the run is more than 1% longer. The power window lies between ``FIGURE active_start_ns``
+and ``FIGURE active_end_ns`` and holds the two refreshes, 3,654 ns in all.
+Loading the 24,576 coordinates through the register port takes 2.27 ms of
+simulated time before the window, about 2.55 million ``clk`` cycles. This
+load is most of the run time, and on the tile's final netlist one run of the
+workload takes about 25 minutes. The other runs load registers with ``clk``
+at the 10 ns period of ``cfg_clk``, since every clock edge costs about the
+same in simulation whatever the design does.
 
 Both levels reach 100% of lines and branches. At the tile all 30 general and
 20 control mutants are caught. At the top 28 of 30 and 19 of 20 are caught.

@@ -25,14 +25,14 @@ CHECK_TILE_NETLIST ?= $(CHECK_TILE_RESULTS)/6_final.v
 CHECK_TILE_SPEF    ?= $(CHECK_TILE_RESULTS)/6_final.spef
 CHECK_TOP_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v
 CHECK_TOP_SPEF     ?= $(CHECK_TOP_RESULTS)/6_final.spef
-CHECK_TILE_LIBS    ?= build/top/tile_abstract
+CHECK_TILE_LIBS    ?= $(TOP_TILE_VIEWS)
 CHECK_TILE_REPORT  ?= build/signoff/hpg_tile/report.json
 CHECK_TOP_REPORT   ?= build/signoff/hpg_top/report.json
 
 check_need = test -f $(1) || { echo "FAIL  cannot run: $(1) is missing"; exit 2; }
 
 .PHONY: checks checks-faults checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top
-.PHONY: checks-vt-tile checks-vt-top checks-hier-sessions checks-clock checks-flat checks-ir
+.PHONY: checks-vt-tile checks-vt-top checks-hier-sessions checks-clock checks-flat checks-cascade checks-ir
 
 # ==============================================================================
 # Simulation models
@@ -142,6 +142,9 @@ checks-clock: checks-hier-sessions ## Checks: clock insertion and skew across th
 checks-flat: checks-hier-sessions ## Checks: flat timing, and tile model slack against flat at every tile port
 	$(PYTHON) scripts/model_compare.py $(CHECK_RUNS) $(foreach corner,$(CHECK_CORNERS),--worst $(CHECK_HIER)/flat_shift_$(corner))
 
+checks-cascade: checks-hier-sessions ## Checks: flat hold across every cascade hop
+	$(PYTHON) scripts/cascade_hold.py $(foreach corner,$(CHECK_CORNERS),--run $(corner) $(CHECK_HIER)/flat_func_$(corner))
+
 # ==============================================================================
 # Static IR drop
 # ==============================================================================
@@ -154,9 +157,14 @@ checks-ir: ## Checks: tile and top static IR drop added per rail
 # ==============================================================================
 
 CHECK_TARGETS := checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top \
-	checks-vt-tile checks-vt-top checks-clock checks-flat checks-ir
+	checks-vt-tile checks-vt-top checks-clock checks-flat checks-cascade checks-ir
 
+# A dry run (make -n) lists the commands of every check instead of a summary
+# of checks that did not run.
 checks: ## Checks: every project check, with a summary
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+	$(MAKE) --no-print-directory $(CHECK_TARGETS)
+else
 	@mkdir -p $(CHECK_WORK)/logs
 	@failed=0; \
 	for target in $(CHECK_TARGETS); do \
@@ -168,6 +176,7 @@ checks: ## Checks: every project check, with a summary
 		printf '%-22s %-5s %s\n' $$target $$verdict "$$(echo "$$line" | cut -c7-)"; \
 	done; \
 	exit $$failed
+endif
 
 # ==============================================================================
 # Faults
@@ -175,9 +184,11 @@ checks: ## Checks: every project check, with a summary
 
 # Each check runs once on its bad input and must report a miss (exit status 1).
 # A check that cannot run there (status 2) has not shown that it fails, so the
-# target fails too, and so does a crash. The clock fault must show at the late tile's pin, and the
-# model fault is judged on the port comparison alone, so that a miss of the
-# design itself does not stand in for them.
+# target fails too, and so does a crash. The clock fault must show at the
+# late tile's pin, and the cascade fault, on the same session, at the hop into
+# that tile. The model fault moves the setup check of elem_y[0], and the
+# setup slacks of the elem_y ports must agree with flat timing without it,
+# so that a miss of the design itself does not stand in for these faults.
 checks-faults: $(CHECK_MODELS)/asap7_cells.v ## Checks: each check fails on its deliberately bad input
 	@rm -rf $(CHECK_FAULTS)
 	@mkdir -p $(CHECK_FAULTS)/hier
@@ -217,14 +228,33 @@ checks-faults: $(CHECK_MODELS)/asap7_cells.v ## Checks: each check fails on its 
 		[ $$status -eq 1 ] || exit $$status; \
 		grep -q "^FAIL.*neighbouring" $(CHECK_FAULTS)/clock_verdict.txt || { echo "FAIL  not at the late tile"; exit 3; }; \
 		exit 1'; \
-	fault flat sh -c '$(PYTHON) tests/cases/checks/shift_model_arc.py $(CHECK_TILE_LIBS)/hpg_tile_ss.lib $(CHECK_FAULTS)/hpg_tile_ss.lib || exit 2; \
-		CHECK_VIEW=model CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/hpg_top_func.sdc \
-			TILE_LIB=$(CHECK_FAULTS)/hpg_tile_ss.lib CHECK_OUT=$(CHECK_FAULTS)/hier/model_arc \
-			$(CHECK_SESSION) > $(CHECK_FAULTS)/hier/model_arc.log 2>&1 || { grep -h "^FAIL" $(CHECK_FAULTS)/hier/model_arc.log; exit 2; }; \
+	fault cascade sh -c 'test -f $(CHECK_FAULTS)/hier/flat_clock/cascade_hold.tsv || \
+			{ echo "FAIL  cannot run: the late clock session wrote no cascade_hold.tsv"; exit 2; }; \
+		$(PYTHON) scripts/cascade_hold.py --run SS $(CHECK_FAULTS)/hier/flat_clock \
+			> $(CHECK_FAULTS)/cascade_verdict.txt; status=$$?; cat $(CHECK_FAULTS)/cascade_verdict.txt; \
+		[ $$status -eq 1 ] || exit $$status; \
+		grep -q "^FAIL  tile 4 -> tile 5 " $(CHECK_FAULTS)/cascade_verdict.txt || { echo "FAIL  not at the hop into the late tile"; exit 3; }; \
+		exit 1'; \
+	fault flat sh -c '$(PYTHON) tests/cases/checks/shift_model_arc.py $(CHECK_TILE_LIBS)/hpg_tile_ss.lib $(CHECK_FAULTS)/hpg_tile_ss.lib \
+			--pin "elem_y[0]" --setup || exit 2; \
+		for model in base:$(CHECK_TILE_LIBS)/hpg_tile_ss.lib arc:$(CHECK_FAULTS)/hpg_tile_ss.lib; do \
+			CHECK_VIEW=model CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/hpg_top_func.sdc \
+				TILE_LIB=$${model#*:} CHECK_OUT=$(CHECK_FAULTS)/hier/model_$${model%%:*} \
+				$(CHECK_SESSION) > $(CHECK_FAULTS)/hier/model_$${model%%:*}.log 2>&1 \
+				|| { grep -h "^FAIL" $(CHECK_FAULTS)/hier/model_$${model%%:*}.log; exit 2; }; \
+		done; \
 		CHECK_VIEW=flat CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/hpg_top_func.sdc \
-			CHECK_REFERENCE=$(CHECK_FAULTS)/hier/model_arc/reference.tcl CHECK_OUT=$(CHECK_FAULTS)/hier/flat_arc \
+			CHECK_REFERENCE=$(CHECK_FAULTS)/hier/model_base/reference.tcl CHECK_OUT=$(CHECK_FAULTS)/hier/flat_arc \
 			$(CHECK_SESSION) > $(CHECK_FAULTS)/hier/flat_arc.log 2>&1 || { grep -h "^FAIL" $(CHECK_FAULTS)/hier/flat_arc.log; exit 2; }; \
-		$(PYTHON) scripts/model_compare.py --ports-only --run SS $(CHECK_FAULTS)/hier/flat_arc $(CHECK_FAULTS)/hier/model_arc'; \
+		$(PYTHON) scripts/model_compare.py --ports-only --ports "elem_y*" --check setup \
+			--run SS $(CHECK_FAULTS)/hier/flat_arc $(CHECK_FAULTS)/hier/model_base > $(CHECK_FAULTS)/flat_baseline.txt \
+			|| { cat $(CHECK_FAULTS)/flat_baseline.txt; echo "FAIL  the elem_y setup slacks differ without the fault"; exit 3; }; \
+		$(PYTHON) scripts/model_compare.py --ports-only --ports "elem_y*" --check setup \
+			--run SS $(CHECK_FAULTS)/hier/flat_arc $(CHECK_FAULTS)/hier/model_arc > $(CHECK_FAULTS)/flat_verdict.txt; \
+		status=$$?; cat $(CHECK_FAULTS)/flat_verdict.txt; \
+		[ $$status -eq 1 ] || exit $$status; \
+		grep -q "^FAIL  SS  .*/elem_y\[0\] " $(CHECK_FAULTS)/flat_verdict.txt || { echo "FAIL  not at elem_y[0]"; exit 3; }; \
+		exit 1'; \
 	fault ir $(PYTHON) scripts/ir_budget.py --report tile tests/cases/checks/ir_over/hpg_tile.json \
 		--report top tests/cases/checks/ir_over/hpg_top.json; \
 	echo "checks-faults: $$shown of $$total checks failed on their bad inputs"; \

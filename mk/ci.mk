@@ -3,15 +3,17 @@
 # Continuous-integration entry points
 # ==============================================================================
 
-CI_JOBS    ?= 6
+CI_JOBS    ?= 5
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-proofs ci-function ci-flow signoff-tile-function signoff-top-function
 
-# Three independent groups share the machine: proofs on 2 threads, sign-off
-# function checks on 6 and the flows on 6.
+# Four independent groups share the machine: proofs on 2 threads, the
+# sign-off function checks of each level on 5 and the flows on 6. The
+# workload's mutant runs take most of the time, so the two levels go side by
+# side.
 ci: ## the test command: every CI group, side by side
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-proofs ci-function ci-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-proofs signoff-tile-function signoff-top-function ci-flow
 	@echo "CI PASS"
 
 ci-proofs: ## model self-tests and register-port proofs with their fault runs

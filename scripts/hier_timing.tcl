@@ -182,31 +182,84 @@ proc worst {pins property} {
   return $value
 }
 
-set handle [open $out/port_slack.tsv w]
-puts $handle "tile\tport\tdirection\tsetup\thold"
-foreach tile $tile_names {
-  foreach pin [get_pins -of_objects $tile_cell($tile)] {
-    set port [string range [get_full_name $pin] [string length $tile/] end]
-    set direction [get_property $pin direction]
-    if {$port eq "clk" || $direction ni {input output}} continue
-    set leaves [leaf_pins $tile $port $direction]
-    if {![llength $leaves]} {
-      puts $handle "$tile\t$port\t$direction\tMISSING\tMISSING"
-      continue
+proc write_port_slack {path} {
+  global tile_names tile_cell
+  set handle [open $path w]
+  puts $handle "tile\tport\tdirection\tsetup\thold"
+  foreach tile $tile_names {
+    foreach pin [get_pins -of_objects $tile_cell($tile)] {
+      set port [string range [get_full_name $pin] [string length $tile/] end]
+      set direction [get_property $pin direction]
+      if {$port eq "clk" || $direction ni {input output}} continue
+      set leaves [leaf_pins $tile $port $direction]
+      if {![llength $leaves]} {
+        puts $handle "$tile\t$port\t$direction\tMISSING\tMISSING"
+        continue
+      }
+      puts $handle "$tile\t$port\t$direction\t[worst $leaves slack_max]\t[worst $leaves slack_min]"
     }
-    puts $handle "$tile\t$port\t$direction\t[worst $leaves slack_max]\t[worst $leaves slack_min]"
   }
+  close $handle
 }
-close $handle
+
+write_port_slack $out/port_slack.tsv
 
 # ------------------------------------------------------------------------------
-# Clock arrivals without derates
+# Hold across the cascade hops
+# ------------------------------------------------------------------------------
+
+# Each hop is judged at the capture side: the loads of a tile's casc_in pins,
+# or for the return to the top the driver of tile 11's casc_out pins, whose
+# paths all end in the top's controller.
+if {$view eq "flat"} {
+  set hops {}
+  lappend hops [list top [lindex $tile_names 0] input casc_in]
+  foreach source [lrange $tile_names 0 end-1] sink [lrange $tile_names 1 end] {
+    lappend hops [list $source $sink input casc_in]
+  }
+  lappend hops [list [lindex $tile_names end] top output casc_out]
+
+  set handle [open $out/cascade_hold.tsv w]
+  puts $handle "source\tsink\tport\thold"
+  foreach hop $hops {
+    lassign $hop source sink direction prefix
+    set tile [expr {$direction eq "input" ? $sink : $source}]
+    set hop_pins {}
+    foreach pin [get_pins -of_objects $tile_cell($tile)] {
+      set port [string range [get_full_name $pin] [string length $tile/] end]
+      if {![string match ${prefix}_* $port]} continue
+      set leaves [leaf_pins $tile $port $direction]
+      if {![llength $leaves]} {
+        puts $handle "$source\t$sink\t$port\tMISSING"
+        continue
+      }
+      puts $handle "$source\t$sink\t$port\t[worst $leaves slack_min]"
+      lappend hop_pins {*}$leaves
+    }
+    puts "cascade hop $source -> $sink, worst hold path"
+    if {[llength $hop_pins]} {
+      report_checks -path_delay min -through $hop_pins -digits 1
+    }
+  }
+  close $handle
+}
+
+# ------------------------------------------------------------------------------
+# Without derates
 # ------------------------------------------------------------------------------
 
 foreach kind {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $kind
   set_timing_derate -late  1.0 $kind
 }
+foreach sram {fakeram7_2048x39 fakeram_256x64} {
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -late  1.0 -cell_delay [get_lib_cells */$sram]
+}
+
+# The tile model carries no derate inside the tile, so the port slacks are
+# also written without derates, to tell model error from derate.
+write_port_slack $out/port_slack_nominal.tsv
 
 set handle [open $out/tile_clock_pins.tsv w]
 puts $handle "tile\tarrival"

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import fnmatch
 import math
 import pathlib
 import sys
@@ -15,6 +16,8 @@ parser.add_argument("--run", nargs=3, action="append", required=True,
 parser.add_argument("--worst", action="append", default=[], help="further flat session folders, other modes")
 parser.add_argument("--tolerance", type=float, default=10.0)
 parser.add_argument("--ports-only", action="store_true", help="leave out the worst slack of each session")
+parser.add_argument("--ports", default="*", help="compare only the tile ports that match this pattern")
+parser.add_argument("--check", choices=("setup", "hold"), action="append", help="compare only these checks")
 arguments = parser.parse_args()
 
 
@@ -35,6 +38,30 @@ def value(text):
         return float(text)
     except ValueError:
         return math.inf
+
+
+def compare(corner, flat_table, model_table):
+    compared = 0
+    unconstrained = 0
+    differences = []
+    for key in sorted(flat_table):
+        if not fnmatch.fnmatchcase(key[1], arguments.ports):
+            continue
+        for check in arguments.check or ("setup", "hold"):
+            flat_text = flat_table[key][check]
+            model_text = model_table.get(key, {}).get(check, "MISSING")
+            if "MISSING" in (flat_text, model_text):
+                cannot_run(f"{corner}: no leaf pin for {key[0]}/{key[1]}")
+            flat_slack = value(flat_text)
+            model_slack = value(model_text)
+            if math.isinf(flat_slack) and math.isinf(model_slack):
+                unconstrained += 1
+                continue
+            compared += 1
+            difference = model_slack - flat_slack
+            differences.append((abs(difference) if math.isfinite(difference) else math.inf,
+                                key, check, model_slack, flat_slack))
+    return differences, compared, unconstrained
 
 
 failed = False
@@ -72,30 +99,15 @@ for corner, flat, model in arguments.run:
     if len(flat_table) < 12 * 200:
         cannot_run(f"{corner}: only {len(flat_table)} tile ports listed")
 
-    compared = 0
-    unconstrained = 0
-    differences = []
-    for key in sorted(flat_table):
-        for check in ("setup", "hold"):
-            flat_text = flat_table[key][check]
-            model_text = model_table[key][check]
-            if "MISSING" in (flat_text, model_text):
-                cannot_run(f"{corner}: no leaf pin for {key[0]}/{key[1]}")
-            flat_slack = value(flat_text)
-            model_slack = value(model_text)
-            if math.isinf(flat_slack) and math.isinf(model_slack):
-                unconstrained += 1
-                continue
-            compared += 1
-            difference = model_slack - flat_slack
-            differences.append((abs(difference) if math.isfinite(difference) else math.inf,
-                                key, check, model_slack, flat_slack))
-
+    differences, compared, unconstrained = compare(corner, flat_table, model_table)
+    if compared == 0:
+        cannot_run(f"{corner}: no tile port matching {arguments.ports} is timed in either view")
     over = [entry for entry in differences if entry[0] > arguments.tolerance]
-    largest = {check: max([entry[0] for entry in differences if entry[2] == check] or [0.0])
-               for check in ("setup", "hold")}
+    checks = arguments.check or ("setup", "hold")
+    largest = ", ".join(f"{max([entry[0] for entry in differences if entry[2] == check] or [0.0]):.1f} ps {check}"
+                        for check in checks)
     print(f"{corner}: {compared} port slacks compared, {unconstrained} unconstrained in both views; "
-          f"largest difference {largest['setup']:.1f} ps setup, {largest['hold']:.1f} ps hold")
+          f"largest difference {largest}")
     for size, (tile, port), check, model_slack, flat_slack in sorted(over, reverse=True)[:15]:
         print(f"FAIL  {corner}  {tile}/{port:18s} {check:5s} model {model_slack:8.1f}  "
               f"flat {flat_slack:8.1f}  difference {size:.1f} ps")
@@ -104,6 +116,18 @@ for corner, flat, model in arguments.run:
         print(f"FAIL  {corner}: {len(over)} port slacks differ by more than {arguments.tolerance:.0f} ps")
     else:
         print(f"pass  {corner}: every tile port within {arguments.tolerance:.0f} ps of flat timing")
+
+    # The same comparison without derates separates the model's own error
+    # from the derate, which the model does not apply inside the tile.
+    flat_nominal = pathlib.Path(flat) / "port_slack_nominal.tsv"
+    model_nominal = pathlib.Path(model) / "port_slack_nominal.tsv"
+    if flat_nominal.is_file() and model_nominal.is_file():
+        nominal, _, _ = compare(corner, table(flat_nominal), table(model_nominal))
+        nominal_over = sorted([entry for entry in nominal if entry[0] > arguments.tolerance], reverse=True)
+        ports = sorted({entry[1][1].split("[")[0] for entry in nominal_over})
+        print(f"note  {corner}: without derates {len(nominal_over)} port slacks differ by more than "
+              f"{arguments.tolerance:.0f} ps, largest {max([entry[0] for entry in nominal] or [0.0]):.1f} ps"
+              + (f", on {' '.join(ports)}" if ports else ""))
 
 if failed:
     print("FAIL  flat timing across the hierarchy")

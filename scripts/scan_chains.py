@@ -323,6 +323,15 @@ for chain in range(arguments.chains):
         failed = True
     print(f"chain {chain}  {len(flops):5d} flops  {latches:3d} latches  "
           f"{'inverting' if polarity else 'in phase'}")
+    segments = []
+    for flop in flops:
+        owner = flop.split("/")[0] if "/" in flop else arguments.top
+        if segments and segments[-1][0] == owner:
+            segments[-1][1] += 1
+        else:
+            segments.append([owner, 1])
+    if len(segments) > 1:
+        print("      " + ", ".join(f"{owner} {count}" for owner, count in segments))
     chains.append((len(flops), polarity, flops))
 
 traced = [flop for entry in chains if entry for flop in entry[2]]

@@ -25,8 +25,8 @@ name = "fakeram_256x64"
 # Power
 # ==============================================================================
 
-# The workload loads the coordinates with the compute clock slowed to the
-# configuration clock, and runs at speed between these two figures.
+# The workload loads the coordinates through the register port with the
+# compute clock at speed, and refreshes between these two figures.
 [power]
 workload = "test=workload +period_ns=0.889"
 from_ns  = "active_start_ns"

@@ -139,11 +139,13 @@ module hpg_top_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // Bulk register loads run clk at the period of cfg_clk, in antiphase. Every
+  // Register loads run clk at the period of cfg_clk, in antiphase. Every
   // clock edge costs the same in simulation whatever the design does, and the
   // port crossing works at any clock ratio, so shared edges make the loads
   // several times cheaper. In antiphase each synchronizer samples half a
-  // cycle after the far side changes, which saves about a tenth again.
+  // cycle after the far side changes, which saves about a tenth again. The
+  // workload keeps clk at speed throughout, because power is taken from that
+  // run and its clock must be the signed-off one from start to end.
   task automatic clock_for_loading();
     clock_follows_config = 1'b1;
     idle_cycles(2);
@@ -929,17 +931,16 @@ module hpg_top_tb;
   endtask
 
   // ===========================================================================
-  // workload: every coordinate word, back-to-back full refreshes
+  // workload: every coordinate word at speed, back-to-back full refreshes
   // ===========================================================================
 
   task automatic test_workload();
     logic [31:0] status;
     longint      first_trigger;
+    real         mean_ns;
     start_bench(1'b0);
-    clock_for_loading();
     load_curves(6'((1 << workload_temp[0]) | (1 << workload_temp[1])));
     load_coordinates(WORDS);
-    clock_at_speed();
 
     // Configuration A active, B waiting in the registers
     write_temperatures(workload_temp[0]);
@@ -979,6 +980,11 @@ module hpg_top_tb;
     end
     $display("FIGURE active_end_ns %0d", longint'($realtime));
     check_register(REG_STATUS, 32'h0, ST_ALL, "STATUS after the refreshes");
+
+    // Mean clk period since time zero
+    mean_ns = $realtime / real'(cycle);
+    if (mean_ns > 1.01 * (speed_high_ps + speed_low_ps) / 1000.0)
+      fail($sformatf("clk averages %0.3f ns over the workload, so power would not be taken at speed", mean_ns));
   endtask
 
   // ===========================================================================
@@ -1959,7 +1965,7 @@ module hpg_top_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "workload": watchdog_us = 12000.0;
+      "workload": watchdog_us = 5000.0;
       default:    watchdog_us = 3000.0;
     endcase
     expect_words = (test_name == "workload") ? WORDS : SMALL_WORDS;

@@ -1,6 +1,6 @@
 # ==============================================================================
 # shift_model_arc.py
-# Tile model copy with one output arc made slower
+# Tile model copy with one arc or check made slower
 # ==============================================================================
 
 import argparse
@@ -13,6 +13,7 @@ parser.add_argument("lib")
 parser.add_argument("out")
 parser.add_argument("--pin", default="drive_valid")
 parser.add_argument("--ps", type=float, default=50.0)
+parser.add_argument("--setup", action="store_true", help="shift the setup check of an input, not a delay arc")
 arguments = parser.parse_args()
 
 if not os.path.isfile(arguments.lib):
@@ -39,10 +40,32 @@ def slower(found):
     return found.group(1) + ",".join(f"{value:.5f}" for value in values) + found.group(3)
 
 
-changed, count = re.subn(r'((?:cell_rise|cell_fall)\s*\([^)]*\)\s*{[^}]*?values\(")([^"]*)("\))',
-                         slower, group)
+# A setup check lives in its own timing group, among the hold check and the
+# delay arcs of the same pin.
+tables = r"rise_constraint|fall_constraint" if arguments.setup else r"cell_rise|cell_fall"
+pattern = re.compile(rf'((?:{tables})\s*\([^)]*\)\s*{{[^}}]*?values\(")([^"]*)("\))')
+if arguments.setup:
+    changed = ""
+    count = 0
+    position = 0
+    for timing in re.finditer(r"timing\s*\(\s*\)\s*{", group):
+        depth = 0
+        for close in range(timing.end() - 1, len(group)):
+            depth += {"{": 1, "}": -1}.get(group[close], 0)
+            if depth == 0:
+                break
+        block = group[timing.start():close]
+        if re.search(r"timing_type\s*:\s*setup_rising", block):
+            block, found = pattern.subn(slower, block)
+            count += found
+        changed += group[position:timing.start()] + block
+        position = close
+    changed += group[position:]
+else:
+    changed, count = pattern.subn(slower, group)
 if count == 0:
-    print(f"FAIL  pin {arguments.pin} has no delay table")
+    print(f"FAIL  pin {arguments.pin} has no {'setup' if arguments.setup else 'delay'} table")
     sys.exit(2)
 open(arguments.out, "w").write(text[:start.start()] + changed + text[end:])
-print(f"{count} delay tables of {arguments.pin} made {arguments.ps:.0f} ps slower in {arguments.out}")
+print(f"{count} {'setup' if arguments.setup else 'delay'} tables of {arguments.pin} made "
+      f"{arguments.ps:.0f} ps slower in {arguments.out}")
