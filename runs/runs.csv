@@ -21,3 +21,6 @@ top_07_routed_tile,top,placement repair,-47.3,-352.4,0.3,,,,,top_07_routed_tile.
 top_07_routed_tile,top,global route,-88.2,-312.7,10.0,0,,1832,13162,top_07_routed_tile.rst
 top_07_routed_tile,top,detailed route (stopped),,,,0,9,,,top_07_routed_tile.rst
 top_07_routed_tile,top,sign-off (partial),-173.1,-18420.0,-79.9,,12,1832,13162,top_07_routed_tile.rst
+top_08_row_copies,top,placement repair,-44.5,-320.5,0.3,,,,,top_08_row_copies.rst
+top_08_row_copies,top,global route,-102.9,-781.9,,0,,,,top_08_row_copies.rst
+top_08_row_copies,top,sign-off (partial),-13.6,,-7.2,,0,1837,12853,top_08_row_copies.rst
