@@ -117,12 +117,10 @@ to_ns    = "active_end_ns"
 
 # Bumps sit on the crossings of the M9 and M8 straps of their net, 50 um apart
 # for each net, with VSS 25 um from VDD in x and y. Each bump feeds its M9
-# strap at three points across its 16 um pad. The grid ends each M9 strap at
-# its last M8 crossing, so the bumps of the end rows feed it at the points
-# that lie on the strap.
+# strap at three points across its 16 um pad.
 [power.sources]
 VDD = [
-    ["M9", 36.7, 36.7], ["M9", 36.7, 42.7],
+    ["M9", 36.7, 30.7], ["M9", 36.7, 36.7], ["M9", 36.7, 42.7],
     ["M9", 36.7, 80.7], ["M9", 36.7, 86.7], ["M9", 36.7, 92.7],
     ["M9", 36.7, 130.7], ["M9", 36.7, 136.7], ["M9", 36.7, 142.7],
     ["M9", 36.7, 180.7], ["M9", 36.7, 186.7], ["M9", 36.7, 192.7],
@@ -133,8 +131,8 @@ VDD = [
     ["M9", 36.7, 430.7], ["M9", 36.7, 436.7], ["M9", 36.7, 442.7],
     ["M9", 36.7, 480.7], ["M9", 36.7, 486.7], ["M9", 36.7, 492.7],
     ["M9", 36.7, 530.7], ["M9", 36.7, 536.7], ["M9", 36.7, 542.7],
-    ["M9", 36.7, 580.7], ["M9", 36.7, 586.7],
-    ["M9", 86.7, 36.7], ["M9", 86.7, 42.7],
+    ["M9", 36.7, 580.7], ["M9", 36.7, 586.7], ["M9", 36.7, 592.7],
+    ["M9", 86.7, 30.7], ["M9", 86.7, 36.7], ["M9", 86.7, 42.7],
     ["M9", 86.7, 80.7], ["M9", 86.7, 86.7], ["M9", 86.7, 92.7],
     ["M9", 86.7, 130.7], ["M9", 86.7, 136.7], ["M9", 86.7, 142.7],
     ["M9", 86.7, 180.7], ["M9", 86.7, 186.7], ["M9", 86.7, 192.7],
@@ -145,8 +143,8 @@ VDD = [
     ["M9", 86.7, 430.7], ["M9", 86.7, 436.7], ["M9", 86.7, 442.7],
     ["M9", 86.7, 480.7], ["M9", 86.7, 486.7], ["M9", 86.7, 492.7],
     ["M9", 86.7, 530.7], ["M9", 86.7, 536.7], ["M9", 86.7, 542.7],
-    ["M9", 86.7, 580.7], ["M9", 86.7, 586.7],
-    ["M9", 136.7, 36.7], ["M9", 136.7, 42.7],
+    ["M9", 86.7, 580.7], ["M9", 86.7, 586.7], ["M9", 86.7, 592.7],
+    ["M9", 136.7, 30.7], ["M9", 136.7, 36.7], ["M9", 136.7, 42.7],
     ["M9", 136.7, 80.7], ["M9", 136.7, 86.7], ["M9", 136.7, 92.7],
     ["M9", 136.7, 130.7], ["M9", 136.7, 136.7], ["M9", 136.7, 142.7],
     ["M9", 136.7, 180.7], ["M9", 136.7, 186.7], ["M9", 136.7, 192.7],
@@ -157,8 +155,8 @@ VDD = [
     ["M9", 136.7, 430.7], ["M9", 136.7, 436.7], ["M9", 136.7, 442.7],
     ["M9", 136.7, 480.7], ["M9", 136.7, 486.7], ["M9", 136.7, 492.7],
     ["M9", 136.7, 530.7], ["M9", 136.7, 536.7], ["M9", 136.7, 542.7],
-    ["M9", 136.7, 580.7], ["M9", 136.7, 586.7],
-    ["M9", 186.7, 36.7], ["M9", 186.7, 42.7],
+    ["M9", 136.7, 580.7], ["M9", 136.7, 586.7], ["M9", 136.7, 592.7],
+    ["M9", 186.7, 30.7], ["M9", 186.7, 36.7], ["M9", 186.7, 42.7],
     ["M9", 186.7, 80.7], ["M9", 186.7, 86.7], ["M9", 186.7, 92.7],
     ["M9", 186.7, 130.7], ["M9", 186.7, 136.7], ["M9", 186.7, 142.7],
     ["M9", 186.7, 180.7], ["M9", 186.7, 186.7], ["M9", 186.7, 192.7],
@@ -169,10 +167,10 @@ VDD = [
     ["M9", 186.7, 430.7], ["M9", 186.7, 436.7], ["M9", 186.7, 442.7],
     ["M9", 186.7, 480.7], ["M9", 186.7, 486.7], ["M9", 186.7, 492.7],
     ["M9", 186.7, 530.7], ["M9", 186.7, 536.7], ["M9", 186.7, 542.7],
-    ["M9", 186.7, 580.7], ["M9", 186.7, 586.7]
+    ["M9", 186.7, 580.7], ["M9", 186.7, 586.7], ["M9", 186.7, 592.7]
 ]
 VSS = [
-    ["M9", 11.7, 11.7], ["M9", 11.7, 17.7],
+    ["M9", 11.7, 5.7], ["M9", 11.7, 11.7], ["M9", 11.7, 17.7],
     ["M9", 11.7, 55.7], ["M9", 11.7, 61.7], ["M9", 11.7, 67.7],
     ["M9", 11.7, 105.7], ["M9", 11.7, 111.7], ["M9", 11.7, 117.7],
     ["M9", 11.7, 155.7], ["M9", 11.7, 161.7], ["M9", 11.7, 167.7],
@@ -183,8 +181,8 @@ VSS = [
     ["M9", 11.7, 405.7], ["M9", 11.7, 411.7], ["M9", 11.7, 417.7],
     ["M9", 11.7, 455.7], ["M9", 11.7, 461.7], ["M9", 11.7, 467.7],
     ["M9", 11.7, 505.7], ["M9", 11.7, 511.7], ["M9", 11.7, 517.7],
-    ["M9", 11.7, 555.7], ["M9", 11.7, 561.7],
-    ["M9", 61.7, 11.7], ["M9", 61.7, 17.7],
+    ["M9", 11.7, 555.7], ["M9", 11.7, 561.7], ["M9", 11.7, 567.7],
+    ["M9", 61.7, 5.7], ["M9", 61.7, 11.7], ["M9", 61.7, 17.7],
     ["M9", 61.7, 55.7], ["M9", 61.7, 61.7], ["M9", 61.7, 67.7],
     ["M9", 61.7, 105.7], ["M9", 61.7, 111.7], ["M9", 61.7, 117.7],
     ["M9", 61.7, 155.7], ["M9", 61.7, 161.7], ["M9", 61.7, 167.7],
@@ -195,8 +193,8 @@ VSS = [
     ["M9", 61.7, 405.7], ["M9", 61.7, 411.7], ["M9", 61.7, 417.7],
     ["M9", 61.7, 455.7], ["M9", 61.7, 461.7], ["M9", 61.7, 467.7],
     ["M9", 61.7, 505.7], ["M9", 61.7, 511.7], ["M9", 61.7, 517.7],
-    ["M9", 61.7, 555.7], ["M9", 61.7, 561.7],
-    ["M9", 111.7, 11.7], ["M9", 111.7, 17.7],
+    ["M9", 61.7, 555.7], ["M9", 61.7, 561.7], ["M9", 61.7, 567.7],
+    ["M9", 111.7, 5.7], ["M9", 111.7, 11.7], ["M9", 111.7, 17.7],
     ["M9", 111.7, 55.7], ["M9", 111.7, 61.7], ["M9", 111.7, 67.7],
     ["M9", 111.7, 105.7], ["M9", 111.7, 111.7], ["M9", 111.7, 117.7],
     ["M9", 111.7, 155.7], ["M9", 111.7, 161.7], ["M9", 111.7, 167.7],
@@ -207,8 +205,8 @@ VSS = [
     ["M9", 111.7, 405.7], ["M9", 111.7, 411.7], ["M9", 111.7, 417.7],
     ["M9", 111.7, 455.7], ["M9", 111.7, 461.7], ["M9", 111.7, 467.7],
     ["M9", 111.7, 505.7], ["M9", 111.7, 511.7], ["M9", 111.7, 517.7],
-    ["M9", 111.7, 555.7], ["M9", 111.7, 561.7],
-    ["M9", 161.7, 11.7], ["M9", 161.7, 17.7],
+    ["M9", 111.7, 555.7], ["M9", 111.7, 561.7], ["M9", 111.7, 567.7],
+    ["M9", 161.7, 5.7], ["M9", 161.7, 11.7], ["M9", 161.7, 17.7],
     ["M9", 161.7, 55.7], ["M9", 161.7, 61.7], ["M9", 161.7, 67.7],
     ["M9", 161.7, 105.7], ["M9", 161.7, 111.7], ["M9", 161.7, 117.7],
     ["M9", 161.7, 155.7], ["M9", 161.7, 161.7], ["M9", 161.7, 167.7],
@@ -219,7 +217,7 @@ VSS = [
     ["M9", 161.7, 405.7], ["M9", 161.7, 411.7], ["M9", 161.7, 417.7],
     ["M9", 161.7, 455.7], ["M9", 161.7, 461.7], ["M9", 161.7, 467.7],
     ["M9", 161.7, 505.7], ["M9", 161.7, 511.7], ["M9", 161.7, 517.7],
-    ["M9", 161.7, 555.7], ["M9", 161.7, 561.7]
+    ["M9", 161.7, 555.7], ["M9", 161.7, 561.7], ["M9", 161.7, 567.7]
 ]
 
 # ==============================================================================

@@ -13,17 +13,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# M9 and M8 straps of each net repeat every 50 um, VSS 25 um from VDD, and
-# cross under the bumps. M7 straps reach the tiles' M6 pins every 10.8 um.
+# The bumps of each net are 50 um apart, so M8 and M9 carry the whole
+# current sideways to every M7 strap. Signals end at M7, so both layers are
+# filled with straps of 1.8 um, below the 2 um width limit and the width at
+# which a via needs two cuts. M9 holds seven straps of each net every
+# 50 um, which puts a strap centre under each bump column (VSS at 11.7 um,
+# VDD at 36.7 um and every 50 um on). M8 straps every 6 um keep each M9
+# strap long enough to reach the outermost bump rows, since pdngen trims a
+# strap at its last via.
+#
+# The M5 pitch puts a strap pair at each end of the feed channel rows
+# (x 98.5 and 113.8 um), where the clock tree and SRAM clock buffers sit.
+# A rail stub of a few microns there gave most of the drop under them.
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.7
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.544 -offset 1.828
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7   -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4   -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.2   -pitch 6.0   -offset 3.1
+add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.771 -pitch 7.143 -offset 4.657
 
 # V6 and V8 arrays at the default pitch break the cut spacing rules, so
 # both connections take a wider cut pitch.
@@ -57,4 +67,3 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name tile -macro -cells hpg_tile -voltage_domains CORE -halo {0 0 0 0}
 
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
-
