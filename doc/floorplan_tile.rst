@@ -90,20 +90,24 @@ The grid is built by ``flow/scripts/tile_pdn.tcl``. The M6 straps are the
 tile's supply pins, which the top reaches from M7. No signal is routed above
 M5. The layers are listed below.
 
-=====  ==========  ==============  =====================  ===========
-Layer  Direction   Width           Pitch                  Offset
-=====  ==========  ==============  =====================  ===========
+=====  ==========  ==============  =====================  =====================
+Layer  Direction   Width           Pitch                  Offsets
+=====  ==========  ==============  =====================  =====================
 M1     horizontal  0.018 um        0.54 um (rails)        0
 M2     horizontal  0.018 um        0.54 um (rails)        0
-M5     vertical    0.120 um pair   5.40 um, 0.072 space   0.300 um
+M5     vertical    0.120 um pair   5.40 um, 0.072 space   0.300, 2.100, 3.900 um
 M6     horizontal  0.288 um pair   5.40 um, 0.096 space   0.513 um
-=====  ==========  ==============  =====================  ===========
+=====  ==========  ==============  =====================  =====================
 
-The tile's share of the static drop is 0.5% of the supply, and the top's grid
-takes the other 1.5%. With the grid fed over its M6 pins, a vectorless
-estimate at TT (8.3 mW, above the workload's 4.72 mW) gives 1.13% on
-``VSS`` and 1.11% on ``VDD`` (``make tile-ir``), so the share is not yet
-shown to hold.
+The three M5 offsets put a strap pair every 1.8 um. The two inner pairs stop
+short of the north and south edges, so the pins keep their tracks. The
+tile's share of the static drop is 0.5% of the supply, and the top's grid
+takes the other 1.5%. Fed over its M6 pins, the grid of run tile_09 drops
+0.38% on ``VDD`` and 0.41% on ``VSS`` in the project's vectorless estimate
+at TT (8.3 mW, above the workload's 4.72 mW, ``make tile-ir``). Run tile_08,
+with one pair every 5.4 um, gave 1.11% and 1.13% in the same estimate, and
+0.26% and 0.25% in the sign-off command's own drop check at the workload's
+power.
 
 5 Scan
 ======
@@ -141,61 +145,48 @@ Largest insertion of the cascade output registers at SS   155 ps
 6.1 Tree
 --------
 
-The tree is built by TritonCTS from BUFx12 in LVT, with the clock wire
-estimated at the resistance of M5 (``flow/tile/pre_cts.tcl``) and the root
-nets on the default routing rule. Before the build the 74 clock gates are
-resized from ``ICGx1`` in RVT to ``ICGx4`` in LVT, which takes about 8 ps
-off each gated branch. Every gated branch still passes three buffers, the
-gate and two more buffers, and the free-running flops get delay buffers at
-their root to match, so the tree reaches the flops about 200 ps after the pin
-at SS. That is well inside the 350 ps insertion limit but beyond the 155 ps
-that the cascade outputs allow.
+The tree is built by ``flow/tile/clock_tree.tcl`` before the stock builder
+runs, which is then given the clock port's net alone and adds nothing. Every
+flop is three cells below the pin, as listed below.
 
-6.2 Cascade branch
-------------------
+==========  ===========================  ==========================================
+Level       Cell                         Loads
+==========  ===========================  ==========================================
+Root        ``BUFx16f`` (SLVT)           13 trunks, placed among them
+Trunk       ``BUFx16f`` (SLVT)           up to 8 gates or leaf buffers
+Leaf        ``ICGx4`` or ``ICGx8DC``     the gate's own flops (``ICGx4`` up to 12,
+            (LVT), or ``BUFx12`` (SLVT)  ``ICGx8DC`` up to 28), or 16 free flops
+==========  ===========================  ==========================================
 
-After the tree is built, the 73 south input registers and the 73 north
-output registers of the cascade are moved from their leaf nets to a branch
-of their own (``flow/tile/cascade_clock.tcl``). Its buffers are listed below.
+A clock gate with more than 28 flops is cloned, and its flops are shared out
+among the clones by position. Each cascade register row has a trunk of its
+own with a light load, so it is reached 20 to 27 ps before the tree's mean at
+SS and 8 to 15 ps before it at FF. That keeps the output side within the
+155 ps above and lets the input side meet its -50 ps minimum with a few
+delay cells, while the rows stay within the 50 ps planned for every flop. The
+sign-off configuration lists the two rows as registers clocked apart for pin
+timing. Runs up to tile_08 used the stock tree, which reached the flops about
+200 ps after the pin, with an early branch for the cascade rows at 110 ps and
+100 ps of spread over all flops.
 
-==========  =================  =====================================  ======
-Level       Cell               Position                               Fanout
-==========  =================  =====================================  ======
-Root        ``BUFx16f`` (LVT)  beside the clock pin                   2
-Trunk       ``BUFx12`` (LVT)   middle of the row, one for each edge   4
-Leaf        ``BUFx12`` (LVT)   along the row, at its registers' mean  18-19
-==========  =================  =====================================  ======
-
-The branch reaches its registers about 85 ps before the tree's mean at SS
-and 49 ps before it at FF. On the input side the early capture leaves the
--50 ps minimum input delay to one or two delay cells. On the tree the inputs
-needed more delay at FF than the setup budget at SS could hold, because the
-gated and free branches of the tree scale differently between the corners.
-Between
-two abutted tiles both rows hang on the same kind of branch, so the hop is
-timed as within one tree. The sign-off configuration lists the two rows as
-registers clocked apart for pin timing. The top must balance its own tree
-against the tile's mean arrival, not against the branch.
-
-6.3 Figures
+6.2 Figures
 -----------
 
-The figures of the routed tile are listed below, from ``make tile-clock`` on
-the extracted database with derates set to 1. The script fails when the
-insertion exceeds 350 ps or the skew of the balanced tree exceeds 80 ps.
+The figures of run tile_09 are listed below, from ``make tile-clock`` on the
+extracted database with derates set to 1. The script fails when the
+insertion exceeds 350 ps or the spread over every flop exceeds 50 ps.
 
 ===============================  ==============  ==============
 Item                             SS              FF
 ===============================  ==============  ==============
-Balanced tree, 1,977 flops       183-210 ps      109-125 ps
-Skew of the balanced tree        27 ps           16 ps
-Cascade branch, 146 flops        110-115 ps      66-71 ps
-Spread over all flops            100 ps          59 ps
+Every flop                       104-146 ps      66-95 ps
+Spread over every flop           42 ps           29 ps
+Tree paths in the SS view        85-132 ps
 ===============================  ==============  ==============
 
-Sign-off reports the spread over all registers (93 ps) as its clock skew.
-The 80 ps limit is held against the balanced tree, and the branch is an
-intended offset.
+The timing views give the earliest and the latest register of the tree as
+the clock pin's minimum and maximum tree paths, which the top's clock check
+reads.
 
 7 Port budgets
 ==============
@@ -273,12 +264,18 @@ for this repair. The margins are listed below.
 Margin          Value    Reason
 ==============  =======  ============================================
 Setup           10 ps    slack lost between placement and extraction
-Hold            18 ps    up to 13 ps lost between global and detailed
-                         routing on paths from the cascade branch
+Hold            25 ps    up to 13 ps lost between global and detailed
+                         routing, and 4 to 6 ps lost in flat timing at
+                         the top
 ==============  =======  ============================================
 
-Most of the 1,977 hold buffers sit on scan shift paths, which the flow SDC
-times at the functional period with ``scan_en`` free.
+Most of the hold buffers sit on scan shift paths, which the flow SDC times
+at the functional period with ``scan_en`` free. The cascade inputs need
+their delay within a window of about 30 ps between hold at FF and the
+578 ps setup budget at SS. The stock repair fills it with ``HB4xp67`` in
+RVT, which is up to three times slower at SS than at FF, and stalled there,
+so ``post_cts.tcl`` first adds SLVT delay cells one at a time while the setup
+margin holds.
 
 9 Routing
 =========
@@ -292,11 +289,14 @@ cells close every row. The routed tile is summarized below.
 ===============================  ==========
 Item                             Value
 ===============================  ==========
-Placed cells                     12,528
-Utilization of the core          64.4%
-Signal wire                      50,006 um
-Router and DRC markers           0
+Placed cells                     12,456
+Router markers                   0
+DRC markers                      1 (V1.S.2)
 ===============================  ==========
+
+The DRC marker of run tile_09 is a corner-to-corner spacing of two V1 cuts
+on a clock trunk net beside a clock gate. The router's own check does not
+know the rule, and the net has not yet been routed again.
 
 10 Hand-off views
 =================

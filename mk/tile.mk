@@ -7,6 +7,10 @@ FLOW_HOME     ?= /opt/orfs/flow
 TILE_THREADS  ?= 6
 TILE_SEGMENTS ?= 32
 TILE_VARIANT  ?= base
+
+# Settings of a variant, where it has its own file
+-include $(CURDIR)/flow/tile/variant_$(TILE_VARIANT).mk
+
 TILE_SOURCES  ?= $(CURDIR)/rtl/hpg_clock_gate.sv $(sort $(wildcard $(CURDIR)/rtl/hpg_tile*.sv))
 
 TILE_WORK     := $(CURDIR)/build/tile
@@ -16,6 +20,12 @@ TILE_PNG      ?= $(TILE_WORK)/pictures/hpg_tile_$(TILE_VARIANT).png
 
 # M5 supply straps (offset, width, spacing, pitch in um), kept clear by the pins
 TILE_M5_STRAPS := 0.300 0.120 0.072 5.400
+
+# Offsets of further M5 strap pairs between them, which put a pair every
+# 1.8 um, and the clock tree: trunk (clock_tree.tcl) or branch (the stock tree
+# with an early cascade branch, used up to run 08)
+TILE_M5_INFILL ?= 2.100 3.900
+TILE_CLOCK     ?= trunk
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 has no scan twin, and SLVT sequential cells would break the Vt plan.
@@ -27,7 +37,8 @@ TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(TILE_THREADS) \
 	HPG_ROOT=$(CURDIR) TILE_SOURCES="$(TILE_SOURCES)" \
 	TILE_SEGMENTS=$(TILE_SEGMENTS) TILE_PLAN=$(TILE_PLAN) \
-	TILE_M5_STRAPS="$(TILE_M5_STRAPS)" \
+	TILE_M5_STRAPS="$(TILE_M5_STRAPS)" TILE_M5_INFILL="$(TILE_M5_INFILL)" \
+	TILE_CLOCK=$(TILE_CLOCK) \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: tile-synth tile-plan tile-place tile-timing tile-checks tile-image
@@ -152,7 +163,7 @@ tile-signoff: ## Tile: full sign-off of the final tile (about 15 minutes)
 # ==============================================================================
 
 TILE_INSERTION_PS ?= 350
-TILE_SKEW_PS      ?= 80
+TILE_SKEW_PS      ?= 50
 
 TILE_CLOCK_CHECK = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_clock.tcl \
 	TILE_SDC=$(CURDIR)/constraints/hpg_tile_func.sdc

@@ -108,16 +108,14 @@ driver    = "BUFx2_ASAP7_75t_R"
 # Clock offsets
 # ==============================================================================
 
-# The cascade output budget counts from the clock pin, and the balanced tree
-# reaches its registers about 200 ps after it at SS, which leaves too little of
-# the 284 ps inside the tile. Both cascade register rows hang on an early
-# branch taken from the clock port, about 70 ps before the tree's mean at SS
-# and 40 ps at FF. The neighbouring tile's rows are on the same kind of branch,
-# so the hop between them is timed as if on one tree, and the input side still
-# meets its -50 ps minimum against the mean.
+# The cascade output budget counts from the clock pin. Each cascade register
+# row has its own lightly loaded trunk of the clock tree, which reaches it 20
+# to 27 ps before the tree's mean at SS and 8 to 15 ps at FF, so that the
+# output side meets its budget and the input side its -50 ps minimum against
+# the mean.
 [[timing.offset]]
 name   = ["u_cascade.south_*", "u_cascade.casc_out_*"]
-reason = "cascade rows on an early branch for the output budget that counts from the clock pin"
+reason = "cascade rows on their own early trunks for the output budget that counts from the clock pin"
 
 # ==============================================================================
 # Scan

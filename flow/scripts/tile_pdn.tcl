@@ -27,6 +27,16 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset $m5_offset
+
+# Infill straps lie between the planned ones, at the offsets given. They stop
+# short of the die edge, where the pins drop to M4, so the pin plan stands.
+if {[env_var_exists_and_non_empty TILE_M5_INFILL]} {
+  foreach offset $::env(TILE_M5_INFILL) {
+    add_pdn_stripe -grid tile -layer M5 -width $m5_width -spacing $m5_spacing \
+      -pitch $m5_pitch -offset $offset
+  }
+}
+
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid tile -layers {M1 M2}

@@ -3,11 +3,12 @@
 # OpenROAD flow settings of the tile
 # ==============================================================================
 
-# HPG_ROOT, TILE_SOURCES, TILE_SEGMENTS, TILE_PLAN, TILE_M5_STRAPS and
-# TILE_CORNERS come from mk/tile.mk. The SDC and the grid script read the first
-# and the M5 straps.
+# HPG_ROOT, TILE_SOURCES, TILE_SEGMENTS, TILE_PLAN, TILE_M5_STRAPS,
+# TILE_M5_INFILL, TILE_CLOCK and TILE_CORNERS come from mk/tile.mk. The SDC and
+# the grid script read the first and the M5 straps.
 export HPG_ROOT
 export TILE_M5_STRAPS
+export TILE_M5_INFILL
 
 export PLATFORM               = asap7
 export DESIGN_NAME            = hpg_tile
@@ -74,10 +75,28 @@ endif
 # Clock tree
 # ------------------------------------------------------------------------------
 
+export PRE_CTS_TCL            = $(HPG_ROOT)/flow/tile/pre_cts.tcl
+export TILE_CLOCK            ?= branch
+
+ifeq ($(TILE_CLOCK),trunk)
+# clock_tree.tcl builds the whole tree in PRE_CTS_TCL. The builder is then
+# given the clock port's net, which only feeds the root, so it adds nothing.
+# The tree's buffers are SLVT, which takes about 20 ps off the insertion at SS
+# for some 20 cells. Clock gates stay LVT, as every sequential cell does.
+export CTS_ARGS               = -clk_nets clk -apply_ndr none
+export TILE_GATE_SIZES        = 12 ICGx4_ASAP7_75t_L 28 ICGx8DC_ASAP7_75t_L
+export TILE_LEAF_LOAD         = 16
+export TILE_EDGE_ROWS         = u_cascade.south_* u_cascade.casc_out_*
+export TILE_TRUNK_LOAD        = 8
+export TILE_ROOT_BUFFER       = BUFx16f_ASAP7_75t_SL
+export TILE_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
+export TILE_LEAF_BUFFER       = BUFx12_ASAP7_75t_SL
+export TILE_MAX_FANOUT        = 40
+else
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL            = $(HPG_ROOT)/flow/tile/pre_cts.tcl
 export TILE_CASCADE_LEAVES    = 4
+endif
 
 # Timing is repaired in POST_CTS_TCL, after the SDC has been read again with
 # the tree in place, because the port budgets count from the built tree.
@@ -85,11 +104,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HPG_ROOT)/flow/tile/post_cts.tcl
 export TILE_FLOW_SDC          = $(HPG_ROOT)/flow/tile/hpg_tile_flow.sdc
 
-# The cascade input registers launch about 50 ps early at FF, and their paths
-# into the configuration registers lost up to 13 ps of hold slack between global
-# and detailed routing. The hold margin covers that drift.
+# On the early branch the cascade input registers launch about 50 ps early at
+# FF, and their paths into the configuration registers lost up to 13 ps of hold
+# slack between global and detailed routing. The hold margin covers that drift.
+# The trunk tree's margin also covers the 4 to 6 ps of hold that a block loses
+# in flat timing at the top.
 export SETUP_SLACK_MARGIN     = 10
+ifeq ($(TILE_CLOCK),trunk)
+export HOLD_SLACK_MARGIN      = 25
+else
 export HOLD_SLACK_MARGIN      = 18
+endif
 
 # ------------------------------------------------------------------------------
 # Routing

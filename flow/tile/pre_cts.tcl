@@ -28,3 +28,11 @@ utl::info FLW 931 "pre_cts: $gates clock gates resized to ICGx4_ASAP7_75t_L"
 # M4 and M5 at about 19 ohm/um. Without this the builder overestimates the
 # trunk delay and inserts more levels than the tree needs.
 set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+if {[env_var_equals TILE_CLOCK trunk]} {
+  source $::env(HPG_ROOT)/flow/tile/clock_tree.tcl
+}
