@@ -258,27 +258,42 @@ Layer  Direction  Width (um)  Pitch (um)   Use
 =====  =========  ==========  ===========  ============================================
 M1     x          0.018       0.54         row rails
 M2     x          0.018       0.54         row rails
-M5     y          0.12        5.4          rows, 2.7 over each SRAM's M4 supply pins
-M6     x          0.288       5.4          rows and SRAMs
-M7     y          0.544       10.8         whole die, to the tiles' M6 supply pins
-M8     x          1.6         50.0         mesh, VSS at 11.7 um and VDD at 36.7 um
-M9     y          1.6         50.0         mesh, VSS at 11.7 um and VDD at 36.7 um
+M5     y          0.12        2.544        rows, 2.7 over each SRAM's M4 supply pins
+M6     x          0.288       2.7          rows and SRAMs
+M7     y          0.544       5.4          whole die, to the tiles' M6 supply pins
+M8     x          1.8         6.0          mesh, a pair of straps every 6 um
+M9     y          1.8         7.143        mesh, seven straps of each net every 50 um
 =====  =========  ==========  ===========  ============================================
+
+The bumps of each net are 50 um apart, so M8 and M9 carry the whole current
+sideways to every M7 strap. Signals end at M7, so both layers are filled with
+straps of 1.8 um, below the 2 um width limit and below the width at which a
+via needs two cuts. The M9 pitch puts a strap of the right net under every
+bump column. The M5 offset of 1.828 um puts a strap pair at each end of the
+feed channel rows, where the clock buffers sit.
 
 Vias between M6 and M7 are placed at a cut pitch of 0.078 um and between M8
 and M9 at 0.114 um, because the default arrays break the cut spacing rules of
 V6 and V8. The platform gives M8 and M9 no resistance, so any drop analysis
 of the flow must first set them to 8.4e-3 and 8.9e-3 ohm/um.
 
+Run 08, on the earlier grid (M5 to M7 at twice these pitches, M8 and M9 at
+1.6 um every 50 um), dropped 2.71% on VDD and 2.86% on VSS in sign-off at
+99.2 mW. Most of the drop came along the 50 um M8 straps from the bump
+columns to the westmost SRAM column, and from a short rail stub under the
+feed channel's clock buffers. A direct solve of run 08's grid with sign-off's
+instance powers, and 4.72 mW in each tile, gave 2.8% and 3.0% on the earlier
+grid and 0.59% and 0.52% with 2 um straps of this pattern.
+
 4.2 Bumps
 ---------
 
-Each net has a bump on every crossing of its own M8 and M9 straps, 50 um
-apart in both directions, with VSS offset 25 um from VDD in x and y. The 48
-VDD bumps are at (36.7 + 50i, 36.7 + 50j) um and the 48 VSS bumps at
-(11.7 + 50i, 11.7 + 50j) um. Each bump feeds its M9 strap at three points, at
-its centre and 6 um north and south, to stand for a 16 um pad. These points
-are the supply sources of the sign-off configuration.
+Each net has a bump every 50 um in both directions, with VSS offset 25 um
+from VDD in x and y. The 48 VDD bumps are at (36.7 + 50i, 36.7 + 50j) um and
+the 48 VSS bumps at (11.7 + 50i, 11.7 + 50j) um. Each bump feeds the M9 strap
+of its net beneath it at three points, at its centre and 6 um north and
+south, to stand for a 16 um pad. These points are the supply sources of the
+sign-off configuration.
 
 The static drop budget is 2% of the supply, of which the top's grid takes
 1.5% and each tile 0.5%. The IR figures use 4 mW for each 2048x39 SRAM and
