@@ -6,9 +6,10 @@
 SIGNOFF_WORK    := build/signoff
 SIGNOFF_THREADS ?= 6
 
-# The top is signed off on the post-route ECO variant when the ECO stage is
-# part of the checkout, and on the routed top otherwise.
-SIGNOFF_ECO         := $(if $(wildcard mk/eco.mk),yes,)
+# The top is signed off on the routed top. The post-route ECO stage
+# (make top-eco) re-routes the whole top, and on run 07 it cleared most hold
+# and slew misses but lost 5 ps of setup, so it joins only with SIGNOFF_ECO=yes.
+SIGNOFF_ECO         ?=
 SIGNOFF_TOP_VARIANT ?= $(if $(SIGNOFF_ECO),$(ECO_VARIANT),$(TOP_VARIANT))
 
 SIGNOFF_TILE_VIEWS   = build/tile/views
