@@ -197,39 +197,50 @@ Skew across the hierarchy                      100
 Clock pins of neighbouring tiles               20
 =============================================  ===========
 
-The tree is built by the flow's clock tree synthesis with ``BUFx16f`` in
-LVT, clusters of at most ten flops within 30 um and a buffer at least every
-100 um. The tiles are sinks of their own macro tree, which the tool balances
-against the register tree by the insertion delay in the tile's Liberty view
-(the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock
-pin). Before the tree is built the SRAM clock pins are disconnected, because
-the tool would put them on the tiles' macro tree. Afterwards each SRAM gets a
-``BUFx12`` of its own, fed from the one of the twelve nearest tree nets that
-brings the SRAM closest to the mean register arrival at SS.
+The tree is built in two steps. Before the tree builder runs,
+``flow/top/clock_trunk.tcl`` places the trunk, the tile spine and the taps.
+The trunk runs from the west pin east to the feed channel and north to the
+middle of the tile stack, with a ``BUFx16f`` at least every 110 um. There the
+spine splits in halves, down to groups of three tiles, and each tile pin has
+a buffer of its own beside it, so that every tile pin sees the same buffers
+and wire. Each half also drives a hub level with each of its groups, one
+level ahead of the tile pins. The top's registers, in the control region and
+along the feed channel and the north band, are split by position into compact
+groups. Each group hangs from a hub through a tap, behind the same trunk and
+spine as the tile pins, so that its offset from the tile registers is made of
+cells alone and holds at both corners. The tree builder then fills in only
+the groups below their tap nets (``-clk_nets``), with clusters of at most ten
+flops within 30 um. A flop with no other within 30 um is tapped alone with a
+driver beside it. Each SRAM has a driver of its own beside its clock pin, fed
+from the register tree, and ``cfg_clk`` gets a trunk of its own along the
+feed channel.
 
-The table gives the tree of run 07 as ``make top-clock`` measured it on the
-routed database with the flow's parasitics, without the OCV derates. Top
-registers include the SRAM clock pins. The tile's registers are its clock
-pin's arrival plus the insertion range of the tile view (89 to 193 ps at SS,
-57 to 118 ps at FF).
+After the tree is built, ``flow/top/clock_balance.tcl`` adds delay buffers
+ahead of each tap until its mean arrival lies midway in the tile registers'
+window, which is the tile pin's arrival plus the insertion range of the tile
+view (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
+clock pin). Arrivals are read without the OCV derates, at SS and at FF.
+
+The table gives the tree of run 09 as ``make top-clock`` measured it after
+the tree was built, with clock wires estimated on M5 and without the OCV
+derates. Top registers include the SRAM clock pins. The tile's registers are
+its clock pin's arrival plus the insertion range of the tile view (85 to
+132 ps at SS, 58 to 90 ps at FF).
 
 =============================================  ===========  ===========  ===========
 Figure                                         SS (ps)      FF (ps)      Limit (ps)
 =============================================  ===========  ===========  ===========
-Top registers, earliest to latest              380 to 722   279 to 568
-Top registers, mean                            517          393
-Tile clock pins                                268 to 292   194 to 212
-Tile registers                                 357 to 485   251 to 330
-Root to any register                           722          568          595
-Skew across the hierarchy                      365          317          100
-Clock pins of neighbouring tiles               14.9         14.9         20
+Top registers, earliest to latest              442 to 482   299 to 332
+Top registers, mean                            468          312
+Root to any register                           496          334          595
+Skew across the hierarchy                      54           36           100
+Clock pins of neighbouring tiles               3.6          3.4          20
 =============================================  ===========  ===========  ===========
 
-The tree misses the skew limit at both corners and the latency limit at SS.
-The flow's tree reaches the sink region through about 180 ps of buffered
-wire from the west pin and then balances every register to the farthest, at
-the north edge, so the top's registers lie about 230 ps after the tile pins.
-The tile's own registers spread over 104 ps at SS, which by itself exceeds the 100 ps across the hierarchy.
+Run 07, on the flow's own tree with the SRAMs hung on it afterwards, reached
+the top's registers about 230 ps after the tile pins and missed with 722 ps
+from the root and 365 ps across the hierarchy at SS. With the tile's
+earlier stock tree its registers alone spread over 104 ps.
 
 The check ``make top-clock`` reads the final database with its parasitics at
 SS and at FF, without the OCV derates. It takes the latency of every top

@@ -108,11 +108,11 @@ export SLEW_MARGIN            = 20
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The tiles are sinks of the macro tree, which the builder balances by the
-# insertion delay of their Liberty, so their pins lead the top's registers
-# by the tile's own tree. Clusters of at most 10 flops within 30 um and
-# BUFx16f throughout gave the narrowest spread of register arrivals.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+# pre_cts.tcl places the trunk, the tile spine and the taps, and hands the
+# tap nets to the builder, which fills in only the register groups below
+# them with clusters of at most ten flops within 30 um. Clock net repair is
+# left out, because its wire buffers unbalanced the taps.
+export CTS_ARGS               = -sink_clustering_enable \
                                 -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
                                 -buf_list BUFx16f_ASAP7_75t_L -distance_between_buffers 100
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
