@@ -1,15 +1,16 @@
 name,figure,value
-hpg_tile,bench_active_end_ns,5.16043e+06
-hpg_tile,bench_active_start_ns,5.15678e+06
+hpg_tile,bench_active_end_ns,2.27046e+06
+hpg_tile,bench_active_start_ns,2.26681e+06
 hpg_tile,bench_refresh_cycles,2060
-hpg_tile,cell_area_um2,1852.72
+hpg_tile,cell_area_um2,1851.31
 hpg_tile,core_area_um2,2898.5
 hpg_tile,die_area_um2,3023.31
 hpg_tile,excepted_endpoints,0
 hpg_tile,exceptions,1
-hpg_tile,hold_slack_ns,0.006025
+hpg_tile,hold_slack_ns,0.014111
 hpg_tile,period_ns,0.889
-hpg_tile,setup_slack_ns,0.019304
+hpg_tile,power_mw,4.55604
+hpg_tile,setup_slack_ns,0.015899
 hpg_tile,synth_cells,10352
-hpg_tile,timed_endpoints,11029
-hpg_tile,wire_length_um,50006.3
+hpg_tile,timed_endpoints,11053
+hpg_tile,wire_length_um,49152.6
