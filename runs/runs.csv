@@ -24,3 +24,4 @@ top_07_routed_tile,top,sign-off (partial),-173.1,-18420.0,-79.9,,12,1832,13162,t
 top_08_row_copies,top,placement repair,-44.5,-320.5,0.3,,,,,top_08_row_copies.rst
 top_08_row_copies,top,global route,-102.9,-781.9,,0,,,,top_08_row_copies.rst
 top_08_row_copies,top,sign-off (partial),-13.6,,-7.2,,0,1837,12853,top_08_row_copies.rst
+tile_09_trunk_tree,tile,sign-off,15.9,0,14.1,0,1,1851,12456,tile_09_trunk_tree.rst
