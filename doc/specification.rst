@@ -603,6 +603,18 @@ port budgets of the two levels are given in the two parts that follow, Tile
 floorplan, clocking and ports and Starogard-HPG top level floorplan, clocks
 and budgets. Figures in them that rest on the SRAM models are estimates.
 
+The RTL is frozen at commit 06947c3. The outlines that its utilization gives
+are listed below, from tile run 09 and top run 09.
+
+=====  ====================  ===================================  ==============
+Level  Die                   Sized by                             Utilization
+=====  ====================  ===================================  ==============
+Tile   77.76 x 38.88 um      cells at 58% of the core, 2:1        55.9% at the
+                                                                  floorplan
+Top    210.816 x 604.8 um    the tile stack and the SRAM array    62.6% with
+                                                                  macros
+=====  ====================  ===================================  ==============
+
 .. include:: floorplan_tile.rst
 
 .. include:: floorplan_top.rst

@@ -158,7 +158,7 @@ Variable                   Default
 ``CHECK_TILE_SPEF``        ``build/tile/results/asap7/hpg_tile/base/6_final.spef``
 ``CHECK_TOP_NETLIST``      ``build/top/results/asap7/hpg_top/base/6_final.v``
 ``CHECK_TOP_SPEF``         ``build/top/results/asap7/hpg_top/base/6_final.spef``
-``CHECK_TILE_LIBS``        ``build/top/tile_abstract`` (``hpg_tile_ss.lib`` and so on)
+``CHECK_TILE_LIBS``        the tile views the top uses (``hpg_tile_ss.lib`` and so on)
 ``CHECK_TILE_REPORT``      ``build/signoff/hpg_tile/report.json``
 ``CHECK_TOP_REPORT``       ``build/signoff/hpg_top/report.json``
 ``CHECK_CORNERS``          ``SS FF``
@@ -167,13 +167,9 @@ Variable                   Default
 6 Results
 =========
 
-The results on the databases that exist at this stage are listed below.
-The top has no routed database yet, so the scan, SLVT, clock and flat checks
-of the top cannot run on their default inputs and fail. The dry runs marked
-as estimates used the top after its clock tree (``4_cts.odb``) with
-parasitics estimated from placement, the routed tile, and tile models written
-from the routed tile in one session a corner. Their figures show that the
-scripts work and where the top stands before routing and repair.
+The results on tile run 09 and top run 09 are listed below (``make checks``
+with ``CHECK_TOP_RESULTS`` and ``CHECK_TILE_RESULTS`` set to those runs, the
+tile views of run 09, and the sign-off reports of both levels).
 
 =========================  ==========================================  ===============================================
 Check                      Run on                                      Result
@@ -181,37 +177,37 @@ Check                      Run on                                      Result
 Reset, RTL                 ``designs/hpg_top.json``                    pass, 387 samples, none unknown
 Reset, netlist             ``1_2_yosys.v`` of top and tile             pass, 387 samples, none unknown
 Scan, tile                 ``6_final.odb`` of the tile                 pass, 2,123 flops, chains of 265 and 266
-Scan, top                  placed top with the placed tile             FAIL, chains 0 to 7 pass through the 12
-                                                                       tiles (3,180 and 3,192 flops), chain 8 is
-                                                                       not stitched and 1,476 top flops have no
-                                                                       scan
-SLVT, tile                 ``6_final.odb`` of the tile                 pass, 7.4% of 12,595 cells
-SLVT, top                  ``4_cts.odb`` of the top                    pass, 0.0% of 11,371 cells
-Clock                      dry run, estimate                           FAIL at SS, tile skew 99.2 ps (26 ps without
-                                                                       the cascade branches), root to flop
-                                                                       870.1 ps (``trigger_sample`` in the north
-                                                                       band), skew 331.7 ps, tile clock pins
-                                                                       29.6 ps apart
-Flat                       dry run, estimate                           FAIL, model and flat differ by up to
-                                                                       141 ps at SS, at ``elem_valid`` and
-                                                                       ``elem_first``
-IR                         sign-off report of the tile                 FAIL, cannot run: the tile's ``ir`` check
-                                                                       ended in error and gives no figure
+Scan, top                  ``6_final.odb`` of top and tile             pass, 9 chains, 27,194 flops, chains 0 to 7
+                                                                       through the top segment and then tiles 0
+                                                                       to 11
+SLVT, tile                 ``6_final.odb`` of the tile                 pass, 9.2% of 12,456 cells
+SLVT, top                  ``6_final.odb`` of the top                  pass, 2.3% of 11,378 cells
+Clock                      flat sessions at SS and FF                  pass, root to flop 501 ps (SS), skew across
+                                                                       the hierarchy 69 ps (SS) and 46 ps (FF),
+                                                                       tile skew 42 ps, neighbouring pins 10.6 ps
+Cascade hold               flat functional sessions                    pass at every hop, worst 65.8 ps at SS
+                                                                       (tile 11 back to the top)
+Flat                       flat sessions, both modes                   FAIL, setup -34.6 ps at SS and hold
+                                                                       -19.9 ps at FF as in sign-off, and 4,003
+                                                                       port slacks at SS differ from the model
+                                                                       view by over 10 ps (largest 64.6 ps at
+                                                                       ``rst_n`` of tile 4)
+IR                         sign-off reports of both levels             pass, tile 0.20% and top 0.52%
 =========================  ==========================================  ===============================================
 
-The largest differences are at ``elem_valid`` and ``elem_first``, which one
-``BUFx3`` of the top drives into all twelve tiles with a 404 ps slew in the
-dry run. The tile model gives the setup of these pins as a single value, while
-the flat view sees the tile's first hold buffer take 228 ps at that slew. The
-check will show whether the routed and repaired top brings the slew, and so
-the difference, down.
+Without the OCV derates the model and flat views still differ by over 10 ps
+at 1,983 ports at SS and 67 at FF, by up to 55.9 ps, on the cascade, reset
+and scan pins. The derates of the flat view act on every cell inside the
+tile, while the model's arcs carry the tile's clock insertion inside them.
+``rst_n`` of the tiles, which one register of the top drives into all
+twelve, shows the largest difference. The per-tile element registers of
+commit 06947c3 took ``elem_valid`` and ``elem_first`` off that list.
 
-On the bad inputs the reset, scan, SLVT and IR checks fail as they must. The
-clock and flat checks failed on their bad inputs in the dry run, the clock
-check with the clock pins of tiles 4, 5 and 6 199.8 ps apart against 29.6 ps
-without the fault. Both baselines fail as well, so these two runs do not yet
-show the faults alone. The clock and flat faults cannot run on the default
-inputs until the routed top exists.
+On the bad inputs every check fails as it must (``make checks-faults``): the
+clock check at the late tile's pin, the cascade check at the hop into that
+tile, and the model comparison at ``elem_y[0]``, whose setup is moved by
+50 ps in a copy of the tile view, while the ``elem_y`` ports agree within
+10 ps without it.
 
 7 Testbench, coverage and mutants
 =================================
