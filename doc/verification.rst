@@ -203,11 +203,14 @@ tile, while the model's arcs carry the tile's clock insertion inside them.
 twelve, shows the largest difference. The per-tile element registers of
 commit 06947c3 took ``elem_valid`` and ``elem_first`` off that list.
 
-On the bad inputs every check fails as it must (``make checks-faults``): the
-clock check at the late tile's pin, the cascade check at the hop into that
-tile, and the model comparison at ``elem_y[0]``, whose setup is moved by
-50 ps in a copy of the tile view, while the ``elem_y`` ports agree within
-10 ps without it.
+On the bad inputs of ``make checks-faults`` six of the seven checks fail as
+they must on runs 09: the clock check at the late tile's pin, the cascade
+check at the hop into that tile, and the reset, scan, SLVT and IR checks.
+The model comparison's fault moves the setup of ``elem_y[0]`` by 50 ps in a
+copy of the tile view, and is judged only where the ``elem_y`` ports agree
+within 10 ps without it. On run 08 they did (largest 6.7 ps), and the fault
+failed as it must. On run 09 they differ by up to 11.6 ps, so the fault run
+could not be judged there, and ``make checks-faults`` fails.
 
 7 Testbench, coverage and mutants
 =================================

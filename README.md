@@ -10,18 +10,17 @@ refresh sequencer, the curve blend engine and the cascade source. It is built in
 ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts, as one hardened tile
 (`hpg_tile`) placed twelve times under the top (`hpg_top`).
 
-<img src="runs/tile_08_track_outline.png" alt="Routed tile" width="400">
+<img src="runs/tile_09_trunk_tree.png" alt="Routed tile" width="400">
 
 ## Status
 
-The design is **not signed off**. The tile is routed to GDS with its hand-off
-views and has been through a whole sign-off run, which ends OPEN. The top is
-placed at speed and routed once on the routed tile's views, with routing,
-clock and timing misses that are listed in `signoff/pending`; no whole
-sign-off run of the top has been made. The RTL of every figure below is that
-of commit cd68831. Tile figures come from run tile_08_track_outline on the
-flow of commit 736991b, and top figures from run top_07_routed_tile on the
-flow of the commit that adds its record.
+The design is **not signed off**. Both levels are routed to GDS and have
+been through a whole sign-off run in both modes: the tile (run
+tile_09_trunk_tree) ends OPEN on one DRC marker, and the top (run
+top_09_clock_trunk, on that tile's views) ends with the misses listed in
+`signoff/pending`. The RTL is frozen at commit 06947c3, and every figure
+below is of that RTL. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 The table below compares each target of the requirements with the latest
 measured figure and the run that gave it.
@@ -30,34 +29,39 @@ measured figure and the run that gave it.
 |---|---|---|---|---|
 | Refresh of 2,048 elements | at most 2,112 cycles | 2,060 cycles | bench `workload` | met |
 | Cascade in-to-out latency | at most 3 cycles | 2 cycles, every tile | specification, bench | met |
-| Tile setup at SS, hold at FF, with 5% OCV | slack at least 0 | +19.3 ps, +6.0 ps (sign-off, func and shift) | tile_08_track_outline | met |
-| Top setup at SS, hold at FF | slack at least 0 | -173 ps, -80 ps with sign-off's extraction (-88.2 ps, +10.0 ps at global route); 12 routing markers | top_07_routed_tile | open |
-| Placed timing at SS, both levels | no worse than -44 ps | tile -14.7 ps, top -0.8 ps after placement repair | tile_03_placed, top_05_placed | met |
-| SLVT share | at most 28% of cells | tile 7.6%, top's own cells 10.0% | tile_08_track_outline, top_07_routed_tile | met |
-| Tile clock insertion and skew | at most 350 ps, 80 ps | 183 to 210 ps, 27 ps on the balanced tree at SS; 100 ps over every flop with the early cascade branch | tile_08_track_outline | see note 1 |
-| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 722 ps, 365 ps at SS on the routed database (no OCV) | top_07_routed_tile | open |
-| Static IR drop | 2% a rail, 0.5% in the tile | tile 1.13% (vectorless estimate, not sign-off) | tile_08_track_outline | open |
-| Tile models against flat timing | within 10 ps at every tile port | not measured on a routed top | | open |
-| Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,528 placed | tile_01_synthesis, tile_08_track_outline | met |
-| Top's own cells | at most 30,000 (estimate 15,000) | 8,687 at synthesis | top_05_placed | met |
+| Tile setup at SS, hold at FF, with 5% OCV | slack at least 0 | +15.9 ps, +14.1 ps (sign-off, func and shift) | tile_09_trunk_tree | met |
+| Top setup at SS, hold at FF | slack at least 0 | -34.6 ps (40 endpoints), -19.9 ps (2 endpoints) with sign-off's extraction; +11.9 ps at global route | top_09_clock_trunk | open |
+| Placed timing at SS, both levels | no worse than -44 ps | tile -14.7 ps, top +1.7 ps after placement repair | tile_03_placed, top_09_clock_trunk | met |
+| SLVT share | at most 28% of cells | tile 9.2%, top's own cells 2.3% | tile_09_trunk_tree, top_09_clock_trunk | met |
+| Tile clock insertion and skew | at most 350 ps, 80 ps | 104 to 146 ps at SS over every flop, 42 ps | tile_09_trunk_tree | met |
+| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 501 ps, 69 ps at SS and 343 ps, 46 ps at FF (flat, no OCV) | top_09_clock_trunk | met |
+| Neighbouring tile clock pins | within 20 ps | 10.6 ps | top_09_clock_trunk | met |
+| Static IR drop at the workload's power | tile 0.5%, top 1.5%, sum 2% | tile 0.20%, top 0.52%, sum 0.72% | tile_09_trunk_tree, top_09_clock_trunk | met (estimate) |
+| Tile models against flat timing | within 10 ps at every tile port | 4,003 ports at SS differ by more, up to 64.6 ps | top_09_clock_trunk | open |
+| Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,456 placed | tile_01_synthesis, tile_09_trunk_tree | met |
+| Top's own cells | at most 30,000 (estimate 15,000) | 9,298 at synthesis, 11,378 placed | top_09_clock_trunk | met |
 | Coverage of lines and branches | at least 90% | 100% at both levels | CI | met |
 | Mutants caught | 85% of 30, 70% of 20 | tile 30/30, 20/20; top 28/30, 19/20 | CI | met |
+| DRC and LVS | clean | tile: LVS clean, 1 DRC marker; top: LVS clean, DRC clean in 269 of 1,342 windows | tile_09_trunk_tree, top_09_clock_trunk | open |
 
-Note 1: the 146 cascade registers of each tile hang on an early branch taken
-from the clock port, so that the 578 ps output budget counted from the clock
-pin holds. Their offset is listed under `[[timing.offset]]` in the tile's
-sign-off configuration. The balanced tree meets the 80 ps skew limit, and the
-spread over every flop does not.
+Power at TT in the workload's refresh window is 4.556 mW a tile and
+98.8 mW for the top with its tiles. The drop and power figures and every
+timing path through an SRAM rest on the SRAM models, which have one typical
+view, and are estimates.
 
-The tile ends its sign-off run OPEN: 24 checks pass, and `power` and `ir` are
-listed in `signoff/pending`. The workload run clocks `clk` at the rate of
-`cfg_clk` while it loads the coordinate SRAMs, so sign-off's period check of
-the power workload fails, and no sign-off IR figure exists. The project's own
-IR estimate stands in and misses the tile's 0.5% share.
+The top's misses are small timing misses after detailed routing (the flow
+repairs nothing after it; the scripted ECO stage `make top-eco` exists but
+re-routes the whole top), six slew misses, and one failing testbench run on
+the final netlist (`startup`) whose cause is not found. Two items stand as
+`tool:` rows, because the sign-off command cannot serve the design there:
+the nets between abutted tiles have no wire to extract, and the scan
+stitching that the chain order requires rewires tile 0's scan inputs, which
+the equivalence checks compare and `[[inserted]]` cannot name. The project's
+own scan shift simulation through all nine chains stands in for the second.
 
 The first synthesis gave 10,352 tile cells at `SEGMENTS` = 32 and 7,801 at
 16, against the planned 24,000. `SEGMENTS` stays at 32, the value nearest the
-estimate. The whole design therefore holds about 12 x 12,500 + 12,000 placed
+estimate. The whole design therefore holds about 12 x 12,500 + 11,400 placed
 cells, well under the 303,000 of the requirements' estimate, because the
 estimate was made before the RTL existed and no logic is added to reach a
 size.
@@ -94,4 +98,7 @@ Verilog, SymbiYosys with Z3, KLayout and Python 3. Only `SIGNOFF PASS` from
 | `make formal formal-fault` | register-port proofs, and their failure on deliberately broken variants |
 | `make bench` | every testbench run, with Verilator |
 | `make tile-place`, `make top-place` | each level through placement |
+| `make tile-views`, `make top-gds` | the tile to GDS and its hand-off views, the top to GDS on them |
+| `make checks`, `make checks-faults` | the project's own checks, and their failure on bad inputs |
+| `make signoff` | rebuild both levels from a clean checkout, sign both off and run the own checks (hours) |
 | `make help` | every target |
