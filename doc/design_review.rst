@@ -33,7 +33,8 @@ The table lists every finding of both reviews.
        clock arrival, so the tile holds its own hold margin. Neighbouring
        tile clock pins stay within 20 ps.
      - Tile sign-off with that budget; flat hold at FF across every hop in
-       the routed top (next milestone).
+       the routed top (``make checks-cascade``), at least 65.8 ps in run
+       top_09_clock_trunk.
    * - DR-2
      - With back-to-back sweeps, element 0 enters E0 while E4 to E6 still
        hold elements of the previous refresh, so a single-instant exchange
@@ -115,8 +116,10 @@ The table lists every finding of both reviews.
      - medium
      - The tile is planned at 50 ps of skew and the top at 50 ps including
        corner tracking.
-     - The project's clock script at SS and FF on the routed top (next
-       milestone).
+     - The project's clock scripts at SS and FF on the routed top
+       (``make checks-clock``, ``make top-clock``): 69 ps at SS and 46 ps at
+       FF across the hierarchy in run top_09_clock_trunk, with the tile's
+       flops within 42 ps (tile_09_trunk_tree).
    * - DR-12
      - A stage filled to 750 ps misses 889 ps once derate, skew, setup and
        uncertainty are added.

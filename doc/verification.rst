@@ -185,7 +185,7 @@ SLVT, top                  ``6_final.odb`` of the top                  pass, 2.3
 Clock                      flat sessions at SS and FF                  pass, root to flop 501 ps (SS), skew across
                                                                        the hierarchy 69 ps (SS) and 46 ps (FF),
                                                                        tile skew 42 ps, neighbouring pins 10.6 ps
-Cascade hold               flat functional sessions                    pass at every hop, worst 65.8 ps at SS
+Cascade hold               flat functional sessions                    pass at every hop, worst 65.8 ps at FF
                                                                        (tile 11 back to the top)
 Flat                       flat sessions, both modes                   FAIL, setup -34.6 ps at SS and hold
                                                                        -19.9 ps at FF as in sign-off, and 4,003

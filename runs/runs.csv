@@ -25,3 +25,7 @@ top_08_row_copies,top,placement repair,-44.5,-320.5,0.3,,,,,top_08_row_copies.rs
 top_08_row_copies,top,global route,-102.9,-781.9,,0,,,,top_08_row_copies.rst
 top_08_row_copies,top,sign-off (partial),-13.6,,-7.2,,0,1837,12853,top_08_row_copies.rst
 tile_09_trunk_tree,tile,sign-off,15.9,0,14.1,0,1,1851,12456,tile_09_trunk_tree.rst
+top_09_clock_trunk,top,placement repair,1.7,0,32.2,,,,,top_09_clock_trunk.rst
+top_09_clock_trunk,top,global route,11.9,0,,0,,,,top_09_clock_trunk.rst
+top_09_clock_trunk,top,sign-off,-34.6,-487.7,-19.9,,0,1696,11378,top_09_clock_trunk.rst
+top_09_clock_trunk,top,ECO (partial sign-off),0.3,0,5.9,,0,,,top_09_clock_trunk.rst

@@ -36,28 +36,33 @@ measured figure and the run that gave it.
 | Tile clock insertion and skew | at most 350 ps, 80 ps | 104 to 146 ps at SS over every flop, 42 ps | tile_09_trunk_tree | met |
 | Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 501 ps, 69 ps at SS and 343 ps, 46 ps at FF (flat, no OCV) | top_09_clock_trunk | met |
 | Neighbouring tile clock pins | within 20 ps | 10.6 ps | top_09_clock_trunk | met |
-| Static IR drop at the workload's power | tile 0.5%, top 1.5%, sum 2% | tile 0.20%, top 0.52%, sum 0.72% | tile_09_trunk_tree, top_09_clock_trunk | met (estimate) |
+| Static IR drop at the workload's power | tile 0.5%, top 1.5%, sum 2% | tile 0.20%, top 0.60%, sum 0.78% (VSS) | tile_09_trunk_tree, top_09_clock_trunk | met (estimate) |
 | Tile models against flat timing | within 10 ps at every tile port | 4,003 ports at SS differ by more, up to 64.6 ps | top_09_clock_trunk | open |
 | Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,456 placed | tile_01_synthesis, tile_09_trunk_tree | met |
 | Top's own cells | at most 30,000 (estimate 15,000) | 9,298 at synthesis, 11,378 placed | top_09_clock_trunk | met |
 | Coverage of lines and branches | at least 90% | 100% at both levels | CI | met |
 | Mutants caught | 85% of 30, 70% of 20 | tile 30/30, 20/20; top 28/30, 19/20 | CI | met |
-| DRC and LVS | clean | tile: LVS clean, 1 DRC marker; top: LVS clean, DRC clean in 269 of 1,342 windows | tile_09_trunk_tree, top_09_clock_trunk | open |
+| DRC and LVS | clean | tile: LVS clean, 1 DRC marker; top: LVS and DRC clean (the deck's sampled windows) | tile_09_trunk_tree, top_09_clock_trunk | open |
 
 Power at TT in the workload's refresh window is 4.556 mW a tile and
-98.8 mW for the top with its tiles. The drop and power figures and every
+153.5 mW for the whole top, of which 54.7 mW are the twelve tiles and about
+92 mW the SRAM macros at the specification's figures. The drop and power figures and every
 timing path through an SRAM rest on the SRAM models, which have one typical
 view, and are estimates.
 
-The top's misses are small timing misses after detailed routing (the flow
-repairs nothing after it; the scripted ECO stage `make top-eco` exists but
-re-routes the whole top), six slew misses, and one failing testbench run on
+The top's misses are small timing misses after detailed routing, which the
+flow does not repair, six slew misses, and one failing testbench run on
 the final netlist (`startup`) whose cause is not found. Two items stand as
 `tool:` rows, because the sign-off command cannot serve the design there:
 the nets between abutted tiles have no wire to extract, and the scan
 stitching that the chain order requires rewires tile 0's scan inputs, which
 the equivalence checks compare and `[[inserted]]` cannot name. The project's
 own scan shift simulation through all nine chains stands in for the second.
+
+The scripted ECO stage (`make top-eco`) repairs the routed top and routes it
+again whole. On run 09 its result passed slack at every corner and in both
+modes in a partial sign-off run, with 16 slew misses instead of 6. It has had
+no whole sign-off run, and it is not yet part of `make signoff`.
 
 The first synthesis gave 10,352 tile cells at `SEGMENTS` = 32 and 7,801 at
 16, against the planned 24,000. `SEGMENTS` stays at 32, the value nearest the
