@@ -26,15 +26,15 @@ module hpg_top #(
   output logic [11:0] drive_valid,
   output logic [71:0] drive_code,
 
-  input  logic [8:0]  scan_in,
-  output logic [8:0]  scan_out
+  input  logic [9:0]  scan_in,
+  output logic [9:0]  scan_out
 );
 
   localparam int TILES = 12;
 
   logic                   reset_sync_n;
   logic                   reset_stage_n;
-  logic                   tile_rst_n;
+  logic [TILES-1:0]       tile_rst_n;
   logic                   unit_rst_n;
   logic                   cfg_reset_n;
   logic                   cfg_ready;
@@ -136,8 +136,17 @@ module hpg_top #(
   // message is accepted before every tile has left reset.
   always_ff @(posedge clk) begin
     reset_stage_n <= reset_sync_n;
-    tile_rst_n    <= reset_stage_n;
-    unit_rst_n    <= tile_rst_n;
+    unit_rst_n    <= tile_rst_n[0];
+  end
+
+  // One copy beside each tile, as for the element strobes, because a single
+  // register cannot give the 466 um stack a sharp reset edge. The copies are
+  // kept apart in synthesis.
+  for (genvar k = 0; k < TILES; k++) begin : g_tile_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tile_rst_n[k] <= reset_stage_n;
+    end
   end
 
   hpg_sync #(.WIDTH(1)) u_cfg_ready_sync (
@@ -349,7 +358,7 @@ module hpg_top #(
   for (genvar k = 0; k < TILES; k++) begin : g_tile
     hpg_tile u_tile (
       .clk            (clk),
-      .rst_n          (tile_rst_n),
+      .rst_n          (tile_rst_n[k]),
       .elem_x         (coord_rdata[k][12:0]),
       .elem_y         (coord_rdata[k][25:13]),
       .elem_r         (coord_rdata[k][38:26]),
@@ -367,7 +376,8 @@ module hpg_top #(
     );
   end
 
-  // The ninth chain and the top's own flops are stitched by the back end.
-  assign scan_out = {1'b0, scan_chain[TILES]};
+  // Chains 8 (clk) and 9 (cfg_clk) hold the top's own flops and are
+  // stitched by the back end.
+  assign scan_out = {2'b00, scan_chain[TILES]};
 
 endmodule

@@ -32,3 +32,13 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+# 77.76 x 38.88 um at RTL freeze: 2:1, wide east-west, with the row count on
+# the 2.16 um stacking grid that comes nearest 58% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max    = 3024

@@ -64,6 +64,18 @@ modes     = ["func"]
 output_ns = [0.0, 0.445]
 
 # ==============================================================================
+# Outline
+# ==============================================================================
+
+# About 2.5:1, long south to north: the tile stack, the four SRAM columns, the
+# feed channel and the east strip set a width of about 211 um, and the SRAM
+# columns a height of about 530 um. The control logic needs a few percent of
+# that, so the die stays at or below 120,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max    = 120000
+
+# ==============================================================================
 # Throughput
 # ==============================================================================
 

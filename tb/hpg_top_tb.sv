@@ -66,8 +66,8 @@ module hpg_top_tb;
   logic        refresh_trigger;
   logic [11:0] drive_valid;
   logic [71:0] drive_code;
-  logic [8:0]  scan_in;
-  logic [8:0]  scan_out;
+  logic [9:0]  scan_in;
+  logic [9:0]  scan_out;
 
   hpg_top dut (
     .clk             (clk),
@@ -667,7 +667,7 @@ module hpg_top_tb;
     refresh_trigger = 1'b0;
     scan_en         = 1'b0;
     test_mode       = 1'b0;
-    scan_in         = 9'h0;
+    scan_in         = 10'h0;
     rst_n           = 1'b0;
     cfg_rst_n       = 1'b0;
     mute_monitor();
