@@ -101,8 +101,10 @@ export GPL_TIMING_DRIVEN      = 1
 export PLACE_DENSITY          = 0.75
 
 # Detailed routing lengthened long feed-channel nets past the 320 ps slew
-# limit that repair had just met, so repair keeps a fifth in hand.
+# limit that repair had just met, so repair keeps a fifth in hand and
+# post_resize.tcl breaks every net longer than 120 um.
 export SLEW_MARGIN            = 20
+export POST_RESIZE_TCL        = $(TOP_FLOW)/post_resize.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -123,7 +125,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export TOP_FLOW_SDC           = $(TOP_FLOW)/hpg_top_flow.sdc
 
-export SETUP_SLACK_MARGIN     = 10
+# Detailed routing took 46 ps from the row copy enables of the SRAM write
+# data in run 09 (+11.9 ps at global route, -34.6 ps routed), so setup
+# repair works to 50 ps.
+export SETUP_SLACK_MARGIN     = 50
 export HOLD_SLACK_MARGIN      = 10
 
 # ------------------------------------------------------------------------------
