@@ -1,0 +1,146 @@
+# ==============================================================================
+# handoff_timing.tcl
+# Timing reports and mode SDC of a final database
+# ==============================================================================
+
+set corner $::env(HANDOFF_CORNER)
+set mode   $::env(HANDOFF_MODE)
+
+read_db $::env(HANDOFF_ODB)
+
+# ------------------------------------------------------------------------------
+# Libraries of one corner
+# ------------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+source $platform/liberty_suppressions.tcl
+foreach vt {L R SL} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+
+read_spef $::env(HANDOFF_SPEF)
+
+# ------------------------------------------------------------------------------
+# Constraints of one mode
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival of the built tree. The two
+# clocks are asynchronous and their paths bounded by set_max_delay, so the
+# missing common period (STA-1010) is expected.
+suppress_message STA 1010
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(HANDOFF_SDC_OUT)] && $::env(HANDOFF_SDC_OUT) ne ""} {
+  write_sdc -no_timestamp $::env(HANDOFF_SDC_OUT)
+}
+if {![info exists ::env(HANDOFF_REPORT)] || $::env(HANDOFF_REPORT) eq ""} {
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+proc worst {paths} {
+  set slack ""
+  foreach path $paths {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+proc shown {slack} {
+  if {$slack eq ""} {
+    return "unconstrained"
+  }
+  return [format "%.1f" $slack]
+}
+
+set summary "$mode $corner"
+foreach {check side} {setup max hold min} {
+  set failing [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set slack [worst [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]]
+  append summary [format "  %s %s ps, %d failing endpoints" $check [shown $slack] [llength $failing]]
+}
+puts "summary  $summary"
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ------------------------------------------------------------------------------
+# Clock insertion
+# ------------------------------------------------------------------------------
+
+# Latency from each clock port to the register and macro clock pins, with
+# the derates of the mode and the tile view's own insertion.
+report_clock_latency -include_internal_latency
+
+# ------------------------------------------------------------------------------
+# Worst paths
+# ------------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Ports are grouped by bus. Clock and supply ports are left out, and ports
+# held by case analysis report as unconstrained.
+set clock_ports {}
+foreach port [all_inputs] {
+  lappend clock_ports [get_full_name $port]
+}
+foreach port [all_inputs -no_clocks] {
+  set clock_ports [lsearch -all -inline -not -exact $clock_ports [get_full_name $port]]
+}
+
+set buses {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || [get_property $port direction] ni {input output}} {
+    continue
+  }
+  regsub {\[[0-9]+\]$} $name {} bus
+  dict lappend buses $bus $port
+}
+
+puts ""
+puts "Port slack by bus, $mode mode at $corner (ps)"
+puts [format "%-20s %-4s %5s %14s %14s" bus dir bits setup hold]
+set ports_reported {}
+foreach bus [lsort -dictionary [dict keys $buses]] {
+  set ports [dict get $buses $bus]
+  set direction [get_property [lindex $ports 0] direction]
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  set short [expr {$direction eq "input" ? "in" : "out"}]
+  set setup [worst [find_timing_paths $side $ports -path_delay max -group_path_count 1 -endpoint_path_count 1]]
+  set hold  [worst [find_timing_paths $side $ports -path_delay min -group_path_count 1 -endpoint_path_count 1]]
+  puts [format "%-20s %-4s %5d %14s %14s" $bus $short [llength $ports] [shown $setup] [shown $hold]]
+  if {$setup ne "" || $hold ne ""} {
+    lappend ports_reported $side $ports
+  }
+}
+
+foreach {side ports} $ports_reported {
+  report_checks $side $ports -path_delay min_max -group_path_count 1 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}

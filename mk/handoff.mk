@@ -1,0 +1,165 @@
+# ==============================================================================
+# handoff.mk
+# Hand-off views and reports of tile and top
+# ==============================================================================
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_TILE     = $(HANDOFF_DIR)/tile
+HANDOFF_TOP      = $(HANDOFF_DIR)/top
+
+# With HANDOFF_BUILD empty the targets build nothing and take the databases,
+# views and sign-off reports as they stand.
+HANDOFF_BUILD   ?= yes
+
+HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_SRAM_LIBS = $(foreach sram,fakeram7_2048x39 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+
+# The tile's views are those that tile-views writes, unless TOP_TILE_VIEWS
+# names others.
+HANDOFF_TILE_VIEWS = $(if $(filter file,$(origin TOP_TILE_VIEWS)),$(TILE_VIEWS),$(TOP_TILE_VIEWS))
+
+HANDOFF_TILE_REPORT ?= build/signoff/hpg_tile/report.json
+HANDOFF_TOP_REPORT  ?= build/signoff/hpg_top/report.json
+
+HANDOFF_SESSION = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
+
+handoff_need = for file in $(1); do \
+	test -s $$file || { echo "FAIL  handoff: $$file is missing"; exit 1; }; done
+
+# A sign-off report counts only when it lists the hash of each file handed
+# off from its run.
+handoff_report = grep -q "$$(sha256sum < $(2) | cut -d' ' -f1)" $(1) || \
+	{ echo "FAIL  handoff: $(2) is not the file that $(1) signed off"; exit 1; }
+
+.PHONY: handoff handoff-tile handoff-top handoff-top-build views-commit
+
+handoff: ## Hand-off: views and reports of tile and top under HANDOFF_DIR
+	$(MAKE) --no-print-directory handoff-tile
+	$(MAKE) --no-print-directory handoff-top TOP_TILE=routed
+
+# ==============================================================================
+# Tile
+# ==============================================================================
+
+HANDOFF_TILE_INPUTS = $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds \
+	$(addprefix $(HANDOFF_TILE_VIEWS)/,hpg_tile.gds hpg_tile.lef hpg_tile.v \
+	hpg_tile_ss.lib hpg_tile_tt.lib hpg_tile_ff.lib)
+
+handoff-tile: $(if $(HANDOFF_BUILD),tile-views) ## Hand-off: tile GDS, LEF, Liberty, netlist, SPEF and SDC
+	@$(call handoff_need,$(HANDOFF_TILE_INPUTS))
+	@cmp -s $(HANDOFF_TILE_VIEWS)/hpg_tile.gds $(TILE_RESULTS)/6_final.gds || \
+		{ echo "FAIL  handoff: $(HANDOFF_TILE_VIEWS) holds no views of $(TILE_RESULTS)"; exit 1; }
+	rm -rf $(HANDOFF_TILE)
+	mkdir -p $(HANDOFF_TILE)/logs
+	cp $(HANDOFF_TILE_VIEWS)/hpg_tile.gds $(HANDOFF_TILE_VIEWS)/hpg_tile.v $(HANDOFF_TILE)
+
+	{ echo "# Written by write_abstract_lef in flow/tile/views.tcl (make tile-views)"; \
+		cat $(HANDOFF_TILE_VIEWS)/hpg_tile.lef; } > $(HANDOFF_TILE)/hpg_tile.lef
+	for corner in ss tt ff; do \
+		{ echo "/* Written by write_timing_model in flow/tile/views.tcl (make tile-views) */"; \
+			cat $(HANDOFF_TILE_VIEWS)/hpg_tile_$$corner.lib; } > $(HANDOFF_TILE)/hpg_tile_$$corner.lib; \
+	done
+
+	HANDOFF_ODB=$(TILE_RESULTS)/6_final.odb HANDOFF_RULES=$(HANDOFF_RCX_RULES) \
+	HANDOFF_SPEF="$(foreach corner,ss tt ff,$(HANDOFF_TILE)/hpg_tile_$(corner).spef)" \
+		$(HANDOFF_SESSION) flow/scripts/handoff_spef.tcl > $(HANDOFF_TILE)/logs/spef.log 2>&1
+
+	for mode in func shift; do \
+		HANDOFF_MODE=$$mode HANDOFF_CORNER=SS HANDOFF_ODB=$(TILE_RESULTS)/6_final.odb HANDOFF_LIBS= \
+		HANDOFF_SPEF=$(HANDOFF_TILE)/hpg_tile_ss.spef HANDOFF_SDC=constraints/hpg_tile_$$mode.sdc \
+		HANDOFF_SDC_OUT=$(HANDOFF_TILE)/hpg_tile_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+			$(HANDOFF_SESSION) flow/scripts/handoff_timing.tcl > $(HANDOFF_TILE)/logs/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+
+	@$(call handoff_need,$(foreach corner,ss tt ff,$(HANDOFF_TILE)/hpg_tile_$(corner).spef) \
+		$(HANDOFF_TILE)/hpg_tile_func.sdc $(HANDOFF_TILE)/hpg_tile_shift.sdc)
+	cd $(HANDOFF_TILE) && sha256sum hpg_tile* > SHA256SUMS
+	ls -l $(HANDOFF_TILE)
+
+# ==============================================================================
+# Top
+# ==============================================================================
+
+# The top is built as make signoff builds it, on the routed tile's views.
+# top-place runs first because synthesis keeps SLVT out only there. The
+# tile is signed off first, because the top's levels check reads its report.
+handoff-top-build:
+	$(MAKE) --no-print-directory top-place TOP_TILE=routed
+	$(MAKE) --no-print-directory top-gds TOP_TILE=routed
+	$(MAKE) --no-print-directory tile-signoff
+	$(MAKE) --no-print-directory top-signoff TOP_TILE=routed
+
+HANDOFF_TOP_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	$(TILE_RESULTS)/6_final.gds $(TOP_TILE_VIEWS)/hpg_tile.gds \
+	$(TOP_TILE_VIEWS)/hpg_tile_ss.lib $(TOP_TILE_VIEWS)/hpg_tile_ff.lib \
+	$(HANDOFF_TILE_REPORT) $(HANDOFF_TOP_REPORT)
+
+# The project checks write their sessions under the hand-off folder.
+HANDOFF_CHECKS = CHECK_WORK=$(HANDOFF_TOP)/checks CHECK_THREADS=$(HANDOFF_THREADS) \
+	CHECK_TOP_RESULTS=$(TOP_RESULTS) CHECK_TILE_RESULTS=$(TILE_RESULTS) CHECK_TILE_LIBS=$(TOP_TILE_VIEWS) \
+	CHECK_TILE_REPORT=$(HANDOFF_TILE_REPORT) CHECK_TOP_REPORT=$(HANDOFF_TOP_REPORT)
+
+# A miss of the design is written to the reports and does not stop the
+# hand-off. A report without its check's verdict line stops it.
+handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, netlist, SPEF, SDC, timing and IR reports
+	@$(call handoff_need,$(HANDOFF_TOP_INPUTS))
+	@$(call handoff_report,$(HANDOFF_TILE_REPORT),$(TILE_RESULTS)/6_final.gds)
+	@$(call handoff_report,$(HANDOFF_TOP_REPORT),$(TOP_RESULTS)/6_final.gds)
+	@$(call handoff_report,$(HANDOFF_TOP_REPORT),$(TOP_TILE_VIEWS)/hpg_tile.gds)
+	@$(call handoff_report,$(HANDOFF_TOP_REPORT),constraints/hpg_top_func.sdc)
+	@$(call handoff_report,$(HANDOFF_TOP_REPORT),constraints/hpg_top_shift.sdc)
+	@cmp -s $(TOP_TILE_VIEWS)/hpg_tile.gds $(TILE_RESULTS)/6_final.gds || \
+		{ echo "FAIL  handoff: $(TOP_TILE_VIEWS) holds no views of $(TILE_RESULTS)"; exit 1; }
+	rm -rf $(HANDOFF_TOP)
+	mkdir -p $(HANDOFF_TOP)/timing $(HANDOFF_TOP)/logs
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/hpg_top.gds
+	cp $(TOP_RESULTS)/6_final.v   $(HANDOFF_TOP)/hpg_top.v
+
+	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_RULES=$(HANDOFF_RCX_RULES) \
+	HANDOFF_SPEF="$(foreach corner,ss tt ff,$(HANDOFF_TOP)/hpg_top_$(corner).spef)" \
+		$(HANDOFF_SESSION) flow/scripts/handoff_spef.tcl > $(HANDOFF_TOP)/logs/spef.log 2>&1
+
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			lower=$$(echo $$corner | tr A-Z a-z); \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
+			HANDOFF_LIBS="$(HANDOFF_SRAM_LIBS) $(TOP_TILE_VIEWS)/hpg_tile_$$lower.lib" \
+			HANDOFF_SPEF=$(HANDOFF_TOP)/hpg_top_$$lower.spef HANDOFF_SDC=constraints/hpg_top_$$mode.sdc \
+			HANDOFF_SDC_OUT=$$([ $$corner = SS ] && echo $(HANDOFF_TOP)/hpg_top_$$mode.sdc) \
+			HANDOFF_REPORT=yes FLOW_HOME=$(FLOW_HOME) \
+				$(HANDOFF_SESSION) flow/scripts/handoff_timing.tcl \
+				> $(HANDOFF_TOP)/timing/hpg_top_$${mode}_$$corner.rpt 2>&1 || exit 1; \
+			grep -h "^summary" $(HANDOFF_TOP)/timing/hpg_top_$${mode}_$$corner.rpt || exit 1; \
+		done; \
+	done
+
+	-$(MAKE) --no-print-directory checks-flat $(HANDOFF_CHECKS) > $(HANDOFF_TOP)/timing/tile_ports.txt 2>&1
+	grep -E "^(pass|FAIL)  (flat|[A-Z]+:)" $(HANDOFF_TOP)/timing/tile_ports.txt
+	@grep -qE "^(pass|FAIL)  flat timing across the hierarchy" $(HANDOFF_TOP)/timing/tile_ports.txt || \
+		{ echo "FAIL  handoff: make checks-flat gave no verdict, see $(HANDOFF_TOP)/timing/tile_ports.txt"; exit 1; }
+
+	-$(MAKE) --no-print-directory checks-ir $(HANDOFF_CHECKS) > $(HANDOFF_TOP)/hpg_top_ir.txt 2>&1
+	cat $(HANDOFF_TOP)/hpg_top_ir.txt
+	@grep -qE "^(pass|FAIL)  static IR drop across the hierarchy" $(HANDOFF_TOP)/hpg_top_ir.txt || \
+		{ echo "FAIL  handoff: make checks-ir gave no verdict, see $(HANDOFF_TOP)/hpg_top_ir.txt"; exit 1; }
+
+	@$(call handoff_need,$(foreach corner,ss tt ff,$(HANDOFF_TOP)/hpg_top_$(corner).spef) \
+		$(HANDOFF_TOP)/hpg_top_func.sdc $(HANDOFF_TOP)/hpg_top_shift.sdc)
+	cd $(HANDOFF_TOP) && sha256sum hpg_top* timing/* > SHA256SUMS
+	ls -l $(HANDOFF_TOP) $(HANDOFF_TOP)/timing
+
+# ==============================================================================
+# Committed tile views
+# ==============================================================================
+
+# At release the tile's LEF and Liberty views are committed as the hand-off
+# writes them, under a first line that names their generator. Sign-off
+# compares a LEF line by line, so the hand-off folder's copies carry the
+# same line and stand as the rebuilt views.
+VIEWS_DIR ?= views/hpg_tile
+
+views-commit: handoff-tile ## Hand-off: tile LEF and Liberty of the hand-off into VIEWS_DIR
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_TILE)/,hpg_tile.lef hpg_tile_ss.lib hpg_tile_tt.lib hpg_tile_ff.lib) $(VIEWS_DIR)
+	head -1 $(VIEWS_DIR)/*
