@@ -352,7 +352,10 @@ register accesses never meet each other.
        sweep start has performed the exchange. The host must trigger a
        refresh. Until then the update stays in progress, so a further
        ``UPDATE`` and every ``TEMP`` or ``CURVE`` write is withheld, and with
-       no trigger it is never acknowledged.
+       no trigger it is never acknowledged. While it waits, the update holds
+       four pairs read and blended, and the cycle in which it sends its SWAP
+       after the exchange is given in the Starogard-HPG specification,
+       section 6.
    * - ``BETA``, ``KX``, ``KY`` write after a commit
      - Affects only the next commit.
    * - ``ELEMENTS`` write during a sweep

@@ -461,10 +461,14 @@ SRAMs by the rules below.
 
 An update reads, for each tile in turn and each segment pair, the words of
 the lower and the upper curve that bracket the tile's temperature, two reads
-a pair. It blends them (section 3.6) and queues the SEG message, with up to
-four pairs read ahead of the cascade. One SEG leaves every two cycles, so
-the 192 SEG messages of an update at 32 segments take about 384 cycles,
-followed by SWAP and FENCE.
+a pair. It blends them (section 3.6) and queues the SEG message. At most four
+pairs are read ahead of the cascade, counting a pair from its lower read until
+its SEG is sent. The limit holds back only a lower read. The upper read
+follows its lower read in the next cycle in which the curve SRAM is not taken
+by a register access, so an update whose SEG messages are held back keeps
+four whole pairs blended in its queue. One SEG leaves every two cycles, so the
+192 SEG messages of an update at 32 segments leave over 383 cycles, followed by
+SWAP and FENCE. The cycle figures are given in section 6.
 
 6 Timing of a refresh
 =====================
@@ -515,8 +519,51 @@ A trigger that finds a FENCE in flight starts its sweep in cycle ``d + 29``
 at the earliest. After a sweep start decided in cycle ``s``, a COEF or SWAP
 waits 10 cycles, until ``elem_first`` has left E7 in every tile, and can be
 chosen from cycle ``s + 10``. Tile 0 then registers
-it one edge after ``elem_first`` of that sweep has moved into E8. A curve
-update sends one SEG every two cycles (section 5.5).
+it one edge after ``elem_first`` of that sweep has moved into E8.
+
+A curve update that meets no other traffic runs as listed below, for the
+``P = 6 x SEGMENTS`` segment pairs of the twelve tiles (192 at 32 segments),
+numbered ``j`` = 0 to ``P - 1`` in the order in which they are sent. Cycle
+``u`` is the cycle in which the ``UPDATE`` write is performed. A pair's SEG
+can leave from the fifth cycle after its upper read.
+
+=====================  ===========================================================
+Cycle                  Event
+=====================  ===========================================================
+u + 1 + 2j             lower read of pair ``j``
+u + 2 + 2j             upper read of pair ``j``
+u + 7 + 2j             SEG of pair ``j`` sent
+u + 6 + 2P             SWAP chosen, ``u + 390`` at 32 segments
+=====================  ===========================================================
+
+An update whose first SEG waits for an armed exchange (interface
+specification, section 5) stops reading once pairs 0 to 3 are read, and from
+cycle ``u + 13`` holds all four in its queue. When the exchange is performed
+by a sweep start decided in cycle ``s``, with ``s`` at least ``u + 3``, the
+update continues as listed below. A register access to the curve SRAM delays
+the reads that follow it by one cycle each time.
+
+=====================  ===========================================================
+Cycle                  Event
+=====================  ===========================================================
+s + 10 + j             SEG of pair ``j`` sent, for ``j`` = 0 to 3
+s + 3 + 2j             lower read of pair ``j``, for ``j`` of 4 or more
+s + 9 + 2j             SEG of pair ``j`` sent, for ``j`` of 4 or more
+s + 8 + 2P             SWAP chosen, ``s + 392`` at 32 segments
+=====================  ===========================================================
+
+Counted in edges from the trigger that performs the exchange, with that
+sweep started from idle (``s`` = 1), a second trigger therefore meets the
+SWAP as follows at 32 segments. Its sweep must find the sweep slot free.
+
+* A second trigger sampled at edge 392 or earlier starts its sweep in or
+  before the cycle in which the SWAP is chosen, so the SWAP loses to the
+  sweep start. That refresh runs on the old curves, with its first code at
+  edge 405 for a trigger at edge 392. The SWAP is then chosen 10 cycles
+  after that sweep start.
+* A second trigger sampled at edge 393 finds the SWAP sent. Its sweep waits
+  for the FENCE, chosen in cycle 394, starts in cycle 423 and runs on the new
+  curves, with its first code at edge 435.
 
 7 Sizes and margins
 ===================

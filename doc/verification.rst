@@ -232,8 +232,9 @@ resets         2.4     2.7     both resets at minimum length from a random start
                                access after each
 races          1.6     2.0     a commit and an update at every cycle offset around a
                                trigger
-banks          0.9     1.3     held updates, commits and updates under full-rate
-                               triggers, the saturated residual case
+banks          0.9     1.3     held updates, a second trigger one edge either side of
+                               the SWAP of a held update, commits and updates under
+                               full-rate triggers, the saturated residual case
 startup        0.6     1.0     triggers in the first cycles after reset, one- and
                                two-element refreshes, changes under full-rate short
                                refreshes
@@ -254,16 +255,58 @@ at the 10 ns period of ``cfg_clk``, since every clock edge costs about the
 same in simulation whatever the design does.
 
 Both levels reach 100% of lines and branches. At the tile all 30 general and
-20 control mutants are caught. At the top 28 of 30 and 19 of 20 are caught.
-Three top mutants survive, and no test was added for them:
+20 control mutants are caught. At the top 28 of 30 general and 20 of 20
+control mutants are caught (sign-off run of the design, bench, coverage and
+mutants checks on the top, with the held update probes in ``banks``). Two
+top mutants survive, and both are equivalent to the design, as shown below.
 
-* ``hpg_blend.sv:164`` (``issuing`` stuck at 0 in ``active``) changes
-  ``active`` only in the cycle after an update is performed, and no register
-  access can be performed in that cycle.
-* ``hpg_tile_cascade.sv:89`` (reset value of ``casc_out_valid`` stuck at 1)
-  sends one all-zero message of the reserved kind 0 after reset, which every
-  tile passes on with no effect.
-* ``hpg_blend.sv:125`` (``read_upper`` stuck at 0 in ``blend_read``) reads
-  half a pair less ahead, so a held update ends one cycle later with the same
-  messages. The specification gives no cycle count for an update, so a test
-  would pin the design's present timing. This survivor is a test gap.
+``hpg_blend.sv:125`` (``read_upper`` stuck at 0 in ``blend_read``) is caught
+only by the held update probes. With it the four-pair read-ahead limit also
+holds back the upper read of the fourth pair, so an update that waits for an
+armed exchange holds three and a half pairs and sends its SWAP one cycle
+later, with the same messages. The read-ahead and the cycles of a held update
+are given in the specification, sections 5.5 and 6, and the reference model
+gives the edges (``held_update_race``), which ``tests/cases/manifest.hex``
+carries to the testbench. The ``banks`` run releases a held update with one
+trigger and samples a second trigger 392 and then 393 edges later. The first
+must give the old curves with its first code at edge 405, the second the new
+curves at edge 435, after the FENCE. With the mutant the second probe gives
+the old curves at edge 406, and the run fails.
+
+``hpg_blend.sv:164`` (``issuing`` stuck at 0 in ``active``) is equivalent.
+``active`` is read only by ``hpg_regs``, as ``update_busy``, which withholds
+writes and is read in ``STATUS``. Both uses act only through an access that
+is performed. The mutant differs from the design only in a cycle in which
+``issuing`` is high and ``outstanding`` is zero.
+
+* ``issuing`` rises on the edge after the cycle in which the ``UPDATE`` write
+  is performed (cycle ``u``), because a further ``UPDATE`` is withheld while
+  ``update_busy`` is high. In cycle ``u + 1`` the curve SRAM is free, because
+  ``curve_request`` is high only in the cycle after a curve window access is
+  performed, and cycle ``u`` performed the ``UPDATE``. The first lower read
+  is therefore made in cycle ``u + 1``, and ``outstanding`` is 1 from cycle
+  ``u + 2``.
+* From then until ``issuing`` falls, ``outstanding`` stays above zero. A
+  pair's SEG leaves at the earliest six cycles after its lower read, while
+  the next lower read follows within three cycles. Only the upper read and
+  at most one cycle lost to a curve window access come between them, since
+  two such accesses are separated by a whole handshake. The four-pair limit
+  stops a lower read only while ``outstanding`` is four.
+* In cycle ``u + 1``, the only cycle that differs, ``access_done`` is high
+  for the ``UPDATE`` access, and no access is performed while it is high.
+
+No test can therefore tell the mutant from the design. The sign-off proof
+left it undecided.
+
+``hpg_tile_cascade.sv:89`` (reset value of ``casc_out_valid`` stuck at 1, in
+tile 8) is equivalent. While tile 8 is in reset it drives ``casc_out_valid``
+high with ``casc_out_data`` zero. Tiles 8 and 9 take ``rst_n`` from two
+copies of the same register stage and each register it once more, so tile 9
+is in reset in exactly the same cycles and its south valid register stays
+clear. On the release edge tile 9 captures one message of all zeros, which
+is the reserved kind 0 with zero hops. No tile acts on kind 0 (COEF, SEG and
+SWAP are kinds 1 to 3), so tiles 9 to 11 pass it on unchanged, and the
+cascade source acts only on a returning FENCE (kind 4). The cascade is a
+pipeline without stalls, so the extra message takes no other message's
+place. The drive outputs and the register port are not reached. The sign-off
+proof left it undecided.

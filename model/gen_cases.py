@@ -213,9 +213,11 @@ def main():
     manifest = [segments, COEF_SETS, TEMP_SETS, SMALL_WORDS, RESIDUAL_COEF]
     for coef, temp in WORKLOAD_CONFIGS:
         manifest += [coef, temp]
+    manifest += list(model.held_update_race(segments))
     write_hex(os.path.join(options.out, "manifest.hex"),
               "segments, coefficient sets, temperature sets, small words, residual set, "
-              "workload coefficient and temperature sets", 4, manifest)
+              "workload coefficient and temperature sets, held update race edges "
+              "(last trigger on the old curves, its first code, first code one edge later)", 4, manifest)
     write_hex(os.path.join(options.out, "coord.hex"),
               "coordinate words {r, y, x}, tile-major", 10,
               [model.pack_coordinate(*element) for tile in coordinates for element in tile])

@@ -861,3 +861,58 @@ class HpgSystem:
         for pair in range(len(records) // 2):
             word = pack_curve_word(records[2 * pair], records[2 * pair + 1])
             self.curve_sram[TEMPERATURES * temperature + pair] = word
+
+
+# ------------------------------------------------------------------------------
+# Curve update timing
+# ------------------------------------------------------------------------------
+
+# Cycle figures of the specification, sections 5.5 and 6
+READ_AHEAD       = 4     # pairs read and not yet sent
+SEG_AFTER_UPPER  = 5     # upper read to the first cycle its SEG can leave
+HOLD_RELEASE     = 10    # sweep start to the first cycle of a held SEG, COEF or SWAP
+TRIGGER_TO_START = 1     # trigger sample to its sweep start, from idle
+START_TO_CODE    = 12    # sweep start to the edge of the first drive code
+FENCE_TO_START   = 29    # FENCE chosen to the first cycle a sweep can start
+
+
+def update_schedule(pairs, first_read, release=0):
+    """Cycles of the SEGs of an update that meets no other traffic, and the cycle of its SWAP.
+
+    Reads may start in cycle first_read and no SEG leaves before cycle release.
+    A lower read waits while READ_AHEAD pairs are ahead, but the upper read of a
+    pair always follows its lower read in the next cycle.
+    """
+    lower = []
+    upper = []
+    sent = []
+    cycle = first_read
+    while len(sent) < pairs:
+        ahead = len(lower) - len(sent)
+        ready = len(sent) < len(upper) and cycle >= max(release, upper[len(sent)] + SEG_AFTER_UPPER)
+        if len(upper) < len(lower):
+            upper.append(cycle)
+        elif len(lower) < pairs and ahead < READ_AHEAD:
+            lower.append(cycle)
+        if ready:
+            sent.append(cycle)
+        cycle += 1
+    return sent, sent[-1] + 1
+
+
+def held_update_race(segments=SEGMENTS, performed=-100):
+    """A second trigger after a held update, in edges from the trigger that performs the exchange.
+
+    The UPDATE write was performed in cycle performed, early enough for the
+    update to hold READ_AHEAD pairs. Returns the last trigger edge whose
+    refresh still runs on the old curves, the edge of that refresh's first
+    code, and the edge of the first code when the trigger comes one edge later
+    and waits for the FENCE.
+    """
+    pairs = TILES * segments // 2
+    start = TRIGGER_TO_START
+    _, swap = update_schedule(pairs, performed + 1, start + HOLD_RELEASE)
+    last_old = swap - TRIGGER_TO_START
+    old_code = swap + START_TO_CODE
+    new_code = swap + 1 + FENCE_TO_START + START_TO_CODE
+    return last_old, old_code, new_code

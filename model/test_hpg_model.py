@@ -648,6 +648,28 @@ def test_update_waits_for_armed_exchange():
     assert system.read(hpg.REG_TEMP0) == 0x30
 
 
+def test_update_schedule():
+    for segments in (32, 16):
+        pairs = hpg.TILES * segments // 2
+
+        # Undisturbed, one SEG every two cycles from the seventh cycle after the UPDATE
+        sent, swap = hpg.update_schedule(pairs, 1)
+        assert sent == [7 + 2 * index for index in range(pairs)]
+        assert swap == 6 + 12 * segments
+
+        # Held, four whole pairs leave back to back, then one every two cycles
+        sent, swap = hpg.update_schedule(pairs, -100, 11)
+        assert sent[:4] == [11, 12, 13, 14]
+        assert sent[4:] == [10 + 2 * index for index in range(4, pairs)]
+        assert swap == 9 + 12 * segments
+
+    # Four pairs held from the 13th cycle after the UPDATE, none if it comes after the release
+    assert hpg.held_update_race(32) == (392, 405, 435)
+    assert hpg.held_update_race(32, performed=-2) == (392, 405, 435)
+    assert hpg.held_update_race(32, performed=11) == (400, 413, 443)
+    assert hpg.held_update_race(16) == (200, 213, 243)
+
+
 def test_compute_reset_effects():
     system, elements, temperatures, coefficients = configured_system()
     system.commit()

@@ -227,6 +227,9 @@ module hpg_top_tb;
   int residual_coef    = 7;
   int workload_coef[2] = '{0, 0};
   int workload_temp[2] = '{0, 0};
+  int held_last_old    = 0;
+  int held_old_code    = 0;
+  int held_new_code    = 0;
 
   task automatic read_cases(bit full);
     $readmemh("tests/cases/manifest.hex", manifest);
@@ -238,7 +241,8 @@ module hpg_top_tb;
       $readmemh("tests/cases/expect_full.hex", expect_code);
     else
       $readmemh("tests/cases/expect_small.hex", expect_code);
-    if (manifest[1] != COEF_SETS || manifest[2] != TEMP_SETS || manifest[3] != SMALL_WORDS)
+    if (manifest[1] != COEF_SETS || manifest[2] != TEMP_SETS || manifest[3] != SMALL_WORDS ||
+        $isunknown(manifest[9]) || $isunknown(manifest[10]) || $isunknown(manifest[11]))
       fail("tests/cases does not match the testbench, so the cases must be generated again");
     segments         = manifest[0];
     residual_coef    = manifest[4];
@@ -246,6 +250,9 @@ module hpg_top_tb;
     workload_temp[0] = manifest[6];
     workload_coef[1] = manifest[7];
     workload_temp[1] = manifest[8];
+    held_last_old    = manifest[9];
+    held_old_code    = manifest[10];
+    held_new_code    = manifest[11];
     for (int index = 0; index < CURVE_WORDS; index++)
       curve_mirror[index] = curve_case[index];
     note($sformatf("cases for SEGMENTS = %0d", segments));
@@ -1163,6 +1170,57 @@ module hpg_top_tb;
     refresh();
   endtask
 
+  // Held update against a second trigger. The edges come from the model, and
+  // a trigger one edge late must wait for the FENCE and take the new curves.
+  task automatic held_update_probe(bit late);
+    int     coef;
+    int     old_temp;
+    int     new_temp;
+    int     count;
+    longint exchange_edge;
+    longint second_edge;
+    longint want_code;
+    coef     = shadow_coef;
+    old_temp = (active_temp() == 0) ? 1 : 0;
+    new_temp = (old_temp == 0) ? 2 : 3;
+    update(old_temp);
+    clock_for_loading();
+    write_temperatures(new_temp);
+    clock_at_speed();
+    write_register(REG_COMMAND, CMD_UPDATE);
+    idle_cycles(32);
+
+    // Exchange, which releases the held update
+    count = results.size();
+    expect_refresh(elements_value, config_bit(coef, old_temp));
+    track_sweep_start();
+    trigger();
+    exchange_edge = trigger_cycle;
+
+    // Second trigger
+    second_edge = exchange_edge + held_last_old + (late ? 1 : 0);
+    want_code   = exchange_edge + (late ? held_new_code : held_old_code);
+    expect_refresh(elements_value, config_bit(coef, late ? new_temp : old_temp));
+    wait_cycle(second_edge - 1);
+    trigger_now();
+    if (trigger_cycle != second_edge)
+      fail($sformatf("testbench: held update trigger sampled at edge %0d, wanted %0d", trigger_cycle, second_edge));
+    wait_results(count + 2, held_new_code + 400);
+    if (results.size() >= count + 2) begin
+      note($sformatf("held update: trigger %0d edges after the exchange, first code at edge %0d",
+                     second_edge - exchange_edge, results[count + 1].first_cycle - exchange_edge));
+      if (results[count + 1].first_cycle != want_code)
+        fail($sformatf("held update: first code at edge %0d, expected %0d",
+                       results[count + 1].first_cycle - exchange_edge, want_code - exchange_edge));
+    end
+    bank_temp[1 - bank_select] = new_temp;
+    bank_armed = 1'b1;
+    if (late)
+      track_sweep_start();
+    wait_status_clear(ST_UPDATE_BUSY | ST_SWEEP, "held update");
+    refresh();
+  endtask
+
   // Changes under full-rate triggers
   task automatic full_rate_changes();
     int          first;
@@ -1285,6 +1343,8 @@ module hpg_top_tb;
     standard_setup(48, 32);
     measure_fill();
     two_updates();
+    held_update_probe(1'b0);
+    held_update_probe(1'b1);
     full_rate_changes();
     refresh();
     elements_during_sweep();

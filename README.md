@@ -41,7 +41,7 @@ measured figure and the run that gave it.
 | Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,456 placed | tile_01_synthesis, tile_09_trunk_tree | met |
 | Top's own cells | at most 30,000 (estimate 15,000) | 9,298 at synthesis, 11,378 placed | top_09_clock_trunk | met |
 | Coverage of lines and branches | at least 90% | 100% at both levels | CI | met |
-| Mutants caught | 85% of 30, 70% of 20 | tile 30/30, 20/20; top 28/30, 19/20 | CI | met |
+| Mutants caught | 85% of 30, 70% of 20 | tile 30/30, 20/20; top 28/30, 20/20 | CI | met |
 | DRC and LVS | clean | tile: LVS clean, 1 DRC marker; top: LVS and DRC clean (the deck's sampled windows) | tile_09_trunk_tree, top_09_clock_trunk | open |
 
 Power at TT in the workload's refresh window is 4.556 mW a tile and
