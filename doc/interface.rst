@@ -89,6 +89,11 @@ func       0, 0                         ``clk`` at 889 ps, ``cfg_clk`` at 10 ns
 shift      1, 1                         both at 10 ns
 =========  ===========================  =============================================
 
+In shift mode every flop of the top and the tiles is a stage of a scan chain,
+and the scan flops have no reset. The register port and drive outputs then
+carry chain data, even with both resets held, and the port rules of this
+document apply only to clock edges taken in func mode.
+
 3 Top-level ports
 =================
 

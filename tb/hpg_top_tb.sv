@@ -560,20 +560,24 @@ module hpg_top_tb;
 
   bit port_monitor_on    = 1'b0;
   bit request_at_edge    = 1'b0;
+  bit shift_at_edge      = 1'b0;
   bit ack_before         = 1'b0;
   int compute_reset_age  = 0;
   int config_reset_age   = 0;
 
   always @(posedge cfg_clk) begin
     request_at_edge   = reg_req;
+    shift_at_edge     = scan_en;
     compute_reset_age = rst_n ? 0 : compute_reset_age + 1;
     config_reset_age  = cfg_rst_n ? 0 : config_reset_age + 1;
   end
 
   // An acknowledge already on its way may still arrive in the first cfg_clk
   // cycles of a compute reset, so the check starts at the fourth edge.
+  // With scan_en high the port registers shift their chain, so the port is
+  // judged only after edges taken in functional mode.
   always @(negedge cfg_clk) begin
-    if (port_monitor_on) begin
+    if (port_monitor_on && !shift_at_edge) begin
       if (!reg_ack && reg_rdata != 32'h0)
         fail($sformatf("reg_rdata is %08h while reg_ack is low", reg_rdata));
       if (reg_ack && !ack_before) begin
