@@ -302,9 +302,9 @@ know the rule, and the net has not yet been routed again.
 =================
 
 ``make tile-views`` writes the views that the top reads into
-``build/tile/views``. Each Liberty view is written in a session that holds
-one corner, from ``constraints/hpg_tile_views.sdc``, which sets no driving
-cell, load, derate or uncertainty. The files are listed below.
+``build/tile/views``, and ``make tile-views-write TILE_VIEW_RESULTS=FOLDER``
+writes them from any routed tile run without building it. The files are
+listed below.
 
 =========================  ============================================
 File                       Contents
@@ -319,3 +319,39 @@ File                       Contents
 ``hpg_tile.sdc``           functional constraints as read on the final
                            database
 =========================  ============================================
+
+Each Liberty view is measured in an OpenSTA session that holds its corner
+alone, because with several corners loaded every view takes the slow
+corner's clock-to-output. The clock comes from
+``constraints/hpg_tile_views.sdc``, which sets no driving cell, since
+``write_timing_model`` would fold it into every arc. ``write_timing_model``
+gives the cell, its pin capacitances and the clock tree path arcs that the
+top's clock balancing reads. ``flow/tile/views.tcl`` then measures the timing
+tables over the axes below, and ``flow/tile/model_tables.py`` puts them in
+place of the model's scalar checks and load-only delay tables.
+
+The axes cover what top run 09 presented at the tile pins: data slews of 0.2
+to 268 ps (the cascade inputs of tile 0 at SS), clock slews of 9 to 15 ps and
+output loads of 0.06 to 1.6 fF.
+
+======================  ==========================================  ===========================
+Table                   Index 1, index 2                            Points
+======================  ==========================================  ===========================
+setup and hold          clock slew, data slew (ps)                  4 to 64, 2 to 320
+clock to output         clock slew (ps), output load (fF)           4 to 64, 0.05 to 32
+output transition       clock slew (ps), output load (fF)           4 to 64, 0.05 to 32
+======================  ==========================================  ===========================
+
+The setup and hold tables hold the tile's own paths with the specification's
+5% OCV applied as the top's SDC applies it, late on the data and early on the
+capture clock for setup and the reverse for hold. The top derates the
+clock-to-output tables itself, so they are measured without derates. A setup
+value is the period less the pin's setup slack with an input delay of 0, and a
+hold value is the pin's hold slack negated.
+
+Liberty gives one clock-to-output table per pin, edge and transition, and the
+top reads it for setup and for hold. The shortest and longest path to one
+output differ by 12 to 17 ps at SS, 8 to 12 ps at TT and 6 to 10 ps at FF,
+because the library gives every input pin a capacitance range and the timer
+takes its low end for the shortest path. The tables hold the mean of the two,
+so the error of an output is at most half that spread, in both directions.

@@ -370,10 +370,6 @@ Top slack                  top_09_clock_trunk: setup -34.6 ps at SS in functiona
                            the same in flat timing across the hierarchy
 Top slew                   top_09_clock_trunk: 6 pins over the 320 ps limit at SS,
                            worst 435 ps, on long feed-channel nets
-Tile models against flat   top_09_clock_trunk: 4,003 tile port slacks at SS and 1,890 at
-timing                     FF differ by more than 10 ps, largest 64.6 ps (setup at
-                           ``rst_n`` of the tiles, which the present RTL drives from a
-                           register beside each tile)
 Tile DRC                   tile_09_trunk_tree: one V1.S.2 marker on a clock trunk net
 Final netlist simulation   top_09_clock_trunk: the ``startup`` run of the testbench fails
                            on the final netlist and passes on the synthesized one, cause
@@ -385,9 +381,6 @@ Abutment parasitics        top_09_clock_trunk: 891 cascade and scan nets between
 Scan equivalence           top_09_clock_trunk: tile 0's scan inputs, rewired by the
                            stitching of the nine-chain RTL, cannot be compared, and the
                            ten-chain RTL removes the cause
-Check faults               top_09_clock_trunk: the fault of the model comparison cannot be
-                           judged, because the ``elem_y`` port setups already differ by up
-                           to 11.6 ps without it
 =========================  ===============================================================
 
 The hand-off itself has the gaps below.

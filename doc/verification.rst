@@ -105,8 +105,34 @@ and at each tile clock pin.
 In the model view a tile port is a leaf pin of the macro. In the flat view
 its slack is that of the leaf pins on the tile's side of the port: the loads
 of an input and the driver of an output. ``scripts/model_compare.py`` compares
-the two views port by port. ``scripts/hier_clock.py`` measures the tile
-insertion from the tile's clock entry, the skew over every flop of each tile
+the two views port by port, for setup and hold, in both modes at SS, TT and
+FF, and fails where they differ by more than 10 ps. It prints the range of the
+difference for each group of ports, with a positive difference where the
+model is optimistic.
+
+Both views apply the top SDC's 5% OCV as sign-off does, to the top's cells
+and nets and to the model's clock-to-output arcs. The model's setup and hold
+tables already hold the tile's own paths with the same derates, so a port
+path carries each derate once in either view. The port slacks are read with
+clock reconvergence pessimism removal off in both views, because the timer
+keeps one required time at a pin for paths whose common clock differs. At
+``casc_in_valid``, where the cascade path joins paths launched inside the
+tile, the flat pin slack of run 09 read 13 to 32 ps above the slack of its
+own worst path. The common clock of a port path lies in the top's tree, so
+the removal is the same in both views. The worst slack of each session keeps
+the removal.
+
+The 891 nets between abutted tiles have no wire at the top, and the timer
+then drops the tiles' own parasitics on them too. The flat view sets the wire
+capacitance of both tiles' nets, from the tile SPEF, as the load of the
+driving tile's net, and leaves out their resistance. The views are written
+without case analysis, so in ``shift`` mode the model keeps the checks of
+``elem_x``, ``elem_y`` and ``elem_r`` that scan enable turns off inside the
+tile. Such checks are counted and printed, not compared, because they can
+only make the model pessimistic. A check that only the flat view times fails.
+
+``scripts/hier_clock.py`` measures the tile insertion from the tile's clock
+entry, the skew over every flop of each tile
 and of the whole design, and the difference between the clock pins of
 neighbouring tiles. Flops on the tile's early cascade branches count like
 every other flop, and the spread without them is printed beside.
@@ -136,8 +162,8 @@ SLVT       ``tests/cases/checks/slvt_swap.py`` swaps every logic cell of the   s
            tile database for its SLVT twin
 Clock      ``tests/cases/checks/delay_tile_clock.py`` puts eight ``BUFx2``     neighbouring tile clock pins over 20
            between the top's tree and the clock pin of tile 5                  ps
-Flat       ``tests/cases/checks/shift_model_arc.py`` makes the                 model slack of ``drive_valid`` 50 ps
-           ``drive_valid`` arcs of the SS tile model 50 ps slower              from flat slack
+Flat       ``tests/cases/checks/shift_model_arc.py`` makes the setup tables   model setup slack of ``elem_y[0]``
+           of ``elem_y[0]`` in the SS tile view 50 ps slower                   about 50 ps below flat slack
 IR         ``tests/cases/checks/ir_over`` holds reports with 0.62% in the      2.07% against 2%
            tile and 1.45% in the top
 =========  ==================================================================  ======================================
@@ -161,7 +187,9 @@ Variable                   Default
 ``CHECK_TILE_LIBS``        the tile views the top uses (``hpg_tile_ss.lib`` and so on)
 ``CHECK_TILE_REPORT``      ``build/signoff/hpg_tile/report.json``
 ``CHECK_TOP_REPORT``       ``build/signoff/hpg_top/report.json``
-``CHECK_CORNERS``          ``SS FF``
+``CHECK_CORNERS``          ``SS FF`` (clock and cascade checks)
+``CHECK_MODEL_CORNERS``    ``SS TT FF`` (flat timing and model comparison)
+``CHECK_SDC_DIR``          ``constraints``, the folder of the top's SDC files
 =========================  ===================================================
 
 6 Results
@@ -187,30 +215,31 @@ Clock                      flat sessions at SS and FF                  pass, roo
                                                                        tile skew 42 ps, neighbouring pins 10.6 ps
 Cascade hold               flat functional sessions                    pass at every hop, worst 65.8 ps at FF
                                                                        (tile 11 back to the top)
-Flat                       flat sessions, both modes                   FAIL, setup -34.6 ps at SS and hold
-                                                                       -19.9 ps at FF as in sign-off, and 4,003
-                                                                       port slacks at SS differ from the model
-                                                                       view by over 10 ps (largest 64.6 ps at
-                                                                       ``rst_n`` of tile 4)
+Flat                       flat and model sessions, both modes, SS,    FAIL, setup -34.6 ps at SS and hold
+                           TT and FF                                   -19.9 ps at FF as in sign-off; with the
+                                                                       tile views of run 09, 4,003 port slacks
+                                                                       at SS differ from the model view by over
+                                                                       10 ps (largest 64.6 ps at ``rst_n`` of
+                                                                       tile 4), and with views rewritten from
+                                                                       the same tile by the current scripts none
+                                                                       does (largest 9.3 ps)
 IR                         sign-off reports of both levels             pass, tile 0.20% and top 0.52%
 =========================  ==========================================  ===============================================
 
-Without the OCV derates the model and flat views still differ by over 10 ps
-at 1,983 ports at SS and 67 at FF, by up to 55.9 ps, on the cascade, reset
-and scan pins. The derates of the flat view act on every cell inside the
-tile, while the model's arcs carry the tile's clock insertion inside them.
-``rst_n`` of the tiles, which one register of the top drives into all
-twelve, shows the largest difference. The per-tile element registers of
-commit 06947c3 took ``elem_valid`` and ``elem_first`` off that list.
+The causes of the differences with the views of run 09, and the figures of
+each group of ports before and after, are in the run record "Top run 09:
+tile timing views against flat timing". With the rewritten views the largest
+differences are on the drive outputs at SS (9.3 ps for hold, 7.8 ps for
+setup), where the mean of the shortest and longest path is half their spread
+from either, and at ``rst_n`` of tile 11 (9.2 ps for hold), at the far end of
+the one net that still feeds all twelve tiles.
 
-On the bad inputs of ``make checks-faults`` six of the seven checks fail as
-they must on runs 09: the clock check at the late tile's pin, the cascade
-check at the hop into that tile, and the reset, scan, SLVT and IR checks.
-The model comparison's fault moves the setup of ``elem_y[0]`` by 50 ps in a
-copy of the tile view, and is judged only where the ``elem_y`` ports agree
-within 10 ps without it. On run 08 they did (largest 6.7 ps), and the fault
-failed as it must. On run 09 they differ by up to 11.6 ps, so the fault run
-could not be judged there, and ``make checks-faults`` fails.
+On the bad inputs of ``make checks-faults`` every check fails as it must on
+runs 09 with the rewritten views: the clock check at the late tile's pin, the
+cascade check at the hop into that tile, the model comparison at
+``elem_y[0]`` of every tile (48.6 ps, with every ``elem_y`` setup within 1.4
+ps of flat timing without the fault), and the reset, scan, SLVT and IR
+checks.
 
 7 Testbench, coverage and mutants
 =================================

@@ -95,8 +95,12 @@ checks-vt-top: ## Checks: SLVT share of the top's own cells
 # Timing across the hierarchy
 # ==============================================================================
 
-# One corner a session. The model view runs first at each corner, because the
-# flat view takes its reference registers for the port budgets.
+# One corner and mode a session. The model view runs first, because the flat
+# view takes its reference registers for the port budgets. The clock and
+# cascade checks judge SS and FF, the model comparison every corner whose
+# tile views exist.
+CHECK_MODEL_CORNERS ?= SS TT FF
+CHECK_SDC_DIR       ?= constraints
 CHECK_INPUTS = CHECK_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
 	TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF)
@@ -104,11 +108,11 @@ CHECK_STA     = sta -no_splash -exit scripts/hier_timing.tcl
 CHECK_SESSION = $(CHECK_INPUTS) $(CHECK_STA)
 
 CHECK_HIER_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TILE_NETLIST) $(CHECK_TILE_SPEF) \
-	$(foreach corner,$(CHECK_CORNERS),$(CHECK_TILE_LIBS)/hpg_tile_$(shell echo $(corner) | tr A-Z a-z).lib) \
-	constraints/hpg_top_func.sdc constraints/hpg_top_shift.sdc scripts/hier_timing.tcl
+	$(foreach corner,$(CHECK_MODEL_CORNERS),$(CHECK_TILE_LIBS)/hpg_tile_$(shell echo $(corner) | tr A-Z a-z).lib) \
+	$(CHECK_SDC_DIR)/hpg_top_func.sdc $(CHECK_SDC_DIR)/hpg_top_shift.sdc scripts/hier_timing.tcl
 
 # The sessions are kept while they are newer than every input, so that the
-# clock and flat checks share them.
+# clock, cascade and flat checks share them.
 checks-hier-sessions:
 	@mkdir -p $(CHECK_HIER)
 	@fresh=1; for input in $(CHECK_HIER_INPUTS); do \
@@ -116,20 +120,17 @@ checks-hier-sessions:
 	done; \
 	if [ $$fresh = 1 ]; then echo "sessions in $(CHECK_HIER) are newer than their inputs"; exit 0; fi; \
 	rm -f $(CHECK_HIER)/sessions.done; \
-	for corner in $(CHECK_CORNERS); do \
-		session=model_func_$$corner; \
-		CHECK_VIEW=model CHECK_CORNER=$$corner CHECK_MODE=func CHECK_SDC=constraints/hpg_top_func.sdc \
-			TILE_LIB=$(CHECK_TILE_LIBS)/hpg_tile_$$(echo $$corner | tr A-Z a-z).lib CHECK_OUT=$(CHECK_HIER)/$$session \
-			$(CHECK_SESSION) > $(CHECK_HIER)/$$session.log 2>&1 \
-			|| { grep -h "^FAIL\|^Error" $(CHECK_HIER)/$$session.log; echo "FAIL  $$session, see $(CHECK_HIER)/$$session.log"; exit 2; }; \
-		grep -h "^model" $(CHECK_HIER)/$$session.log; \
+	for corner in $(CHECK_MODEL_CORNERS); do \
 		for mode in func shift; do \
-			session=flat_$${mode}_$$corner; \
-			CHECK_VIEW=flat CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/hpg_top_$$mode.sdc \
-				CHECK_REFERENCE=$(CHECK_HIER)/model_func_$$corner/reference.tcl CHECK_OUT=$(CHECK_HIER)/$$session \
-				$(CHECK_SESSION) > $(CHECK_HIER)/$$session.log 2>&1 \
-				|| { grep -h "^FAIL\|^Error" $(CHECK_HIER)/$$session.log; echo "FAIL  $$session, see $(CHECK_HIER)/$$session.log"; exit 2; }; \
-			grep -h "^flat" $(CHECK_HIER)/$$session.log; \
+			for view in model flat; do \
+				session=$${view}_$${mode}_$$corner; \
+				CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/hpg_top_$$mode.sdc \
+					TILE_LIB=$(CHECK_TILE_LIBS)/hpg_tile_$$(echo $$corner | tr A-Z a-z).lib \
+					CHECK_REFERENCE=$(CHECK_HIER)/model_$${mode}_$$corner/reference.tcl CHECK_OUT=$(CHECK_HIER)/$$session \
+					$(CHECK_SESSION) > $(CHECK_HIER)/$$session.log 2>&1 \
+					|| { grep -h "^FAIL\|^Error" $(CHECK_HIER)/$$session.log; echo "FAIL  $$session, see $(CHECK_HIER)/$$session.log"; exit 2; }; \
+				grep -h "^$$view" $(CHECK_HIER)/$$session.log; \
+			done; \
 		done; \
 	done; \
 	touch $(CHECK_HIER)/sessions.done
@@ -139,8 +140,11 @@ CHECK_RUNS = $(foreach corner,$(CHECK_CORNERS),--run $(corner) $(CHECK_HIER)/fla
 checks-clock: checks-hier-sessions ## Checks: clock insertion and skew across the hierarchy at SS and FF
 	$(PYTHON) scripts/hier_clock.py $(CHECK_RUNS)
 
+CHECK_COMPARE_RUNS = $(foreach corner,$(CHECK_MODEL_CORNERS),$(foreach mode,func shift,\
+	--run $(corner) $(mode) $(CHECK_HIER)/flat_$(mode)_$(corner) $(CHECK_HIER)/model_$(mode)_$(corner)))
+
 checks-flat: checks-hier-sessions ## Checks: flat timing, and tile model slack against flat at every tile port
-	$(PYTHON) scripts/model_compare.py $(CHECK_RUNS) $(foreach corner,$(CHECK_CORNERS),--worst $(CHECK_HIER)/flat_shift_$(corner))
+	$(PYTHON) scripts/model_compare.py $(CHECK_COMPARE_RUNS)
 
 checks-cascade: checks-hier-sessions ## Checks: flat hold across every cascade hop
 	$(PYTHON) scripts/cascade_hold.py $(foreach corner,$(CHECK_CORNERS),--run $(corner) $(CHECK_HIER)/flat_func_$(corner))
@@ -215,11 +219,11 @@ checks-faults: $(CHECK_MODELS)/asap7_cells.v ## Checks: each check fails on its 
 		--out $(CHECK_FAULTS)/slvt.odb || exit 2; \
 		openroad -python -no_splash -exit flow/scripts/vt_share.py --odb $(CHECK_FAULTS)/slvt.odb'; \
 	fault clock sh -c '$(PYTHON) tests/cases/checks/delay_tile_clock.py $(CHECK_TOP_NETLIST) $(CHECK_FAULTS)/late_clock.v || exit 2; \
-		CHECK_VIEW=model CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/hpg_top_func.sdc \
+		CHECK_VIEW=model CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECK_SDC_DIR)/hpg_top_func.sdc \
 			TILE_LIB=$(CHECK_TILE_LIBS)/hpg_tile_ss.lib CHECK_OUT=$(CHECK_FAULTS)/hier/model_clock \
 			$(CHECK_INPUTS) TOP_NETLIST=$(CHECK_FAULTS)/late_clock.v $(CHECK_STA) \
 			> $(CHECK_FAULTS)/hier/model_clock.log 2>&1 || { grep -h "^FAIL" $(CHECK_FAULTS)/hier/model_clock.log; exit 2; }; \
-		CHECK_VIEW=flat CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/hpg_top_func.sdc \
+		CHECK_VIEW=flat CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECK_SDC_DIR)/hpg_top_func.sdc \
 			CHECK_REFERENCE=$(CHECK_FAULTS)/hier/model_clock/reference.tcl CHECK_OUT=$(CHECK_FAULTS)/hier/flat_clock \
 			$(CHECK_INPUTS) TOP_NETLIST=$(CHECK_FAULTS)/late_clock.v $(CHECK_STA) \
 			> $(CHECK_FAULTS)/hier/flat_clock.log 2>&1 || { grep -h "^FAIL" $(CHECK_FAULTS)/hier/flat_clock.log; exit 2; }; \
@@ -238,19 +242,19 @@ checks-faults: $(CHECK_MODELS)/asap7_cells.v ## Checks: each check fails on its 
 	fault flat sh -c '$(PYTHON) tests/cases/checks/shift_model_arc.py $(CHECK_TILE_LIBS)/hpg_tile_ss.lib $(CHECK_FAULTS)/hpg_tile_ss.lib \
 			--pin "elem_y[0]" --setup || exit 2; \
 		for model in base:$(CHECK_TILE_LIBS)/hpg_tile_ss.lib arc:$(CHECK_FAULTS)/hpg_tile_ss.lib; do \
-			CHECK_VIEW=model CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/hpg_top_func.sdc \
+			CHECK_VIEW=model CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECK_SDC_DIR)/hpg_top_func.sdc \
 				TILE_LIB=$${model#*:} CHECK_OUT=$(CHECK_FAULTS)/hier/model_$${model%%:*} \
 				$(CHECK_SESSION) > $(CHECK_FAULTS)/hier/model_$${model%%:*}.log 2>&1 \
 				|| { grep -h "^FAIL" $(CHECK_FAULTS)/hier/model_$${model%%:*}.log; exit 2; }; \
 		done; \
-		CHECK_VIEW=flat CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/hpg_top_func.sdc \
+		CHECK_VIEW=flat CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECK_SDC_DIR)/hpg_top_func.sdc \
 			CHECK_REFERENCE=$(CHECK_FAULTS)/hier/model_base/reference.tcl CHECK_OUT=$(CHECK_FAULTS)/hier/flat_arc \
 			$(CHECK_SESSION) > $(CHECK_FAULTS)/hier/flat_arc.log 2>&1 || { grep -h "^FAIL" $(CHECK_FAULTS)/hier/flat_arc.log; exit 2; }; \
 		$(PYTHON) scripts/model_compare.py --ports-only --ports "elem_y*" --check setup \
-			--run SS $(CHECK_FAULTS)/hier/flat_arc $(CHECK_FAULTS)/hier/model_base > $(CHECK_FAULTS)/flat_baseline.txt \
+			--run SS func $(CHECK_FAULTS)/hier/flat_arc $(CHECK_FAULTS)/hier/model_base > $(CHECK_FAULTS)/flat_baseline.txt \
 			|| { cat $(CHECK_FAULTS)/flat_baseline.txt; echo "FAIL  the elem_y setup slacks differ without the fault"; exit 3; }; \
 		$(PYTHON) scripts/model_compare.py --ports-only --ports "elem_y*" --check setup \
-			--run SS $(CHECK_FAULTS)/hier/flat_arc $(CHECK_FAULTS)/hier/model_arc > $(CHECK_FAULTS)/flat_verdict.txt; \
+			--run SS func $(CHECK_FAULTS)/hier/flat_arc $(CHECK_FAULTS)/hier/model_arc > $(CHECK_FAULTS)/flat_verdict.txt; \
 		status=$$?; cat $(CHECK_FAULTS)/flat_verdict.txt; \
 		[ $$status -eq 1 ] || exit $$status; \
 		grep -q "^FAIL  SS  .*/elem_y\[0\] " $(CHECK_FAULTS)/flat_verdict.txt || { echo "FAIL  not at elem_y[0]"; exit 3; }; \

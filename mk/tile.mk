@@ -43,7 +43,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: tile-synth tile-plan tile-place tile-timing tile-checks tile-image
 .PHONY: tile-floorplan-check tile-early tile-faults tile-ci
-.PHONY: tile-cts tile-grt tile-route tile-gds tile-views tile-clock tile-ir tile-vt tile-own-faults tile-signoff
+.PHONY: tile-cts tile-grt tile-route tile-gds tile-views tile-views-write tile-clock tile-ir tile-vt tile-own-faults tile-signoff
 
 tile-synth: ## Tile: synthesis
 	$(TILE_FLOW) synth
@@ -140,19 +140,39 @@ tile-route: tile-grt ## Tile: detailed route and fill cells
 tile-gds: tile-route ## Tile: final database, parasitics, netlist and GDS
 	$(TILE_LATE) finish
 
-# Each Liberty view is written in a session that holds one corner, because
-# with several loaded every view takes the slow corner's clock-to-output.
-tile-views: tile-gds ## Tile: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
-	mkdir -p $(TILE_VIEWS)
-	for corner in WC TC BC; do \
-		$(TILE_FLOW) run CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
-			RUN_LOG_NAME_STEM=tile_views_$$corner TILE_VIEWS=$(TILE_VIEWS) TILE_VIEW=$$corner || exit 1; \
+# Views of one tile database: LEF and SDC in a session of their own, then the
+# timing tables of each corner in a session that holds that corner alone,
+# because with several loaded every view takes the slow corner's
+# clock-to-output. An empty SPEF estimates parasitics from placement.
+# $(call tile_views,DATABASE,SPEF,FOLDER)
+TILE_VIEW_SESSION = HPG_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/tile/views.tcl
+
+define tile_views
+	mkdir -p $(3)/tables
+	VIEW_CORNER=abstract VIEW_DB=$(1) VIEW_WORK=$(3)/tables VIEW_LEF=$(3)/hpg_tile.lef VIEW_SDC=$(3)/hpg_tile.sdc \
+		$(TILE_VIEW_SESSION) > $(3)/tables/abstract.log 2>&1 \
+		|| { grep -h "^FAIL\|^Error" $(3)/tables/abstract.log; echo "FAIL  abstract, see $(3)/tables/abstract.log"; exit 1; }
+	for corner in SS TT FF; do \
+		lower=$$(echo $$corner | tr A-Z a-z); \
+		VIEW_CORNER=$$corner VIEW_DB=$(1) VIEW_SPEF=$(2) VIEW_WORK=$(3)/tables/$$lower \
+			$(TILE_VIEW_SESSION) > $(3)/tables/$$lower.log 2>&1 \
+			|| { grep -h "^FAIL\|^Error" $(3)/tables/$$lower.log; echo "FAIL  $$corner, see $(3)/tables/$$lower.log"; exit 1; }; \
+		$(PYTHON) flow/tile/model_tables.py --work $(3)/tables/$$lower --library hpg_tile_$$lower \
+			--out $(3)/hpg_tile_$$lower.lib || exit 1; \
 	done
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
-		RUN_LOG_NAME_STEM=tile_views_abstract TILE_VIEWS=$(TILE_VIEWS) TILE_VIEW=abstract
-	cp $(TILE_RESULTS)/6_final.gds  $(TILE_VIEWS)/hpg_tile.gds
-	cp $(TILE_RESULTS)/6_final.v    $(TILE_VIEWS)/hpg_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/hpg_tile.spef
+endef
+
+# The tile run whose views tile-views-write writes, such as another variant
+TILE_VIEW_RESULTS ?= $(TILE_RESULTS)
+
+tile-views: tile-gds ## Tile: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+	$(MAKE) --no-print-directory tile-views-write
+
+tile-views-write: ## Tile: views of the routed tile in TILE_VIEW_RESULTS into TILE_VIEWS, without building it
+	$(call tile_views,$(TILE_VIEW_RESULTS)/6_final.odb,$(TILE_VIEW_RESULTS)/6_final.spef,$(TILE_VIEWS))
+	cp $(TILE_VIEW_RESULTS)/6_final.gds  $(TILE_VIEWS)/hpg_tile.gds
+	cp $(TILE_VIEW_RESULTS)/6_final.v    $(TILE_VIEWS)/hpg_tile.v
+	cp $(TILE_VIEW_RESULTS)/6_final.spef $(TILE_VIEWS)/hpg_tile.spef
 	ls -l $(TILE_VIEWS)
 
 tile-signoff: ## Tile: full sign-off of the final tile (about 15 minutes)

@@ -28,21 +28,16 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Tile views
 # ------------------------------------------------------------------------------
 
-# Abstract of a tile database, written one corner per session.
+# Abstract of a tile database, such as the placed tile before it is routed,
+# with parasitics estimated from placement
 TILE_ODB      ?= build/tile/results/asap7/hpg_tile/base/3_place.odb
 TILE_ABSTRACT := build/top/tile_abstract
 
-$(TILE_ABSTRACT)/hpg_tile_ss.lib: $(TILE_ODB) flow/top/tile_abstract.tcl flow/top/tile_model.sdc
-	@mkdir -p $(TILE_ABSTRACT)
-	for corner in FF TT SS; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TILE_ABSTRACT) TILE_ODB=$(TILE_ODB) \
-	  ABSTRACT_LEF=$$([ $$corner = SS ] && echo $(TILE_ABSTRACT)/hpg_tile.lef) \
-	  openroad -exit -no_splash flow/top/tile_abstract.tcl \
-	    > $(TILE_ABSTRACT)/abstract_$$corner.log 2>&1 || exit 1; \
-	done
+$(TILE_ABSTRACT)/hpg_tile_ss.lib: $(TILE_ODB) flow/tile/views.tcl flow/tile/model_tables.py
+	$(call tile_views,$(TILE_ODB),,$(TILE_ABSTRACT))
 
 .PHONY: top-tile-abstract
-top-tile-abstract: $(TILE_ABSTRACT)/hpg_tile_ss.lib ## tile LEF and SS/TT/FF timing models from TILE_ODB
+top-tile-abstract: $(TILE_ABSTRACT)/hpg_tile_ss.lib ## tile LEF and SS/TT/FF timing views from TILE_ODB
 
 TOP_TILE_VIEWS  = $(if $(filter routed,$(TOP_TILE)),build/tile/views,$(TILE_ABSTRACT))
 TOP_TILE_LIB_SS = $(TOP_TILE_VIEWS)/hpg_tile_ss.lib

@@ -29,3 +29,4 @@ top_09_clock_trunk,top,placement repair,1.7,0,32.2,,,,,top_09_clock_trunk.rst
 top_09_clock_trunk,top,global route,11.9,0,,0,,,,top_09_clock_trunk.rst
 top_09_clock_trunk,top,sign-off,-34.6,-487.7,-19.9,,0,1696,11378,top_09_clock_trunk.rst
 top_09_clock_trunk,top,ECO (partial sign-off),0.3,0,5.9,,0,,,top_09_clock_trunk.rst
+top_09_tile_models,top,tile model comparison,-34.6,,-19.9,,,,,top_09_tile_models.rst

@@ -88,6 +88,77 @@ if {$view eq "flat"} {
 }
 report_parasitic_annotation
 
+# The nets between abutted tiles have no wire at the top, and the timer then
+# drops the tile's own parasitics on them as well (partially unannotated
+# drivers). Their wire capacitance on both sides is taken from the tile
+# SPEF and set as the load of the driving tile's net. The resistance of
+# these short wires is left out.
+proc spef_wire_caps {path} {
+  set handle [open $path]
+  set names {}
+  set caps {}
+  set scale 1.0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> size unit]} {
+      set scale [expr {$size * [dict get {PF 1000.0 FF 1.0} [string toupper $unit]]}]
+    } elseif {[regexp {^\*(\d+)\s+(\S+)$} $line -> index name]} {
+      dict set names $index [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> name cap]} {
+      if {[regexp {^\*(\d+)$} $name -> index] && [dict exists $names $index]} {
+        set name [dict get $names $index]
+      }
+      dict set caps $name [expr {$cap * $scale}]
+    }
+  }
+  close $handle
+  return $caps
+}
+
+# The timer lists each such driver, then its loads. Only nets inside the
+# tiles are restored; a top driver keeps the timer's own figure.
+proc tile_net_cap {pin} {
+  global wire_caps tile_cell
+  set name [get_full_name [get_nets -of_objects $pin]]
+  if {![regexp {^([^/]+)/(.+)$} $name -> tile local] || ![info exists tile_cell($tile)]} {
+    return ""
+  }
+  if {![dict exists $wire_caps $local]} {
+    cannot_run "no wire capacitance of $name in the tile SPEF"
+  }
+  return [dict get $wire_caps $local]
+}
+
+if {$view eq "flat"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set wire_caps [spef_wire_caps $tile_spef]
+  set partial 0
+  set loads {}
+  foreach line [split $text \n] {
+    if {[regexp {^Found \d+ partially} $line]} {
+      set partial 1
+    } elseif {[regexp {^Found} $line]} {
+      set partial 0
+    } elseif {$partial && [regexp {^ (\S+)$} $line -> name]} {
+      set driver [get_pins [string map {\\ {}} $name]]
+      set cap [tile_net_cap $driver]
+      if {$cap ne ""} {
+        dict set loads $driver $cap
+      }
+    } elseif {$partial && [regexp {^  (\S+)$} $line -> name] && [dict exists $loads $driver]} {
+      set cap [tile_net_cap [get_pins [string map {\\ {}} $name]]]
+      if {$cap ne ""} {
+        dict set loads $driver [expr {[dict get $loads $driver] + $cap}]
+      }
+    }
+  }
+  dict for {driver cap} $loads {
+    set_load $cap [get_nets -of_objects $driver]
+  }
+  puts "flat: wire capacitance restored on [dict size $loads] nets between abutted tiles"
+}
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
@@ -138,10 +209,6 @@ puts [format "%s %s %s  setup %.1f ps  hold %.1f ps" $view $mode $corner \
   [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
-
-if {$mode ne "func"} {
-  exit 0
-}
 
 # ------------------------------------------------------------------------------
 # Slack at every tile port
@@ -202,7 +269,19 @@ proc write_port_slack {path} {
   close $handle
 }
 
+# Port slacks are read with clock reconvergence pessimism removal off, in
+# both views. The timer keeps one required time at a pin inside the tile for
+# paths whose common clock differs, so the flat slack at a pin where a port
+# path joins the tile's own paths can be optimistic (13 to 32 ps at
+# casc_in_valid in run 09) against its worst path. The common clock of a
+# port path lies in the top's tree, so the removal is the same in both views.
+set ::sta_crpr_enabled 0
 write_port_slack $out/port_slack.tsv
+set ::sta_crpr_enabled 1
+
+if {$mode ne "func"} {
+  exit 0
+}
 
 # ------------------------------------------------------------------------------
 # Hold across the cascade hops
@@ -245,9 +324,10 @@ if {$view eq "flat"} {
 }
 
 # ------------------------------------------------------------------------------
-# Without derates
+# Clock arrival at the tiles and registers
 # ------------------------------------------------------------------------------
 
+# Clock insertion is judged without derates.
 foreach kind {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $kind
   set_timing_derate -late  1.0 $kind
@@ -256,10 +336,6 @@ foreach sram {fakeram7_2048x39 fakeram_256x64} {
   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$sram]
   set_timing_derate -late  1.0 -cell_delay [get_lib_cells */$sram]
 }
-
-# The tile model carries no derate inside the tile, so the port slacks are
-# also written without derates, to tell model error from derate.
-write_port_slack $out/port_slack_nominal.tsv
 
 set handle [open $out/tile_clock_pins.tsv w]
 puts $handle "tile\tarrival"

@@ -8,17 +8,18 @@ import csv
 import fnmatch
 import math
 import pathlib
+import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--run", nargs=3, action="append", required=True,
-                    metavar=("CORNER", "FLAT", "MODEL"), help="functional session folders of one corner")
-parser.add_argument("--worst", action="append", default=[], help="further flat session folders, other modes")
+parser.add_argument("--run", nargs=4, action="append", required=True,
+                    metavar=("CORNER", "MODE", "FLAT", "MODEL"), help="session folders of one corner and mode")
 parser.add_argument("--tolerance", type=float, default=10.0)
 parser.add_argument("--ports-only", action="store_true", help="leave out the worst slack of each session")
 parser.add_argument("--ports", default="*", help="compare only the tile ports that match this pattern")
 parser.add_argument("--check", choices=("setup", "hold"), action="append", help="compare only these checks")
 arguments = parser.parse_args()
+checks = arguments.check or ("setup", "hold")
 
 
 def cannot_run(text):
@@ -40,39 +41,14 @@ def value(text):
         return math.inf
 
 
-def compare(corner, flat_table, model_table):
-    compared = 0
-    unconstrained = 0
-    differences = []
-    for key in sorted(flat_table):
-        if not fnmatch.fnmatchcase(key[1], arguments.ports):
-            continue
-        for check in arguments.check or ("setup", "hold"):
-            flat_text = flat_table[key][check]
-            model_text = model_table.get(key, {}).get(check, "MISSING")
-            if "MISSING" in (flat_text, model_text):
-                cannot_run(f"{corner}: no leaf pin for {key[0]}/{key[1]}")
-            flat_slack = value(flat_text)
-            model_slack = value(model_text)
-            if math.isinf(flat_slack) and math.isinf(model_slack):
-                unconstrained += 1
-                continue
-            compared += 1
-            difference = model_slack - flat_slack
-            differences.append((abs(difference) if math.isfinite(difference) else math.inf,
-                                key, check, model_slack, flat_slack))
-    return differences, compared, unconstrained
-
-
 failed = False
 
 # ------------------------------------------------------------------------------
 # Flat worst slack in every session
 # ------------------------------------------------------------------------------
 
-sessions = [pathlib.Path(flat) for _, flat, _ in arguments.run] + [pathlib.Path(name) for name in arguments.worst]
-for session in sessions if not arguments.ports_only else []:
-    path = session / "worst.txt"
+for corner, mode, flat, _ in [] if arguments.ports_only else arguments.run:
+    path = pathlib.Path(flat) / "worst.txt"
     if not path.is_file():
         cannot_run(f"{path} is missing")
     figures = dict(line.split() for line in path.read_text().splitlines() if line.strip())
@@ -82,52 +58,80 @@ for session in sessions if not arguments.ports_only else []:
         slack = value(figures[check])
         verdict = "pass" if slack >= 0.0 else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict}  flat {session.name:12s} worst {check:5s} slack {slack:8.1f} ps")
+        print(f"{verdict}  flat {mode:5s} {corner} worst {check:5s} slack {slack:8.1f} ps")
 
 # ------------------------------------------------------------------------------
 # Model against flat at each tile port
 # ------------------------------------------------------------------------------
 
-for corner, flat, model in arguments.run:
+# The difference is the model's slack less the flat slack, so a positive
+# difference is an optimistic model.
+for corner, mode, flat, model in arguments.run:
     flat_table = table(pathlib.Path(flat) / "port_slack.tsv")
     model_table = table(pathlib.Path(model) / "port_slack.tsv")
     # The model also lists the supply pins, which the flat view has no port for.
     absent = set(flat_table) - set(model_table)
     if absent:
         tile, port = sorted(absent)[0]
-        cannot_run(f"{corner}: {len(absent)} tile ports, such as {tile}/{port}, are not in the model view")
+        cannot_run(f"{corner} {mode}: {len(absent)} tile ports, such as {tile}/{port}, are not in the model view")
     if len(flat_table) < 12 * 200:
-        cannot_run(f"{corner}: only {len(flat_table)} tile ports listed")
+        cannot_run(f"{corner} {mode}: only {len(flat_table)} tile ports listed")
 
-    differences, compared, unconstrained = compare(corner, flat_table, model_table)
+    compared = 0
+    unconstrained = 0
+    model_only = []
+    differences = []
+    for key in sorted(flat_table):
+        if not fnmatch.fnmatchcase(key[1], arguments.ports):
+            continue
+        for check in checks:
+            flat_text = flat_table[key][check]
+            model_text = model_table[key][check]
+            if "MISSING" in (flat_text, model_text):
+                cannot_run(f"{corner} {mode}: no leaf pin for {key[0]}/{key[1]}")
+            flat_slack = value(flat_text)
+            model_slack = value(model_text)
+            if math.isinf(flat_slack) and math.isinf(model_slack):
+                unconstrained += 1
+                continue
+            # The views are written without case analysis, so a check that the
+            # mode turns off inside the tile stays in the model. It can only
+            # make the model pessimistic.
+            if math.isinf(flat_slack):
+                model_only.append(key)
+                continue
+            compared += 1
+            difference = model_slack - flat_slack
+            differences.append((difference, key, check, model_slack, flat_slack))
     if compared == 0:
-        cannot_run(f"{corner}: no tile port matching {arguments.ports} is timed in either view")
-    over = [entry for entry in differences if entry[0] > arguments.tolerance]
-    checks = arguments.check or ("setup", "hold")
-    largest = ", ".join(f"{max([entry[0] for entry in differences if entry[2] == check] or [0.0]):.1f} ps {check}"
-                        for check in checks)
-    print(f"{corner}: {compared} port slacks compared, {unconstrained} unconstrained in both views; "
-          f"largest difference {largest}")
-    for size, (tile, port), check, model_slack, flat_slack in sorted(over, reverse=True)[:15]:
+        cannot_run(f"{corner} {mode}: no tile port matching {arguments.ports} is timed in either view")
+
+    # Range of the difference for each group of ports and check
+    groups = {}
+    for difference, (tile, port), check, _, _ in differences:
+        groups.setdefault((re.sub(r"\[\d+\]$", "", port), check), []).append(difference)
+    for (group, check), found in sorted(groups.items()):
+        print(f"note  {corner} {mode:5s} {group:15s} {check:5s} {len(found):4d} slacks, "
+              f"model less flat {min(found):7.1f} to {max(found):7.1f} ps")
+
+    over = sorted((entry for entry in differences if abs(entry[0]) > arguments.tolerance),
+                  key=lambda entry: -abs(entry[0]))
+    for difference, (tile, port), check, model_slack, flat_slack in over[:15]:
         print(f"FAIL  {corner}  {tile}/{port:18s} {check:5s} model {model_slack:8.1f}  "
-              f"flat {flat_slack:8.1f}  difference {size:.1f} ps")
+              f"flat {flat_slack:8.1f}  difference {difference:.1f} ps")
+    if model_only:
+        groups = sorted({re.sub(r"\[\d+\]$", "", port) for _, port in model_only})
+        print(f"note  {corner} {mode:5s} {len(model_only)} port checks timed in the model view only, "
+              f"on {' '.join(groups)}")
+    largest = ", ".join(f"{max([abs(entry[0]) for entry in differences if entry[2] == check] or [0.0]):.1f} ps {check}"
+                        for check in checks)
     if over:
         failed = True
-        print(f"FAIL  {corner}: {len(over)} port slacks differ by more than {arguments.tolerance:.0f} ps")
+        print(f"FAIL  {corner}: {mode}, {len(over)} of {compared} port slacks differ from flat timing by more "
+              f"than {arguments.tolerance:.0f} ps, largest {largest}")
     else:
-        print(f"pass  {corner}: every tile port within {arguments.tolerance:.0f} ps of flat timing")
-
-    # The same comparison without derates separates the model's own error
-    # from the derate, which the model does not apply inside the tile.
-    flat_nominal = pathlib.Path(flat) / "port_slack_nominal.tsv"
-    model_nominal = pathlib.Path(model) / "port_slack_nominal.tsv"
-    if flat_nominal.is_file() and model_nominal.is_file():
-        nominal, _, _ = compare(corner, table(flat_nominal), table(model_nominal))
-        nominal_over = sorted([entry for entry in nominal if entry[0] > arguments.tolerance], reverse=True)
-        ports = sorted({entry[1][1].split("[")[0] for entry in nominal_over})
-        print(f"note  {corner}: without derates {len(nominal_over)} port slacks differ by more than "
-              f"{arguments.tolerance:.0f} ps, largest {max([entry[0] for entry in nominal] or [0.0]):.1f} ps"
-              + (f", on {' '.join(ports)}" if ports else ""))
+        print(f"pass  {corner}: {mode}, every tile port within {arguments.tolerance:.0f} ps of flat timing, "
+              f"{compared} slacks ({unconstrained} unconstrained in both views), largest {largest}")
 
 if failed:
     print("FAIL  flat timing across the hierarchy")

@@ -36,14 +36,16 @@ group = text[start.start():end]
 
 
 def slower(found):
-    values = [float(value) + arguments.ps for value in found.group(2).split(",")]
-    return found.group(1) + ",".join(f"{value:.5f}" for value in values) + found.group(3)
+    values = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                    lambda number: f"{float(number.group(0)) + arguments.ps:.5f}", found.group(2))
+    return found.group(1) + values + found.group(3)
 
 
 # A setup check lives in its own timing group, among the hold check and the
 # delay arcs of the same pin.
 tables = r"rise_constraint|fall_constraint" if arguments.setup else r"cell_rise|cell_fall"
-pattern = re.compile(rf'((?:{tables})\s*\([^)]*\)\s*{{[^}}]*?values\(")([^"]*)("\))')
+# A table holds one quoted row, or several separated by commas.
+pattern = re.compile(rf'((?:{tables})\s*\([^)]*\)\s*{{[^}}]*?values\()((?:\s*"[^"]*"\s*,?)+)(\))')
 if arguments.setup:
     changed = ""
     count = 0

@@ -37,7 +37,7 @@ measured figure and the run that gave it.
 | Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 501 ps, 69 ps at SS and 343 ps, 46 ps at FF (flat, no OCV) | top_09_clock_trunk | met |
 | Neighbouring tile clock pins | within 20 ps | 10.6 ps | top_09_clock_trunk | met |
 | Static IR drop at the workload's power | tile 0.5%, top 1.5%, sum 2% | tile 0.20%, top 0.60%, sum 0.78% (VSS) | tile_09_trunk_tree, top_09_clock_trunk | met (estimate) |
-| Tile models against flat timing | within 10 ps at every tile port | 4,003 ports at SS differ by more, up to 64.6 ps | top_09_clock_trunk | open |
+| Tile models against flat timing | within 10 ps at every tile port | largest 9.3 ps at SS, 6.7 ps at TT, 5.8 ps at FF, both modes, with the views rewritten from tile run 09 | top_09_tile_models | met |
 | Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,456 placed | tile_01_synthesis, tile_09_trunk_tree | met |
 | Top's own cells | at most 30,000 (estimate 15,000) | 9,298 at synthesis, 11,378 placed | top_09_clock_trunk | met |
 | Coverage of lines and branches | at least 90% | 100% at both levels | CI | met |
