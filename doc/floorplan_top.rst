@@ -5,13 +5,14 @@ Starogard-HPG top level floorplan, clocks and budgets
 1 Floorplan
 ===========
 
-The top level is a rectangle 210.816 um wide and 604.800 um tall (2.9:1),
+The top level is a rectangle 210.816 um wide and 542.160 um tall (2.57:1),
 long from south to north. The twelve tiles are stacked in one column that
 abuts from tile 0 in the south to tile 11 in the north, so that the cascade
 and scan pins of neighbouring tiles meet without wires. The twelve coordinate
-SRAMs lie west of the stack in four columns of three, with the control region
-and the curve SRAM under them beside tiles 0 and 1. A strip east of the stack
-holds only the drive port buffers.
+SRAMs lie west of the stack in four columns of three. The curve SRAM stands
+under them on the south edge, with the control region beside it and the
+feed channel between the SRAMs and the stack. A strip east of the stack holds
+only the drive port buffers.
 
 The floorplan script (``flow/top/floorplan.py``) reads the tile and SRAM sizes
 from the synthesized database and places every macro, row and pin from them,
@@ -20,12 +21,15 @@ so the figures below follow the tile view in use.
 1.1 Die size
 ------------
 
-The die is set by the macros. The own logic of the top needs only a few
-percent of the rows, so no figure below is sized for cell area. The table
-lists the derivation for the routed tile of 77.76 x 38.88 um. Horizontal
-figures are rounded up to 0.432 um (eight sites and nine M5 tracks) and
-vertical ones to 2.16 um (eight rows and 45 M4 tracks), except the SRAM rows
-and the tile pitch, which sit on the 0.048 um M4 pitch.
+The die is set by the column west of the stack. The four SRAM columns and the
+feed channel fill the 116.64 um beside the stack, so the curve SRAM (42 um
+tall) stands under the SRAM array, and the two together are 542.104 um tall.
+The stack of 466.56 um is shorter. It starts at the south band, beside the
+control region, and the 54 um that it leaves lie between tile 11 and the
+north band. The table lists the derivation for the routed tile of 77.76 x
+38.88 um. Horizontal figures are rounded up to 0.432 um (eight sites and nine
+M5 tracks) and vertical ones to 2.16 um (eight rows and 45 M4 tracks), except
+the SRAM rows and the tile pitch, which sit on the 0.048 um M4 pitch.
 
 =======================  ================  =============================================
 Item                     Size (um)         Derivation
@@ -35,14 +39,65 @@ Tile pitch               38.88             tile height rounded up to the M4 pitc
 Tile stack               77.76 x 466.56    12 tiles
 SRAM array               96.32 x 500.008   4 x 20.33 and 3 channels of 5.0, 3 x 166.6
                                            and 2 gaps of 0.104
-Control region height    77.76             tiles 0 and 1
-South band               10.8              cascade entry and scan inputs
+Curve SRAM               16.72 x 42.0      on the south edge, 0.096 under the array
+West column              542.104           42.0 + 0.096 + 500.008
 Feed channel             20.32             SRAM array to tile stack
 East strip               16.416            drive port buffers
-North band               16.232            above the SRAM array
 Die width                210.816           96.32 + 20.32 + 77.76 + 16.416
-Die height               604.800           10.8 + 77.76 + 500.008 + 16.232
+Die height               542.160           west column rounded up to 2.16
+South band               10.8              under the stack, where tile 0 starts
+North band               10.8              under the north edge, from 531.36
+Tile 11 to north edge    64.8              542.16 - 10.8 - 466.56
+Die area                 114,296 um2       at most 120,000 um2
 =======================  ================  =============================================
+
+The aspect ratio is 2.57:1. A die of 2.5:1 at this height would be 216.9 um
+wide, and the extra width would hold nothing. The project's floorplan check
+(``make top-floorplan-check``, in CI) accepts 2.57:1 to 2.70:1, which are the
+heights of 542.16 to 568.08 um on the 2.16 um grid at this width, and a die
+area of at most 120,000 um2. It must fail on a copy of the floorplan with the
+604.8 um height of run 09 (``make top-floorplan-fault``).
+
+The control region is the band under the SRAM array, from the stack west to
+the register port. It is sized from the own logic that run 09 placed in its
+control region and south band, at 50% utilization, which leaves room for the
+growth of about 8% that run 09 showed from placement to routing. The table
+gives the derivation.
+
+=======================  ================  =============================================
+Item                     Size              Derivation
+=======================  ================  =============================================
+Own logic, run 09        1,120 um2         placed cells of run 09 in its control region
+                                           (1,048 um2) and south band (71 um2)
+Rows                     2,240 um2         1,120 um2 at 50%
+Row height               39.556 um         42.096 to the array, less the 2.0 um macro
+                                           halo and the two rows on the die edge
+Row width                56.63 um          2,240 / 39.556
+Curve SRAM               20.72 um          16.72 and its 2.0 um halo on both sides
+Width                    77.76 um          56.63 + 20.72 = 77.35, west edge rounded
+                                           down to the 0.432 um grid
+Rows built               2,217 um2         after the cut around the curve SRAM
+=======================  ================  =============================================
+
+Run fp4 placed 877 um2 of the own logic in the control region (40.5% with
+the taps) and 269 um2 next to it in the feed channel beside tiles 0 and 1,
+towards the cascade pins of tile 0. After the clock tree and the repairs of
+global routing the control region holds 940 um2 (43.4%).
+
+A stack that ends one north band under the north edge, with the spare height
+under tile 0, centres each SRAM row within 17 um of the four tiles that it
+serves, against 37 to 59 um with the stack at the south band. It was built as
+run fp3 and put the hub of tiles 0 to 2 about 100 um north of the control
+region's registers. Their taps then needed a second repeater, the balancing
+put three delay buffers ahead of every tile pin instead of one, and the root
+to the latest register took 581.3 ps at SS at global route against 514.3 ps
+in run fp4 and the limit of 595 ps. The stack therefore starts at the south
+band.
+
+In run 09 the control region was two tiles tall (77.76 um) over the whole
+width under the SRAM array, and its rows held about ten times the own logic.
+The rest of run 09's own logic, 383 um2 in the feed channel and 45 um2 in the
+north band and the east strip, keeps its place beside the SRAMs and pins.
 
 The tiles are stacked at their height rounded up to the M4 pitch, so that the
 west and east M4 pins of every tile lie on the top's tracks. The tile of
@@ -50,12 +105,6 @@ west and east M4 pins of every tile lie on the top's tracks. The tile of
 (798.75 tracks) left nine of the twelve tile clock pins without router
 access. The rounding then leaves a gap of 12 nm between neighbouring tiles,
 which each cascade and scan net crosses on M5.
-
-Because the SRAM array (500.0 um) is taller than the ten tiles beside it
-(388.8 um), the region above tile 11 widens the north band to 127.4 um over
-the stack. It holds the FENCE return register and the buffers of the north
-pins. With a tile of 50 um or more the script instead ends the SRAM array
-level with tile 11.
 
 1.2 Macros
 ----------
@@ -69,25 +118,28 @@ left corner of each macro.
 Instance                 Macro        Location (um)                Orientation
 =======================  ===========  ===========================  ===========
 ``g_tile[k].u_tile``     hpg_tile     116.640, 10.8 + 38.88k       R0
-``g_coord[k]`` SRAM      2048x39      25.33c, 88.56 + 166.704r     MY
-``u_curve_ram`` SRAM     256x64       69.552, 46.464               MY
+``g_coord[k]`` SRAM      2048x39      25.33c, 42.096 + 166.704r    MY
+``u_curve_ram`` SRAM     256x64       69.552, 0.0                  MY
 =======================  ===========  ===========================  ===========
 
 The coordinate SRAM of tile ``k`` is in row ``r = k / 4`` (integer division,
 from the south) and column ``c = 3 - k mod 4`` (from the west), so each row of
 four SRAMs serves four consecutive tiles and the lowest of them takes the
-column nearest the stack. The channels between SRAM columns are 5.0 um wide
-and carry no rows. The rows of SRAMs, and the curve SRAM under them, stand
-0.104 um apart, because the lowest read data pin (``rd_out[0]``) lies on the
-south edge of the SRAM and breaks the M4 spacing to an SRAM that abuts it. Signals of the western columns cross the SRAMs on M5 to
-M7, which the SRAM LEF leaves free.
+column nearest the stack. Each SRAM row is centred 37 to 59 um north of the
+four tiles that it serves (83 to 106 um in run 09). The channels between SRAM
+columns are 5.0 um wide and carry no rows. The rows of SRAMs stand 0.104 um
+apart, because the lowest read data pin (``rd_out[0]``) lies on the south edge
+of the SRAM and breaks the M4 spacing to an SRAM that abuts it. Signals of the
+western columns cross the SRAMs on M5 to M7, which the SRAM LEF leaves free.
 
-The curve SRAM hangs under the SRAM array 30 um west of the tile stack, with
-its pins facing the blend logic between it and tiles 0 and 1.
+The curve SRAM stands on the south edge under the two eastern SRAM columns,
+30 um west of the stack, with its pins facing the blend logic between it and
+the feed channel. The top row of SRAMs ends 0.056 um under the north edge.
 
 The SRAM read data goes straight to the tile's west pins through the feed
-channel. The shared address, write enable and write data nets fan out to all
-twelve SRAMs from the sequencer and are buffered in the feed channel.
+channel. The shared address, write enable and write data nets fan out from
+the sequencer to a register copy for each SRAM row, which the placer puts in
+the feed channel beside its row.
 
 1.3 Pins
 --------
@@ -100,20 +152,37 @@ Edge    Ports                                        Position
 ======  ===========================================  ==========================================
 East    ``drive_valid[k]``, ``drive_code[6k+5:6k]``  level with the drive pins of tile ``k``
 West    ``clk``, ``rst_n``, ``scan_en``,             3.84 um apart at the middle of the
-        ``test_mode``                                control region, ``clk`` at 49.69 um
+        ``test_mode``                                control region, ``clk`` at 21.024 um
 North   ``scan_out[7:0]``                            above the ``scan_out`` pins of the stack
-North   ``scan_out[8]``                              0.96 um east of ``scan_out[7:0]``
-North   ``refresh_trigger``                          above the middle of the feed channel
-North   ``cfg_clk``, ``cfg_rst_n``, ``reg_*``        0.96 um apart, centred over the SRAM array
+North   ``refresh_trigger``                          above the middle of the feed channel,
+                                                     at 106.32 um
+North   ``cfg_clk``, ``cfg_rst_n``, ``reg_*``        0.96 um apart from 105.36 um westwards,
+                                                     over the feed channel and the eastern
+                                                     SRAM columns
 South   ``scan_in[7:0]``                             below the ``scan_in`` pins of the stack
-South   ``scan_in[8]``                               0.96 um east of ``scan_in[7:0]``
+South   ``scan_in[8]``, ``scan_out[8]``              0.96 um apart under the control region
+                                                     east of the curve SRAM, at 100.608 um
+South   ``scan_in[9]``, ``scan_out[9]``              0.96 um apart under the register port,
+                                                     at 53.52 um
 ======  ===========================================  ==========================================
+
+The register port pins sit west of ``refresh_trigger``, so that their nets run
+south over the SRAM array and the feed channel to the control region. The
+array reaches the north edge, so their port buffers stand in the feed channel
+rows. A trial with these pins over the north band above the stack (run
+fp2) failed in global routing: repair buffered the ``reg_rdata`` nets of the
+eastern pins up the east strip, and 27 of them then crossed the stack
+eastwards, where the tiles leave no horizontal layer (3,425 overflows on M2
+and M4).
 
 1.4 Rows and keep-outs
 ----------------------
 
-Rows are created only in the south and north bands, the control region, the
-feed channel and the east strip. The outermost two rows at the north and
+Rows are created only in the control region, the feed channel, the south
+band, the east strip and the north band. The channels between SRAM columns
+and the die between tile 11 and the north band (94.2 x 54.0 um over the
+stack and the east strip) have no rows, so that the own logic stays in and
+beside the region sized for it. The outermost two rows at the north and
 south die edges are left out, because a rail on the die edge loses its vias.
 Rows are cut 2 um from every macro edge, which leaves every row segment
 beside a macro at least 14 um long, and taps are placed every 25 um with an
@@ -124,25 +193,103 @@ it, the strip becomes an exclusive region that holds the 84 drive port
 buffers, each moved level with its own port before detailed placement.
 
 The flops of ``u_regport`` and ``u_reg_target`` are held in a 24 um square of
-the control region, 2 um west of the curve SRAM, while global placement
-runs. The register port crossing and the capture of its held word are then
-local, and the 5 ns budgets of the ``reg_*`` ports carry the 500 um to the
-north pins. The register that samples ``refresh_trigger`` is held 4 um
-inside the north edge below its pin in the same way, so that the 462 ps of
-the port cover only the pin to the first register.
+the control region, 2 um west of the curve SRAM and level with its middle,
+while global placement runs. The register port crossing and the capture of
+its held word are then local, and the 5 ns budgets of the ``reg_*`` ports
+carry the 530 um to the north pins. The register that samples
+``refresh_trigger`` is held 4 um inside the north edge below its pin in the
+same way, so that the 462 ps of the port cover only the pin to the first
+register.
 
-The rows hold about ten times the own logic. Global placement runs at a
-target density of 0.75, because at 0.55 the placer spread the blend logic
-over the control region and its deepest paths lost about 700 ps to wire.
+Global placement runs at a target density of 0.75, because at 0.55 the placer
+spread the blend logic of run 06 over the control region and its deepest
+paths lost about 700 ps to wire.
 
 1.5 Routing layers
 ------------------
 
 Signals route on M2 to M7. The tile view obstructs M1 to M6 over the whole
-tile, so no horizontal layer crosses the stack, and a net between the west
-of the top and the east strip must pass through the south or north band.
-The only such nets are the scan segments of section 2, which enter and leave
-at the south-west corner of the stack for this reason.
+tile, so no horizontal layer crosses the stack. No net of the top has to
+cross it: the drive outputs leave each tile on its east edge, and every
+other net of the stack enters on its west, south or north edge.
+
+1.6 Cases of the outline
+------------------------
+
+The outline moves the paths below. Run fp4 took the floorplan of this
+section through placement, the clock tree and global routing at 4 threads.
+Its figures and those of run 09 at the same stage were read in one session a
+corner with the functional constraints of sign-off (5% OCV, 10% on the
+SRAMs), propagated clocks and the global router's parasitics. The clock
+figures come from ``flow/top/clock_check.tcl`` on the same databases, without
+the derates and with the clock wires estimated on M5 from the placement. The
+table compares the two runs.
+
+======================  ======================================  ===============  ===============
+Case                    Figure                                  Run fp4          Run 09
+======================  ======================================  ===============  ===============
+SRAM address and        setup into the row copies, SS           147.4 ps         54.9 ps
+write data              setup at the SRAM inputs, SS            405.5 ps         390.7 ps
+                        hold at the SRAM inputs, FF             -17.9 ps         -27.7 ps
+Register port           ``reg_*`` input setup, SS               4,276 ps         4,327 ps
+                        ``reg_*`` output setup, SS              4,401 ps         4,359 ps
+                        ``reg_*`` input hold, FF                62.8 ps          111.6 ps
+``refresh_trigger``     port to its register, setup SS          235.5 ps         117.8 ps
+                        port to its register, hold FF           35.8 ps          76.7 ps
+                        its register onwards, setup SS          534.1 ps         317.6 ps
+FENCE return            tile 11 to ``fence_north``, setup SS    570.6 ps         513.3 ps
+                        tile 11 to ``fence_north``, hold FF     75.1 ps          100.1 ps
+                        ``fence_north`` onwards, setup SS       521.4 ps         663.5 ps
+Cascade entry           top to tile 0, setup SS                 476.3 ps         480.6 ps
+                        top to tile 0, hold FF                  78.7 ps          72.4 ps
+Clock                   tile 0 pin, SS / FF                     381.9 / 252.7    363.0 / 244.3
+                        SRAM clock pins, SS                     473.7 to 501.8   460.5 to 477.5
+                        root to any register, SS / FF           514.3 / 342.5    495.9 / 334.4
+                        skew across the hierarchy, SS / FF      51.4 / 40.4      54.0 / 35.9
+                        neighbouring tile pins, SS              3.8              3.6
+Supply, estimate        worst drop, VDD / VSS                   0.58 / 0.56%     0.49 / 0.51%
+                        westmost SRAM column, VDD / VSS         0.50 / 0.20%     0.45 / 0.19%
+======================  ======================================  ===============  ===============
+
+The sequencer keeps its address, write enable and write data copies for each
+SRAM row in the feed channel. The address copies of rows 0 and 1 stand level
+with their rows (186 to 195 um and 349 to 358 um), and those of row 2 at 352
+to 358 um, 17 um under their row, where run 09 put them 9 um under it. The
+copies have 92 ps more setup margin than in run 09.
+
+The register port flops stay at the south edge (8.4 to 13.8 um), about 530 um
+from their pins, against 565 um in run 09, and the 5 ns budgets keep over
+4 ns. The register that samples ``refresh_trigger`` stands at 537.8 um, 4 um
+under its pin.
+
+The FENCE return register (``u_cascade_src.fence_north``) is placed in the
+feed channel beside tile 11, 79 um west and 20 um south of the
+``casc_out_valid`` pin of tile 11 (80 um west and 5 um south in run 09).
+Tile 0 takes the cascade from the south band as before, so the entry hop is
+unchanged.
+
+The clock balancing put one delay buffer ahead of every tile pin, as in run
+09. The trunk starts at the control region's rows 39 um from the west pin and
+is 295 um long to the spine, against 305 um. The tile pins arrive 19 ps later
+at SS, and the root to the latest register stays 81 ps inside the limit.
+
+Sign-off's drop check reads only the final database, so it was not run on
+fp4. The drop figures are a static solve of each run's global-routed
+database with the power of run 09's sign-off (153.5 mW: 4.56 mW in each
+tile, the SRAMs' Liberty power with 4 and 2 mW added, and 6.95 mW of own
+logic spread over the cells by area), the bump points as sources and
+0.401 ohm per square on M8 and M9. For run 09 the solve gives 0.49% and
+0.51%, where sign-off measured 0.55% and 0.60% on the final database, so the
+solve reads about 0.1 point low. The worst point of run fp4 is the curve
+SRAM on the south edge, and the westmost SRAM column loses 0.05 point
+against run 09, with no VDD bump over the north 55 um of the die.
+
+By the sign-off constraints, 26 hold endpoints of run fp4 at FF miss by up to
+17.9 ps at global route, 23 of them at SRAM inputs, against 15 by up to
+27.7 ps in run 09 at the same stage. The flow's own report of run fp4, on its
+flow constraints, gives a setup slack of 49.6 ps and a hold slack of 10.0 ps,
+with no routing overflow. Detailed routing, extraction and sign-off were not
+run on the new outline.
 
 2 Scan
 ======
@@ -199,8 +346,9 @@ Clock pins of neighbouring tiles               20
 
 The tree is built in two steps. Before the tree builder runs,
 ``flow/top/clock_trunk.tcl`` places the trunk, the tile spine and the taps.
-The trunk runs from the west pin east to the feed channel and north to the
-middle of the tile stack, with a ``BUFx16f`` at least every 110 um. There the
+The trunk runs from the west end of the control region's rows, level with
+the west pin, east to the feed channel and north to the middle of the tile
+stack, with a ``BUFx16f`` at least every 110 um. There the
 spine splits in halves, down to groups of three tiles, and each tile pin has
 a buffer of its own beside it, so that every tile pin sees the same buffers
 and wire. Each half also drives a hub level with each of its groups, one
@@ -276,6 +424,12 @@ M8     x          1.8         6.0          mesh, a pair of straps every 6 um
 M9     y          1.8         7.143        mesh, seven straps of each net every 50 um
 =====  =========  ==========  ===========  ============================================
 
+Strap offsets count from the core's lower left corner. The rows start at the
+control region, 38.88 um east of the die edge, so the grid script first
+widens the core to the die. Without it, the first floorplan of run fp1 had
+its straps 38.88 um further east and no M7 to M9 strap over the westmost
+SRAM column.
+
 The bumps of each net are 50 um apart, so M8 and M9 carry the whole current
 sideways to every M7 strap. Signals end at M7, so both layers are filled with
 straps of 1.8 um, below the 2 um width limit and below the width at which a
@@ -300,11 +454,18 @@ grid and 0.59% and 0.52% with 2 um straps of this pattern.
 ---------
 
 Each net has a bump every 50 um in both directions, with VSS offset 25 um
-from VDD in x and y. The 48 VDD bumps are at (36.7 + 50i, 36.7 + 50j) um and
-the 48 VSS bumps at (11.7 + 50i, 11.7 + 50j) um. Each bump feeds the M9 strap
-of its net beneath it at three points, at its centre and 6 um north and
-south, to stand for a 16 um pad. These points are the supply sources of the
-sign-off configuration.
+from VDD in x and y. The 40 VDD bumps are at (36.7 + 50i, 36.7 + 50j) um for
+j up to 9 and the 44 VSS bumps at (11.7 + 50i, 11.7 + 50j) um for j up to 10,
+with i from 0 to 3. Each bump feeds the M9 strap of its net beneath it at
+three points, at its centre and 6 um north and south, to stand for a 16 um
+pad. These points are the supply sources of the sign-off configuration. A
+bump whose pad would cross the north edge is left out, so the last VDD row
+is 55.5 um and the last VSS row 30.5 um from the north edge.
+
+The M9 straps run from y = 5.74 um (VDD) and 2.74 um (VSS) to the last M8
+strap of their net, at 541.54 um and 538.54 um, so every source point lies on
+its strap. Their x positions repeat every 50.001 um, seven straps of a net,
+and put a strap centre within 0.1 um of each bump column.
 
 The static drop budget is 2% of the supply, of which the top's grid takes
 1.5% and each tile 0.5%. The IR figures use 4 mW for each 2048x39 SRAM and

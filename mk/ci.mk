@@ -33,9 +33,12 @@ signoff-top-function: ## top: lock, design, bench, coverage and mutants
 
 # The flow's own Makefile is not safe under a parallel make, so this group
 # runs serially.
-ci-flow: ## tile through placement with its checks, then the top's synthesis, each with early sign-off
+ci-flow: ## tile through placement with its checks, the top's synthesis with early sign-off, its floorplan with the outline check
 	$(MAKE) --no-print-directory -j 1 tile-ci
 	$(MAKE) --no-print-directory -j 1 tile-early
 	$(MAKE) --no-print-directory -j 1 top-tile-abstract
 	$(MAKE) --no-print-directory -j 1 top-synth
 	$(MAKE) --no-print-directory -j 1 top-early
+	$(MAKE) --no-print-directory -j 1 top-floorplan
+	$(MAKE) --no-print-directory -j 1 top-floorplan-check
+	$(MAKE) --no-print-directory -j 1 top-floorplan-fault

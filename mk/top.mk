@@ -47,7 +47,7 @@ TOP_TILE_LIB_FF = $(TOP_TILE_VIEWS)/hpg_tile_ff.lib
 # Flow stages
 # ------------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-report top-early top-image
+.PHONY: top-synth top-floorplan top-floorplan-check top-floorplan-fault top-place top-report top-early top-image
 .PHONY: top-cts top-grt top-route top-gds top-clock top-clock-fault top-signoff
 
 top-synth: $(TOP_TILE_LIB_SS) ## synthesize the top's own logic with the tiles as macros
@@ -58,6 +58,33 @@ top-floorplan: top-synth ## die, macros, pins, rows and supply grid
 	@if [ flow/top/floorplan.py -nt $(TOP_RESULTS)/2_1_floorplan.odb ]; then \
 	  rm -f $(TOP_RESULTS)/2_*.odb $(TOP_RESULTS)/3_*.odb; fi
 	$(TOP_ORFS) floorplan
+
+# The plan puts the die at 542 to 568 um on the 2.16 um grid and 210.816 um
+# wide, which is 2.57:1 to 2.70:1.
+TOP_ASPECT          = 2.57 2.70
+TOP_FLOORPLAN_CHECK = openroad -python -no_splash -exit scripts/check_floorplan.py \
+	--config flow/top/config.mk --limits signoff/hpg_top.limits.toml \
+	--aspect $(TOP_ASPECT) --long-axis y --outline-only
+TOP_FAULTS         := build/top/faults/$(TOP_VARIANT)
+
+top-floorplan-check: ## outline of the top floorplan against its plan and the area goal
+	$(TOP_FLOORPLAN_CHECK) --odb $(TOP_RESULTS)/2_floorplan.odb
+
+# The outline check must pass the floorplan and fail on a copy with run 09's
+# die height of 604.8 um (2.87:1, 127,502 um2), on both the aspect ratio and
+# the area.
+top-floorplan-fault: ## the outline check fails on a die stretched to run 09's height
+	mkdir -p $(TOP_FAULTS)
+	$(TOP_FLOORPLAN_CHECK) --odb $(TOP_RESULTS)/2_floorplan.odb > $(TOP_FAULTS)/outline_baseline.log 2>&1 \
+		|| { cat $(TOP_FAULTS)/outline_baseline.log; echo "check_floorplan.py fails without the fault"; exit 1; }
+	openroad -python -no_splash -exit tests/cases/checks/stretch_die.py \
+		--odb $(TOP_RESULTS)/2_floorplan.odb --height 604.8 --out $(TOP_FAULTS)/stretched.odb
+	if $(TOP_FLOORPLAN_CHECK) --odb $(TOP_FAULTS)/stretched.odb > $(TOP_FAULTS)/outline.log 2>&1; then \
+		echo "check_floorplan.py passed the stretched die"; exit 1; fi
+	grep -h "^FAIL" $(TOP_FAULTS)/outline.log
+	grep -q "^FAIL  die .* along y" $(TOP_FAULTS)/outline.log && grep -q "^FAIL  die area" $(TOP_FAULTS)/outline.log \
+		|| { echo "check_floorplan.py failed the stretched die for another reason"; exit 1; }
+	@echo "top-floorplan-fault: the outline check failed on the stretched die"
 
 top-place: top-floorplan ## global and detailed placement, then setup repair
 	$(TOP_ORFS) place

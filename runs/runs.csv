@@ -30,3 +30,5 @@ top_09_clock_trunk,top,global route,11.9,0,,0,,,,top_09_clock_trunk.rst
 top_09_clock_trunk,top,sign-off,-34.6,-487.7,-19.9,,0,1696,11378,top_09_clock_trunk.rst
 top_09_clock_trunk,top,ECO (partial sign-off),0.3,0,5.9,,0,,,top_09_clock_trunk.rst
 top_09_tile_models,top,tile model comparison,-34.6,,-19.9,,,,,top_09_tile_models.rst
+top_10_outline,top,placement repair,-2.2,-6.1,0.2,,,,,top_10_outline.rst
+top_10_outline,top,global route,49.6,0,10.0,0,,1742,11730,top_10_outline.rst

@@ -1,6 +1,6 @@
 # ==============================================================================
 # check_floorplan.py
-# Placed tile against its floorplan and scan targets
+# Floorplan of the tile or the top against its targets
 # ==============================================================================
 
 import argparse
@@ -16,6 +16,11 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--config", default="flow/tile/config.mk")
 parser.add_argument("--limits", default="signoff/hpg_tile.limits.toml")
 parser.add_argument("--utilization", type=float, default=0.58)
+parser.add_argument("--aspect", type=float, nargs=2, default=[1.98, 2.02], metavar=("LOW", "HIGH"),
+                    help="accepted range of the long side over the short side")
+parser.add_argument("--long-axis", choices=["x", "y"], default="x")
+parser.add_argument("--outline-only", action="store_true",
+                    help="judge the flow settings and the outline alone, as on a floorplan database")
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--port-register-reach", type=float, default=6.0,
                     help="largest distance in um from a port to its register")
@@ -66,11 +71,27 @@ check(settings.get("MIN_ROUTING_LAYER") == "M2",
 
 width = um(die.dx())
 height = um(die.dy())
+long_side, short_side = (width, height) if arguments.long_axis == "x" else (height, width)
+low, high = arguments.aspect
+check(low <= long_side / short_side <= high,
+      f"die {width:.3f} x {height:.3f} um is {long_side / short_side:.3f}:1 along {arguments.long_axis}, "
+      f"range {low:.2f} to {high:.2f}")
+
+area_goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+check(len(area_goals) == 1 and width * height <= area_goals[0],
+      f"die area {width * height:,.0f} um2, goal {area_goals[0] if area_goals else 'missing'}")
+
+# A top level cuts rows around its macros, so rows are counted by height.
 rows = list(block.getRows())
-check(abs(width / height - 2.0) < 0.02, f"die {width:.3f} x {height:.3f} um is 2:1")
-check(len(rows) % 2 == 0, f"{len(rows)} rows, an even count")
+row_levels = {row.getOrigin()[1] for row in rows}
+check(len(row_levels) % 2 == 0, f"{len(row_levels)} row levels, an even count")
 check(core.yMin() > die.yMin() and core.yMax() < die.yMax(),
       "core rows clear of the north and south die edges")
+
+if arguments.outline_only:
+    print("note  outline only: utilization, macros, pins, supply, port registers and scan chains not judged")
+    print(f"\n{len(failures)} failed")
+    sys.exit(1 if failures else 0)
 
 cell_area = 0
 tap_area = 0

@@ -115,9 +115,10 @@ workload = "test=workload +period_ns=0.889"
 from_ns  = "active_start_ns"
 to_ns    = "active_end_ns"
 
-# Bumps sit on the crossings of the M9 and M8 straps of their net, 50 um apart
-# for each net, with VSS 25 um from VDD in x and y. Each bump feeds its M9
-# strap at three points across its 16 um pad.
+# Bumps sit on the M9 straps of their net, 50 um apart for each net, with VSS
+# 25 um from VDD in x and y. Each bump feeds its strap at three points across
+# its 16 um pad. A bump whose pad would cross the die edge is left out, which
+# ends VDD at y = 486.7 um and VSS at 511.7 um on the 542.16 um die.
 [power.sources]
 VDD = [
     ["M9", 36.7, 30.7], ["M9", 36.7, 36.7], ["M9", 36.7, 42.7],
@@ -130,8 +131,6 @@ VDD = [
     ["M9", 36.7, 380.7], ["M9", 36.7, 386.7], ["M9", 36.7, 392.7],
     ["M9", 36.7, 430.7], ["M9", 36.7, 436.7], ["M9", 36.7, 442.7],
     ["M9", 36.7, 480.7], ["M9", 36.7, 486.7], ["M9", 36.7, 492.7],
-    ["M9", 36.7, 530.7], ["M9", 36.7, 536.7], ["M9", 36.7, 542.7],
-    ["M9", 36.7, 580.7], ["M9", 36.7, 586.7], ["M9", 36.7, 592.7],
     ["M9", 86.7, 30.7], ["M9", 86.7, 36.7], ["M9", 86.7, 42.7],
     ["M9", 86.7, 80.7], ["M9", 86.7, 86.7], ["M9", 86.7, 92.7],
     ["M9", 86.7, 130.7], ["M9", 86.7, 136.7], ["M9", 86.7, 142.7],
@@ -142,8 +141,6 @@ VDD = [
     ["M9", 86.7, 380.7], ["M9", 86.7, 386.7], ["M9", 86.7, 392.7],
     ["M9", 86.7, 430.7], ["M9", 86.7, 436.7], ["M9", 86.7, 442.7],
     ["M9", 86.7, 480.7], ["M9", 86.7, 486.7], ["M9", 86.7, 492.7],
-    ["M9", 86.7, 530.7], ["M9", 86.7, 536.7], ["M9", 86.7, 542.7],
-    ["M9", 86.7, 580.7], ["M9", 86.7, 586.7], ["M9", 86.7, 592.7],
     ["M9", 136.7, 30.7], ["M9", 136.7, 36.7], ["M9", 136.7, 42.7],
     ["M9", 136.7, 80.7], ["M9", 136.7, 86.7], ["M9", 136.7, 92.7],
     ["M9", 136.7, 130.7], ["M9", 136.7, 136.7], ["M9", 136.7, 142.7],
@@ -154,8 +151,6 @@ VDD = [
     ["M9", 136.7, 380.7], ["M9", 136.7, 386.7], ["M9", 136.7, 392.7],
     ["M9", 136.7, 430.7], ["M9", 136.7, 436.7], ["M9", 136.7, 442.7],
     ["M9", 136.7, 480.7], ["M9", 136.7, 486.7], ["M9", 136.7, 492.7],
-    ["M9", 136.7, 530.7], ["M9", 136.7, 536.7], ["M9", 136.7, 542.7],
-    ["M9", 136.7, 580.7], ["M9", 136.7, 586.7], ["M9", 136.7, 592.7],
     ["M9", 186.7, 30.7], ["M9", 186.7, 36.7], ["M9", 186.7, 42.7],
     ["M9", 186.7, 80.7], ["M9", 186.7, 86.7], ["M9", 186.7, 92.7],
     ["M9", 186.7, 130.7], ["M9", 186.7, 136.7], ["M9", 186.7, 142.7],
@@ -165,9 +160,7 @@ VDD = [
     ["M9", 186.7, 330.7], ["M9", 186.7, 336.7], ["M9", 186.7, 342.7],
     ["M9", 186.7, 380.7], ["M9", 186.7, 386.7], ["M9", 186.7, 392.7],
     ["M9", 186.7, 430.7], ["M9", 186.7, 436.7], ["M9", 186.7, 442.7],
-    ["M9", 186.7, 480.7], ["M9", 186.7, 486.7], ["M9", 186.7, 492.7],
-    ["M9", 186.7, 530.7], ["M9", 186.7, 536.7], ["M9", 186.7, 542.7],
-    ["M9", 186.7, 580.7], ["M9", 186.7, 586.7], ["M9", 186.7, 592.7]
+    ["M9", 186.7, 480.7], ["M9", 186.7, 486.7], ["M9", 186.7, 492.7]
 ]
 VSS = [
     ["M9", 11.7, 5.7], ["M9", 11.7, 11.7], ["M9", 11.7, 17.7],
@@ -181,7 +174,6 @@ VSS = [
     ["M9", 11.7, 405.7], ["M9", 11.7, 411.7], ["M9", 11.7, 417.7],
     ["M9", 11.7, 455.7], ["M9", 11.7, 461.7], ["M9", 11.7, 467.7],
     ["M9", 11.7, 505.7], ["M9", 11.7, 511.7], ["M9", 11.7, 517.7],
-    ["M9", 11.7, 555.7], ["M9", 11.7, 561.7], ["M9", 11.7, 567.7],
     ["M9", 61.7, 5.7], ["M9", 61.7, 11.7], ["M9", 61.7, 17.7],
     ["M9", 61.7, 55.7], ["M9", 61.7, 61.7], ["M9", 61.7, 67.7],
     ["M9", 61.7, 105.7], ["M9", 61.7, 111.7], ["M9", 61.7, 117.7],
@@ -193,7 +185,6 @@ VSS = [
     ["M9", 61.7, 405.7], ["M9", 61.7, 411.7], ["M9", 61.7, 417.7],
     ["M9", 61.7, 455.7], ["M9", 61.7, 461.7], ["M9", 61.7, 467.7],
     ["M9", 61.7, 505.7], ["M9", 61.7, 511.7], ["M9", 61.7, 517.7],
-    ["M9", 61.7, 555.7], ["M9", 61.7, 561.7], ["M9", 61.7, 567.7],
     ["M9", 111.7, 5.7], ["M9", 111.7, 11.7], ["M9", 111.7, 17.7],
     ["M9", 111.7, 55.7], ["M9", 111.7, 61.7], ["M9", 111.7, 67.7],
     ["M9", 111.7, 105.7], ["M9", 111.7, 111.7], ["M9", 111.7, 117.7],
@@ -205,7 +196,6 @@ VSS = [
     ["M9", 111.7, 405.7], ["M9", 111.7, 411.7], ["M9", 111.7, 417.7],
     ["M9", 111.7, 455.7], ["M9", 111.7, 461.7], ["M9", 111.7, 467.7],
     ["M9", 111.7, 505.7], ["M9", 111.7, 511.7], ["M9", 111.7, 517.7],
-    ["M9", 111.7, 555.7], ["M9", 111.7, 561.7], ["M9", 111.7, 567.7],
     ["M9", 161.7, 5.7], ["M9", 161.7, 11.7], ["M9", 161.7, 17.7],
     ["M9", 161.7, 55.7], ["M9", 161.7, 61.7], ["M9", 161.7, 67.7],
     ["M9", 161.7, 105.7], ["M9", 161.7, 111.7], ["M9", 161.7, 117.7],
@@ -216,8 +206,7 @@ VSS = [
     ["M9", 161.7, 355.7], ["M9", 161.7, 361.7], ["M9", 161.7, 367.7],
     ["M9", 161.7, 405.7], ["M9", 161.7, 411.7], ["M9", 161.7, 417.7],
     ["M9", 161.7, 455.7], ["M9", 161.7, 461.7], ["M9", 161.7, 467.7],
-    ["M9", 161.7, 505.7], ["M9", 161.7, 511.7], ["M9", 161.7, 517.7],
-    ["M9", 161.7, 555.7], ["M9", 161.7, 561.7], ["M9", 161.7, 567.7]
+    ["M9", 161.7, 505.7], ["M9", 161.7, 511.7], ["M9", 161.7, 517.7]
 ]
 
 # ==============================================================================

@@ -276,12 +276,20 @@ set tile_pins [lsort -real -index 2 $tile_pins]
 # Root and tile spine
 # ------------------------------------------------------------------------------
 
-# The trunk starts at the west pin, runs east to the feed channel and north
-# to the middle of the stack, where the spine splits in halves down to groups
-# of three tiles, so that every tile pin sees the same buffers and wire.
+# The trunk starts at the west end of the control region's rows level with
+# the pin, runs east to the feed channel and north to the middle of the
+# stack, where the spine splits in halves down to groups of three tiles, so
+# that every tile pin sees the same buffers and wire.
+set trunk_x 1e9
+foreach row [$::clock_block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $port_y * $::clock_micron && $port_y * $::clock_micron < [$box yMax]} {
+    set trunk_x [expr {min($trunk_x, [$box xMin] / double($::clock_micron) + 1.0)}]
+  }
+}
 set spine_y [expr {([lindex $tile_pins 0 2] + [lindex $tile_pins end 2]) / 2.0}]
 set trunk [clock_path trunk $trunk_buffer $clock_net \
-  [list [list 1.0 $port_y] [list $::clock_spine_x $port_y] [list $::clock_spine_x $spine_y]]]
+  [list [list $trunk_x $port_y] [list $::clock_spine_x $port_y] [list $::clock_spine_x $spine_y]]]
 clock_spine $trunk_buffer [lindex $trunk 1] $tile_pins
 
 # ------------------------------------------------------------------------------
@@ -341,15 +349,17 @@ foreach iterm $alone {
 # ------------------------------------------------------------------------------
 
 # Each SRAM has a driver of its own beside its clock pin where rows face the
-# pin (the control region for the curve SRAM, the north band for the top row
-# of the array) and otherwise in the feed channel level with the pin. The
-# western columns are then reached over the SRAMs, where no buffer can stand.
+# pin (the control region for the curve SRAM, a north band for the top row
+# of the array where the die extends over it) and otherwise in the feed
+# channel level with the pin. The western columns are then reached over the
+# SRAMs, where no buffer can stand.
+set die_north [expr {[[$::clock_block getDieArea] yMax] / double($::clock_micron)}]
 foreach iterm $sram_pins {
   lassign [clock_location $iterm] pin_x pin_y
   if {$pin_y < $array_south} {
     set driver_x [expr {$pin_x + 3.0}]
     set driver_y [expr {$pin_y - 2.0}]
-  } elseif {$pin_y > $array_north - 5.0} {
+  } elseif {$pin_y > $array_north - 5.0 && $array_north + 5.0 < $die_north} {
     set driver_x [expr {$pin_x + 2.5}]
     set driver_y [expr {$array_north + 3.0}]
   } else {
@@ -369,7 +379,7 @@ utl::info FLW 961 [format "clock trunk: %d tile pins, %d registers in the contro
 # ------------------------------------------------------------------------------
 
 # cfg_clk enters on the north edge and its registers lie in the control
-# region, 550 um south. Its trunk runs along the north band and down the
+# region, about 520 um south. Its trunk runs along the north band and down the
 # feed channel with a buffer at least every 110 um, so that no clock pin sees
 # the slow edge of a long unbuffered wire.
 set config_net [$::clock_block findNet cfg_clk]

@@ -92,9 +92,9 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 # ------------------------------------------------------------------------------
 
 # The east strip is blocked during global placement and then takes the
-# drive port buffers alone. The rows hold about ten times the own logic, and
-# at a density of 0.55 the placer spread the blend logic so far that its
-# queue paths missed by 1 ns before repair. At 0.75 they missed by 270 ps.
+# drive port buffers alone. At a density of 0.55 the placer spread the blend
+# logic so far that its queue paths missed by 1 ns before repair. At 0.75
+# they missed by 270 ps.
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
 export GPL_TIMING_DRIVEN      = 1

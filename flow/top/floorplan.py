@@ -23,8 +23,14 @@ FEED_CHANNEL    = 20.0
 EAST_STRIP      = 16.2
 CURVE_CLEARANCE = 30.0
 SOUTH_BAND      = 10.8
-NORTH_BAND      = 15.12
+NORTH_BAND      = 10.8
 PIN_PITCH       = 0.96
+
+# Rows of the control region in um2: the top's own logic of 1,120 um2 that
+# run 09 placed there, at 50% utilization. Rows are cut 2 um from every
+# macro edge (MACRO_ROWS_HALO_X and _Y of the flow).
+CONTROL_ROWS    = 2240.0
+MACRO_HALO      = 2.0
 
 # Rows and M4 tracks coincide every 2.16 um, sites and M5 tracks every
 # 0.432 um. The stack starts on both grids, and every tile stays on them only
@@ -103,21 +109,30 @@ site_width, row_height = um(site.getWidth()), um(site.getHeight())
 # ------------------------------------------------------------------------------
 
 array_width = SRAM_COLUMNS * sram_width + (SRAM_COLUMNS - 1) * COLUMN_CHANNEL
-array_height = SRAM_ROWS * sram_height
 tile_x = snap_up(array_width + FEED_CHANNEL, X_GRID)
 strip_x = tile_x + tile_width
 die_width = snap_up(strip_x + EAST_STRIP, X_GRID)
 feed_x = snap_up(array_width, site_width)
 
-# The control region lies beside tiles 0 and 1 under the SRAM array. When the
-# array is taller than the other ten tiles, the north band widens over the
-# stack, otherwise the array ends level with tile 11.
+# The SRAM columns and the feed channel fill the width west of the stack, so
+# the curve RAM stands on the south edge under the SRAM array and sets the
+# height of the control region beside it. The array above it then sets the
+# die height. The stack, which is shorter, starts at the south band beside
+# the control region, so that the clock hub of tiles 0 to 2 stays near the
+# control region's registers. The height that it leaves lies above tile 11.
+curve_y = 0.0
+array_bottom = snap_up(curve_y + curve_height + SRAM_GAP, SRAM_Y_GRID)
+array_top = snap_up(array_bottom + (SRAM_ROWS - 1) * (sram_height + SRAM_GAP), SRAM_Y_GRID) + sram_height
 tile_y = snap_up(SOUTH_BAND, Y_GRID)
 stack_top = tile_y + TILES * tile_pitch
-array_bottom = snap_up(max(tile_y + 2 * tile_pitch, stack_top - array_height), SRAM_Y_GRID)
-array_top = snap_up(array_bottom + (SRAM_ROWS - 1) * (sram_height + SRAM_GAP), SRAM_Y_GRID) + sram_height
-north_y = max(stack_top, array_top)
-die_height = snap_up(north_y + NORTH_BAND, Y_GRID)
+die_height = snap_up(max(array_top, stack_top + NORTH_BAND), Y_GRID)
+north_y = die_height - NORTH_BAND
+
+# The control region is as tall as the band under the array and as wide as
+# its rows and the curve RAM with its halo need. It ends at the stack.
+control_height = array_bottom - MACRO_HALO - 2 * row_height
+control_width = CONTROL_ROWS / control_height + curve_width + 2 * MACRO_HALO
+control_x = snap_down(tile_x - control_width, X_GRID)
 
 design.evalTclString(
     f"initialize_floorplan -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
@@ -150,30 +165,31 @@ for index, ram in coord_rams.items():
     y = snap_up(array_bottom + row * (sram_height + SRAM_GAP), SRAM_Y_GRID)
     place(ram, x, y, "MY")
 
-# The curve RAM hangs under the SRAM array with its pins facing the blend
+# The curve RAM stands on the south edge with its pins facing the blend
 # logic, which sits between it and the tile stack.
 curve_x = snap_down(tile_x - CURVE_CLEARANCE - curve_width, X_GRID)
-curve_y = snap_down(array_bottom - SRAM_GAP - curve_height, SRAM_Y_GRID)
 place(curve_ram, curve_x, curve_y, "MY")
 
 # ------------------------------------------------------------------------------
 # Rows
 # ------------------------------------------------------------------------------
 
-# Rows only where cells belong: the south and north bands, the control
-# region, the feed channel beside the SRAM array and the east strip. The
-# channels between SRAM columns stay without rows. The outermost rows are
-# left out, because rails on the die edge lose their vias.
+# Rows only where cells belong: the control region under the SRAM array,
+# the feed channel, the south band under the stack, the east strip and the
+# north band under the north edge. The channels between SRAM columns and the
+# die between tile 11 and the north band stay without rows, so that the own
+# logic stays in the regions sized for it. The outermost rows are left out,
+# because rails on the die edge lose their vias.
 def spans(y):
     top = y + row_height
     if y < 2 * row_height or top > die_height - 2 * row_height:
         return []
+    west = control_x if top <= array_bottom - MACRO_HALO else feed_x
     if y < tile_y or y >= north_y:
-        return [(0.0, die_width)]
-    west = 0.0 if top <= array_bottom else feed_x
-    if top <= stack_top:
-        return [(west, tile_x), (snap_up(strip_x, site_width), die_width)]
-    return [(west, die_width)]
+        return [(west, die_width)]
+    if top > stack_top:
+        return [(west, tile_x)]
+    return [(west, tile_x), (snap_up(strip_x, site_width), die_width)]
 
 
 for row in list(block.getRows()):
@@ -212,30 +228,39 @@ for index in range(TILES):
         y = base + pin_offset(tile_master, f"drive_code[{bit}]")[1]
         put(f"drive_code[{6 * index + bit}]", "M4", die_width, y)
 
-# South and north: scan ports in line with the stack's own scan pins
+# South and north: the stack's chains in line with its own scan pins
 scan_in_x = [tile_x + pin_offset(tile_master, f"scan_in[{bit}]")[0] for bit in range(8)]
 scan_out_x = [tile_x + pin_offset(tile_master, f"scan_out[{bit}]")[0] for bit in range(8)]
 for bit in range(8):
     put(f"scan_in[{bit}]", "M5", scan_in_x[bit], 0.0)
     put(f"scan_out[{bit}]", "M5", scan_out_x[bit], die_height)
-put("scan_in[8]", "M5", max(scan_in_x) + PIN_PITCH, 0.0)
-put("scan_out[8]", "M5", max(scan_out_x) + PIN_PITCH, die_height)
 
-# North: the trigger above the feed channel, the register port over the
-# SRAM array
-put("refresh_trigger", "M5", feed_x + FEED_CHANNEL / 2, die_height)
+# South: chain 8 (clk) under the rows east of the curve RAM, where the blend
+# and sequencer flops sit, and chain 9 (cfg_clk) under the register port
+# west of it
+compute_x = snap_down((curve_x + curve_width + tile_x) / 2, X_GRID)
+config_x = snap_down((control_x + curve_x) / 2, X_GRID)
+for bit, x in ((8, compute_x), (9, config_x)):
+    put(f"scan_in[{bit}]", "M5", x - PIN_PITCH / 2, 0.0)
+    put(f"scan_out[{bit}]", "M5", x + PIN_PITCH / 2, 0.0)
+
+# North: the trigger above the feed channel and the register port west of it,
+# over the eastern SRAM columns. Their nets then run south over the SRAMs and
+# the feed channel. Pins over the stack had their nets buffered across it
+# from the east strip, where no horizontal layer is free.
+trigger_x = feed_x + FEED_CHANNEL / 2
+put("refresh_trigger", "M5", trigger_x, die_height)
 
 north = ["cfg_clk", "cfg_rst_n", "reg_req", "reg_write"]
 north += [f"reg_addr[{bit}]" for bit in range(12)]
 north += [f"reg_wdata[{bit}]" for bit in range(32)]
 north += ["reg_ack"] + [f"reg_rdata[{bit}]" for bit in range(32)]
-start = (array_width - (len(north) - 1) * PIN_PITCH) / 2
 for position, name in enumerate(north):
-    put(name, "M5", start + position * PIN_PITCH, die_height)
+    put(name, "M5", trigger_x - (position + 1) * PIN_PITCH, die_height)
 
-# West: clock, reset and test controls on the edge of the control region
+# West: clock, reset and test controls at the middle of the control region
 west = ["scan_en", "rst_n", "clk", "test_mode"]
-middle = snap_down((tile_y + array_bottom) / 2, SRAM_Y_GRID)
+middle = snap_down(array_bottom / 2, SRAM_Y_GRID)
 for position, name in enumerate(west):
     put(name, "M4", 0.0, middle + (position - 2) * 4 * PIN_PITCH)
 
@@ -252,11 +277,14 @@ design.writeDef(os.environ["FLOORPLAN_OUT"])
 
 figures = [
     ("die width", die_width), ("die height", die_height),
+    ("die area", die_width * die_height), ("aspect ratio", die_height / die_width),
     ("tile", f"{tile_width:.3f} x {tile_height:.3f}"), ("tile pitch", tile_pitch),
     ("tile stack x", tile_x), ("tile stack y", tile_y), ("stack top", stack_top),
+    ("north band y", north_y), ("tile 11 to north edge", die_height - stack_top),
     ("SRAM array width", array_width), ("SRAM array bottom", array_bottom),
-    ("SRAM array top", array_top), ("north band y", north_y),
-    ("feed channel x", feed_x), ("east strip x", strip_x), ("curve RAM x", curve_x), ("curve RAM y", curve_y),
+    ("SRAM array top", array_top), ("feed channel x", feed_x), ("east strip x", strip_x),
+    ("control region x", control_x), ("control width", tile_x - control_x),
+    ("control height", control_height), ("curve RAM x", curve_x), ("curve RAM y", curve_y),
 ]
 with open(os.environ["FLOORPLAN_REPORT"], "w") as report:
     for name, value in figures:

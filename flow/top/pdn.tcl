@@ -7,6 +7,15 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# Strap offsets count from the core's lower left corner, and the rows put it
+# at the west end of the control region, under the SRAM array. The core is
+# widened to the die, so that the straps cover the western SRAM columns and
+# stay under the bumps.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$die xMin] [$core yMin] [$die xMax] [$core yMax]]
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------------------

@@ -11,25 +11,21 @@ odb::dbBlockage_create $block $west $south $east $north
 
 # Register port
 # The flops of the configuration side and of its compute-side target are
-# held in a 24 um square of the control region west of the curve RAM while
-# the placer runs. The 5 ns port budgets then carry the distance to the north
-# pins, and the crossing and the capture of the held word stay local. A
-# region fence made the placer diverge (GPL-0304, GPL-0305).
-set srams {}
-set tiles {}
+# held in a 24 um square of the control region west of the curve RAM, level
+# with its middle, while the placer runs. The 5 ns port budgets then carry
+# the distance to the north pins, and the crossing and the capture of the
+# held word stay local. A region fence made the placer diverge (GPL-0304,
+# GPL-0305).
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        fakeram7_2048x39 { lappend srams $inst }
-        fakeram_256x64   { set curve_ram $inst }
-        hpg_tile         { lappend tiles $inst }
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set curve_ram $inst
     }
 }
-set control_north [tcl::mathfunc::min {*}[lmap sram $srams { [$sram getBBox] yMin }]]
-set control_south [tcl::mathfunc::min {*}[lmap tile $tiles { [$tile getBBox] yMin }]]
+set curve_box  [$curve_ram getBBox]
 set hold_size  24000
-set hold_east  [expr {[[$curve_ram getBBox] xMin] - 2000}]
+set hold_east  [expr {[$curve_box xMin] - 2000}]
 set hold_west  [expr {$hold_east - $hold_size}]
-set hold_south [expr {($control_north + $control_south - $hold_size) / 2}]
+set hold_south [expr {([$curve_box yMin] + [$curve_box yMax] - $hold_size) / 2}]
 
 set row_pitch  540
 set flop_pitch 1296
