@@ -6,7 +6,10 @@ Starogard-HPG design review
 =======
 
 The plan was reviewed against the requirements by working concrete cases
-through it. A second review of the plan added six cases (R-1 to R-6). Each
+through it. A second review of the plan added six cases (R-1 to R-6), and
+the review of the redrawn top outline added DR-15 to DR-17. A review of the
+floorplan document of that outline, given only the requirements and the
+document, added F-1 to F-7. Each
 finding below gives the failing case, its severity, the fix taken into the
 specification and the test or run that covers it. Findings whose cover is a
 layout run name the run of the next milestone.
@@ -143,6 +146,100 @@ The table lists every finding of both reviews.
        word.
      - Bench run times recorded by sign-off (``rtl_simulation_s``, about
        26 s for all seven runs).
+   * - DR-15
+     - With the tile-stack chains running port to port, the top's 1,513
+       compute flops and 81 configuration flops need a chain each, and nine
+       scan ports would either mix the two clocks or put the top's flops
+       back ahead of tile 0 and rewire its pins.
+     - medium
+     - Ten scan ports. Chain 8 holds the top's ``clk`` flops and chain 9
+       its ``cfg_clk`` flops.
+     - Sign-off's equiv and rtl checks on every tile pin of the next top
+       run, and the scan shift simulation through all ten chains
+       (``make checks-scan-top``).
+   * - DR-16
+     - Driven straight from its port, each scan input of tile 0 carries the
+       5% late derate of about 360 ps (SS) and 238 ps (FF) of top tree up to
+       tile 0's clock pin, about 18 ps and 12 ps that the tile's
+       ``scan_in`` budget does not cover. The one port-to-SI path of run
+       top_09 (``scan_in[8]``) already missed hold by 16.5 ps at SS and
+       19.9 ps at FF.
+     - medium
+     - Hold delay on the port-to-tile-0 nets in the south band, with at
+       least 25 ps of margin.
+     - Flat hold at SS and FF on these nets in the cascade hold report
+       (``make checks-cascade``), and sign-off slack.
+   * - DR-17
+     - The SRAM columns and the feed channel fill the 116.6 um west of the
+       stack, so the control region and the 42 um curve SRAM sit under the
+       array. The west column is then at least 542.1 um tall, more than the
+       527 um that 2.5:1 gives at 210.8 um width, and 570 um exceeds the
+       120,000 um2 goal.
+     - low
+     - The die is 542 to 568 um tall on the 2.16 um grid (2.57:1 to
+       2.70:1), and the bump list follows the height.
+     - Sign-off's die area goal, and the project's floorplan check of the
+       aspect ratio and area (``make top-floorplan-check``, seen to fail on
+       a die stretched to 604.8 um).
+   * - F-1
+     - The top reaches the tile clock pins at 381.9 ps (SS, run fp4), which
+       leaves 213 ps of the 595 ps root-to-register limit for the tile's own
+       insertion. A tile rebuilt with 214 to 350 ps meets its own target and
+       breaks the top's.
+     - medium
+     - The floorplan document derives the 213 ps budget. The tile of run
+       tile_09_trunk_tree takes 132 ps.
+     - ``make top-clock``, which adds the tile view's insertion to every
+       tile pin and fails over 595 ps.
+   * - F-2
+     - At FF after global routing, 23 SRAM inputs miss hold by up to
+       17.9 ps (run fp4). The document placed each SRAM's clock driver
+       beside its clock pin, where the 5 um channels hold no rows.
+     - medium
+     - The drivers of the three western columns sit in the feed channel and
+       the document says so. Hold at the SRAM inputs is repaired after the
+       clock tree with the hold buffers freed, as in run top_09.
+     - Sign-off slack at FF on the next routed top.
+   * - F-3
+     - From an ideal clock at the port, the drive outputs have 417 ps and
+       the tile registers launch 467 to 514 ps late, so the 445 ps budget
+       fails unless the reference is stated.
+     - medium
+     - Port budgets count from the mean register arrival, as the locked
+       limits and the document's budget table state, so the latency
+       cancels.
+     - Sign-off's port budget and skew checks (clocks, slack) on the next
+       routed top.
+   * - F-4
+     - The ``cfg_clk`` latency from its north pin to the register port's
+       flops in the south control region, about 530 um, was never measured
+       against the 595 ps limit.
+     - low
+     - ``make top-clock`` judges the ``cfg_clk`` root-to-register latency
+       as well.
+     - ``make top-clock``: 487.1 ps at SS and 354.7 ps at FF on run top_09.
+   * - F-5
+     - The floorplan check accepted only 2.57:1 to 2.70:1, so a die at the
+       required 2.5:1 would fail it.
+     - low
+     - The check accepts 2.375:1 (2.5:1 less 5%) to 2.70:1.
+     - ``make top-floorplan-check`` and its fault run on a die stretched to
+       604.8 um.
+   * - F-6
+     - The curve SRAM touches the south edge and the column 0 SRAMs the west
+       edge, so a block that abuts the top there may break M4 spacing to an
+       SRAM pin on the boundary.
+     - low
+     - None in the block. The integration notes ask for a keep-out along the
+       south and west edges, as for the block's own pins.
+     - Not covered by a test.
+   * - F-7
+     - Text errors: a 12 nm gap between tiles that belonged to an earlier
+       tile height, the register port pin span and the ``refresh_trigger``
+       position.
+     - low
+     - Corrected in the floorplan document.
+     - Not applicable.
    * - R-1
      - Triggers at the full refresh rate keep a sweep start always pending,
        so a beam commit never reaches the tiles.

@@ -400,8 +400,11 @@ fails on the placed database (``make top-clock-fault``), which has no tree.
 -----------------------
 
 ``cfg_clk`` clocks the 81 flops of the register port's configuration side and
-the lockup latch of chain 8. It has a tree of its own, built in the same step,
-and its paths to the compute clock are bounded as section 5.2 states.
+the lockup latch of chain 9. It has a tree of its own, built in the same step,
+and its paths to the compute clock are bounded as section 5.2 states. Its pin
+is on the north edge and its flops lie in the control region at the south
+edge, so ``make top-clock`` also judges its root-to-register latency against
+the 595 ps limit.
 
 4 Supply
 ========

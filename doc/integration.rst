@@ -50,6 +50,11 @@ under them, and a strip east of the stack holds the drive port buffers. The
 floorplan is derived in the Starogard-HPG top level floorplan, clocks and
 budgets, section 1.
 
+In the redrawn outline the curve SRAM touches the south edge and the western
+SRAM column the west edge. A block placed against the top along these edges
+must keep 0.1 um of M4 clear of the boundary, as it must along the edges that
+carry the top's pins, because an SRAM pin may lie on the boundary.
+
 3 Ports
 =======
 

@@ -138,7 +138,13 @@ foreach entry $tile_pins {
   incr index
 }
 
+# cfg_clk has a trunk of its own and no tile below it.
+set config_late [lmap pin [all_registers -clock_pins -clock cfg_clk] { arrival $pin max }]
+puts [format "cfg_clk registers %d, latency %.1f to %.1f ps" [llength $config_late] \
+  [tcl::mathfunc::min {*}$config_late] [tcl::mathfunc::max {*}$config_late]]
+
 judge "root to any register" $all_max $max_latency
+judge "cfg_clk root to any register" [tcl::mathfunc::max {*}$config_late] $max_latency
 judge "skew across the hierarchy" [expr {$all_max - $all_min}] $max_skew
 judge "neighbouring tile clock pins" $neighbour $max_neighbour
 
