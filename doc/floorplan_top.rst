@@ -53,8 +53,8 @@ Die area                 114,296 um2       at most 120,000 um2
 
 The aspect ratio is 2.57:1. A die of 2.5:1 at this height would be 216.9 um
 wide, and the extra width would hold nothing. The project's floorplan check
-(``make top-floorplan-check``, in CI) accepts 2.57:1 to 2.70:1, which are the
-heights of 542.16 to 568.08 um on the 2.16 um grid at this width, and a die
+(``make top-floorplan-check``, in CI) accepts 2.375:1 to 2.70:1, from 2.5:1
+less 5% to the height of 568.08 um that the plan allows, and a die
 area of at most 120,000 um2. It must fail on a copy of the floorplan with the
 604.8 um height of run 09 (``make top-floorplan-fault``).
 
@@ -103,8 +103,8 @@ The tiles are stacked at their height rounded up to the M4 pitch, so that the
 west and east M4 pins of every tile lie on the top's tracks. The tile of
 38.88 um is 810 tracks high, so the tiles abut. An earlier tile of 38.34 um
 (798.75 tracks) left nine of the twelve tile clock pins without router
-access. The rounding then leaves a gap of 12 nm between neighbouring tiles,
-which each cascade and scan net crosses on M5.
+access. The cascade and scan nets between neighbouring tiles carry no top
+wire, because their M5 pins touch at the shared edge.
 
 1.2 Macros
 ----------
@@ -155,10 +155,10 @@ West    ``clk``, ``rst_n``, ``scan_en``,             3.84 um apart at the middle
         ``test_mode``                                control region, ``clk`` at 21.024 um
 North   ``scan_out[7:0]``                            above the ``scan_out`` pins of the stack
 North   ``refresh_trigger``                          above the middle of the feed channel,
-                                                     at 106.32 um
+                                                     at 106.336 um
 North   ``cfg_clk``, ``cfg_rst_n``, ``reg_*``        0.96 um apart from 105.36 um westwards,
-                                                     over the feed channel and the eastern
-                                                     SRAM columns
+                                                     over the feed channel and SRAM
+                                                     columns 1 to 3 (28.58 to 105.38 um)
 South   ``scan_in[7:0]``                             below the ``scan_in`` pins of the stack
 South   ``scan_in[8]``, ``scan_out[8]``              0.96 um apart under the control region
                                                      east of the curve SRAM, at 100.608 um
@@ -359,8 +359,10 @@ spine as the tile pins, so that its offset from the tile registers is made of
 cells alone and holds at both corners. The tree builder then fills in only
 the groups below their tap nets (``-clk_nets``), with clusters of at most ten
 flops within 30 um. A flop with no other within 30 um is tapped alone with a
-driver beside it. Each SRAM has a driver of its own beside its clock pin, fed
-from the register tree, and ``cfg_clk`` gets a trunk of its own along the
+driver beside it. Each SRAM has a driver of its own in the nearest rows, fed
+from the register tree. The channels between SRAM columns hold no rows, so
+the drivers of the three western columns sit in the feed channel, 27 to
+78 um of wire from their clock pins, and ``cfg_clk`` gets a trunk of its own along the
 feed channel.
 
 After the tree is built, ``flow/top/clock_balance.tcl`` adds delay buffers
@@ -395,6 +397,12 @@ SS and at FF, without the OCV derates. It takes the latency of every top
 register and SRAM, and of each tile's registers as the tile pin's arrival
 plus the insertion range of the tile view, and fails on any limit above. It
 fails on the placed database (``make top-clock-fault``), which has no tree.
+
+The tile pins are reached at about 382 ps at SS (run fp4), so a tile's own
+insertion must stay under 595 - 382 = 213 ps for the root-to-register limit,
+well inside the 350 ps that the specification allows a tile alone. The
+tile of run 09 takes 132 ps. A tile rebuilt with a deeper tree is caught by
+``make top-clock``, which adds the tile view's insertion to each pin.
 
 3.2 Configuration clock
 -----------------------
