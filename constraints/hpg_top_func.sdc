@@ -80,23 +80,23 @@ set_output_delay {*}$config -min 0    $register_outputs
 # Scan ports
 # ------------------------------------------------------------------------------
 
-# Chains 0 to 7 shift on clk and chain 8 on cfg_clk. The ports keep a
+# Chains 0 to 8 shift on clk and chain 9 on cfg_clk. The ports keep a
 # budget in functional mode too, so that none is left unconstrained.
-set compute_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set compute_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
 set_input_delay  {*}$compute -max 300 $compute_scan_in
 set_input_delay  {*}$compute -min 0   $compute_scan_in
-# Chains 0 to 7 leave tile 11 from lockup latches that open on the falling
-# edge, so the output budget is kept at 100 ps. Nothing samples these ports
-# in functional mode.
+# Chains 0 to 7 leave tile 11, and chain 8 the top, from lockup latches
+# that open on the falling edge, so the output budget is kept at 100 ps.
+# Nothing samples these ports in functional mode.
 set_output_delay {*}$compute -max 100 $compute_scan_out
 set_output_delay {*}$compute -min 0   $compute_scan_out
 
-set_input_delay  {*}$config -max 3000 [get_ports {scan_in[8]}]
-set_input_delay  {*}$config -min 0    [get_ports {scan_in[8]}]
-set_output_delay {*}$config -max 3000 [get_ports {scan_out[8]}]
-set_output_delay {*}$config -min 0    [get_ports {scan_out[8]}]
+set_input_delay  {*}$config -max 3000 [get_ports {scan_in[9]}]
+set_input_delay  {*}$config -min 0    [get_ports {scan_in[9]}]
+set_output_delay {*}$config -max 3000 [get_ports {scan_out[9]}]
+set_output_delay {*}$config -min 0    [get_ports {scan_out[9]}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

@@ -296,33 +296,50 @@ run on the new outline.
 
 After floorplanning, every flop of the top is replaced by ``SDFHx1``, except
 the asynchronous stages of the two reset synchronizers, which ``test_mode``
-bypasses. After global placement the flops are stitched by location into
-nine segments. The table lists them.
+bypasses. Chains 0 to 7 keep the connections of the RTL, and after global
+placement the top's own flops are stitched by location into chains 8 and 9.
+The table lists the chains.
 
-=========  ===========  ==========  ==========================================
-Chain      Clock        Top flops   Route
-=========  ===========  ==========  ==========================================
-0 to 7     ``clk``      188 to 190  ``scan_in[k]``, top flops, lockup latch,
-                                    ``scan_in[k]`` of tile 0, tiles 0 to 11,
-                                    ``scan_out[k]``
-8          ``cfg_clk``  81          ``scan_in[8]``, top flops, lockup latch,
-                                    output buffer, ``scan_out[8]``
-=========  ===========  ==========  ==========================================
+=========  ===========  ===================  ==========================================
+Chain      Clock        Top flops            Route
+=========  ===========  ===================  ==========================================
+0 to 7     ``clk``      none                 ``scan_in[k]``, hold delay cells,
+                                             ``scan_in[k]`` of tile 0, tiles 0 to 11,
+                                             ``scan_out[k]``
+8          ``clk``      every ``clk`` flop   ``scan_in[8]``, hold delay cells, entry
+                                             buffer, top flops, lockup latch,
+                                             ``scan_out[8]``
+9          ``cfg_clk``  every ``cfg_clk``    ``scan_in[9]``, hold delay cells, entry
+                        flop                 buffer, top flops, lockup latch,
+                                             ``scan_out[9]``
+=========  ===========  ===================  ==========================================
 
-The compute flops are ordered in bands of eight rows from south to north,
-walked in alternate directions, and cut into eight segments of equal length.
-Each segment runs out along its flops and back, so that it starts and ends
-at its southern end. A segment enters through a buffer at the south-west
-corner of the stack and leaves through a lockup latch (``DLLx1``, open while
-its clock is low) beside it. Chain 8 leaves through its latch at the north
-end of the feed channel and runs along the north band to ``scan_out[8]``.
-Every long scan wire therefore stays west of the stack.
+The flops of each clock are ordered in bands of eight rows from south to
+north, walked in alternate directions, and the chain runs out along them and
+back, so that it starts and ends at its southern end. Chains 8 and 9 enter
+through a buffer beside their ``scan_in`` pin and leave through a lockup
+latch (``DLLx1``, open while its clock is low) beside their ``scan_out`` pin,
+all on the south edge. No chain mixes the two clocks. The first stage of each
+``hpg_sync`` is followed in its chain by its own second stage, so that its
+output reaches no other flop and no chain ends on it. The flow stops if a
+stack chain does not run from its port through tiles 0 to 11 to its port.
 
-No chain mixes the two clocks. The first stage of each ``hpg_sync`` is
-followed in its chain by its own second stage, so that its output reaches no
-other flop and no chain ends on it. The top's chains hold 1,594 flops and
-nine latches, so the chains 0 to 7 of the stack are 188 to 190 flops longer
-than those of the tiles alone.
+The stack's chains enter tile 0 straight from their ports, without the half
+period of hold that a lockup latch ahead of the tile would give. The tile's
+``scan_in`` budget counts from its own mean clock arrival, and the 5% late
+derate on the top tree up to tile 0's clock pin (about 360 ps at SS and
+238 ps at FF) costs about 18 ps and 12 ps that it does not cover. After the
+clock tree is built, ``flow/top/scan_hold.tcl`` adds ``HB2xp67_ASAP7_75t_R``
+delay cells directly ahead of tile 0's pin, or of the entry buffer of chains
+8 and 9, and beside it in the south band, so that the port's driver and not a
+delay cell drives the wire across the band. They are added one at a time
+until the worst hold path from the port reaches 65 ps at SS and at FF with
+placement parasitics. The target is the 25 ps margin plus 40 ps, by which
+the estimated wire parasitics of run top_09 overstated its ``scan_in[8]``
+path at FF against sign-off (20.7 ps after the tree and 21.0 ps at global
+route, against -19.9 ps). Timing repair may not size or
+remove these cells (``set_dont_touch``), and ``make checks-cascade`` judges
+the flat hold from each port at SS and FF in both modes.
 
 3 Clocks
 ========
@@ -501,15 +518,18 @@ Port                   Clock     Delay (ps)     Inside the top (ps)
 ``reg_*`` inputs       cfg_clk   5,000          10,000 - 5,000 - 27 = 4,973
 ``reg_ack``,           cfg_clk   5,000          4,973
 ``reg_rdata``
-``scan_in[7:0]``,      clk       300 (func),    562 (func), 6,973 (shift)
-``scan_out[7:0]``                3,000 (shift)
-``scan_in[8]``,        cfg_clk   3,000          6,973
-``scan_out[8]``
+``scan_in[8:0]``       clk       300 (func),    562 (func), 6,973 (shift)
+                                 3,000 (shift)
+``scan_out[8:0]``      clk       100 (func),    from a lockup latch that opens at
+                                 3,000 (shift)  half the period
+``scan_in[9]``,        cfg_clk   3,000          6,973
+``scan_out[9]``
 =====================  ========  =============  ======================================
 
-The scan outputs of chains 0 to 7 leave tile 11 through lockup latches that
-open on the falling edge, so in functional mode they miss their 300 ps by
-about 20 ps after routing, although nothing samples them there.
+The scan outputs of chains 0 to 8 leave through lockup latches that open on
+the falling edge, tile 11's for chains 0 to 7 and the top's own for chain 8,
+so their functional output delay is 100 ps. With 300 ps the stack's chains
+missed by about 20 ps after routing, although nothing samples them there.
 
 Minimum delays are 0 ps. Every input, the clocks included, is driven by a
 ``BUFx4_ASAP7_75t_R``. The drive outputs carry 4 fF, the input of a

@@ -118,8 +118,8 @@ Port                   Width  Dir  Clock       Edge    Function
 ``refresh_trigger``    1      in   clk         north   refresh trigger
 ``drive_valid``        12     out  clk         east    one valid a tile, bit ``k`` for tile ``k``
 ``drive_code``         72     out  clk         east    bits ``6k+5:6k`` for tile ``k``
-``scan_in``            9      in               south   scan chain inputs
-``scan_out``           9      out              north   scan chain outputs
+``scan_in``            10     in               south   scan chain inputs
+``scan_out``           10     out              north   scan chain outputs, bits 9:8 on the south edge
 =====================  =====  ===  ==========  ======  ===========================================
 
 3.1 Register port

@@ -470,6 +470,38 @@ four whole pairs blended in its queue. One SEG leaves every two cycles, so the
 192 SEG messages of an update at 32 segments leave over 383 cycles, followed by
 SWAP and FENCE. The cycle figures are given in section 6.
 
+5.6 Scan
+--------
+
+The top has ten scan chains, and no chain holds flops of two clocks. Each
+chain shifts on the clock below, with ``scan_en`` and ``test_mode`` high and
+both clocks at 10 ns.
+
+=======  ===========  ============================================================
+Chain    Clock        Path
+=======  ===========  ============================================================
+0 to 7   ``clk``      ``scan_in[k]``, chain ``k`` of tiles 0 to 11 by abutment,
+                      ``scan_out[k]``
+8        ``clk``      ``scan_in[8]``, every compute-domain flop of the top, lockup
+                      latch, ``scan_out[8]``
+9        ``cfg_clk``  ``scan_in[9]``, every configuration-domain flop of the top,
+                      lockup latch, ``scan_out[9]``
+=======  ===========  ============================================================
+
+Every tile pin therefore keeps in the netlist the connection that it has in
+the RTL, where ``scan_out[9:8]`` are tied low and ``scan_in[9:8]`` are
+unread. Chains 8 and 9 are stitched by the back end after placement. The
+top's flops are replaced by ``SDFHx1`` after synthesis, so each of them
+inverts like the tile's, and the lockup latches (``DLLx1``) are open while
+their clock is low. The first stage of each synchronizer is followed in its
+chain by its own second stage, so no chain ends on it. The asynchronous
+stages of the two reset synchronizers have no scan twin and stay off the
+chains, and ``test_mode`` bypasses them.
+
+Chains 0 to 7 enter tile 0 straight from their ports, with no lockup latch
+between, so each of these nets carries hold delay cells in the south band
+(section 7.1).
+
 6 Timing of a refresh
 =====================
 
@@ -587,12 +619,19 @@ Drive outputs           889 - 445 - 27                              417 ps, E8 t
                                                                     the top pin
 Refresh trigger         889 - 400 - 27                              462 ps
 SRAM read to E0         889 - 218 x 1.10 - 27                       622 ps
+Scan input hold         0 minimum input delay at the mean clock     delay cells
+                        arrival, 5% late derate on about 360 ps     for at least
+                        (SS) and 238 ps (FF) of top tree to tile    25 ps of hold
+                        0, about 18 ps and 12 ps                    margin
 ======================  ==========================================  ===============
 
 On the cascade output the 284 ps also carries the tile's own clock
 insertion, which is bounded in the part Tile floorplan, clocking and ports,
 section 6. The split of the drive and SRAM budgets between tile and top is
-derived in section 7 of that part.
+derived in section 7 of that part. The tile's own ``scan_in`` budget holds
+from its own mean clock arrival, so the derate of the top tree ahead of tile
+0 is not covered there and is made up by the delay cells on the
+``scan_in[7:0]`` nets.
 
 7.2 Number ranges
 -----------------
@@ -640,7 +679,7 @@ pin early by the tile's own insertion, so that tile and top registers are
 balanced across the hierarchy. The SRAMs are clocked from the register tree.
 The configuration clock ``cfg_clk`` enters on the north edge and clocks only
 the configuration side of the register port and its reset synchronizer, which
-form the ninth scan chain.
+form scan chain 9.
 
 The tile is a 2:1 rectangle with the element flowing west to east and the
 cascade south to north. The twelve tiles abut in one column of the top, with

@@ -7,7 +7,7 @@ Starogard-HPG project checks
 
 Starogard-HPG is hardened as one tile placed twelve times under a top. The
 sign-off command judges each level on its own and times the top with the
-tile's Liberty models. What it does not measure is covered by the six project
+tile's Liberty models. What it does not measure is covered by the project
 checks below, each a short script with a make target in ``mk/checks.mk``.
 ``make checks`` runs them all and prints one line a check, and
 ``make checks-faults`` runs each once on a deliberately bad input.
@@ -30,8 +30,15 @@ Target                     Check                                 Pass rule
 ``checks-scan-tile``       shift through the tile's 8 chains     every chain traced, every scan flop on a
                                                                  chain, the pattern out after the chain
                                                                  length with its polarity
-``checks-scan-top``        shift through the top's 9 chains,     as above, and no flop without scan except
-                           tiles included                        those with an asynchronous reset
+``checks-scan-top``        shift through the top's 10 chains,    as above, no flop of the top itself on
+                           tiles included                        chains 0 to 7, and no flop without scan
+                                                                 except those with an asynchronous reset
+``checks-chains-top``      arrangement of the top's chains in    chains 0 to 7 through tiles 0 to 11
+                           its database                          alone, chain 8 the ``clk`` and chain 9
+                                                                 the ``cfg_clk`` flops, each ending in a
+                                                                 lockup latch on its clock, no chain
+                                                                 ending on a synchronizer's first stage,
+                                                                 every scan flop on exactly one chain
 ``checks-vt-tile``,        SLVT share of each level              at most 28% of the level's own cells
 ``checks-vt-top``
 ``checks-clock``           clock tree across the hierarchy, at   tile insertion 350 ps, tile skew 80 ps,
@@ -40,6 +47,9 @@ Target                     Check                                 Pass rule
 ``checks-flat``            flat timing, and the tile models      flat setup and hold slack not negative in
                            against flat timing                   both modes, model slack within 10 ps of
                                                                  flat slack at every tile port
+``checks-cascade``         flat hold across the cascade hops     hold not negative at any hop, and at
+                           and at the scan inputs, SS and FF     least 25 ps from each ``scan_in`` port
+                                                                 in both modes
 ``checks-ir``              static IR drop of both levels added   at most 2% per rail
 =========================  ====================================  ==========================================
 
@@ -80,7 +90,15 @@ The testbench (``tests/cases/checks/scan_tile_tb.sv`` or ``scan_top_tb.sv``) hol
 into every chain for the longest chain plus 100 cycles, sampling the outputs
 while ``clk`` is low and the lockup latches are open. The bit presented in
 cycle ``j`` must appear in cycle ``j`` plus the chain length, inverted for an
-odd number of inverting stages.
+odd number of inverting stages. At the top, chains 0 to 7 must hold no flop
+of the top itself (``--port-to-port 8``).
+
+``scripts/check_floorplan.py --chains-only`` follows the chains in the
+database itself, through buffers, hold cells, scan flops, lockup latches and
+the tile macros, and holds them to the arrangement of the specification,
+section 5.6. In the tile the same part of the script holds each of the eight
+chains to a lockup latch on ``clk`` and the chains to within one flop of each
+other.
 
 3.3 SLVT share
 --------------
@@ -100,7 +118,10 @@ flat view takes the port budgets from the registers that the model view chose
 as nearest the mean clock arrival, so both time the top's ports against the
 same edges. Each session writes its worst slack, the setup and hold slack at
 every tile port and, with derates set to 1, the clock arrival at every flop
-and at each tile clock pin.
+and at each tile clock pin. The flat sessions of both modes also write the
+worst hold path from each ``scan_in`` port, which ends inside tile 0 for
+chains 0 to 7 and at the first top flop for chains 8 and 9, and
+``scripts/cascade_hold.py`` holds each to 25 ps beside the cascade hops.
 
 In the model view a tile port is a leaf pin of the macro. In the flat view
 its slack is that of the leaf pins on the tile's side of the port: the loads
@@ -158,10 +179,15 @@ Reset      ``tests/cases/checks/reset_fault.patch`` removes the reset of the   `
            copy of the RTL
 Scan       ``tests/cases/checks/break_scan_link.py`` ties the scan input of    chain traced to a dead end, output
            the 1,001st scan flop of the tile netlist to its own output         follows no delay
+Chains     ``tests/cases/checks/break_chain.py`` moves ``scan_in[0]`` of tile  chain 0 ends before tile 0,
+           0 from its port to the lockup latch of chain 8 in a copy of the     chain 8 forks
+           top database
 SLVT       ``tests/cases/checks/slvt_swap.py`` swaps every logic cell of the   share over 28%
            tile database for its SLVT twin
 Clock      ``tests/cases/checks/delay_tile_clock.py`` puts eight ``BUFx2``     neighbouring tile clock pins over 20
            between the top's tree and the clock pin of tile 5                  ps
+Cascade    the flat session of the clock fault                                 hold below 0 ps on the hop from tile
+                                                                               4 to tile 5
 Flat       ``tests/cases/checks/shift_model_arc.py`` makes the setup tables   model setup slack of ``elem_y[0]``
            of ``elem_y[0]`` in the SS tile view 50 ps slower                   about 50 ps below flat slack
 IR         ``tests/cases/checks/ir_over`` holds reports with 0.62% in the      2.07% against 2%

@@ -31,7 +31,7 @@ CHECK_TOP_REPORT   ?= build/signoff/hpg_top/report.json
 
 check_need = test -f $(1) || { echo "FAIL  cannot run: $(1) is missing"; exit 2; }
 
-.PHONY: checks checks-faults checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top
+.PHONY: checks checks-faults checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top checks-chains-top
 .PHONY: checks-vt-tile checks-vt-top checks-hier-sessions checks-clock checks-flat checks-cascade checks-ir
 
 # ==============================================================================
@@ -67,7 +67,7 @@ checks-scan-tile: $(CHECK_MODELS)/asap7_cells.v ## Checks: shift through the eig
 	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_WORK)/scan/hpg_tile.v --top hpg_tile --chains 8 \
 		--bench tests/cases/checks/scan_tile_tb.sv --models $(CHECK_MODELS) --work $(CHECK_WORK)/scan/tile
 
-checks-scan-top: $(CHECK_MODELS)/asap7_cells.v ## Checks: shift through the nine chains of the top with its tiles
+checks-scan-top: $(CHECK_MODELS)/asap7_cells.v ## Checks: shift through the ten chains of the top with its tiles
 	@$(call check_need,$(CHECK_TOP_ODB))
 	@$(call check_need,$(CHECK_TILE_ODB))
 	@mkdir -p $(CHECK_WORK)/scan
@@ -76,8 +76,14 @@ checks-scan-top: $(CHECK_MODELS)/asap7_cells.v ## Checks: shift through the nine
 	NETLIST_ODB=$(CHECK_TILE_ODB) NETLIST_OUT=$(CHECK_WORK)/scan/hpg_tile.v \
 		openroad -no_splash -exit scripts/write_netlist.tcl > $(CHECK_WORK)/scan/hpg_tile_netlist.log 2>&1
 	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_WORK)/scan/hpg_top.v --netlist $(CHECK_WORK)/scan/hpg_tile.v \
-		--top hpg_top --chains 9 --bench tests/cases/checks/scan_top_tb.sv --models $(CHECK_MODELS) \
+		--top hpg_top --chains 10 --port-to-port 8 --bench tests/cases/checks/scan_top_tb.sv --models $(CHECK_MODELS) \
 		--work $(CHECK_WORK)/scan/top
+
+# Chains 0 to 7 must run port to port through the tiles, and chains 8 and 9
+# must each hold the top flops of one clock.
+checks-chains-top: ## Checks: scan chain arrangement of the top database
+	@$(call check_need,$(CHECK_TOP_ODB))
+	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(CHECK_TOP_ODB) --chains 10 --chains-only
 
 # ==============================================================================
 # SLVT share
@@ -146,8 +152,9 @@ CHECK_COMPARE_RUNS = $(foreach corner,$(CHECK_MODEL_CORNERS),$(foreach mode,func
 checks-flat: checks-hier-sessions ## Checks: flat timing, and tile model slack against flat at every tile port
 	$(PYTHON) scripts/model_compare.py $(CHECK_COMPARE_RUNS)
 
-checks-cascade: checks-hier-sessions ## Checks: flat hold across every cascade hop
-	$(PYTHON) scripts/cascade_hold.py $(foreach corner,$(CHECK_CORNERS),--run $(corner) $(CHECK_HIER)/flat_func_$(corner))
+checks-cascade: checks-hier-sessions ## Checks: flat hold across every cascade hop and at the scan inputs
+	$(PYTHON) scripts/cascade_hold.py $(foreach corner,$(CHECK_CORNERS),--run $(corner) $(CHECK_HIER)/flat_func_$(corner)) \
+		$(foreach corner,$(CHECK_CORNERS),--shift $(corner) $(CHECK_HIER)/flat_shift_$(corner))
 
 # ==============================================================================
 # Static IR drop
@@ -160,7 +167,7 @@ checks-ir: ## Checks: tile and top static IR drop added per rail
 # All checks
 # ==============================================================================
 
-CHECK_TARGETS := checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top \
+CHECK_TARGETS := checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top checks-chains-top \
 	checks-vt-tile checks-vt-top checks-clock checks-flat checks-cascade checks-ir
 
 # A dry run (make -n) lists the commands of every check instead of a summary
@@ -215,6 +222,14 @@ checks-faults: $(CHECK_MODELS)/asap7_cells.v ## Checks: each check fails on its 
 		$(PYTHON) tests/cases/checks/break_scan_link.py $(CHECK_FAULTS)/hpg_tile.v $(CHECK_FAULTS)/hpg_tile_broken.v || exit 2; \
 		$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_FAULTS)/hpg_tile_broken.v --top hpg_tile --chains 8 \
 			--bench tests/cases/checks/scan_tile_tb.sv --models $(CHECK_MODELS) --work $(CHECK_FAULTS)/scan'; \
+	fault chains sh -c 'openroad -python -no_splash -exit tests/cases/checks/break_chain.py --odb $(CHECK_TOP_ODB) \
+		--out $(CHECK_FAULTS)/chains.odb || exit 2; \
+		openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(CHECK_FAULTS)/chains.odb \
+			--chains 10 --chains-only > $(CHECK_FAULTS)/chains_verdict.txt; status=$$?; \
+		grep -h "^FAIL" $(CHECK_FAULTS)/chains_verdict.txt; \
+		[ $$status -eq 1 ] || exit $$status; \
+		grep -q "^FAIL  chain 0: " $(CHECK_FAULTS)/chains_verdict.txt || { echo "FAIL  not at chain 0"; exit 3; }; \
+		exit 1'; \
 	fault vt sh -c 'openroad -python -no_splash -exit tests/cases/checks/slvt_swap.py --odb $(CHECK_TILE_ODB) \
 		--out $(CHECK_FAULTS)/slvt.odb || exit 2; \
 		openroad -python -no_splash -exit flow/scripts/vt_share.py --odb $(CHECK_FAULTS)/slvt.odb'; \

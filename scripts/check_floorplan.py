@@ -22,6 +22,8 @@ parser.add_argument("--long-axis", choices=["x", "y"], default="x")
 parser.add_argument("--outline-only", action="store_true",
                     help="judge the flow settings and the outline alone, as on a floorplan database")
 parser.add_argument("--chains", type=int, default=8)
+parser.add_argument("--chains-only", action="store_true",
+                    help="judge the scan chains alone, as on a placed top")
 parser.add_argument("--port-register-reach", type=float, default=6.0,
                     help="largest distance in um from a port to its register")
 arguments = parser.parse_args()
@@ -45,6 +47,177 @@ def check(condition, message):
 def um(value):
     return value / micron
 
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# A chain is followed from scan_in[k] through buffers, hold cells and
+# inverters to each scan flop (SI to QN), lockup latch (D to Q) and, at the
+# top, tile instance (scan_in[k] to scan_out[k]) until it reaches a scan
+# output. In the tile every chain shifts on clk and ends in a lockup latch,
+# and the chains are within one flop of each other. At the top, chains 0 to
+# 7 run port to port through tiles 0 to 11 alone, chain 8 holds the clk
+# flops and chain 9 the cfg_clk flops, each ending in a lockup latch on its
+# own clock.
+TOP_CHAIN_CLOCKS = ["clk", "cfg_clk"]
+
+
+def master_name(instance):
+    return instance.getMaster().getName()
+
+
+def tile_index(instance):
+    found = re.search(r"\\?\[(\d+)\\?\]", instance.getName())
+    return int(found.group(1)) if found else -1
+
+
+def chain_steps(net):
+    """The next chain elements on net, seen through buffers and inverters."""
+    found = []
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out"):
+            found.append(("port", bterm.getName()))
+    for iterm in net.getITerms():
+        if iterm.getIoType() != "INPUT":
+            continue
+        instance = iterm.getInst()
+        pin = iterm.getMTerm().getName()
+        master = master_name(instance)
+        if re.match(r"(BUF|HB|INV)", master) and pin == "A":
+            output = instance.findITerm("Y").getNet()
+            if output is not None:
+                found += chain_steps(output)
+        elif master.startswith("SDFH") and pin == "SI":
+            found.append(("flop", instance))
+        elif master.startswith(("DLL", "DHL")) and pin == "D":
+            found.append(("latch", instance))
+        elif instance.getMaster().isBlock() and pin.startswith("scan_in["):
+            found.append(("tile", iterm))
+    return found
+
+
+def walk(chain):
+    """The elements of one chain from its input port, and what stopped it."""
+    elements = []
+    seen = set()
+    bterm = block.findBTerm(f"scan_in[{chain}]")
+    net = bterm.getNet() if bterm is not None else None
+    while net is not None:
+        found = chain_steps(net)
+        if not found:
+            return elements, f"ends at net {net.getName()}"
+        if len(found) > 1:
+            return elements, f"forks at net {net.getName()}"
+        kind, item = found[0]
+        if kind == "port":
+            return elements, None if item == f"scan_out[{chain}]" else f"reaches {item}"
+        if kind == "tile":
+            instance = item.getInst()
+            pin = item.getMTerm().getName()
+            elements.append(("tile", instance, pin))
+            net = instance.findITerm(pin.replace("scan_in", "scan_out")).getNet()
+            continue
+        if item.getName() in seen:
+            return elements, f"loops at {item.getName()}"
+        seen.add(item.getName())
+        elements.append((kind, item, None))
+        net = item.findITerm("QN" if kind == "flop" else "Q").getNet()
+    return elements, "has no net"
+
+
+# The clock port behind a register, through the tree's buffers and gates
+def clock_of(instance):
+    net = instance.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            return ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
+        if not drivers:
+            return None
+        source = drivers[0].getInst().findITerm("A") or drivers[0].getInst().findITerm("CLK")
+        net = source.getNet() if source is not None else None
+    return None
+
+
+# The first stage of a synchronizer must be followed by its own second
+# stage, so that no chain ends on it and its output reaches no other flop.
+def synchronizer_breaks(flops):
+    broken = []
+    for position, flop in enumerate(flops):
+        name = flop.getName()
+        if ".stage_1" not in name:
+            continue
+        partners = {name.replace("stage_1", "stage_2"), name.replace("stage_1", "q")}
+        if position + 1 >= len(flops) or flops[position + 1].getName() not in partners:
+            broken.append(name)
+    return broken
+
+
+def judge_chains():
+    scan_flops = {instance.getName() for instance in block.getInsts() if master_name(instance).startswith("SDFH")}
+    plain_flops = [instance.getName() for instance in block.getInsts() if master_name(instance).startswith("DFF")]
+    asynchronous = [name for name in plain_flops if master_name(block.findInst(name)).startswith("DFFASR")]
+    check(len(plain_flops) == len(asynchronous),
+          f"no flop without scan {[name for name in plain_flops if name not in asynchronous][:4]}")
+    if asynchronous:
+        print(f"note  {len(asynchronous)} flops with asynchronous reset stay off the chains, which the kit's scan flops lack")
+
+    tiles = sorted((instance for instance in block.getInsts() if instance.getMaster().isBlock()
+                    and instance.getMaster().findMTerm("scan_in[0]") is not None), key=tile_index)
+    stack = sum(1 for mterm in tiles[0].getMaster().getMTerms() if mterm.getName().startswith("scan_in[")) if tiles else 0
+
+    stitched = []
+    lengths = []
+    for chain in range(arguments.chains):
+        elements, problem = walk(chain)
+        flops = [item for kind, item, _ in elements if kind == "flop"]
+        latches = [item for kind, item, _ in elements if kind == "latch"]
+        crossed = [item for kind, item, _ in elements if kind == "tile"]
+        stitched += [flop.getName() for flop in flops]
+        problems = [problem] if problem else []
+
+        if chain < stack:
+            expected = [(tile.getName(), f"scan_in[{chain}]") for tile in tiles]
+            if flops or latches:
+                problems.append(f"holds {len(flops)} top flops and {len(latches)} latches")
+            if [(item.getName(), pin) for kind, item, pin in elements if kind == "tile"] != expected:
+                problems.append(f"passes tiles {[tile_index(item) for item in crossed]}")
+            summary = f"port to port through {len(crossed)} tiles"
+        else:
+            clock = TOP_CHAIN_CLOCKS[chain - stack] if tiles else "clk"
+            wrong = [flop.getName() for flop in flops if clock_of(flop) != clock]
+            if not flops:
+                problems.append("holds no flop")
+            if wrong:
+                problems.append(f"{len(wrong)} flops not on {clock}, {wrong[:2]}")
+            if crossed:
+                problems.append(f"passes {len(crossed)} tiles")
+            if len(latches) != 1 or elements[-1][0] != "latch":
+                problems.append("does not end on a single lockup latch")
+            elif clock_of(latches[0]) != clock:
+                problems.append(f"lockup latch not on {clock}")
+            broken = synchronizer_breaks(flops)
+            if broken:
+                problems.append(f"synchronizer first stage not followed by its own second {broken[:2]}")
+            summary = f"{len(flops)} flops on {clock}, {len(latches)} lockup latch"
+            lengths.append(len(flops))
+        check(not problems, "; ".join([f"chain {chain}: {summary}"] + problems))
+
+    check(len(stitched) == len(set(stitched)) and set(stitched) == scan_flops,
+          f"{len(set(stitched))} of {len(scan_flops)} scan flops on exactly one chain")
+    if lengths and not tiles:
+        check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)}")
+
+
+if arguments.chains_only:
+    judge_chains()
+    print("note  chains only: flow settings, outline, utilization, macros, pins, supply and port registers not judged")
+    print(f"\n{len(failures)} failed")
+    sys.exit(1 if failures else 0)
 
 # ------------------------------------------------------------------------------
 # Flow settings
@@ -92,6 +265,7 @@ if arguments.outline_only:
     print("note  outline only: utilization, macros, pins, supply, port registers and scan chains not judged")
     print(f"\n{len(failures)} failed")
     sys.exit(1 if failures else 0)
+
 
 cell_area = 0
 tap_area = 0
@@ -307,70 +481,7 @@ check(not far, f"port registers within {arguments.port_register_reach} um of the
 # Scan chains
 # ------------------------------------------------------------------------------
 
-scan_flops = {instance.getName() for instance in block.getInsts()
-              if instance.getMaster().getName().startswith("SDFH")}
-plain_flops = [instance.getName() for instance in block.getInsts()
-               if instance.getMaster().getName().startswith("DFF")]
-check(not plain_flops, f"no flop without scan {plain_flops[:4]}")
-
-
-def loads(net):
-    return [iterm for iterm in net.getITerms() if iterm.getIoType() == "INPUT"]
-
-
-def follow(net, pin_name):
-    """The single input pin of the given name on net, seen through buffers."""
-    for iterm in loads(net):
-        instance = iterm.getInst()
-        if iterm.getMTerm().getName() == pin_name:
-            return iterm
-        if instance.getMaster().getName().startswith("BUF"):
-            output = instance.findITerm("Y")
-            if output.getNet() is not None:
-                found = follow(output.getNet(), pin_name)
-                if found is not None:
-                    return found
-    return None
-
-
-clock_net = block.findBTerm("clk").getNet()
-stitched = set()
-lengths = []
-for chain in range(arguments.chains):
-    net = block.findBTerm(f"scan_in[{chain}]").getNet()
-    length = 0
-    problem = None
-    while True:
-        si = follow(net, "SI")
-        if si is None:
-            break
-        instance = si.getInst()
-        if instance.getName() in stitched:
-            problem = f"loops at {instance.getName()}"
-            break
-        stitched.add(instance.getName())
-        length += 1
-        net = instance.findITerm("QN").getNet()
-    latch = follow(net, "D")
-    if problem is None:
-        if latch is None or not latch.getInst().getMaster().getName().startswith("DLL"):
-            problem = "does not end on a lockup latch"
-        elif latch.getInst().findITerm("CLK").getNet() != clock_net:
-            problem = "lockup latch not on clk"
-        else:
-            out_net = latch.getInst().findITerm("Q").getNet()
-            reached = {b.getName() for b in out_net.getBTerms()}
-            for iterm in loads(out_net):
-                if iterm.getInst().getMaster().getName().startswith("BUF"):
-                    reached |= {b.getName() for b in iterm.getInst().findITerm("Y").getNet().getBTerms()}
-            if f"scan_out[{chain}]" not in reached:
-                problem = f"does not reach scan_out[{chain}]"
-    check(problem is None and length > 0, f"chain {chain}: {length} flops {problem or ''}")
-    lengths.append(length)
-
-check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops on a chain")
-if lengths:
-    check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)}")
+judge_chains()
 
 print(f"\n{len(failures)} failed")
 sys.exit(1 if failures else 0)

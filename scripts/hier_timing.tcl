@@ -211,6 +211,30 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
 # ------------------------------------------------------------------------------
+# Hold at the scan inputs
+# ------------------------------------------------------------------------------
+
+# Each scan_in port is judged by its worst hold path, which ends inside
+# tile 0 for chains 0 to 7 and at the first top flop for chains 8 and 9.
+# Both modes time these paths.
+if {$view eq "flat"} {
+  set handle [open $out/scan_hold.tsv w]
+  puts $handle "port\tendpoint\thold"
+  foreach port [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]] {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay min]
+    if {![llength $paths]} {
+      puts $handle "$port\tNONE\tMISSING"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $handle "$port\t[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
+    puts "scan input $port, worst hold path"
+    report_checks -path_delay min -from [get_ports $port] -digits 1
+  }
+  close $handle
+}
+
+# ------------------------------------------------------------------------------
 # Slack at every tile port
 # ------------------------------------------------------------------------------
 

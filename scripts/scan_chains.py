@@ -18,6 +18,8 @@ parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--bench", required=True)
 parser.add_argument("--models", required=True, help="folder written by sim_models.py")
 parser.add_argument("--work", required=True)
+parser.add_argument("--port-to-port", type=int, default=0,
+                    help="chains 0 to N-1 hold only flops of sub-blocks, none of the top itself")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=1800)
 arguments = parser.parse_args()
@@ -332,6 +334,11 @@ for chain in range(arguments.chains):
             segments.append([owner, 1])
     if len(segments) > 1:
         print("      " + ", ".join(f"{owner} {count}" for owner, count in segments))
+    own = sum(count for owner, count in segments if owner == arguments.top)
+    if chain < arguments.port_to_port and own:
+        print(f"FAIL  chain {chain}: {own} flops of {arguments.top} itself, where the chain must run port to port "
+              f"through the sub-blocks")
+        failed = True
     chains.append((len(flops), polarity, flops))
 
 traced = [flop for entry in chains if entry for flop in entry[2]]

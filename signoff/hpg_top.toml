@@ -253,9 +253,9 @@ reason = "Held in a compute-domain register while the acknowledge is high, and c
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in[8]", "scan_in[9]", "scan_out[8]", "scan_out[9]"]
 stage  = "layout"
-reason = "The top's own flops are stitched into the chains after synthesis, ahead of the tile stack, so the scan ports are rewired in the layout."
+reason = "The top's own flops are stitched after global placement into chain 8 (clk) and chain 9 (cfg_clk), which connects scan_in[8] and scan_in[9], unread in the RTL, and drives scan_out[8] and scan_out[9], tied low in the RTL, from lockup latches. Chains 0 to 7 keep the connections of the RTL, with hold delay cells on the scan_in nets."
 
 # ==============================================================================
 # Allowed structures
@@ -264,4 +264,4 @@ reason = "The top's own flops are stitched into the chains after synthesis, ahea
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "Each top scan segment ends in a lockup latch on its own clock, so that tile 0 and the scan_out[8] port may be clocked later than the last top flop."
+reason = "Chains 8 and 9 each end in a lockup latch on their own clock, so that scan_out[8] and scan_out[9] may be sampled later than the last top flop is clocked."

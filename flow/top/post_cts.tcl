@@ -34,6 +34,8 @@ report_worst_slack -min
 # SRAM inputs need about 50 ps of hold at every corner.
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 
+source $::env(TOP_FLOW)/scan_hold.tcl
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

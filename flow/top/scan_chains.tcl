@@ -1,10 +1,11 @@
 # ==============================================================================
 # scan_chains.tcl
-# Top scan segments ahead of the tile stack
+# Top scan chains 8 and 9, stack chains checked
 # ==============================================================================
 
 set block  [ord::get_db_block]
 set band   [expr {8 * 270}]
+set stages 8
 
 set compute_net [[$block findBTerm clk] getNet]
 set config_net  [[$block findBTerm cfg_clk] getNet]
@@ -44,8 +45,8 @@ proc serpentine {flops band} {
   return [lmap entry $keyed { lindex $entry 2 }]
 }
 
-# A segment goes out along its flops and comes back, so that it starts and
-# ends at its south end, next to the scan pins.
+# A chain goes out along its flops and comes back, so that it starts and
+# ends at its south end, next to its pins on the south edge.
 proc out_and_back {flops} {
   set out  {}
   set back {}
@@ -92,12 +93,15 @@ proc pair_synchronizers {block flops} {
   return $ordered
 }
 
+proc chain_order {block flops band} {
+  set seconds [second_stages $block $flops]
+  return [pair_synchronizers $block [out_and_back [serpentine [without $flops $seconds] $band]]]
+}
+
 # ------------------------------------------------------------------------------
-# Port drivers
+# Ports and their drivers
 # ------------------------------------------------------------------------------
 
-# The flow buffers every port before global placement, so a port net may
-# reach the logic through one buffer.
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
@@ -105,20 +109,51 @@ proc driver {net} {
   return NULL
 }
 
+proc is_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+# The flow buffers every port before global placement, so a port reaches a
+# tile pin through at most one buffer.
 proc from_port {net port} {
   if {$net eq [$port getNet]} { return 1 }
   set buffer [driver $net]
-  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+  if {![is_buffer $buffer]} { return 0 }
   return [expr {[[$buffer findITerm A] getNet] eq [$port getNet]}]
 }
 
-# scan_out[8] is tied low in the RTL until chain 8 is stitched, so the flow
-# gave the port no buffer. The tie cell goes, and the latch drives the port
-# through a buffer of its own below the pin.
-proc release_tie {block port} {
+proc to_port {net port} {
+  if {$net eq [$port getNet]} { return 1 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![is_buffer $inst]} continue
+    if {[[$inst findITerm Y] getNet] eq [$port getNet]} { return 1 }
+  }
+  return 0
+}
+
+proc pin_centre {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A cell beside a pin goes a few rows inside the die edge, clear of the two
+# rows that the floorplan leaves out there.
+proc place_beside {inst port rows} {
+  lassign [pin_centre $port] x y
+  set die [[ord::get_db_block] getDieArea]
+  set step [expr {$y < ([$die yMin] + [$die yMax]) / 2 ? 270 : -270}]
+  $inst setLocation $x [expr {$y + $rows * $step}]
+  $inst setPlacementStatus PLACED
+}
+
+# scan_out[8] and scan_out[9] are tied low in the RTL until their chains are
+# stitched. The tie cell goes, and the chain drives the port through the
+# flow's port buffer, or through a buffer of its own beside the pin.
+proc release_tie {block port chain} {
   set net  [$port getNet]
   set inst [driver $net]
-  if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+  if {[is_buffer $inst]} {
     set net [[$inst findITerm A] getNet]
     set inst [driver $net]
     set buffered 1
@@ -131,33 +166,79 @@ proc release_tie {block port} {
   odb::dbInst_destroy $inst
   if {$buffered} { return $net }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "scan_out_buffer_8"]
-  set input  [odb::dbNet_create $block "scan_out_buffer_8_a"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  set input  [odb::dbNet_create $block "scan_out_buffer_${chain}_a"]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  set box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [expr {[$box yMin] - 3 * 270}]
-  $buffer setPlacementStatus PLACED
+  place_beside $buffer $port 3
   return $input
 }
 
 # ------------------------------------------------------------------------------
-# Stitch one segment
+# Chains 0 to 7 through the tile stack
 # ------------------------------------------------------------------------------
 
-# The tiles leave no horizontal layer free over the stack, so a long scan
-# net that the flow buffers on a straight line across it cannot be routed.
-# Each segment therefore enters through a buffer at the south-west corner of
-# the stack and leaves through its latch there, or for chain 8 at the north
-# end of the feed channel, and its long wires stay west of the stack.
-proc stitch {block chain flops in_net clock_net end_net entry_x entry_y latch_x latch_y} {
-  set db [ord::get_db]
+# These chains are left as the RTL connects them: scan_in[k] to tile 0,
+# tile to tile by abutment, and tile 11 to scan_out[k]. Any other connection
+# stops the flow here.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hpg_tile"} continue
+  if {![regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    utl::error FLW 945 "scan_chains: no tile index in [$inst getName]"
+  }
+  dict set tiles $index $inst
+}
+set last [expr {[dict size $tiles] - 1}]
+
+for {set chain 0} {$chain < $stages} {incr chain} {
+  set bit "\[$chain\]"
+  set first_pin [[dict get $tiles 0] findITerm "scan_in$bit"]
+  if {![from_port [$first_pin getNet] [$block findBTerm "scan_in$bit"]]} {
+    utl::error FLW 946 "scan_chains: scan_in$bit does not reach tile 0"
+  }
+  for {set index 0} {$index < $last} {incr index} {
+    set out_net [[[dict get $tiles $index] findITerm "scan_out$bit"] getNet]
+    set in_net  [[[dict get $tiles [expr {$index + 1}]] findITerm "scan_in$bit"] getNet]
+    if {$out_net eq "NULL" || $out_net ne $in_net} {
+      utl::error FLW 947 "scan_chains: scan_out$bit of tile $index does not reach tile [expr {$index + 1}]"
+    }
+  }
+  set last_pin [[dict get $tiles $last] findITerm "scan_out$bit"]
+  if {![to_port [$last_pin getNet] [$block findBTerm "scan_out$bit"]]} {
+    utl::error FLW 948 "scan_chains: scan_out$bit of tile $last does not reach the port"
+  }
+}
+utl::info FLW 949 "scan_chains: chains 0 to [expr {$stages - 1}] run port to port through tiles 0 to $last"
+
+# ------------------------------------------------------------------------------
+# Chains 8 and 9 through the top's own flops
+# ------------------------------------------------------------------------------
+
+# Each chain holds the flops of one clock. It enters through a buffer beside
+# its scan_in pin and leaves through a lockup latch (open while its clock is
+# low) beside its scan_out pin, so that the port may be sampled later than
+# the last flop is clocked.
+proc stitch {block chain flops clock_net} {
+  set db       [ord::get_db]
+  set in_port  [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$chain"]
+    $in_port connect $in_net
+  }
+  if {[llength [$in_net getITerms]] != 0} {
+    utl::error FLW 950 "scan_chains: scan_in\[$chain\] already drives cells"
+  }
+  set out_net [release_tie $block $out_port $chain]
+
   set entry [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] "scan_entry_$chain"]
   set link  [odb::dbNet_create $block "scan_entry_${chain}_y"]
   [$entry findITerm A] connect $in_net
   [$entry findITerm Y] connect $link
-  $entry setLocation $entry_x $entry_y
-  $entry setPlacementStatus PLACED
+  place_beside $entry $in_port 3
 
   foreach inst $flops {
     set si [$inst findITerm SI]
@@ -169,63 +250,12 @@ proc stitch {block chain flops in_net clock_net end_net entry_x entry_y latch_x 
   set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$chain"]
   [$latch findITerm D]   connect $link
   [$latch findITerm CLK] connect $clock_net
-  [$latch findITerm Q]   connect $end_net
-  $latch setLocation $latch_x $latch_y
-  $latch setPlacementStatus PLACED
-  utl::info FLW 944 "scan_chains: chain $chain holds [llength $flops] top flops"
+  [$latch findITerm Q]   connect $out_net
+  place_beside $latch $out_port 4
+  utl::info FLW 944 "scan_chains: chain $chain holds [llength $flops] flops on [$clock_net getName]"
 }
 
-# ------------------------------------------------------------------------------
-# Chains 0 to 7 into tile 0
-# ------------------------------------------------------------------------------
-
-set tile_0 [$block findInst {g_tile[0].u_tile}]
-if {$tile_0 eq "NULL"} {
-  set tile_0 [$block findInst {g_tile\[0\].u_tile}]
-}
-set corner_x [expr {[[$tile_0 getBBox] xMin] - 3000}]
-set corner_y [expr {[[$tile_0 getBBox] yMin] / 2}]
-
-set seconds [second_stages $block $compute_flops]
-set ordered [serpentine [without $compute_flops $seconds] $band]
-set count   [llength $ordered]
-set chains  8
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last  [expr {($chain + 1) * $count / $chains - 1}]
-  set segment [pair_synchronizers $block [out_and_back [lrange $ordered $first $last]]]
-
-  set port     [$block findBTerm "scan_in\[$chain\]"]
-  set tile_pin [$tile_0 findITerm "scan_in\[$chain\]"]
-  set port_net [$tile_pin getNet]
-  if {![from_port $port_net $port]} {
-    utl::error FLW 945 "scan_chains: scan_in\[$chain\] does not reach tile 0"
-  }
-  $tile_pin disconnect
-  set tile_net [odb::dbNet_create $block "scan_top_$chain"]
-  $tile_pin connect $tile_net
-
-  stitch $block $chain $segment $port_net $compute_net $tile_net \
-    $corner_x $corner_y $corner_x [expr {$corner_y + 270}]
-}
-
-# ------------------------------------------------------------------------------
-# Chain 8 from scan_in[8] to scan_out[8]
-# ------------------------------------------------------------------------------
-
-set in_port  [$block findBTerm "scan_in\[8\]"]
-set out_port [$block findBTerm "scan_out\[8\]"]
-set in_net   [$in_port getNet]
-if {$in_net eq "NULL"} {
-  set in_net [odb::dbNet_create $block "scan_in_8"]
-  $in_port connect $in_net
-}
-set out_net [release_tie $block $out_port]
-
-set seconds [second_stages $block $config_flops]
-set ordered [pair_synchronizers $block [out_and_back [serpentine [without $config_flops $seconds] $band]]]
-set north_y [expr {[[$block getDieArea] yMax] - 3 * 270}]
-stitch $block 8 $ordered $in_net $config_net $out_net \
-  $corner_x [expr {$corner_y + 540}] $corner_x $north_y
+stitch $block 8 [chain_order $block $compute_flops $band] $compute_net
+stitch $block 9 [chain_order $block $config_flops $band] $config_net
 
 global_connect

@@ -7,14 +7,14 @@
 
 module scan_top_tb;
 
-  localparam int CHAINS = 9;
+  localparam int CHAINS = 10;
   localparam int DEPTH  = 1 << 16;
 
   logic              clock   = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // Both clocks shift at 10 ns in phase, chains 0 to 7 on clk and chain 8 on
+  // Both clocks shift at 10 ns in phase, chains 0 to 8 on clk and chain 9 on
   // cfg_clk.
   hpg_top dut (
     .clk             (clock),

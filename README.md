@@ -52,12 +52,15 @@ view, and are estimates.
 
 The top's misses are small timing misses after detailed routing, which the
 flow does not repair, six slew misses, and one failing testbench run on
-the final netlist (`startup`) whose cause is not found. Two items stand as
-`tool:` rows, because the sign-off command cannot serve the design there:
-the nets between abutted tiles have no wire to extract, and the scan
-stitching that the chain order requires rewires tile 0's scan inputs, which
-the equivalence checks compare and `[[inserted]]` cannot name. The project's
-own scan shift simulation through all nine chains stands in for the second.
+the final netlist (`startup`) whose cause is not found. One item stands as
+a `tool:` row, because the sign-off command cannot serve the design there:
+the nets between abutted tiles have no wire to extract. Run 09's scan
+stitching rewired tile 0's scan inputs, which the equivalence checks compare
+and `[[inserted]]` cannot name. With ten scan ports the stack's chains now
+run port to port and the top's flops have chains of their own, so every tile
+pin keeps its RTL connection. `equiv` and `rtl` pass on every macro input of
+the stitched netlist through global routing, and that row is removed. Run 09
+itself predates the change.
 
 The scripted ECO stage (`make top-eco`) repairs the routed top and routes it
 again whole. On run 09 its result passed slack at every corner and in both
