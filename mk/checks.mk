@@ -86,6 +86,24 @@ checks-chains-top: ## Checks: scan chain arrangement of the top database
 	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(CHECK_TOP_ODB) --chains 10 --chains-only
 
 # ==============================================================================
+# Nets between abutted tiles
+# ==============================================================================
+
+# Sign-off's parasitics check finds no wire on the nets that join abutted tile
+# pins. This lists them, fails unless every such net has touching pins, and
+# counts how many of them the sign-off extraction carries. It fails on a
+# placed database, where no net is routed.
+CHECK_ABUTMENT_SPEF ?= build/signoff/hpg_top/parasitics/SS.spef
+
+checks-abutment: ## Checks: nets between abutted tiles, their pins and their extraction
+	@$(call check_need,$(CHECK_TOP_ODB))
+	@$(call check_need,$(CHECK_ABUTMENT_SPEF))
+	mkdir -p $(CHECK_WORK)
+	ODB=$(CHECK_TOP_ODB) OUT=$(CHECK_WORK)/abutment_nets.txt SPEF=$(CHECK_ABUTMENT_SPEF) \
+		openroad -exit -no_init -no_splash scripts/abutment_nets.tcl > $(CHECK_WORK)/abutment_nets.log 2>&1; \
+		status=$$?; grep "^abutment_nets" $(CHECK_WORK)/abutment_nets.log; exit $$status
+
+# ==============================================================================
 # SLVT share
 # ==============================================================================
 
