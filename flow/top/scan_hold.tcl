@@ -87,6 +87,10 @@ for {set chain 0} {$chain < 10} {incr chain} {
   utl::info FLW 984 "scan_hold: scan_in\[$chain\] $count cells, hold [scan_format $before] before, [scan_format $slacks] after, setup [scan_format $setup]"
 }
 
+# insert_buffer leaves the new cells' supply pins open, and the flow does not
+# connect supplies again after the tree.
+global_connect
+
 # Timing repair must neither size nor remove these cells. insert_buffer
 # appends a number to each name.
 set_dont_touch [get_cells -quiet scan_hold_*]
