@@ -88,8 +88,10 @@ for {set chain 0} {$chain < 10} {incr chain} {
 }
 
 # insert_buffer leaves the new cells' supply pins open, and the flow does not
-# connect supplies again after the tree.
+# connect supplies again after the tree. The estimate is made again, since
+# repair stops on a parasitics state older than the netlist (EST-0104).
 global_connect
+estimate_parasitics -placement
 
 # Timing repair must neither size nor remove these cells. insert_buffer
 # appends a number to each name.
