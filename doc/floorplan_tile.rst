@@ -267,15 +267,31 @@ Setup           10 ps    slack lost between placement and extraction
 Hold            25 ps    up to 13 ps lost between global and detailed
                          routing, and 4 to 6 ps lost in flat timing at
                          the top
+Cascade hold    20 ps    lower bound when cascade inputs give hold for
+                         setup, since their kept delay chains lost at
+                         most 2.7 ps of hold to routing
 ==============  =======  ============================================
 
 Most of the hold buffers sit on scan shift paths, which the flow SDC times
 at the functional period with ``scan_en`` free. The cascade inputs need
-their delay within a window of about 30 ps between hold at FF and the
-578 ps setup budget at SS. The stock repair fills it with ``HB4xp67`` in
-RVT, which is up to three times slower at SS than at FF, and stalled there,
-so ``post_cts.tcl`` first adds SLVT delay cells one at a time while the setup
-margin holds.
+their delay between hold at FF and the 578 ps setup budget at SS. The setup
+slack at SS and the hold slack at FF of one input add up to 44 to 56 ps
+(run tile_10), and the worst setup and the worst hold of all inputs to about
+36 ps. The stock repair fills that window with ``HB4xp67`` in RVT, which is
+up to three times slower at SS than at FF, and stalled there, so
+``post_cts.tcl`` first adds SLVT delay cells one at a time while the setup
+margin holds. One size of delay cell moves an input by about 7 ps at FF and
+12 ps at SS. After legalization, each input whose setup slack is below its
+hold slack therefore steps its cells down a size while hold stays at or above
+the cascade margin.
+
+The delay chains are then marked ``dont_touch`` until the repair after
+global routing has run, and ``post_grt.tcl`` removes the mark. Without it,
+that repair removed SLVT delay cells to meet its setup margin on an estimate
+that is pessimistic at SS and put RVT hold buffers back, which left 14.1 ps
+of hold at FF in run tile_09. ``make tile-gds`` ends with ``make
+tile-cascade``, which reads the setup and hold slack of every cascade input
+at SS and at FF on the extracted database and fails on a negative slack.
 
 9 Routing
 =========
@@ -284,19 +300,26 @@ Signals are routed on M2 to M5, and the clock on M4 and M5. The router's
 iterations are capped at ten, and a marker left after them is for an ECO on
 the routed database. ASAP7 has no antenna rules in its technology LEF, so
 the antenna check finds nothing to judge and no diode is inserted. Fill
-cells close every row. The routed tile is summarized below.
+cells close every row. Run tile_10 is summarized below.
 
 ===============================  ==========
 Item                             Value
 ===============================  ==========
-Placed cells                     12,456
+Placed cells                     12,453
 Router markers                   0
-DRC markers                      1 (V1.S.2)
+DRC markers                      0
 ===============================  ==========
 
-The DRC marker of run tile_09 is a corner-to-corner spacing of two V1 cuts
-on a clock trunk net beside a clock gate. The router's own check does not
-know the rule, and the net has not yet been routed again.
+The ASAP7 deck wants 23 nm between the corners of two V1 cuts on adjacent
+M2 tracks (V1.S.2). The router knows only the 18 nm cut spacing of the
+technology LEF and never checks a cut against a cut of its own net. In run
+tile_09 it dropped a pin access cut one track above the ``CLK`` cut inside an
+``ICGx8DC`` and 10 nm to its side, 20.6 nm corner to corner. For the
+detailed route every V1 inside a cell is therefore covered by an obstruction
+9 nm taller at either end (``flow/tile/pre_route.tcl``), so that a router cut
+on the next track stays at least 15.6 nm to the side, and ``post_route.tcl``
+removes the obstructions before the database is written. Cuts in line on the
+next track, which the deck allows at 18 nm, are barred as well.
 
 10 Hand-off views
 =================

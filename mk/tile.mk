@@ -43,7 +43,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: tile-synth tile-plan tile-place tile-timing tile-checks tile-image
 .PHONY: tile-floorplan-check tile-early tile-faults tile-ci
-.PHONY: tile-cts tile-grt tile-route tile-gds tile-views tile-views-write tile-clock tile-ir tile-vt tile-own-faults tile-signoff
+.PHONY: tile-cts tile-grt tile-route tile-gds tile-views tile-views-write tile-clock tile-cascade tile-ir tile-vt tile-own-faults tile-signoff
 
 tile-synth: ## Tile: synthesis
 	$(TILE_FLOW) synth
@@ -137,8 +137,9 @@ tile-grt: tile-cts ## Tile: global route with repair
 tile-route: tile-grt ## Tile: detailed route and fill cells
 	$(TILE_LATE) route
 
-tile-gds: tile-route ## Tile: final database, parasitics, netlist and GDS
+tile-gds: tile-route ## Tile: final database, parasitics, netlist and GDS, then the cascade input margins
 	$(TILE_LATE) finish
+	$(MAKE) --no-print-directory tile-cascade
 
 # Views of one tile database: LEF and SDC in a session of their own, then the
 # timing tables of each corner in a session that holds that corner alone,
@@ -195,6 +196,18 @@ tile-clock: ## Tile: clock insertion and skew at SS and FF on the final database
 			TILE_INSERTION_PS=$(TILE_INSERTION_PS) TILE_SKEW_PS=$(TILE_SKEW_PS) || exit 1; \
 	done
 
+TILE_CASCADE_CHECK = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_cascade.tcl
+
+# Both corners are reported before the target fails.
+tile-cascade: ## Tile: setup and hold margin of the cascade inputs at SS and FF on the final database
+	status=0; \
+	for corner in WC BC; do \
+		$(TILE_CASCADE_CHECK) CORNER=$$corner RUN_LOG_NAME_STEM=tile_cascade_$$corner \
+			TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+			TILE_SDC=$(CURDIR)/constraints/hpg_tile_func.sdc || status=1; \
+	done; \
+	exit $$status
+
 # The workload gave 4.722 mW at TT in sign-off's power check.
 TILE_IR_PCT      ?= 0.5
 TILE_ACTIVITY    ?= 0.01
@@ -212,9 +225,10 @@ tile-vt: ## Tile: SLVT share of the final database
 TILE_OWN_FAULTS := $(TILE_WORK)/own_faults
 
 # Each check must fail here: the clock check on the placed database, whose
-# flops still hang on the clock port, the share check against a 5% limit and
-# the drop check with inputs that never toggle, which gives too little power.
-tile-own-faults: ## Tile: the clock, drop and SLVT checks fail on bad inputs
+# flops still hang on the clock port, the share check against a 5% limit, the
+# cascade check with the inputs arriving 900 ps after the clock and the drop
+# check with inputs that never toggle, which gives too little power.
+tile-own-faults: ## Tile: the clock, cascade, drop and SLVT checks fail on bad inputs
 	mkdir -p $(TILE_OWN_FAULTS)
 	if $(TILE_CLOCK_CHECK) CORNER=WC RUN_LOG_NAME_STEM=tile_faults_clock \
 		TILE_ODB=$(TILE_RESULTS)/3_place.odb TILE_SPEF= \
@@ -223,7 +237,14 @@ tile-own-faults: ## Tile: the clock, drop and SLVT checks fail on bad inputs
 	if openroad -python -no_splash -exit flow/scripts/vt_share.py --odb $(TILE_RESULTS)/6_final.odb \
 		--limit 5 > $(TILE_OWN_FAULTS)/vt.log 2>&1; then \
 		echo "vt_share.py passed a 5% limit"; exit 1; fi
+	printf 'source %s\nset_input_delay -clock clk -max 900 [get_ports casc_in_*]\n' \
+		$(CURDIR)/constraints/hpg_tile_func.sdc > $(TILE_OWN_FAULTS)/cascade_late.sdc
+	if $(TILE_CASCADE_CHECK) CORNER=WC RUN_LOG_NAME_STEM=tile_faults_cascade \
+		TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+		TILE_SDC=$(TILE_OWN_FAULTS)/cascade_late.sdc > $(TILE_OWN_FAULTS)/cascade.log 2>&1; then \
+		echo "tile_cascade.tcl passed inputs 900 ps late"; exit 1; fi
 	if $(MAKE) --no-print-directory tile-ir TILE_ACTIVITY=0 > $(TILE_OWN_FAULTS)/ir.log 2>&1; then \
 		echo "tile_ir.tcl passed an activity of 0"; exit 1; fi
-	grep -h "^FAIL" $(TILE_OWN_FAULTS)/clock.log $(TILE_OWN_FAULTS)/vt.log $(TILE_OWN_FAULTS)/ir.log
+	grep -h "^FAIL" $(TILE_OWN_FAULTS)/clock.log $(TILE_OWN_FAULTS)/vt.log $(TILE_OWN_FAULTS)/cascade.log \
+		$(TILE_OWN_FAULTS)/ir.log
 	@echo "tile-own-faults: every check failed on its bad input"

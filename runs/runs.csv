@@ -32,3 +32,4 @@ top_09_clock_trunk,top,ECO (partial sign-off),0.3,0,5.9,,0,,,top_09_clock_trunk.
 top_09_tile_models,top,tile model comparison,-34.6,,-19.9,,,,,top_09_tile_models.rst
 top_10_outline,top,placement repair,-2.2,-6.1,0.2,,,,,top_10_outline.rst
 top_10_outline,top,global route,49.6,0,10.0,0,,1742,11730,top_10_outline.rst
+tile_10_cut_keepout,tile,sign-off,16.0,0,19.6,0,0,1851,12453,tile_10_cut_keepout.rst

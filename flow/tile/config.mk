@@ -116,10 +116,24 @@ else
 export HOLD_SLACK_MARGIN      = 18
 endif
 
+# The cascade inputs' delay chains are kept from the tree on. Kept so, they
+# lost at most 2.7 ps of hold at FF to routing, and up to 10.7 ps of setup at
+# SS (first build of run tile_10). post_cts.tcl therefore trades their hold
+# above this margin for setup, where setup is the smaller slack.
+export TILE_CASCADE_HOLD_MARGIN = 20
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
+export POST_GLOBAL_ROUTE_TCL  = $(HPG_ROOT)/flow/tile/post_grt.tcl
+
 # An iteration of the router takes about seven minutes here. Residual markers
 # after ten are left to the ECO stage on the routed database.
 export DETAILED_ROUTE_END_ITERATION = 10
+
+# The router spaces V1 cuts by the technology LEF alone, which allows corner
+# spacings that the deck's V1.S.2 rejects. Cells' own V1 cuts get keep-outs
+# for the detailed route only.
+export PRE_DETAIL_ROUTE_TCL   = $(HPG_ROOT)/flow/tile/pre_route.tcl
+export POST_DETAIL_ROUTE_TCL  = $(HPG_ROOT)/flow/tile/post_route.tcl

@@ -67,6 +67,20 @@ proc delay_endpoints {pins sizes} {
   utl::info FLW 952 "post_cts: $added SLVT hold cells on [llength $pins] endpoints"
 }
 
+# Delay cells in line ahead of an endpoint, nearest first
+proc delay_chain {pin} {
+  set chain {}
+  set load $pin
+  while {1} {
+    set net [get_nets -of_objects $load]
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+    if {$driver eq "" || ![string match hold_delay* [get_full_name $driver]]} break
+    lappend chain $driver
+    set load [get_pins -of_objects $driver -filter "direction==input"]
+  }
+  return $chain
+}
+
 # Setup slack read during insertion was up to 10 ps better than after
 # legalization and a fresh estimate. Where an endpoint ends under the setup
 # margin, its largest delay cell is stepped down a size until the margin holds.
@@ -76,17 +90,12 @@ proc trim_delays {pins sizes} {
     while {[get_property $pin slack_max] < $::env(SETUP_SLACK_MARGIN)} {
       set largest ""
       set largest_size 0
-      set load $pin
-      while {1} {
-        set net [get_nets -of_objects $load]
-        set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
-        if {$driver eq "" || ![string match hold_delay* [get_full_name $driver]]} break
+      foreach driver [delay_chain $pin] {
         set size [lsearch $sizes [get_property [get_lib_cells -of_objects $driver] name]]
         if {$size > $largest_size} {
           set largest $driver
           set largest_size $size
         }
-        set load [get_pins -of_objects $driver -filter "direction==input"]
       }
       if {$largest eq ""} break
       set inst [sta::sta_to_db_inst $largest]
@@ -95,6 +104,39 @@ proc trim_delays {pins sizes} {
     }
   }
   utl::info FLW 953 "post_cts: $trimmed hold cells stepped down for setup"
+}
+
+# Cells go in largest first and each step is about 7 ps at FF, so a cascade
+# input can end well above the hold margin with little setup. While setup is
+# the smaller of its two slacks, the input takes the step down a size that
+# gains the most setup and keeps TILE_CASCADE_HOLD_MARGIN.
+proc ease_delays {pins sizes} {
+  set eased 0
+  foreach pin $pins {
+    set setup [get_property $pin slack_max]
+    while {$setup < [get_property $pin slack_min]} {
+      set best ""
+      foreach driver [delay_chain $pin] {
+        set inst   [sta::sta_to_db_inst $driver]
+        set master [$inst getMaster]
+        set size   [lsearch $sizes [$master getName]]
+        if {$size < 1} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size - 1}]]]
+        set hold_after  [get_property $pin slack_min]
+        set setup_after [get_property $pin slack_max]
+        $inst swapMaster $master
+        if {$hold_after >= $::env(TILE_CASCADE_HOLD_MARGIN) && $setup_after > $setup} {
+          set best  [list $inst [expr {$size - 1}]]
+          set setup $setup_after
+        }
+      }
+      if {$best eq ""} break
+      lassign $best inst size
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+      incr eased
+    }
+  }
+  utl::info FLW 956 "post_cts: $eased cascade delay cells stepped down for setup"
 }
 
 # Scan enable nets of up to 99 loads were estimated at 130 ps of slew and
@@ -162,6 +204,27 @@ estimate_parasitics -placement
 if {[llength $delayed]} {
   trim_delays $delayed $delay_sizes
 }
+
+# ------------------------------------------------------------------------------
+# Cascade input delays
+# ------------------------------------------------------------------------------
+
+# In run tile_09 the repair after global routing read the cascade inputs under
+# the setup margin at SS, removed nine of their SLVT delay cells and put RVT
+# hold buffers back. Hold at FF then ended at 14.1 ps on casc_in_data[45],
+# which had 29.8 ps after this stage, while its setup rose to 41.9 ps. The
+# chains are therefore eased here and marked dont_touch until post_grt.tcl
+# releases them.
+if {[env_var_equals TILE_CLOCK trunk]} {
+  ease_delays [get_pins u_cascade.south_*/D] $delay_sizes
+  set kept {}
+  foreach pin [get_pins u_cascade.south_*/D] {
+    set kept [concat $kept [delay_chain $pin]]
+  }
+  set_dont_touch $kept
+  utl::info FLW 955 "post_cts: [llength $kept] cascade delay cells kept from later repair"
+}
+
 report_tns
 report_worst_slack -max
 report_worst_slack -min
