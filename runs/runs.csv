@@ -33,3 +33,5 @@ top_09_tile_models,top,tile model comparison,-34.6,,-19.9,,,,,top_09_tile_models
 top_10_outline,top,placement repair,-2.2,-6.1,0.2,,,,,top_10_outline.rst
 top_10_outline,top,global route,49.6,0,10.0,0,,1742,11730,top_10_outline.rst
 tile_10_cut_keepout,tile,sign-off,16.0,0,19.6,0,0,1851,12453,tile_10_cut_keepout.rst
+top_11_ten_chains,top,global route,47.0,0,10.0,0,,,11731,top_11_ten_chains.rst
+top_11_ten_chains,top,sign-off,54.8,0,4.3,0,0,1742,11731,top_11_ten_chains.rst

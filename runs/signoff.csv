@@ -17,16 +17,16 @@ hpg_tile,wire_length_um,49152.6
 hpg_top,bench_active_end_ns,2.27046e+06
 hpg_top,bench_active_start_ns,2.26681e+06
 hpg_top,bench_refresh_cycles,2060
-hpg_top,cell_area_um2,1696
-hpg_top,core_area_um2,127274
-hpg_top,die_area_um2,127502
+hpg_top,cell_area_um2,1741.84
+hpg_top,core_area_um2,114068
+hpg_top,die_area_um2,114296
 hpg_top,excepted_endpoints,504
 hpg_top,exceptions,16
-hpg_top,hold_slack_ns,-0.019948
+hpg_top,hold_slack_ns,0.0043
 hpg_top,max_delays_ns,5.889
 hpg_top,period_ns,0.889
-hpg_top,power_mw,153.452
-hpg_top,setup_slack_ns,-0.034621
-hpg_top,synth_cells,9390
-hpg_top,timed_endpoints,11488
-hpg_top,wire_length_um,239546
+hpg_top,power_mw,153.427
+hpg_top,setup_slack_ns,0.054819
+hpg_top,synth_cells,9477
+hpg_top,timed_endpoints,11520
+hpg_top,wire_length_um,223774

@@ -10,17 +10,24 @@ refresh sequencer, the curve blend engine and the cascade source. It is built in
 ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts, as one hardened tile
 (`hpg_tile`) placed twelve times under the top (`hpg_top`).
 
-<img src="runs/tile_09_trunk_tree.png" alt="Routed tile" width="400">
+<img src="runs/top_11_ten_chains.png" alt="Routed top" width="220">
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have
-been through a whole sign-off run in both modes: the tile (run
-tile_09_trunk_tree) ends OPEN on one DRC marker, and the top (run
-top_09_clock_trunk, on that tile's views) ends with the misses listed in
-`signoff/pending`. The RTL is frozen at commit 06947c3, and every figure
-below is of that RTL. Later RTL changes need a reason from a report, a
-review or a failing test.
+The design is **not signed off**. The tile (run tile_10_cut_keepout) ends
+its whole sign-off run with SIGNOFF PASS. The top (run top_11_ten_chains,
+on that tile's views, 210.816 x 542.16 um) ends its whole sign-off run
+OPEN with 28 checks passing and one open: parasitics, which stands as a
+`tool:` row in `signoff/pending`. The sign-off command finds 891 loaded
+nets without parasitics, every one of them a cascade or scan net between
+abutted tiles. `make checks-abutment` shows that each joins two touching
+tile pins and carries no wire, so the command has nothing to extract there.
+Flat timing across the hierarchy (`make checks-flat`), which times these
+nets with the tiles' pin loads and wire capacitance, is the check that
+stands in. Every project check passes on runs 10 and 11. The RTL was frozen
+at commit 06947c3. Two later RTL changes have a report as their reason:
+ten scan ports (the equivalence report of run 09) and one `rst_n` register
+a tile (the model comparison of run 09). Both are in commit dd75894.
 
 The table below compares each target of the requirements with the latest
 measured figure and the run that gave it.
@@ -29,50 +36,42 @@ measured figure and the run that gave it.
 |---|---|---|---|---|
 | Refresh of 2,048 elements | at most 2,112 cycles | 2,060 cycles | bench `workload` | met |
 | Cascade in-to-out latency | at most 3 cycles | 2 cycles, every tile | specification, bench | met |
-| Tile setup at SS, hold at FF, with 5% OCV | slack at least 0 | +15.9 ps, +14.1 ps (sign-off, func and shift) | tile_09_trunk_tree | met |
-| Top setup at SS, hold at FF | slack at least 0 | -34.6 ps (40 endpoints), -19.9 ps (2 endpoints) with sign-off's extraction; +11.9 ps at global route | top_09_clock_trunk | open |
-| Placed timing at SS, both levels | no worse than -44 ps | tile -14.7 ps, top +1.7 ps after placement repair | tile_03_placed, top_09_clock_trunk | met |
-| SLVT share | at most 28% of cells | tile 9.2%, top's own cells 2.3% | tile_09_trunk_tree, top_09_clock_trunk | met |
-| Tile clock insertion and skew | at most 350 ps, 80 ps | 104 to 146 ps at SS over every flop, 42 ps | tile_09_trunk_tree | met |
-| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 501 ps, 69 ps at SS and 343 ps, 46 ps at FF (flat, no OCV) | top_09_clock_trunk | met |
-| Neighbouring tile clock pins | within 20 ps | 10.6 ps | top_09_clock_trunk | met |
-| Static IR drop at the workload's power | tile 0.5%, top 1.5%, sum 2% | tile 0.20%, top 0.60%, sum 0.78% (VSS) | tile_09_trunk_tree, top_09_clock_trunk | met (estimate) |
-| Tile models against flat timing | within 10 ps at every tile port | largest 9.3 ps at SS, 6.7 ps at TT, 5.8 ps at FF, both modes, with the views rewritten from tile run 09 | top_09_tile_models | met |
-| Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,456 placed | tile_01_synthesis, tile_09_trunk_tree | met |
-| Top's own cells | at most 30,000 (estimate 15,000) | 9,298 at synthesis, 11,378 placed | top_09_clock_trunk | met |
+| Tile setup at SS, hold at FF, with 5% OCV | slack at least 0 | +16.0 ps, +19.6 ps (sign-off, func and shift) | tile_10_cut_keepout | met |
+| Top setup at SS, hold at FF, with 5% OCV | slack at least 0 | +54.8 ps, +4.3 ps (sign-off, func and shift) | top_11_ten_chains | met |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over, worst slew 288.5 ps of 320 | top_11_ten_chains | met |
+| SLVT share | at most 28% of cells | tile 9.3%, top's own cells 2.7% | tile_10_cut_keepout, top_11_ten_chains | met |
+| Tile clock insertion and skew | at most 350 ps, 80 ps | 103 to 143 ps at SS over every flop, 40 ps | tile_10_cut_keepout | met |
+| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 496.0 ps, 53.1 ps at SS and 334.0 ps, 40.1 ps at FF (flat, no OCV) | top_11_ten_chains | met |
+| Neighbouring tile clock pins | within 20 ps | 6.6 ps | top_11_ten_chains | met |
+| Static IR drop at the workload's power | 2% per rail, tile and top added | VDD 0.199% + 0.587% = 0.786%, VSS 0.177% + 0.632% = 0.809% | tile_10_cut_keepout, top_11_ten_chains | met (estimate) |
+| Tile models against flat timing | within 10 ps at every tile port | largest 9.0 ps at SS, 6.7 ps at TT, 5.8 ps at FF, both modes | top_11_ten_chains | met |
+| Top outline | about 2.5:1, at most 120,000 um2 | 210.816 x 542.16 um, 2.57:1, 114,296 um2 | top_11_ten_chains | met |
+| Tile outline | 2:1, at most 3,024 um2 | 77.76 x 38.88 um, 3,023 um2 | tile_10_cut_keepout | met |
+| Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,453 placed | tile_01_synthesis, tile_10_cut_keepout | met |
+| Top's own cells | at most 30,000 (estimate 15,000) | 9,477 at synthesis, 11,731 placed | top_11_ten_chains | met |
 | Coverage of lines and branches | at least 90% | 100% at both levels | CI | met |
 | Mutants caught | 85% of 30, 70% of 20 | tile 30/30, 20/20; top 28/30, 20/20 | CI | met |
-| DRC and LVS | clean | tile: LVS clean, 1 DRC marker; top: LVS and DRC clean (the deck's sampled windows) | tile_09_trunk_tree, top_09_clock_trunk | open |
+| DRC and LVS | clean | both levels clean | tile_10_cut_keepout, top_11_ten_chains | met |
+| Parasitics of every loaded net | extracted | 891 abutment nets without wire | top_11_ten_chains | open (`tool:`) |
 
 Power at TT in the workload's refresh window is 4.556 mW a tile and
-153.5 mW for the whole top, of which 54.7 mW are the twelve tiles and about
-92 mW the SRAM macros at the specification's figures. The drop and power figures and every
-timing path through an SRAM rest on the SRAM models, which have one typical
-view, and are estimates.
+153.4 mW for the whole top. The sign-off command counts each SRAM macro at
+its own Liberty power with the specification's 4 mW (2048x39) or 2 mW
+(256x64) added, so the SRAM share of that figure is above the
+specification's figures alone. The drop and power figures and every timing
+path through an SRAM rest on the SRAM models, which have one typical view,
+and are estimates. The narrowest timing margin is hold at FF into the curve
+SRAM's write data (+4.3 ps), such a path.
 
-The top's misses are small timing misses after detailed routing, which the
-flow does not repair, six slew misses, and one failing testbench run on
-the final netlist (`startup`) whose cause is not found. One item stands as
-a `tool:` row, because the sign-off command cannot serve the design there:
-the nets between abutted tiles have no wire to extract. Run 09's scan
-stitching rewired tile 0's scan inputs, which the equivalence checks compare
-and `[[inserted]]` cannot name. With ten scan ports the stack's chains now
-run port to port and the top's flops have chains of their own, so every tile
-pin keeps its RTL connection. `equiv` and `rtl` pass on every macro input of
-the stitched netlist through global routing, and that row is removed. Run 09
-itself predates the change.
-
-The scripted ECO stage (`make top-eco`) repairs the routed top and routes it
-again whole. On run 09 its result passed slack at every corner and in both
-modes in a partial sign-off run, with 16 slew misses instead of 6. It has had
-no whole sign-off run, and it is not yet part of `make signoff`.
+The post-route ECO stage (`make top-eco`) was not needed by run 11 and was
+not run on it. `make signoff` has not yet been run from a clean checkout.
 
 The first synthesis gave 10,352 tile cells at `SEGMENTS` = 32 and 7,801 at
-16, against the planned 24,000. `SEGMENTS` stays at 32, the value nearest the
-estimate. The whole design therefore holds about 12 x 12,500 + 11,400 placed
-cells, well under the 303,000 of the requirements' estimate, because the
-estimate was made before the RTL existed and no logic is added to reach a
-size.
+16, against the planned 24,000. `SEGMENTS` stays at 32, the value nearest
+the estimate. The whole design therefore holds about 12 x 12,500 + 11,700
+placed cells, about 161,000, well under the 303,000 of the requirements'
+estimate, because the estimate was made before the RTL existed and no logic
+is added to reach a size.
 
 ## Layout of the repository
 
@@ -108,5 +107,7 @@ Verilog, SymbiYosys with Z3, KLayout and Python 3. Only `SIGNOFF PASS` from
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-views`, `make top-gds` | the tile to GDS and its hand-off views, the top to GDS on them |
 | `make checks`, `make checks-faults` | the project's own checks, and their failure on bad inputs |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, timing and IR reports) under `build/handoff` |
+| `make checks-abutment` | the nets between abutted tiles, which stand in the `tool:` row, and their extraction |
 | `make signoff` | rebuild both levels from a clean checkout, sign both off and run the own checks (hours) |
 | `make help` | every target |
