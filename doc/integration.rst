@@ -13,36 +13,30 @@ is fed from bumps over the block. The function and the timing of a refresh
 are given in the Starogard-HPG specification, and every port and register in
 the Starogard-HPG interface specification.
 
-The design is not signed off. Every figure below names the run that gave it,
-and section 10 lists what is still open. The top run is top_09_clock_trunk on
-the views of tile run tile_09_trunk_tree. Both were built from the RTL with
-nine scan chains, and the present RTL has ten (section 6).
+The design is not signed off. The top run is top_11_ten_chains (variant
+``r10``), built from the present RTL with ten scan chains on the views of
+tile run tile_10_cut_keepout. The tile run ends its whole sign-off run with
+PASS. The top run ends it OPEN, with 28 checks passing and the parasitics
+check open as a ``tool:`` row (section 10). Every figure below names the run
+that gave it.
 
 2 Outline
 =========
 
-The outline of top_09_clock_trunk is listed below beside the outline that the
-plan sets for the next run.
+The measured outline of top_11_ten_chains is listed below.
 
-.. note::
-
-   The outline changes with the next run. Its measured figures then replace
-   the top_09_clock_trunk column, and the pin and bump positions of sections
-   3.2 and 7 move with the die height.
-
-======================  ======================  ==============================
-Figure                  top_09_clock_trunk      Next run, planned
-======================  ======================  ==============================
-Die width               210.816 um              about 211 um
-Die height              604.800 um              542 to 568 um, on a 2.16 um
-                                                grid
-Die area                127,502 um2             at most 120,000 um2
-Aspect ratio            2.9:1                   2.6:1 to 2.7:1
-Tile stack              12 tiles of 77.76 x     12 tiles of the rebuilt tile
-                        38.88 um, 466.56 um
-Signal layers           M2 to M7                M2 to M7
-Supply layers           M8 and M9 mesh          M8 and M9 mesh
-======================  ======================  ==============================
+======================  ==============================================
+Figure                  top_11_ten_chains
+======================  ==============================================
+Die width               210.816 um
+Die height              542.160 um
+Die area                114,296 um2
+Aspect ratio            2.57:1
+Tile stack              12 tiles of 77.76 x 38.88 um, 466.56 um
+Utilization             69.8%
+Signal layers           M2 to M7
+Supply layers           M8 and M9 mesh
+======================  ==============================================
 
 The tiles are stacked from tile 0 in the south to tile 11 in the north. The
 coordinate SRAMs lie west of the stack, the control logic and the curve SRAM
@@ -50,10 +44,11 @@ under them, and a strip east of the stack holds the drive port buffers. The
 floorplan is derived in the Starogard-HPG top level floorplan, clocks and
 budgets, section 1.
 
-In the redrawn outline the curve SRAM touches the south edge and the western
-SRAM column the west edge. A block placed against the top along these edges
-must keep 0.1 um of M4 clear of the boundary, as it must along the edges that
-carry the top's pins, because an SRAM pin may lie on the boundary.
+The curve SRAM touches the south edge and the western SRAM column the west
+edge, and the northern SRAM row ends 0.056 um under the north edge. A block
+placed against the top along these edges must keep 0.1 um of M4 clear of the
+boundary, as it must along the edges that carry the top's pins, because an
+SRAM pin may lie on the boundary.
 
 3 Ports
 =======
@@ -63,24 +58,30 @@ carry the top's pins, because an SRAM pin may lie on the boundary.
 
 Port delays count from the mean clock arrival at the top's registers, and
 every minimum delay is 0 ps. The table gives the budget of each functional
-interface and its worst slack in top_09_clock_trunk, setup at SS and hold at
-FF in functional mode, from the hand-off timing reports.
+interface and its worst slack in top_11_ten_chains, setup at SS and hold at
+FF in functional mode, from the worst slack of each endpoint in the sign-off
+timing of that run.
 
 ========================================  =======  ===========  ========  ==========  ========
 Ports                                     Edge     Clock        Delay     Setup       Hold
 ========================================  =======  ===========  ========  ==========  ========
-``refresh_trigger``                       north    ``clk``      400 ps    115.8 ps    34.9 ps
-``drive_valid``, ``drive_code``           east     ``clk``      445 ps    264.0 ps    57.3 ps
-``reg_req``, ``reg_write``,               north    ``cfg_clk``  5 ns      3,944.3 ps  242.4 ps
+``refresh_trigger``                       north    ``clk``      400 ps    128.7 ps    31.8 ps
+``drive_valid``, ``drive_code``           east     ``clk``      445 ps    278.3 ps    53.5 ps
+``reg_req``, ``reg_write``,               north    ``cfg_clk``  5 ns      4,086.2 ps  not read
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``                north    ``cfg_clk``  5 ns      4,112.6 ps  330.4 ps
+``reg_ack``, ``reg_rdata``                north    ``cfg_clk``  5 ns      4,207.1 ps  316.3 ps
 ========================================  =======  ===========  ========  ==========  ========
+
+The hold slack of the ``reg_*`` inputs was not read, because the worst hold
+path of every endpoint that they reach starts at a register. The sign-off
+run's worst hold at FF, +4.3 ps into the curve SRAM, bounds it from below.
 
 Every input, the clocks included, is taken as driven by a
 ``BUFx4_ASAP7_75t_R``. The drive outputs carry 4 fF, the serializer flop
 beside each pin, and the register port and scan outputs 10 fF. The arrival
 of ``rst_n`` and ``cfg_rst_n`` is bounded to 889 ps, which they meet with
-855.1 ps and 340.5 ps to spare at SS, and their removal is not timed. Paths
+837.6 ps and 462.2 ps to spare at SS in top_11_ten_chains, and their
+removal is not timed. Paths
 between the two clocks are bounded to 889 ps and carry no hold check.
 ``scan_en`` and ``test_mode`` are static in each mode. The scan ports are
 given in section 6, and the derivation of every budget in the Starogard-HPG
@@ -91,21 +92,26 @@ top level floorplan, clocks and budgets, section 5.
 
 Pins lie on M4 on the east and west edges and on M5 on the north and south
 edges. The floorplan script places each group by rule from the tile and SRAM
-views, and the positions below are those of top_09_clock_trunk.
+views, and the positions below are those of top_11_ten_chains.
 
 ======  ===========================================  ==========================================
 Edge    Ports                                        Position
 ======  ===========================================  ==========================================
 East    ``drive_valid[k]``, ``drive_code[6k+5:6k]``  level with the drive pins of tile ``k``
 West    ``clk``, ``rst_n``, ``scan_en``,             3.84 um apart at the middle of the
-        ``test_mode``                                control region, ``clk`` at y = 49.69 um
-North   ``cfg_clk``, ``cfg_rst_n``, ``reg_*``        0.96 um apart, centred over the SRAM array
-North   ``refresh_trigger``                          above the middle of the feed channel
+        ``test_mode``                                control region, ``clk`` at y = 21.024 um
+North   ``cfg_clk``, ``cfg_rst_n``, ``reg_*``        0.96 um apart from x = 105.36 um
+                                                     westwards, over the feed channel and
+                                                     SRAM columns 1 to 3 (28.58 to 105.38 um)
+North   ``refresh_trigger``                          above the middle of the feed channel,
+                                                     at x = 106.336 um
 North   ``scan_out[7:0]``                            above the ``scan_out`` pins of tile 11
 South   ``scan_in[7:0]``                             below the ``scan_in`` pins of tile 0
+South   ``scan_in[8]``, ``scan_out[8]``              0.96 um apart under the control region,
+                                                     at x = 100.608 um
+South   ``scan_in[9]``, ``scan_out[9]``              0.96 um apart under the register port,
+                                                     at x = 53.52 um
 ======  ===========================================  ==========================================
-
-The pins of chains 8 and 9 take their positions from the next run.
 
 4 Clocks
 ========
@@ -122,19 +128,22 @@ Clock          Functional mode   Shift mode   Uncertainty
 
 The top balances its own registers against those inside the tiles, so the
 insertion that it presents at ``clk`` covers the whole hierarchy. The figures
-of top_09_clock_trunk are listed below. Those of ``clk`` are flat timing over
-every flop of the top and the twelve tiles, without the OCV derates
-(``make checks-clock``). That of ``cfg_clk`` is from the hand-off timing
-report, with the 5% derates.
+of top_11_ten_chains are listed below. The rows up to the skew are flat
+timing over every flop of the top and the twelve tiles, without the OCV
+derates (``make checks-clock``). The mean arrivals at the port registers are
+those that sign-off's clocks check reads, with the 5% derates.
 
 =================================================  ===================  ===================
 Figure                                             SS                   FF
 =================================================  ===================  ===================
-``clk`` port to the tile clock pins                349.5 to 367.1 ps    238.5 to 252.4 ps
-``clk`` port to every flop                         432.0 to 501.4 ps    296.9 to 342.7 ps
-Skew across the hierarchy                          69.4 ps              45.7 ps
-Tile clock pin to its flops, largest               130.6 ps             86.4 ps
-``cfg_clk`` port to the latest register            511.4 ps             372.4 ps
+``clk`` port to the tile clock pins                353.7 to 363.4 ps    235.1 to 245.6 ps
+``clk`` port to every flop                         442.9 to 496.0 ps    293.9 to 334.0 ps
+Skew across the hierarchy                          53.1 ps              40.1 ps
+Tile clock pin to its flops, largest               129.1 ps             84.9 ps
+Clock pins of neighbouring tiles                   6.6 ps               6.2 ps
+``clk`` mean arrival at its port registers         450.9 ps             300.5 ps
+``cfg_clk`` mean arrival at its port registers     394.4 ps             282.6 ps
+``cfg_clk`` port to the latest port register       425.6 ps             304.8 ps
 =================================================  ===================  ===================
 
 The specification limits the path from the root to any flop to 595 ps and
@@ -184,32 +193,32 @@ Starogard-HPG interface specification, section 1.
 6.1 Chains
 ----------
 
-The present RTL has ten scan chains, listed below. Chains 0 to 7 run port to
-port through the tile stack by abutment, and the top's own flops have chains
-8 and 9 with a port pair each. The lengths are those of tile_09_trunk_tree
-and top_09_clock_trunk.
+The design has ten scan chains, listed below with their lengths in
+top_11_ten_chains as ``make checks-scan-top`` traced them on the final
+netlists of that run and of tile run tile_10_cut_keepout. Chains 0 to 7 run
+port to port through the tile stack by abutment, and the top's own flops
+have chains 8 and 9 with a port pair each.
 
 =======  ===========  =========================================  ===========================
 Chain    Clock        Route                                      Length
 =======  ===========  =========================================  ===========================
 0 to 7   ``clk``      ``scan_in[k]``, tiles 0 to 11, each        3,180 or 3,192 flops and
-                      ending in a lockup latch, ``scan_out[k]``  12 latches
-8        ``clk``      ``scan_in[8]``, the top's ``clk`` flops,   1,637 flops in run 09, and
-                      ``scan_out[8]``                            11 more in the present RTL
-9        ``cfg_clk``  ``scan_in[9]``, the top's ``cfg_clk``      81 flops
-                      flops, ``scan_out[9]``
+                      ending in a lockup latch, ``scan_out[k]``  12 latches, in phase
+8        ``clk``      ``scan_in[8]``, the top's ``clk`` flops,   1,648 flops and 1 latch,
+                      a lockup latch, ``scan_out[8]``            in phase
+9        ``cfg_clk``  ``scan_in[9]``, the top's ``cfg_clk``      81 flops and 1 latch,
+                      flops, a lockup latch, ``scan_out[9]``     inverted
 =======  ===========  =========================================  ===========================
 
-top_09_clock_trunk itself has the nine chains of the earlier RTL. There the
-top's ``clk`` flops lead chains 0 to 7 ahead of tile 0 (3,384 to 3,397 flops
-and 13 latches a chain), and chain 8 holds the ``cfg_clk`` flops, so its
-``scan_in`` and ``scan_out`` are nine bits wide. The four flops of the reset
-synchronizers have an asynchronous reset and stay off the chains.
+The ten chains hold 27,205 flops. The four flops of the reset synchronizers
+have an asynchronous reset and stay off the chains. Each scan input passes
+through hold delay cells before the first flop of its chain, 36
+``HB2xp67_ASAP7_75t_R`` cells in all in top_11_ten_chains, which leave 63.1
+to 81.0 ps of hold at the scan inputs at FF (``make checks-cascade``).
 
 Every scan flop is an ``SDFHx1``, which has only an inverted output, so each
 stage inverts. A chain delivers its input after as many cycles as it has
-flops, inverted where the number of inverting stages is odd. The trace of
-``make checks-scan-top`` gives the length and polarity of every chain.
+flops, inverted where the number of inverting stages is odd.
 
 6.2 Shift procedure
 -------------------
@@ -236,28 +245,32 @@ relies on the functional timing.
 ========
 
 The supply mesh is fed at bumps on M9. Each net has a bump every 50 um in
-both directions, with ``VSS`` offset 25 um from ``VDD`` in x and y. The 48
-``VDD`` bumps are at (36.7 + 50i, 36.7 + 50j) um and the 48 ``VSS`` bumps at
-(11.7 + 50i, 11.7 + 50j) um, each feeding the strap beneath it at three
-points across a 16 um pad. These positions fill the die of
-top_09_clock_trunk and follow the die height of the next run.
+both directions, with ``VSS`` offset 25 um from ``VDD`` in x and y, over the
+542.16 um die of top_11_ten_chains. The 40 ``VDD`` bumps are at
+(36.7 + 50i, 36.7 + 50j) um for j up to 9 and the 44 ``VSS`` bumps at
+(11.7 + 50i, 11.7 + 50j) um for j up to 10, with i from 0 to 3. Each feeds
+the strap beneath it at three points across a 16 um pad. A bump whose pad
+would cross the north edge is left out, so the last ``VDD`` row is 55.5 um
+and the last ``VSS`` row 30.5 um from the north edge.
 
 The static drop limit of 2% of the supply per rail is shared as 0.5% inside
-the tile and 1.5% in the top's grid. The drop that the block takes in
-top_09_clock_trunk is listed below, at TT (0.70 V) and at the workload's
-power, from the hand-off IR report (``make checks-ir``).
+the tile and 1.5% in the top's grid. The drop is listed below, at TT
+(0.70 V) and at the workload's power, for tile run tile_10_cut_keepout and
+top run top_11_ten_chains, from their sign-off runs added by
+``make checks-ir``.
 
 ======  ===========  ===========  ===========  =======
 Rail    Tile         Top          Sum          Limit
 ======  ===========  ===========  ===========  =======
-VDD     0.200%       0.550%       0.750%       2.0%
-VSS     0.177%       0.603%       0.780%       2.0%
+VDD     0.199%       0.587%       0.786%       2.0%
+VSS     0.177%       0.632%       0.809%       2.0%
 ======  ===========  ===========  ===========  =======
 
-The workload draws 153.5 mW at TT over its refresh window, 4.556 mW of it in
-each tile (tile_09_trunk_tree). The SRAMs are taken at the power of their
-models plus the specification's 4 mW for each ``fakeram7_2048x39`` and 2 mW
-for the ``fakeram_256x64``, which is 91.8 mW for the thirteen.
+The worst point of the top's grid in top_11_ten_chains is the curve SRAM on
+the south edge. The workload draws 153.4 mW at TT over its refresh window in
+top_11_ten_chains, 4.556 mW of it in each tile (tile_10_cut_keepout). Each
+SRAM is taken at the power of its model plus the specification's 4 mW for a
+``fakeram7_2048x39`` and 2 mW for the ``fakeram_256x64``.
 
 8 SRAM models
 =============
@@ -266,8 +279,10 @@ The ``fakeram`` macros have one typical timing view for every corner, which
 the constraints derate by 10% instead of the 5% of the cells, and their
 layouts are abstracts. Every figure of a path that starts or ends at an
 SRAM, and the drop and power of section 7, are therefore estimates. The
-worst setup paths of top_09_clock_trunk end at the row copies of the SRAM
-write data.
+narrowest margin of top_11_ten_chains is such a path. Hold at FF into the
+write data of the curve SRAM (``u_curve_ram.u_sram/wd_in[45]``, from
+``u_blend.ram_wdata[45]``) has +4.3 ps in both modes, on the SRAM's typical
+view.
 
 9 Hand-off views
 ================
@@ -362,43 +377,37 @@ ones with a ``[[rebuilt]]`` entry.
 10 Open items
 =============
 
-The misses listed below stand in the pending list of the sign-off
-configuration, each with the run that gave its figure.
+Only the row below stands in the pending list of the sign-off
+configuration, with the run that gave its figure.
 
 =========================  ===============================================================
-Item                       State
+Check                      State
 =========================  ===============================================================
-Top slack                  top_09_clock_trunk: setup -34.6 ps at SS in functional mode
-                           (40 endpoints, ``u_sequencer`` slot address to the row copies
-                           of the SRAM write data), hold -16.5 ps at SS and -19.9 ps at FF
-                           in both modes (``scan_in[8]`` to ``u_regport.cross_addr[6]``),
-                           the same in flat timing across the hierarchy
-Top slew                   top_09_clock_trunk: 6 pins over the 320 ps limit at SS,
-                           worst 435 ps, on long feed-channel nets
-Tile DRC                   tile_09_trunk_tree: one V1.S.2 marker on a clock trunk net
-Final netlist simulation   top_09_clock_trunk: the ``startup`` run of the testbench fails
-                           on the final netlist and passes on the synthesized one, cause
-                           not found
-Die area                   top_09_clock_trunk: 127,502 um2 against the 120,000 um2 goal,
-                           redrawn in the next run (section 2)
-Abutment parasitics        top_09_clock_trunk: 891 cascade and scan nets between abutted
-                           tiles have no wire to extract
-Scan equivalence           top_09_clock_trunk: tile 0's scan inputs, rewired by the
-                           stitching of the nine-chain RTL, cannot be compared, and the
-                           ten-chain RTL removes the cause
+Parasitics (``tool:``)     top_11_ten_chains: 891 of 13,186 loaded nets carry no
+                           parasitics, every one a cascade or scan net between abutted
+                           tiles. ``make checks-abutment`` shows that each joins two tile
+                           pins whose shapes touch and has no wire in the routed
+                           database, so there is nothing to extract. Flat timing across
+                           the hierarchy (``make checks-flat``), which times these nets
+                           with the tiles' pin loads and wire capacitance, stands in.
 =========================  ===============================================================
+
+The narrowest timing margin of top_11_ten_chains is the hold of +4.3 ps at
+FF into the curve SRAM's write data. It rests on the SRAM's typical view and
+is an estimate (section 8).
 
 The hand-off itself has the gaps below.
 
 * The tile's LEF and Liberty views are not yet committed under
   ``views/hpg_tile``, and the sign-off configuration has no ``[[rebuilt]]``
-  entry yet, because the tile is being rebuilt.
+  entry yet.
 * No LEF or Liberty view of the top is written.
 * The top's timing reports cover SS and FF only, and no TT report is
   written.
 * The SPEF of each corner is one extraction, because the kit's rules have a
   single process corner.
-* The present constraints name the ten scan ports of the present RTL. The
-  hand-off of top_09_clock_trunk therefore needs the constraints that it was
-  signed off with, and the next run is the first whose hand-off uses the
-  present ones.
+* ``make signoff`` has not yet been run from a clean checkout. Run
+  top_11_ten_chains reused the synthesis and placement of an earlier build
+  of the same commit and the database of tile run tile_10_cut_keepout.
+* The post-route ECO stage was not run on top_11_ten_chains, because nothing
+  failed after routing.
