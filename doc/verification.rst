@@ -188,7 +188,7 @@ Clock      ``tests/cases/checks/delay_tile_clock.py`` puts eight ``BUFx2``     n
            between the top's tree and the clock pin of tile 5                  ps
 Cascade    the flat session of the clock fault                                 hold below 0 ps on the hop from tile
                                                                                4 to tile 5
-Flat       ``tests/cases/checks/shift_model_arc.py`` makes the setup tables   model setup slack of ``elem_y[0]``
+Flat       ``tests/cases/checks/shift_model_arc.py`` makes the setup tables    model setup slack of ``elem_y[0]``
            of ``elem_y[0]`` in the SS tile view 50 ps slower                   about 50 ps below flat slack
 IR         ``tests/cases/checks/ir_over`` holds reports with 0.62% in the      2.07% against 2%
            tile and 1.45% in the top
@@ -221,51 +221,46 @@ Variable                   Default
 6 Results
 =========
 
-The results on tile run 09 and top run 09 are listed below (``make checks``
-with ``CHECK_TOP_RESULTS`` and ``CHECK_TILE_RESULTS`` set to those runs, the
-tile views of run 09, and the sign-off reports of both levels).
+The results on tile run tile_10_cut_keepout and top run top_11_ten_chains
+are listed below (``make checks`` with ``CHECK_TOP_RESULTS`` and
+``CHECK_TILE_RESULTS`` set to those runs, the tile views written from tile
+run 10, and the sign-off reports of both levels).
 
 =========================  ==========================================  ===============================================
 Check                      Run on                                      Result
 =========================  ==========================================  ===============================================
-Reset, RTL                 ``designs/hpg_top.json``                    pass, 387 samples, none unknown
-Reset, netlist             ``1_2_yosys.v`` of top and tile             pass, 387 samples, none unknown
-Scan, tile                 ``6_final.odb`` of the tile                 pass, 2,123 flops, chains of 265 and 266
-Scan, top                  ``6_final.odb`` of top and tile             pass, 9 chains, 27,194 flops, chains 0 to 7
-                                                                       through the top segment and then tiles 0
-                                                                       to 11
-SLVT, tile                 ``6_final.odb`` of the tile                 pass, 9.2% of 12,456 cells
-SLVT, top                  ``6_final.odb`` of the top                  pass, 2.3% of 11,378 cells
-Clock                      flat sessions at SS and FF                  pass, root to flop 501 ps (SS), skew across
-                                                                       the hierarchy 69 ps (SS) and 46 ps (FF),
-                                                                       tile skew 42 ps, neighbouring pins 10.6 ps
-Cascade hold               flat functional sessions                    pass at every hop, worst 65.8 ps at FF
-                                                                       (tile 11 back to the top)
-Flat                       flat and model sessions, both modes, SS,    FAIL, setup -34.6 ps at SS and hold
-                           TT and FF                                   -19.9 ps at FF as in sign-off; with the
-                                                                       tile views of run 09, 4,003 port slacks
-                                                                       at SS differ from the model view by over
-                                                                       10 ps (largest 64.6 ps at ``rst_n`` of
-                                                                       tile 4), and with views rewritten from
-                                                                       the same tile by the current scripts none
-                                                                       does (largest 9.3 ps)
-IR                         sign-off reports of both levels             pass, tile 0.20% and top 0.52%
+Reset, RTL                 ``designs/hpg_top.json``                    pass, no control output unknown
+Reset, netlist             ``1_2_yosys.v`` of top and tile             pass, no control output unknown
+Scan, tile                 ``6_final.odb`` of the tile                 pass, 8 chains, 2,123 flops
+Scan, top                  ``6_final.odb`` of top and tile             pass, 10 chains, 27,205 flops, chains 0 to 7
+                                                                       port to port through tiles 0 to 11
+Chains, top                ``6_final.odb`` of the top                  pass, 1,729 of 1,729 top scan flops on
+                                                                       exactly one chain
+SLVT, tile                 ``6_final.odb`` of the tile                 pass, 9.3% of 12,453 cells
+SLVT, top                  ``6_final.odb`` of the top                  pass, 2.7% of 11,731 cells
+Clock                      flat sessions at SS and FF                  pass, root to flop 496.0 ps (SS), skew
+                                                                       across the hierarchy 53.1 ps (SS) and
+                                                                       40.1 ps (FF), tile skew 40.0 ps,
+                                                                       neighbouring pins 6.6 ps
+Cascade hold               flat sessions, both modes                   pass at every hop, worst 56.2 ps at FF
+                                                                       (tile 11 back to the top); scan inputs
+                                                                       63.1 ps at FF at worst
+Flat                       flat and model sessions, both modes, SS,    pass, worst flat slack +54.8 ps setup at SS
+                           TT and FF                                   and +4.3 ps hold at FF; every tile port
+                                                                       within 10 ps of the model view, largest
+                                                                       9.0 ps (hold at SS)
+IR                         sign-off reports of both levels             pass, VDD 0.786% and VSS 0.809% summed
 =========================  ==========================================  ===============================================
 
 The causes of the differences with the views of run 09, and the figures of
 each group of ports before and after, are in the run record "Top run 09:
-tile timing views against flat timing". With the rewritten views the largest
-differences are on the drive outputs at SS (9.3 ps for hold, 7.8 ps for
-setup), where the mean of the shortest and longest path is half their spread
-from either, and at ``rst_n`` of tile 11 (9.2 ps for hold), at the far end of
-the one net that still feeds all twelve tiles.
+tile timing views against flat timing". With one ``rst_n`` register a tile
+the reset pins no longer stand out.
 
 On the bad inputs of ``make checks-faults`` every check fails as it must on
-runs 09 with the rewritten views: the clock check at the late tile's pin, the
-cascade check at the hop into that tile, the model comparison at
-``elem_y[0]`` of every tile (48.6 ps, with every ``elem_y`` setup within 1.4
-ps of flat timing without the fault), and the reset, scan, SLVT and IR
-checks.
+runs 10 and 11: the clock check at the late tile's pin, the cascade check at
+the hop into that tile, the model comparison at ``elem_y[0]`` of every tile,
+and the reset, scan, chains, SLVT and IR checks.
 
 7 Testbench, coverage and mutants
 =================================
