@@ -1,15 +1,16 @@
 # ==============================================================================
 # eco.mk
-# Post-route timing repair of the top
+# Post-route repair of the top
 # ==============================================================================
 
 ECO_VARIANT    ?= $(TOP_VARIANT)_eco
-ECO_THREADS    ?= 3
-ECO_ROUNDS     ?= 2
-ECO_ITERATIONS ?= 10
+ECO_THREADS    ?= 4
+ECO_ROUNDS     ?= 6
+ECO_ITERATIONS ?= 20
 
 ECO_SOURCE  = build/top/results/asap7/hpg_top/$(TOP_VARIANT)
 ECO_RESULTS = build/top/results/asap7/hpg_top/$(ECO_VARIANT)
+ECO_REPORTS = build/top/reports/asap7/hpg_top/$(ECO_VARIANT)
 ECO_LOGS    = build/top/logs/asap7/hpg_top/$(ECO_VARIANT)
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -18,35 +19,93 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
            TOP_TILE=$(TOP_TILE) $(TOP_ORFS_VARS)
 
-# One round is a repair session and a route session. Rounds go on while the
-# extracted layout misses and repair still gains.
+# ------------------------------------------------------------------------------
+# Repair rounds
+# ------------------------------------------------------------------------------
+
+# A round is a repair session and a route session. The repair session
+# writes no database when the extracted layout meets every timing and
+# electrical check and the rules hold around the last routes, or when repair
+# gains too little, and the rounds stop there. A route that leaves
+# markers on held nets, or stops, writes them out released instead, and a
+# second route session takes them. The flow's run target pipes the tool
+# into tee, so each session is judged by what it wrote.
 ECO_ROUND = \
   ECO_INPUT=6_0_eco_$$last ECO_OUTPUT=6_0_eco_$${round}_grt \
     $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
-    RUN_LOG_NAME_STEM=6_0_eco_$${round}_repair > /dev/null || exit 1; \
-  grep -h "FLW-096" $(ECO_LOGS)/6_0_eco_$${round}_repair.log; \
-  [ -f $(ECO_RESULTS)/6_0_eco_$${round}_grt.odb ] || break; \
-  ECO_INPUT=6_0_eco_$${round}_grt ECO_OUTPUT=6_0_eco_$$round ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
-    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
-    RUN_LOG_NAME_STEM=6_0_eco_$${round}_route > /dev/null || exit 1; \
-  grep -h "DRT-0199" $(ECO_LOGS)/6_0_eco_$${round}_route.log | tail -1; \
+    RUN_LOG_NAME_STEM=6_0_eco_$${round}_repair > /dev/null; \
+  log=$(ECO_LOGS)/6_0_eco_$${round}_repair.log; \
+  grep -h "FLW-096[1-4]\|FLW-0970" $$log; \
+  if [ ! -f $(ECO_RESULTS)/6_0_eco_$${round}_grt.odb ]; then \
+    grep -q "FLW-096[24]" $$log && break; \
+    echo "top-eco: repair session of round $$round failed, see $$log"; exit 1; \
+  fi; \
+  input=6_0_eco_$${round}_grt; \
+  for release in 1 0; do \
+    ECO_INPUT=$$input ECO_OUTPUT=6_0_eco_$$round ECO_RELEASE=$$release \
+      ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
+      $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
+      RUN_LOG_NAME_STEM=6_0_eco_$${round}_route_$$release > /dev/null; \
+    log=$(ECO_LOGS)/6_0_eco_$${round}_route_$$release.log; \
+    grep -h "FLW-09[6-7][0-9]\|DRT-0199" $$log | tail -4; \
+    [ -f $(ECO_RESULTS)/6_0_eco_$$round.odb ] && break; \
+    [ $$release = 1 ] && [ -f $(ECO_RESULTS)/6_0_eco_$${round}_release.odb ] || \
+      { echo "top-eco: route session of round $$round failed, see $$log"; exit 1; }; \
+    input=6_0_eco_$${round}_release; \
+  done; \
   last=$$round
 
-.PHONY: top-eco
+# ------------------------------------------------------------------------------
+# Stage
+# ------------------------------------------------------------------------------
+
+.PHONY: top-eco top-eco-timing
+
 top-eco: ## post-route repair of TOP_VARIANT as variant ECO_VARIANT, to GDS
 	@if [ "$(ECO_VARIANT)" = "$(TOP_VARIANT)" ]; then echo "top-eco: ECO_VARIANT must differ from TOP_VARIANT"; exit 1; fi
-	@test -f $(ECO_SOURCE)/6_final.odb || { echo "top-eco: no $(ECO_SOURCE)/6_final.odb"; exit 1; }
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/6_* $(ECO_LOGS)/6_*
+	@for file in odb sdc spef; do \
+	  test -f $(ECO_SOURCE)/6_final.$$file || { echo "top-eco: no $(ECO_SOURCE)/6_final.$$file"; exit 1; }; \
+	done
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/6_* $(ECO_LOGS)/6_*
 	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_eco_0.odb
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_0_eco_0.sdc
+	cp $(ECO_SOURCE)/6_final.spef $(ECO_RESULTS)/6_0_eco_0.spef
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	start=$$(date +%s); last=0; \
+	@start=$$(date +%s); last=0; \
 	for round in $$(seq $(ECO_ROUNDS)); do $(ECO_ROUND); done; \
-	echo "top-eco: $$last rounds in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	echo "top-eco: $$last rounds routed in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	cp $(ECO_RESULTS)/6_0_eco_$$last.odb $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
 	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report do-gds
-	grep -E '"finish__timing__(setup|hold)__ws"|drv__(max_slew|max_cap|setup_violation_count|hold_violation_count)"' \
-	  $(ECO_LOGS)/6_report.json
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1
+	@test -f $(ECO_RESULTS)/6_final.gds || { echo "top-eco: no GDS, see $(ECO_LOGS)/6_eco_finish.log"; exit 1; }
+	$(MAKE) --no-print-directory top-eco-timing
+
+# ------------------------------------------------------------------------------
+# Timing of the result
+# ------------------------------------------------------------------------------
+
+# Setup and hold in ps with their negative sums, then the endpoints that miss
+# and the pins over the slew and capacitance limits, on the final extraction
+# and the mode's own constraints, one corner a session.
+ECO_TIMING = $(ECO_REPORTS)/6_eco_timing.rpt
+
+top-eco-timing: ## extracted timing of ECO_VARIANT at SS and FF in both modes
+	@failed=0; \
+	printf '%-6s %-6s %8s %9s %6s %8s %9s %6s %6s %6s\n' \
+	  mode corner setup tns ends hold tns ends slew cap > $(ECO_TIMING); \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    out=$(ECO_REPORTS)/6_eco_timing_$${mode}_$$corner.txt; \
+	    ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SDC=constraints/hpg_top_$$mode.sdc \
+	    ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    TILE_LIB=$$([ $$corner = SS ] && echo $(TOP_TILE_LIB_SS) || echo $(TOP_TILE_LIB_FF)) \
+	    openroad -exit -no_splash -threads $(ECO_THREADS) flow/top/eco_timing.tcl > $$out 2>&1; \
+	    line=$$(grep -h "^summary" $$out | cut -c9-); \
+	    if [ -z "$$line" ]; then line="$$mode $$corner: no figures, see $$out"; failed=1; fi; \
+	    echo "$$line" >> $(ECO_TIMING); \
+	  done; \
+	done; \
+	cat $(ECO_TIMING); \
+	exit $$failed

@@ -6,10 +6,11 @@
 SIGNOFF_WORK    := build/signoff
 SIGNOFF_THREADS ?= 6
 
-# The top is signed off on the routed top. The post-route ECO stage
-# (make top-eco) re-routes the whole top, and on run 07 it cleared most hold
-# and slew misses but lost 5 ps of setup, so it joins only with SIGNOFF_ECO=yes.
-SIGNOFF_ECO         ?=
+# The top is signed off on the result of the post-route ECO stage
+# (make top-eco), which repairs slew, setup and hold on the routed top and
+# routes only the nets that it touched. SIGNOFF_ECO= signs off the routed
+# top as it is.
+SIGNOFF_ECO         ?= yes
 SIGNOFF_TOP_VARIANT ?= $(if $(SIGNOFF_ECO),$(ECO_VARIANT),$(TOP_VARIANT))
 
 SIGNOFF_TILE_VIEWS   = build/tile/views
