@@ -81,23 +81,24 @@ handoff-tile: $(if $(HANDOFF_BUILD),tile-views) ## Hand-off: tile GDS, LEF, Libe
 # Top
 # ==============================================================================
 
-# The top is built as make signoff builds it, on the routed tile's views.
-# top-place runs first because synthesis keeps SLVT out only there. The
-# tile is signed off first, because the top's levels check reads its report.
-handoff-top-build:
-	$(MAKE) --no-print-directory top-place TOP_TILE=routed
-	$(MAKE) --no-print-directory top-gds TOP_TILE=routed
-	$(MAKE) --no-print-directory tile-signoff
-	$(MAKE) --no-print-directory top-signoff TOP_TILE=routed
+# The top is built and signed off as make signoff does it, the post-route
+# ECO included, and its hand-off is taken from the database that sign-off
+# judged. A verdict other than PASS does not stop the hand-off: its reports
+# say what misses.
+HANDOFF_TOP_RESULTS ?= $(SIGNOFF_TOP_RESULTS)
 
-HANDOFF_TOP_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+handoff-top-build:
+	$(MAKE) --no-print-directory signoff-build
+	-$(MAKE) --no-print-directory signoff-levels
+
+HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_RESULTS)/6_final.v \
 	$(TILE_RESULTS)/6_final.gds $(TOP_TILE_VIEWS)/hpg_tile.gds \
 	$(TOP_TILE_VIEWS)/hpg_tile_ss.lib $(TOP_TILE_VIEWS)/hpg_tile_ff.lib \
 	$(HANDOFF_TILE_REPORT) $(HANDOFF_TOP_REPORT)
 
 # The project checks write their sessions under the hand-off folder.
 HANDOFF_CHECKS = CHECK_WORK=$(HANDOFF_TOP)/checks CHECK_THREADS=$(HANDOFF_THREADS) \
-	CHECK_TOP_RESULTS=$(TOP_RESULTS) CHECK_TILE_RESULTS=$(TILE_RESULTS) CHECK_TILE_LIBS=$(TOP_TILE_VIEWS) \
+	CHECK_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) CHECK_TILE_RESULTS=$(TILE_RESULTS) CHECK_TILE_LIBS=$(TOP_TILE_VIEWS) \
 	CHECK_TILE_REPORT=$(HANDOFF_TILE_REPORT) CHECK_TOP_REPORT=$(HANDOFF_TOP_REPORT)
 
 # A miss of the design is written to the reports and does not stop the
@@ -105,7 +106,7 @@ HANDOFF_CHECKS = CHECK_WORK=$(HANDOFF_TOP)/checks CHECK_THREADS=$(HANDOFF_THREAD
 handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, netlist, SPEF, SDC, timing and IR reports
 	@$(call handoff_need,$(HANDOFF_TOP_INPUTS))
 	@$(call handoff_report,$(HANDOFF_TILE_REPORT),$(TILE_RESULTS)/6_final.gds)
-	@$(call handoff_report,$(HANDOFF_TOP_REPORT),$(TOP_RESULTS)/6_final.gds)
+	@$(call handoff_report,$(HANDOFF_TOP_REPORT),$(HANDOFF_TOP_RESULTS)/6_final.gds)
 	@$(call handoff_report,$(HANDOFF_TOP_REPORT),$(TOP_TILE_VIEWS)/hpg_tile.gds)
 	@$(call handoff_report,$(HANDOFF_TOP_REPORT),constraints/hpg_top_func.sdc)
 	@$(call handoff_report,$(HANDOFF_TOP_REPORT),constraints/hpg_top_shift.sdc)
@@ -113,17 +114,17 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, netl
 		{ echo "FAIL  handoff: $(TOP_TILE_VIEWS) holds no views of $(TILE_RESULTS)"; exit 1; }
 	rm -rf $(HANDOFF_TOP)
 	mkdir -p $(HANDOFF_TOP)/timing $(HANDOFF_TOP)/logs
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/hpg_top.gds
-	cp $(TOP_RESULTS)/6_final.v   $(HANDOFF_TOP)/hpg_top.v
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/hpg_top.gds
+	cp $(HANDOFF_TOP_RESULTS)/6_final.v   $(HANDOFF_TOP)/hpg_top.v
 
-	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_RULES=$(HANDOFF_RCX_RULES) \
+	HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_RULES=$(HANDOFF_RCX_RULES) \
 	HANDOFF_SPEF="$(foreach corner,ss tt ff,$(HANDOFF_TOP)/hpg_top_$(corner).spef)" \
 		$(HANDOFF_SESSION) flow/scripts/handoff_spef.tcl > $(HANDOFF_TOP)/logs/spef.log 2>&1
 
 	for mode in func shift; do \
 		for corner in SS FF; do \
 			lower=$$(echo $$corner | tr A-Z a-z); \
-			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
 			HANDOFF_LIBS="$(HANDOFF_SRAM_LIBS) $(TOP_TILE_VIEWS)/hpg_tile_$$lower.lib" \
 			HANDOFF_SPEF=$(HANDOFF_TOP)/hpg_top_$$lower.spef HANDOFF_SDC=constraints/hpg_top_$$mode.sdc \
 			HANDOFF_SDC_OUT=$$([ $$corner = SS ] && echo $(HANDOFF_TOP)/hpg_top_$$mode.sdc) \

@@ -77,8 +77,15 @@ signoff-checks:
 # Whole sign-off
 # ==============================================================================
 
-# Hours of work, never part of CI. Once the rebuild is through, sign-off and
-# the checks both run (-k), and the target fails if either fails.
-signoff: ## Sign-off: rebuild tile and top to GDS, sign off both levels, run the project checks
+# Hours of work, never part of CI. After the rebuild the tile's hand-off is
+# written, since its LEF and Liberty copies are the rebuilt views that the
+# tile's sign-off compares with the committed ones. Sign-off and the checks
+# then both run (-k), and the top's hand-off is written from their reports
+# whatever their verdicts. The target fails if any of these fails.
+signoff: ## Sign-off: rebuild tile and top to GDS, sign off both levels, run the project checks, write the hand-off
 	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory -k signoff-levels signoff-checks
+	$(MAKE) --no-print-directory handoff-tile HANDOFF_BUILD=
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-levels signoff-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-top HANDOFF_BUILD= TOP_TILE=routed || status=1; \
+	exit $$status

@@ -4,7 +4,9 @@
 # ==============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
-TILE_THREADS  ?= 6
+# Pinned: the detailed router's result depends on the thread count, and tile
+# run tile_10_cut_keepout was built at 4.
+TILE_THREADS  ?= 4
 TILE_SEGMENTS ?= 32
 TILE_VARIANT  ?= base
 

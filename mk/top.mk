@@ -3,7 +3,9 @@
 # Top level flow targets
 # ==============================================================================
 
-TOP_THREADS ?= 4
+# Pinned: the detailed router's result depends on the thread count, and top
+# run top_11_ten_chains was routed at 8.
+TOP_THREADS ?= 8
 TOP_VARIANT ?= base
 TOP_WORK    := $(CURDIR)/build/top
 TOP_RESULTS  = build/top/results/asap7/hpg_top/$(TOP_VARIANT)

@@ -131,3 +131,19 @@ reason = "the flow swaps every flop for SDFH and stitches eight chains after glo
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each chain leaves the tile through a lockup latch, so that the next tile may be clocked later"
+
+# ==============================================================================
+# Committed views
+# ==============================================================================
+
+# The tile's LEF and Liberty views are committed under views/hpg_tile at
+# release, each under a first line that names its generator. The hand-off
+# (make handoff-tile, which make signoff runs before sign-off) writes the
+# rebuilt copies with the same first line.
+[[rebuilt]]
+committed = "views/hpg_tile/hpg_tile.lef"
+built     = "build/handoff/tile/hpg_tile.lef"
+
+[[rebuilt]]
+committed = "views/hpg_tile/hpg_tile_*.lib"
+built     = "build/handoff/tile/hpg_tile_*.lib"
