@@ -6,6 +6,7 @@
 ECO_VARIANT    ?= $(TOP_VARIANT)_eco
 ECO_THREADS    ?= 4
 ECO_ROUNDS     ?= 6
+ECO_ATTEMPTS   ?= 8
 ECO_ITERATIONS ?= 20
 
 ECO_SOURCE  = build/top/results/asap7/hpg_top/$(TOP_VARIANT)
@@ -23,43 +24,61 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Repair rounds
 # ------------------------------------------------------------------------------
 
-# A round is a repair session and a route session. The repair session
+# A round is a repair session and one or more route sessions, each route
+# followed by a rule check in a session of its own. The repair session
 # writes no database when the extracted layout meets every timing and
-# electrical check and the rules hold around the last routes, or when repair
-# gains too little, and the rounds stop there. A route that leaves
-# markers on held nets, or stops, writes them out released instead, and a
-# second route session takes them. The flow's run target pipes the tool
+# electrical check, or when repair gains too little, and the rounds stop
+# there. A route that leaves router markers on held nets, or stops, writes
+# them out released for the next route. For a marker that the check finds
+# around the routed nets, the next route takes the routed nets again, with
+# keep-outs over the held wires. A round that is not clean after
+# ECO_ATTEMPTS routes fails the stage. The flow's run target pipes the tool
 # into tee, so each session is judged by what it wrote.
 ECO_ROUND = \
   ECO_INPUT=6_0_eco_$$last ECO_OUTPUT=6_0_eco_$${round}_grt \
     $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
     RUN_LOG_NAME_STEM=6_0_eco_$${round}_repair > /dev/null; \
   log=$(ECO_LOGS)/6_0_eco_$${round}_repair.log; \
-  grep -h "FLW-096[1-4]\|FLW-0970" $$log; \
+  grep -h "FLW-096[1-4]" $$log; \
   if [ ! -f $(ECO_RESULTS)/6_0_eco_$${round}_grt.odb ]; then \
     grep -q "FLW-096[24]" $$log && break; \
     echo "top-eco: repair session of round $$round failed, see $$log"; exit 1; \
   fi; \
-  input=6_0_eco_$${round}_grt; \
-  for release in 1 0; do \
-    ECO_INPUT=$$input ECO_OUTPUT=6_0_eco_$$round ECO_RELEASE=$$release \
-      ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
+  output=6_0_eco_$$round; input=$${output}_grt; retry=; clean=; \
+  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+    rm -f $(ECO_RESULTS)/$$output.odb $(ECO_RESULTS)/$${output}_release.odb; \
+    ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
+      ECO_RELEASE=$$([ $$attempt -lt $(ECO_ATTEMPTS) ] && echo 1 || echo 0) \
       $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
-      RUN_LOG_NAME_STEM=6_0_eco_$${round}_route_$$release > /dev/null; \
-    log=$(ECO_LOGS)/6_0_eco_$${round}_route_$$release.log; \
+      RUN_LOG_NAME_STEM=$${output}_route_$$attempt > /dev/null; \
+    log=$(ECO_LOGS)/$${output}_route_$$attempt.log; \
     grep -h "FLW-09[6-7][0-9]\|DRT-0199" $$log | tail -4; \
-    [ -f $(ECO_RESULTS)/6_0_eco_$$round.odb ] && break; \
-    [ $$release = 1 ] && [ -f $(ECO_RESULTS)/6_0_eco_$${round}_release.odb ] || \
-      { echo "top-eco: route session of round $$round failed, see $$log"; exit 1; }; \
-    input=6_0_eco_$${round}_release; \
+    if [ ! -f $(ECO_RESULTS)/$$output.odb ]; then \
+      [ -f $(ECO_RESULTS)/$${output}_release.odb ] || \
+        { echo "top-eco: route session of round $$round failed, see $$log"; exit 1; }; \
+      input=$${output}_release; \
+      continue; \
+    fi; \
+    ECO_INPUT=$$output ECO_OUTPUT=$${output}_retry_$$attempt ECO_RETRY=$$retry \
+      $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl \
+      RUN_LOG_NAME_STEM=$${output}_check_$$attempt > /dev/null; \
+    log=$(ECO_LOGS)/$${output}_check_$$attempt.log; \
+    grep -h "FLW-097[1-3]" $$log; \
+    if grep -q "FLW-0971\] eco: 0 rule markers" $$log; then clean=1; break; fi; \
+    [ -f $(ECO_RESULTS)/$${output}_retry_$$attempt.odb ] || \
+      { echo "top-eco: rule check of round $$round failed, see $$log"; exit 1; }; \
+    input=$${output}_retry_$$attempt; \
+    retry=$$input; \
   done; \
+  [ -n "$$clean" ] || \
+    { echo "top-eco: round $$round not clean after $(ECO_ATTEMPTS) routes, see $(ECO_REPORTS)/$${output}_rules.rpt"; exit 1; }; \
   last=$$round
 
 # ------------------------------------------------------------------------------
 # Stage
 # ------------------------------------------------------------------------------
 
-.PHONY: top-eco top-eco-timing
+.PHONY: top-eco top-eco-rules top-eco-timing
 
 top-eco: ## post-route repair of TOP_VARIANT as variant ECO_VARIANT, to GDS
 	@if [ "$(ECO_VARIANT)" = "$(TOP_VARIANT)" ]; then echo "top-eco: ECO_VARIANT must differ from TOP_VARIANT"; exit 1; fi
@@ -80,7 +99,25 @@ top-eco: ## post-route repair of TOP_VARIANT as variant ECO_VARIANT, to GDS
 	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1
 	@test -f $(ECO_RESULTS)/6_final.gds || { echo "top-eco: no GDS, see $(ECO_LOGS)/6_eco_finish.log"; exit 1; }
+	$(MAKE) --no-print-directory top-eco-rules
 	$(MAKE) --no-print-directory top-eco-timing
+
+# ------------------------------------------------------------------------------
+# Rules of the result
+# ------------------------------------------------------------------------------
+
+# The final database is checked once more around every net that any route
+# session of the stage routed.
+top-eco-rules: ## rule check of ECO_VARIANT's final database around the nets that the stage routed
+	@lists=$$(ls $(ECO_REPORTS)/6_0_eco_*_nets.txt 2>/dev/null); \
+	if [ -z "$$lists" ]; then echo "top-eco: the stage routed no net, no rule check"; exit 0; fi; \
+	cat $$lists | sort -u > $(ECO_REPORTS)/6_final_nets.txt; \
+	ECO_INPUT=6_final ECO_OUTPUT= $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_rules > /dev/null; \
+	log=$(ECO_LOGS)/6_eco_rules.log; \
+	grep -h "FLW-097[1-3]" $$log; \
+	grep -q "FLW-0971\] eco: 0 rule markers" $$log || \
+	  { echo "top-eco: rule markers on $(ECO_RESULTS)/6_final.odb, see $(ECO_REPORTS)/6_final_rules.rpt and $$log"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Timing of the result

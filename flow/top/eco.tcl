@@ -65,133 +65,12 @@ report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
 report_check_types -max_slew -max_capacitance -violators
 
-# ------------------------------------------------------------------------------
-# Rule markers at the last routes
-# ------------------------------------------------------------------------------
-
-# The router takes the kept wires as special shapes. Against those its
-# minimum area patches left corner spacing markers that the rule check of
-# the written layout finds (15 on run 09), and a moved cell shorted to a kept
-# wire over it. The layout is therefore checked around the nets that the
-# last route session routed. Every net of a marker between two objects that
-# touches one of them, or one of their cells, is routed again in this round.
-# Markers of a single object are left out, because the check reports them
-# on layouts that the sign-off rule check passes.
-proc route_windows {block names} {
-  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
-  set paths [odb::new_dbWirePathItr]
-  set path  [odb::new_dbWirePath]
-  set step  [odb::new_dbWirePathShape]
-  set windows {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    set box {}
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $step]} {
-        set shape [$step cget -shape]
-        set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {![llength $box]} {
-          set box $edges
-        } else {
-          lassign $box x0 y0 x1 y1
-          lassign $edges a0 b0 a1 b1
-          set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
-                        [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
-        }
-      }
-    }
-    if {![llength $box]} continue
-    lassign $box x0 y0 x1 y1
-    lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
-                          [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-  }
-
-  # Overlapping windows are merged until none overlap.
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set result {}
-    foreach window $windows {
-      set joined 0
-      for {set index 0} {$index < [llength $result]} {incr index} {
-        lassign [lindex $result $index] x0 y0 x1 y1
-        lassign $window a0 b0 a1 b1
-        if {$a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0} {
-          lset result $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
-                                   [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
-          set joined 1
-          set merged 1
-          break
-        }
-      }
-      if {!$joined} {
-        lappend result $window
-      }
-    }
-    set windows $result
-  }
-  return $windows
-}
-
-set forced [dict create]
-set routed_list $::env(REPORTS_DIR)/$::env(ECO_INPUT)_nets.txt
-if {[file exists $routed_list]} {
-  set listing [open $routed_list]
-  set routed [dict create]
-  foreach name [split [string trim [read $listing]] \n] {
-    dict set routed $name 1
-  }
-  close $listing
-  set cells [dict create]
-  dict for {name value} $routed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      dict set cells [[$iterm getInst] getName] 1
-    }
-  }
-
-  set report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_check.rpt
-  set markers 0
-  set windows [route_windows $block [dict keys $routed]]
-  foreach window $windows {
-    drt::check_drc -box $window -output_file $report
-    set file [open $report]
-    set text [read $file]
-    close $file
-    foreach marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-      set nets [regexp -all -inline {net:(\S+)} $marker]
-      set insts [regexp -all -inline {inst:(\S+)} $marker]
-      set near 0
-      foreach {match name} $nets {
-        if {[dict exists $routed $name]} { set near 1 }
-      }
-      foreach {match name} $insts {
-        if {[dict exists $cells $name]} { set near 1 }
-      }
-      if {!$near || [llength $nets] + [llength $insts] < 4} continue
-      incr markers
-      foreach {match name} $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set forced $name 1
-        }
-      }
-    }
-  }
-  utl::info FLW 970 "eco: $markers rule markers in [llength $windows] windows around the\
-    [dict size $routed] nets last routed, [dict size $forced] nets to route again for them"
-}
-
 dict with extracted {
-  if {$setup_ends + $hold_ends + $slew + $cap + [dict size $forced] == 0} {
+  if {$setup_ends + $hold_ends + $slew + $cap == 0} {
     utl::info FLW 962 "eco: $::env(ECO_INPUT) has no miss, nothing written"
     exit
   }
 }
-set misses [dict with extracted { expr {$setup_ends + $hold_ends + $slew + $cap} }]
 
 # ------------------------------------------------------------------------------
 # Layout before repair
@@ -240,27 +119,25 @@ unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 # with RSZ-0074 on nets whose routes came from the database.
 est::set_parasitics_src placement
 
-if {$misses} {
-  repair_design_helper
-  repair_timing_helper -setup
-  repair_timing_helper -hold
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
 
-  set repaired [eco_figures]
-  eco_report "$::env(ECO_INPUT) repaired" $repaired
+set repaired [eco_figures]
+eco_report "$::env(ECO_INPUT) repaired" $repaired
 
-  # A round that gains less than 5 ps of worst slack and a tenth of the
-  # negative slack, and has no slew, capacitance or rule miss, is not worth
-  # a route.
-  set gain [expr {[dict size $forced] > 0}]
-  foreach {worst total} {setup setup_tns hold hold_tns} {
-    if {[dict get $repaired $worst] - [dict get $extracted $worst] >= 5.0} { set gain 1 }
-    if {[dict get $repaired $total] > 0.9 * [dict get $extracted $total]} { set gain 1 }
-  }
-  if {[dict get $extracted slew] + [dict get $extracted cap] > 0} { set gain 1 }
-  if {!$gain} {
-    utl::info FLW 964 "eco: repair gains too little on $::env(ECO_INPUT), nothing written"
-    exit
-  }
+# A round that gains less than 5 ps of worst slack and a tenth of the
+# negative slack, and has no slew or capacitance miss, is not worth a
+# route.
+set gain 0
+foreach {worst total} {setup setup_tns hold hold_tns} {
+  if {[dict get $repaired $worst] - [dict get $extracted $worst] >= 5.0} { set gain 1 }
+  if {[dict get $repaired $total] > 0.9 * [dict get $extracted $total]} { set gain 1 }
+}
+if {[dict get $extracted slew] + [dict get $extracted cap] > 0} { set gain 1 }
+if {!$gain} {
+  utl::info FLW 964 "eco: repair gains too little on $::env(ECO_INPUT), nothing written"
+  exit
 }
 
 # ------------------------------------------------------------------------------
@@ -286,9 +163,8 @@ check_placement -verbose
 # Nets to route again
 # ------------------------------------------------------------------------------
 
-# A net is routed again if it is new, if its pins changed, if one of its
-# cells was added, resized or moved, or if a rule marker names it. Every
-# other net keeps its wires.
+# A net is routed again if it is new, if its pins changed, or if one of its
+# cells was added, resized or moved. Every other net keeps its wires.
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -309,7 +185,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   set same [expr {[dict exists $connections $name] && [dict get $connections $name] eq [eco_pins $net]}]
-  if {!$moved && $same && ![dict exists $forced $name]} {
+  if {!$moved && $same} {
     if {$wire ne "NULL"} {
       lappend kept $net $wire
     }

@@ -179,6 +179,20 @@ utl::info FLW 965 "eco: [dict size $touched] nets to route, [dict size $held] he
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# Keep-outs that the rule check placed over held wires, taken out again
+# after the route
+set keepouts {}
+set keepout_list $::env(REPORTS_DIR)/$::env(ECO_INPUT)_keepouts.txt
+if {[file exists $keepout_list]} {
+  set listing [open $keepout_list]
+  foreach entry [split [string trim [read $listing]] \n] {
+    if {$entry eq ""} continue
+    lassign $entry layer x0 y0 x1 y1
+    lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  close $listing
+}
+
 set_propagated_clock [all_clocks]
 set report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt
 clear_access_points $block
@@ -193,6 +207,9 @@ set failed [catch {
 
 dict for {name entry} $held {
   release_net $entry
+}
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
 }
 if {[held_size $held] != $size} {
   utl::error FLW 967 "eco: the held wires changed in the route ($size entries before, [held_size $held] after)"
@@ -245,6 +262,9 @@ if {[llength $released] && $::env(ECO_RELEASE)} {
   set listing [open $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_release_nets.txt w]
   puts $listing [join [dict keys $touched] \n]
   close $listing
+  if {[file exists $keepout_list]} {
+    file copy -force $keepout_list $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_release_keepouts.txt
+  }
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_release.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_release.sdc
   exit
@@ -254,7 +274,7 @@ if {$failed} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
 
-# The next round checks the rules around the nets routed here.
+# The rule check that follows looks around the nets routed here.
 set listing [open $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_nets.txt w]
 puts $listing [join [dict keys $touched] \n]
 close $listing
