@@ -35,3 +35,4 @@ top_10_outline,top,global route,49.6,0,10.0,0,,1742,11730,top_10_outline.rst
 tile_10_cut_keepout,tile,sign-off,16.0,0,19.6,0,0,1851,12453,tile_10_cut_keepout.rst
 top_11_ten_chains,top,global route,47.0,0,10.0,0,,,11731,top_11_ten_chains.rst
 top_11_ten_chains,top,sign-off,54.8,0,4.3,0,0,1742,11731,top_11_ten_chains.rst
+top_12_clean_rebuild,top,sign-off,56.0,0,2.6,0,0,1742,11730,top_12_clean_rebuild.rst
