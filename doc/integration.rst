@@ -13,20 +13,30 @@ is fed from bumps over the block. The function and the timing of a refresh
 are given in the Starogard-HPG specification, and every port and register in
 the Starogard-HPG interface specification.
 
-The design is not signed off. The top run is top_11_ten_chains (variant
-``r10``), built from the present RTL with ten scan chains on the views of
-tile run tile_10_cut_keepout. The tile run ends its whole sign-off run with
-PASS. The top run ends it OPEN, with 28 checks passing and the parasitics
-check open as a ``tool:`` row (section 10). Every figure below names the run
-that gave it.
+The design is not signed off. The top run is top_12_clean_rebuild, in which
+``make signoff`` rebuilt both levels from a clean checkout of release 1.0.
+The top was built to GDS as variant ``base`` on the rebuilt tile views, and
+the post-route ECO stage then ran as variant ``base_eco``. It found no miss
+and routed nothing, so ``base_eco`` holds the routed top unchanged. The
+top's synthesis and placement are those of top_11_ten_chains, and its clock
+tree and everything after it differ slightly. The tile came out bit for bit
+as tile run tile_10_cut_keepout. Every database of the tile has the same
+SHA-1 as that run's, and its GDS differs only in the date fields of the
+library and structure records, so the tile's figures keep that run's name.
+
+The tile ends its sign-off with PASS, 29 checks passing. The top ends it
+OPEN, with 29 checks passing and the parasitics check open as a ``tool:``
+row (section 10). Every figure below names the run that gave it. The ECO
+stage's rule check after each route session came after release 1.0, and
+this run did not exercise it because the stage routed nothing.
 
 2 Outline
 =========
 
-The measured outline of top_11_ten_chains is listed below.
+The measured outline of top_12_clean_rebuild is listed below.
 
 ======================  ==============================================
-Figure                  top_11_ten_chains
+Figure                  top_12_clean_rebuild
 ======================  ==============================================
 Die width               210.816 um
 Die height              542.160 um
@@ -58,31 +68,32 @@ SRAM pin may lie on the boundary.
 
 Port delays count from the mean clock arrival at the top's registers, and
 every minimum delay is 0 ps. The table gives the budget of each functional
-interface and its worst slack in top_11_ten_chains, setup at SS and hold at
-FF in functional mode, from the worst slack of each endpoint in the sign-off
-timing of that run.
+interface and its worst slack in top_12_clean_rebuild, setup at SS and hold
+at FF in functional mode. The slacks are the port slack by bus of that run's
+hand-off timing reports (section 9.1), which agree with the worst slack of
+each endpoint in its sign-off timing wherever both give a figure.
 
 ========================================  =======  ===========  ========  ==========  ========
 Ports                                     Edge     Clock        Delay     Setup       Hold
 ========================================  =======  ===========  ========  ==========  ========
-``refresh_trigger``                       north    ``clk``      400 ps    128.7 ps    31.8 ps
-``drive_valid``, ``drive_code``           east     ``clk``      445 ps    278.3 ps    53.5 ps
-``reg_req``, ``reg_write``,               north    ``cfg_clk``  5 ns      4,086.2 ps  not read
+``refresh_trigger``                       north    ``clk``      400 ps    220.4 ps    6.8 ps
+``drive_valid``, ``drive_code``           east     ``clk``      445 ps    277.6 ps    54.4 ps
+``reg_req``, ``reg_write``,               north    ``cfg_clk``  5 ns      4,079.7 ps  202.5 ps
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``                north    ``cfg_clk``  5 ns      4,207.1 ps  316.3 ps
+``reg_ack``, ``reg_rdata``                north    ``cfg_clk``  5 ns      4,215.7 ps  321.2 ps
 ========================================  =======  ===========  ========  ==========  ========
 
-The hold slack of the ``reg_*`` inputs was not read, because the worst hold
-path of every endpoint that they reach starts at a register. The sign-off
-run's worst hold at FF, +4.3 ps into the curve SRAM, bounds it from below.
+The hold of ``refresh_trigger`` at FF is the narrowest margin at a port. No
+SRAM lies on its path, so unlike the margin of section 8 it is not an
+estimate.
 
 Every input, the clocks included, is taken as driven by a
 ``BUFx4_ASAP7_75t_R``. The drive outputs carry 4 fF, the serializer flop
 beside each pin, and the register port and scan outputs 10 fF. The arrival
 of ``rst_n`` and ``cfg_rst_n`` is bounded to 889 ps, which they meet with
-837.6 ps and 462.2 ps to spare at SS in top_11_ten_chains, and their
-removal is not timed. Paths
-between the two clocks are bounded to 889 ps and carry no hold check.
+837.6 ps and 459.4 ps to spare at SS in top_12_clean_rebuild, and their
+removal is not timed. Paths between the two clocks are bounded to 889 ps and
+carry no hold check.
 ``scan_en`` and ``test_mode`` are static in each mode. The scan ports are
 given in section 6, and the derivation of every budget in the Starogard-HPG
 top level floorplan, clocks and budgets, section 5.
@@ -92,7 +103,9 @@ top level floorplan, clocks and budgets, section 5.
 
 Pins lie on M4 on the east and west edges and on M5 on the north and south
 edges. The floorplan script places each group by rule from the tile and SRAM
-views, and the positions below are those of top_11_ten_chains.
+views. The positions below hold for top_12_clean_rebuild, whose pins are
+placed exactly as in top_11_ten_chains. Each coordinate falls within the
+24 nm width of its pin.
 
 ======  ===========================================  ==========================================
 Edge    Ports                                        Position
@@ -128,26 +141,34 @@ Clock          Functional mode   Shift mode   Uncertainty
 
 The top balances its own registers against those inside the tiles, so the
 insertion that it presents at ``clk`` covers the whole hierarchy. The figures
-of top_11_ten_chains are listed below. The rows up to the skew are flat
-timing over every flop of the top and the twelve tiles, without the OCV
-derates (``make checks-clock``). The mean arrivals at the port registers are
-those that sign-off's clocks check reads, with the 5% derates.
+of top_12_clean_rebuild are listed below, in three groups. The first five
+rows are flat timing over every flop of the top and the twelve tiles
+(``make checks-clock``). The next three come from ``make top-clock``, which
+reads each tile through its timing view and counts the SRAM clock pins with
+the top's registers. Both are read without the OCV derates. The last three
+rows are the arrivals that sign-off's clocks check reads, with the 5%
+derates.
 
 =================================================  ===================  ===================
 Figure                                             SS                   FF
 =================================================  ===================  ===================
-``clk`` port to the tile clock pins                353.7 to 363.4 ps    235.1 to 245.6 ps
-``clk`` port to every flop                         442.9 to 496.0 ps    293.9 to 334.0 ps
-Skew across the hierarchy                          53.1 ps              40.1 ps
+``clk`` port to the tile clock pins                356.9 to 366.8 ps    237.8 to 248.2 ps
+``clk`` port to every flop                         446.0 to 499.4 ps    297.4 to 336.7 ps
+Skew across the hierarchy                          53.4 ps              39.3 ps
 Tile clock pin to its flops, largest               129.1 ps             84.9 ps
-Clock pins of neighbouring tiles                   6.6 ps               6.2 ps
-``clk`` mean arrival at its port registers         450.9 ps             300.5 ps
-``cfg_clk`` mean arrival at its port registers     394.4 ps             282.6 ps
-``cfg_clk`` port to the latest port register       425.6 ps             304.8 ps
+Clock pins of neighbouring tiles                   6.7 ps               6.2 ps
+Tile clock pin to its registers, timing view       88.3 to 133.8 ps     60.0 to 90.1 ps
+``clk`` port to any register or SRAM               430.4 to 500.6 ps    294.1 to 338.3 ps
+``cfg_clk`` port to any register                   398.6 to 403.7 ps    284.3 to 289.7 ps
+``clk`` mean arrival at its port registers         453.5 ps             302.7 ps
+``cfg_clk`` mean arrival at its port registers     394.4 ps             282.5 ps
+``cfg_clk`` port to the latest port register       425.8 ps             305.0 ps
 =================================================  ===================  ===================
 
 The specification limits the path from the root to any flop to 595 ps and
-the skew across the hierarchy to 100 ps. Because the port budgets of section
+the skew across the hierarchy to 100 ps. Counted over the pins of
+``make top-clock``, the skew is 70.2 ps at SS and 44.2 ps at FF, because the
+earliest of them is an SRAM clock pin. Because the port budgets of section
 3.1 count from the mean arrival at the top's registers, the chip's own timing
 of these interfaces must add that insertion to the clock at the port.
 
@@ -194,7 +215,7 @@ Starogard-HPG interface specification, section 1.
 ----------
 
 The design has ten scan chains, listed below with their lengths in
-top_11_ten_chains as ``make checks-scan-top`` traced them on the final
+top_12_clean_rebuild as ``make checks-scan-top`` traced them on the final
 netlists of that run and of tile run tile_10_cut_keepout. Chains 0 to 7 run
 port to port through the tile stack by abutment, and the top's own flops
 have chains 8 and 9 with a port pair each.
@@ -213,8 +234,8 @@ Chain    Clock        Route                                      Length
 The ten chains hold 27,205 flops. The four flops of the reset synchronizers
 have an asynchronous reset and stay off the chains. Each scan input passes
 through hold delay cells before the first flop of its chain, 36
-``HB2xp67_ASAP7_75t_R`` cells in all in top_11_ten_chains, which leave 63.1
-to 81.0 ps of hold at the scan inputs at FF (``make checks-cascade``).
+``HB2xp67_ASAP7_75t_R`` cells in all in top_12_clean_rebuild, which leave
+62.7 to 81.0 ps of hold at the scan inputs at FF (``make checks-cascade``).
 
 Every scan flop is an ``SDFHx1``, which has only an inverted output, so each
 stage inverts. A chain delivers its input after as many cycles as it has
@@ -246,7 +267,7 @@ relies on the functional timing.
 
 The supply mesh is fed at bumps on M9. Each net has a bump every 50 um in
 both directions, with ``VSS`` offset 25 um from ``VDD`` in x and y, over the
-542.16 um die of top_11_ten_chains. The 40 ``VDD`` bumps are at
+542.16 um die of top_12_clean_rebuild. The 40 ``VDD`` bumps are at
 (36.7 + 50i, 36.7 + 50j) um for j up to 9 and the 44 ``VSS`` bumps at
 (11.7 + 50i, 11.7 + 50j) um for j up to 10, with i from 0 to 3. Each feeds
 the strap beneath it at three points across a 16 um pad. A bump whose pad
@@ -256,7 +277,7 @@ and the last ``VSS`` row 30.5 um from the north edge.
 The static drop limit of 2% of the supply per rail is shared as 0.5% inside
 the tile and 1.5% in the top's grid. The drop is listed below, at TT
 (0.70 V) and at the workload's power, for tile run tile_10_cut_keepout and
-top run top_11_ten_chains, from their sign-off runs added by
+top run top_12_clean_rebuild, from the sign-off runs of the rebuild added by
 ``make checks-ir``.
 
 ======  ===========  ===========  ===========  =======
@@ -266,11 +287,14 @@ VDD     0.199%       0.587%       0.786%       2.0%
 VSS     0.177%       0.632%       0.809%       2.0%
 ======  ===========  ===========  ===========  =======
 
-The worst point of the top's grid in top_11_ten_chains is the curve SRAM on
-the south edge. The workload draws 153.4 mW at TT over its refresh window in
-top_11_ten_chains, 4.556 mW of it in each tile (tile_10_cut_keepout). Each
-SRAM is taken at the power of its model plus the specification's 4 mW for a
-``fakeram7_2048x39`` and 2 mW for the ``fakeram_256x64``.
+The worst point of the top's grid in top_12_clean_rebuild is the curve SRAM
+on the south edge. The workload draws 153.4 mW at TT over its refresh window
+in top_12_clean_rebuild, 4.556 mW of it in each tile (tile_10_cut_keepout).
+Each SRAM is taken at the power of its model plus the specification's 4 mW
+for a ``fakeram7_2048x39`` and 2 mW for the ``fakeram_256x64``. The tile's
+own drop check (``make tile-ir``), run in the rebuild at a uniform toggle
+rate of 0.01 that draws 8.344 mW, gives 0.380% on ``VDD`` and 0.413% on
+``VSS``, within the tile's 0.5%.
 
 8 SRAM models
 =============
@@ -279,9 +303,9 @@ The ``fakeram`` macros have one typical timing view for every corner, which
 the constraints derate by 10% instead of the 5% of the cells, and their
 layouts are abstracts. Every figure of a path that starts or ends at an
 SRAM, and the drop and power of section 7, are therefore estimates. The
-narrowest margin of top_11_ten_chains is such a path. Hold at FF into the
-write data of the curve SRAM (``u_curve_ram.u_sram/wd_in[45]``, from
-``u_blend.ram_wdata[45]``) has +4.3 ps in both modes, on the SRAM's typical
+narrowest margin of top_12_clean_rebuild is such a path. Hold at FF into
+the write data of the curve SRAM (``u_curve_ram.u_sram/wd_in[45]``, from
+``u_blend.ram_wdata[45]``) has +2.6 ps in both modes, on the SRAM's typical
 view.
 
 9 Hand-off views
@@ -290,11 +314,15 @@ view.
 9.1 Files
 ---------
 
-``make handoff`` writes the views and reports of both levels under
-``build/handoff``. It runs ``make handoff-tile``, which builds the tile to
-its views, and then ``make handoff-top``, which builds the top on them and
-runs the sign-off of both levels, whose reports the top's hand-off reads.
-Each then collects its files. The tile's files are listed below.
+``make signoff`` writes the views and reports of both levels under
+``build/handoff``. The tile's part (``make handoff-tile``) is written after
+the rebuild and before sign-off, because the tile's sign-off compares the
+committed views with these rebuilt copies (section 9.3). The top's part
+(``make handoff-top``) is written after sign-off and the project checks,
+whatever their verdicts, from the database of the post-route ECO stage that
+sign-off judged. ``make handoff`` runs the same two targets on their own,
+and the top's target then rebuilds and signs off both levels first. The
+tile's files are listed below.
 
 ==============================  ====================================================
 File                            Contents
@@ -350,7 +378,11 @@ targets.
 Variable                   Meaning
 =========================  ====================================================
 ``TILE_VARIANT``           tile database, default ``base``
-``TOP_VARIANT``            top database, default ``base``
+``TOP_VARIANT``            routed top database, default ``base``
+``ECO_VARIANT``            database of the ECO stage, default
+                           ``TOP_VARIANT`` with ``_eco`` added
+``SIGNOFF_ECO``            empty to hand off the routed top without the ECO
+                           stage, default ``yes``
 ``TOP_TILE_VIEWS``         tile views, default ``build/tile/views``
 ``HANDOFF_DIR``            output folder, default ``build/handoff``
 ``HANDOFF_BUILD``          empty to take databases, views and sign-off
@@ -368,11 +400,13 @@ that gives no verdict does.
 9.3 Committed tile views
 ------------------------
 
-At release, ``make views-commit`` copies the tile's LEF and three Liberty
-views from the hand-off into ``views/hpg_tile``. Each carries a first line
-that names its generator, and the hand-off copies carry the same line, so
-that the sign-off configuration can hold the committed views to the rebuilt
-ones with a ``[[rebuilt]]`` entry.
+The tile's LEF and three Liberty views are committed under
+``views/hpg_tile``, as ``make views-commit`` copies them from the hand-off.
+Each carries a first line that names its generator, and the hand-off copies
+carry the same line. The tile's sign-off configuration holds the committed
+views to the rebuilt ones with two ``[[rebuilt]]`` entries, one for the LEF
+and one for the Liberty views. In top_12_clean_rebuild the check passed all
+4 items, so the committed views are those of tile_10_cut_keepout.
 
 10 Open items
 =============
@@ -383,31 +417,29 @@ configuration, with the run that gave its figure.
 =========================  ===============================================================
 Check                      State
 =========================  ===============================================================
-Parasitics (``tool:``)     top_11_ten_chains: 891 of 13,186 loaded nets carry no
-                           parasitics, every one a cascade or scan net between abutted
-                           tiles. ``make checks-abutment`` shows that each joins two tile
-                           pins whose shapes touch and has no wire in the routed
-                           database, so there is nothing to extract. Flat timing across
-                           the hierarchy (``make checks-flat``), which times these nets
-                           with the tiles' pin loads and wire capacitance, stands in.
+Parasitics (``tool:``)     top_12_clean_rebuild: 891 of 13,185 loaded nets carry no
+                           parasitics at SS, TT and FF. They are the 891 nets of
+                           top_11_ten_chains, 803 cascade and 88 scan nets between
+                           abutted tiles. ``make checks-abutment``, run on
+                           top_11_ten_chains and not on this run, showed that each joins
+                           two tile pins whose shapes touch and has no wire in the
+                           routed database, so there is nothing to extract. Flat timing
+                           across the hierarchy (``make checks-flat``), which times
+                           these nets with the tiles' pin loads and wire capacitance,
+                           stands in and passes in this run.
 =========================  ===============================================================
 
-The narrowest timing margin of top_11_ten_chains is the hold of +4.3 ps at
-FF into the curve SRAM's write data. It rests on the SRAM's typical view and
-is an estimate (section 8).
+Because the release bars of ``signoff run --release`` allow no open item,
+the same row fails the top's release sign-off in top_12_clean_rebuild. The
+tile's release sign-off passes.
+
+The narrowest timing margin of top_12_clean_rebuild rests on the SRAM's
+typical view and is an estimate (section 8).
 
 The hand-off itself has the gaps below.
 
-* The tile's LEF and Liberty views are not yet committed under
-  ``views/hpg_tile``, and the sign-off configuration has no ``[[rebuilt]]``
-  entry yet.
 * No LEF or Liberty view of the top is written.
 * The top's timing reports cover SS and FF only, and no TT report is
   written.
 * The SPEF of each corner is one extraction, because the kit's rules have a
   single process corner.
-* ``make signoff`` has not yet been run from a clean checkout. Run
-  top_11_ten_chains reused the synthesis and placement of an earlier build
-  of the same commit and the database of tile run tile_10_cut_keepout.
-* The post-route ECO stage was not run on top_11_ten_chains, because nothing
-  failed after routing.
