@@ -66,8 +66,13 @@ the two runs of the top::
     SIGNOFF OPEN hpg_top (not signed off): 29 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL hpg_top (not signed off): 29 passed; failed: parasitics; not applicable: frozen, antenna, rebuilt, faults
 
-The parasitics check reads as in run 11, 891 of 13,186 loaded nets without
-parasitics, every one of them a cascade or scan net between abutted tiles.
+The parasitics check finds 891 of 13,185 loaded nets without parasitics
+(13,186 in run 11, which had one cell more), the same cascade and scan nets
+between abutted tiles. ``make checks-abutment`` on the final database
+read::
+
+    abutment_nets: 12294 nets in build/signoff/hpg_top/parasitics/SS.spef, 0 of them without wire
+    abutment_nets: 891 nets of macro pins only without wire, 891 with touching pins, 0 apart, 0 other nets without wire
 The record check passed at both levels against ``runs/signoff.csv``.
 
 3 Result
@@ -105,8 +110,14 @@ The path ends on an SRAM that has a typical timing view only, so the figure
 is an estimate. The flow repairs hold to a 10 ps margin after the tree
 (``HOLD_SLACK_MARGIN``), but the ECO stage counts any hold slack of zero or
 more as met, so the margin that routing took was not restored.
-This is listed as a weakness of the
-release.
+This is listed as a weakness of the release.
+
+The narrowest margin that rests on no SRAM view is the hold of the
+``refresh_trigger`` port at FF, +6.8 ps in the hand-off's port report
+(+31.8 ps in run 11). The port's input delay counts from the register
+nearest the mean clock arrival (280.5 ps), and the sampling register
+``u_sequencer.trigger_sample`` sits on a tap of its own that the clock
+reaches at 326.5 ps. The cause of the change against run 11 was not traced.
 
 4 Own checks
 ============
