@@ -420,10 +420,10 @@ Check                      State
 Parasitics (``tool:``)     top_12_clean_rebuild: 891 of 13,185 loaded nets carry no
                            parasitics at SS, TT and FF. They are the 891 nets of
                            top_11_ten_chains, 803 cascade and 88 scan nets between
-                           abutted tiles. ``make checks-abutment``, run on
-                           top_11_ten_chains and not on this run, showed that each joins
-                           two tile pins whose shapes touch and has no wire in the
-                           routed database, so there is nothing to extract. Flat timing
+                           abutted tiles. ``make checks-abutment`` on this
+                           run shows that each joins two tile pins whose shapes touch
+                           and has no wire in the routed database, and that none is in
+                           the command's own SPEF, so there is nothing to extract. Flat timing
                            across the hierarchy (``make checks-flat``), which times
                            these nets with the tiles' pin loads and wire capacitance,
                            stands in and passes in this run.
@@ -433,8 +433,10 @@ Because the release bars of ``signoff run --release`` allow no open item,
 the same row fails the top's release sign-off in top_12_clean_rebuild. The
 tile's release sign-off passes.
 
-The narrowest timing margin of top_12_clean_rebuild rests on the SRAM's
-typical view and is an estimate (section 8).
+The narrowest timing margin of top_12_clean_rebuild, +2.6 ps of hold at
+FF, rests on the SRAM's typical view and is an estimate (section 8). The
+narrowest that rests on no SRAM view is the hold of ``refresh_trigger`` at
+FF, +6.8 ps (section 3.1).
 
 The hand-off itself has the gaps below.
 

@@ -83,7 +83,9 @@ checks-flat``) is the check that stands in for it.
 Every project check passed on the rebuild: reset, scan shift at both
 levels, chain membership, SLVT share, clock across the hierarchy, flat
 timing and the tile model comparison, cascade and scan input hold, drop
-with the tile added, and the tile's own clock and drop.
+with the tile added, and the tile's own clock and drop. Each of them
+failed on its bad input when ``make checks-faults`` was run on the same
+build (8 of 8).
 
 5 Figures
 =========

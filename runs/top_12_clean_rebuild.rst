@@ -146,11 +146,13 @@ top-clock                root to flop 500.6 ps (``clk``) and 403.7 ps (``cfg_clk
 pins with the tile's insertion from its timing view, while ``checks-clock``
 reads every flop in flat timing, so the two skews differ.
 
-5 Not run
-=========
+5 Faults and gaps
+=================
 
-``make checks-faults``, which plants the bad inputs of the own checks, is
-not part of ``make signoff`` and was not run on this build. It passed 8 of
-8 on runs 10 and 11. The ECO stage's rule check after each route (commit
-3c6f11a) came after the release commit and was not exercised here, since the
-stage routed nothing.
+``make checks-faults`` is not part of ``make signoff``. It was run on this
+build afterwards, and each own check failed on its bad input::
+
+    checks-faults: 8 of 8 checks failed on their bad inputs
+
+The ECO stage's rule check after each route (commit 3c6f11a) came after the
+release commit and was not exercised here, since the stage routed nothing.
