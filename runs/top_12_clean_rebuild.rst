@@ -73,6 +73,7 @@ read::
 
     abutment_nets: 12294 nets in build/signoff/hpg_top/parasitics/SS.spef, 0 of them without wire
     abutment_nets: 891 nets of macro pins only without wire, 891 with touching pins, 0 apart, 0 other nets without wire
+
 The record check passed at both levels against ``runs/signoff.csv``.
 
 3 Result
