@@ -9,6 +9,10 @@ ECO_ROUNDS     ?= 6
 ECO_ATTEMPTS   ?= 8
 ECO_ITERATIONS ?= 20
 
+# Hold margin at FF in ps. Above 0, hold slack below it is a miss and hold
+# repair works to at least it, so the margin that routing took is restored.
+ECO_HOLD_MARGIN ?= 0
+
 ECO_SOURCE  = build/top/results/asap7/hpg_top/$(TOP_VARIANT)
 ECO_RESULTS = build/top/results/asap7/hpg_top/$(ECO_VARIANT)
 ECO_REPORTS = build/top/reports/asap7/hpg_top/$(ECO_VARIANT)
@@ -27,15 +31,17 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A round is a repair session and one or more route sessions, each route
 # followed by a rule check in a session of its own. The repair session
 # writes no database when the extracted layout meets every timing and
-# electrical check, or when repair gains too little, and the rounds stop
-# there. A route that leaves router markers on held nets, or stops, writes
-# them out released for the next route. For a marker that the check finds
-# around the routed nets, the next route takes the routed nets again, with
+# electrical check, with hold at FF by ECO_HOLD_MARGIN, or when repair gains
+# too little, and the rounds stop there. A route that leaves router markers
+# on held nets, or stops, writes them out released for the next route. The
+# released database is renamed for that route, because every route first
+# deletes the outputs of the last. For a marker that the check finds around
+# the routed nets, the next route takes the routed nets again, with
 # keep-outs over the held wires. A round that is not clean after
 # ECO_ATTEMPTS routes fails the stage. The flow's run target pipes the tool
 # into tee, so each session is judged by what it wrote.
 ECO_ROUND = \
-  ECO_INPUT=6_0_eco_$$last ECO_OUTPUT=6_0_eco_$${round}_grt \
+  ECO_INPUT=6_0_eco_$$last ECO_OUTPUT=6_0_eco_$${round}_grt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
     RUN_LOG_NAME_STEM=6_0_eco_$${round}_repair > /dev/null; \
   log=$(ECO_LOGS)/6_0_eco_$${round}_repair.log; \
@@ -56,7 +62,12 @@ ECO_ROUND = \
     if [ ! -f $(ECO_RESULTS)/$$output.odb ]; then \
       [ -f $(ECO_RESULTS)/$${output}_release.odb ] || \
         { echo "top-eco: route session of round $$round failed, see $$log"; exit 1; }; \
-      input=$${output}_release; \
+      input=$${output}_release_$$attempt; \
+      mv $(ECO_RESULTS)/$${output}_release.odb $(ECO_RESULTS)/$$input.odb; \
+      mv $(ECO_RESULTS)/$${output}_release.sdc $(ECO_RESULTS)/$$input.sdc; \
+      mv $(ECO_REPORTS)/$${output}_release_nets.txt $(ECO_REPORTS)/$${input}_nets.txt; \
+      [ ! -f $(ECO_REPORTS)/$${output}_release_keepouts.txt ] || \
+        mv $(ECO_REPORTS)/$${output}_release_keepouts.txt $(ECO_REPORTS)/$${input}_keepouts.txt; \
       continue; \
     fi; \
     ECO_INPUT=$$output ECO_OUTPUT=$${output}_retry_$$attempt ECO_RETRY=$$retry \

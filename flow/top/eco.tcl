@@ -65,8 +65,11 @@ report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
 report_check_types -max_slew -max_capacitance -violators
 
+# Above a zero margin, hold at FF below it counts as a miss too.
+set hold_margin $::env(ECO_HOLD_MARGIN)
 dict with extracted {
-  if {$setup_ends + $hold_ends + $slew + $cap == 0} {
+  set short [expr {$hold_margin > 0 && $hold < $hold_margin}]
+  if {$setup_ends + $hold_ends + $slew + $cap == 0 && !$short} {
     utl::info FLW 962 "eco: $::env(ECO_INPUT) has no miss, nothing written"
     exit
   }
@@ -118,6 +121,11 @@ unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 # keeps its extracted parasitics. Global route estimates stopped repair
 # with RSZ-0074 on nets whose routes came from the database.
 est::set_parasitics_src placement
+
+# Hold repair reads its margin from HOLD_SLACK_MARGIN.
+if {$hold_margin > $::env(HOLD_SLACK_MARGIN)} {
+  set ::env(HOLD_SLACK_MARGIN) $hold_margin
+}
 
 repair_design_helper
 repair_timing_helper -setup
