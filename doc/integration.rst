@@ -27,8 +27,11 @@ library and structure records, so the tile's figures keep that run's name.
 The tile ends its sign-off with PASS, 29 checks passing. The top ends it
 OPEN, with 29 checks passing and the parasitics check open as a ``tool:``
 row (section 10). Every figure below names the run that gave it. The ECO
-stage's rule check after each route session came after release 1.0, and
-this run did not exercise it because the stage routed nothing.
+stage's rule check after each route session and its hold margin came after
+release 1.0. This run did not exercise them, since the stage ran without a
+margin and routed nothing. With the margin of 10 ps, now the default, the
+stage took this run's routed top to +10.1 ps of hold at FF in run
+top_13_eco_hold_margin (section 8).
 
 2 Outline
 =========
@@ -306,7 +309,10 @@ SRAM, and the drop and power of section 7, are therefore estimates. The
 narrowest margin of top_12_clean_rebuild is such a path. Hold at FF into
 the write data of the curve SRAM (``u_curve_ram.u_sram/wd_in[45]``, from
 ``u_blend.ram_wdata[45]``) has +2.6 ps in both modes, on the SRAM's typical
-view.
+view. With the ECO stage's hold margin, run top_13_eco_hold_margin has
++58.8 ps on that path and +10.1 ps of hold at FF over the whole top, whose
+sign-off run ends OPEN on the same row of section 10 alone. That run has no
+hand-off of its own.
 
 9 Hand-off views
 ================

@@ -133,6 +133,11 @@ The items below stand open in release 1.0.
   has about 161,000 (12 x 12,453 in the tiles and 11,730 in the top), with
   no logic added to reach a size.
 
-Commit 3c6f11a, after the release commit, adds a rule check after each
-route of the ECO stage. It changes nothing in the rebuild, where the stage
-routed nothing, and it has not been exercised on this top.
+Two changes to the ECO stage followed the release. Commit 3c6f11a checks
+the rules after each route, and commit 9daf996 restores a hold margin at FF
+and keeps the database of a released route for the next route. With the
+margin of 10 ps, now the default, the stage took the release's routed top
+to +10.1 ps of hold at FF (+58.8 ps at the curve SRAM's write data, +42.7 ps
+at ``refresh_trigger``), and the whole sign-off run of the result ended
+OPEN on the parasitics row alone (run top_13_eco_hold_margin). ``make
+signoff`` has not been run from a clean checkout since these changes.

@@ -11,7 +11,8 @@ ECO_ITERATIONS ?= 20
 
 # Hold margin at FF in ps. Above 0, hold slack below it is a miss and hold
 # repair works to at least it, so the margin that routing took is restored.
-ECO_HOLD_MARGIN ?= 0
+# It equals the flow's HOLD_SLACK_MARGIN after the tree.
+ECO_HOLD_MARGIN ?= 10
 
 ECO_SOURCE  = build/top/results/asap7/hpg_top/$(TOP_VARIANT)
 ECO_RESULTS = build/top/results/asap7/hpg_top/$(ECO_VARIANT)

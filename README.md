@@ -64,15 +64,20 @@ its own Liberty power with the specification's 4 mW (2048x39) or 2 mW
 specification's figures alone. The drop and power figures and every timing
 path through an SRAM rest on the SRAM models, which have one typical view,
 and are estimates. The narrowest timing margin is hold at FF into the curve
-SRAM's write data (+2.6 ps in top_12_clean_rebuild), such a path. The
-post-route ECO stage counts any hold slack of zero or more as met, so it
-does not restore the 10 ps hold margin that the flow repairs to after the
-clock tree.
+SRAM's write data (+2.6 ps in top_12_clean_rebuild), such a path.
+
+Since the release, the post-route ECO stage restores the 10 ps hold margin
+at FF that the flow repairs to after the clock tree (`ECO_HOLD_MARGIN`).
+On the release's routed top (run top_13_eco_hold_margin) it added 17 hold
+and 8 slew buffers and routed 51 nets again. Hold at FF rose to +10.1 ps,
++58.8 ps at the curve SRAM's write data and +42.7 ps at `refresh_trigger`,
+and the whole sign-off run ended OPEN on the same `tool:` row alone. `make
+signoff` has not been run from a clean checkout with this default.
 
 `make signoff` runs the post-route ECO stage (`make top-eco`), which repairs
 slew, capacitance, setup and hold on the routed top, routes only the nets
 that it touched and checks the rules around them after each route. In
-top_12_clean_rebuild it found nothing to repair.
+top_12_clean_rebuild, without a hold margin, it found nothing to repair.
 
 The first synthesis gave 10,352 tile cells at `SEGMENTS` = 32 and 7,801 at
 16, against the planned 24,000. `SEGMENTS` stays at 32, the value nearest
