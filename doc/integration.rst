@@ -311,8 +311,8 @@ the write data of the curve SRAM (``u_curve_ram.u_sram/wd_in[45]``, from
 ``u_blend.ram_wdata[45]``) has +2.6 ps in both modes, on the SRAM's typical
 view. With the ECO stage's hold margin, run top_13_eco_hold_margin has
 +58.8 ps on that path and +10.1 ps of hold at FF over the whole top, whose
-sign-off run ends OPEN on the same row of section 10 alone. That run has no
-hand-off of its own.
+sign-off run ends OPEN on the same row of section 10 alone. Its hand-off
+was written once, to bring up the top's LEF and Liberty views (section 9.4).
 
 9 Hand-off views
 ================
@@ -351,13 +351,17 @@ The top's files are listed below.
 File                                Contents
 ==================================  ================================================
 ``hpg_top.gds``                     layout, with the tile layout merged
+``hpg_top.lef``                     abstract, with occupied layers bloated
+``hpg_top_ss.lib``,                 timing models of the functional mode at SS, TT
+``hpg_top_tt.lib``,                 and FF (section 9.4)
+``hpg_top_ff.lib``
 ``hpg_top.v``                       final netlist
 ``hpg_top_ss.spef`` and so on       parasitics at SS, TT and FF
 ``hpg_top_func.sdc``,               constraints of each mode
 ``hpg_top_shift.sdc``
 ``timing/hpg_top_MODE_CORNER.rpt``  worst slack, clock latency, worst paths and
                                     slack by port bus, with the worst path of
-                                    each bus, for each mode at SS and FF
+                                    each bus, for each mode at SS, TT and FF
 ``timing/tile_ports.txt``           flat timing, and the tile models against flat
                                     timing at every tile port (``make checks-flat``)
 ``hpg_top_ir.txt``                  drop of each rail, tile and top added
@@ -397,7 +401,7 @@ Variable                   Meaning
 =========================  ====================================================
 
 A missing input fails the target. The tile views must hold the tile
-database's GDS. The tile's sign-off report must list that GDS, and the top's
+database's GDS and its Liberty views at SS, TT and FF. The tile's sign-off report must list that GDS, and the top's
 must list the top's GDS, the tile views' GDS and the top's two SDC files,
 each with the checksum of the file handed off. A timing or drop miss of the
 design is written to the reports and does not stop the hand-off, but a check
@@ -413,6 +417,112 @@ carry the same line. The tile's sign-off configuration holds the committed
 views to the rebuilt ones with two ``[[rebuilt]]`` entries, one for the LEF
 and one for the Liberty views. In top_12_clean_rebuild the check passed all
 4 items, so the committed views are those of tile_10_cut_keepout.
+
+9.4 Top views
+-------------
+
+The top is delivered for placement and timing at chip level as an abstract
+and a timing model at each corner. ``make handoff-top`` writes them from the
+final database, each in an OpenROAD session of its own, because with several
+corners loaded every model takes the slow corner's clock-to-output. The views
+are listed below.
+
+======================  =========================================================
+File                    Written by
+======================  =========================================================
+``hpg_top.lef``         ``write_abstract_lef -bloat_occupied_layers``
+``hpg_top_ss.lib``,     ``write_timing_model``, with the standard cells, the tile's
+``hpg_top_tt.lib``,     Liberty view and the SRAM models of the corner, the
+``hpg_top_ff.lib``      hand-off SPEF of the corner and the propagated clock tree
+======================  =========================================================
+
+Each file opens with a comment line that names its generator. The models
+describe the functional mode. They are timed with the constraints of
+``constraints/hpg_top_views.sdc``, which create ``clk`` and ``cfg_clk`` at
+their functional periods, hold ``scan_en`` and ``test_mode`` low and leave the
+removal of ``rst_n`` and ``cfg_rst_n`` untimed, as the functional constraints
+do. No driving cell, load, derate or uncertainty is set, because the chip
+applies its own to the instance, and a driving cell on a clock port would be
+counted into every arc. The arcs of each port are listed below.
+
+===========================================  ==================================================
+Ports                                        Arcs
+===========================================  ==================================================
+``clk``, ``cfg_clk``                         minimum and maximum clock tree path
+``refresh_trigger``, ``reg_req``,            setup and hold to their clock, one value for each
+``reg_write``, ``reg_addr``, ``reg_wdata``,  data edge
+``scan_in``
+``rst_n``, ``cfg_rst_n``                     recovery at the synchronizers, given as setup
+``drive_valid``, ``drive_code``,             clock to output against load, from the rising edge
+``reg_ack``, ``reg_rdata``
+``scan_out``                                 clock to output against load, from the falling
+                                             edge that opens the lockup latches
+``scan_en``, ``test_mode``                   none, since they are held low
+``VDD``, ``VSS``                             none, listed as input pins
+===========================================  ==================================================
+
+No model of the shift mode is written. The scan ports carry the arcs that
+they have in functional mode, in which the chains are timed too. In shift
+mode ``rst_n`` and ``cfg_rst_n`` also reach every flop as data, because
+``test_mode`` is high, and these models do not show those paths.
+
+``make handoff-top`` reads every model back before it finishes. OpenSTA
+(``read_liberty`` in a new OpenROAD session) and Yosys (``read_liberty -lib``)
+must each load it without error, and the cell's port bits must match those of
+``hpg_top.v`` in name and direction, ``VDD`` and ``VSS`` aside. A model that
+fails to load, or whose ports differ, fails the target. On the hand-off of
+top_13_eco_hold_margin all three models passed, with 190 ports. A copy of the
+SS model cut short at 100,000 bytes failed in both tools with a syntax error
+at line 2353, and a copy without ``refresh_trigger`` failed the port
+comparison.
+
+The models were not compared with flat timing at chip level, and no chip
+level design has timed the top through them. One comparison was made by hand
+on the hand-off of top_13_eco_hold_margin, and is not repeated by make. For
+the worst path of each port bus in the functional port reports at SS and FF,
+the setup, hold or clock-to-output that the report gives at the port was set
+against the model's, with the input figures taken at the port after the
+driving cell of the constraints. The same paths were then timed again without
+derates and without a driving cell on the clocks, as the models are written.
+The TT model was not compared. The range of the differences, model less
+report, is listed below.
+
+=================  ==================  ==================  =================  =================
+Figure             Reports, SS         Reports, FF         No derate, SS      No derate, FF
+=================  ==================  ==================  =================  =================
+Input setup        -54.6 to -13.5 ps   -35.0 to -10.9 ps   -7.8 to -3.7 ps    -2.7 to -0.4 ps
+Input hold         -51.1 to -38.5 ps   -33.2 to -22.4 ps   +4.0 to +7.2 ps    -0.6 to +2.3 ps
+Latest output      -90.3 to -37.4 ps   -63.3 to -23.4 ps   -23.0 to -0.6 ps   -20.2 to -0.5 ps
+Earliest output    +19.3 to +54.0 ps   +17.8 to +33.6 ps   +10.9 to +24.7 ps  +3.9 to +17.0 ps
+=================  ==================  ==================  =================  =================
+
+Most of the difference from the reports is the top's own 5% derate, and 10%
+on the SRAMs, which the models do not carry. A chip-level derate of cell
+delays reaches the clock-to-output arcs but not the setup and hold checks
+(in OpenSTA that takes ``-cell_check``), so the chip must add that margin to
+the checks itself. The other limits of the views are listed below.
+
+* Setup and hold are single values, taken with ideal edges at the input and
+  clock ports, so they do not follow the slew that the chip presents.
+* A clock-to-output arc has one table for the earliest and the latest
+  arrival, close to the latest, so hold at chip level is optimistic by up to
+  24.7 ps at SS.
+* The register port outputs, which reach the north edge over long wires,
+  are up to 23.0 ps short at their 10 fF. Part of that grows with the load,
+  because the tables follow the load dependence of the last cell before the
+  port and not that of the wire.
+* The maximum clock tree path of ``clk`` on the rising edge (345.3 ps at SS)
+  stops at the tile's clock pin and leaves out the tile's own insertion
+  (133.8 ps), so it lies below the minimum (394.4 ps, at an SRAM clock pin).
+* The area of the cell is the sum of the areas of its instances,
+  64,889 um2, and not the outline of section 2.
+* ``VDD`` and ``VSS`` are input pins of the models and not supply pins.
+* The abstract's supply pins are the database's boundary pins of ``VDD`` and
+  ``VSS`` on M1, M2, M5, M6 and M8. The M9 straps that take the bumps of
+  section 7 are not pins, and the obstruction covers the whole outline on
+  every layer from M1 to M9.
+* The SRAM models have one typical view for every corner, so every arc whose
+  path starts or ends at an SRAM is an estimate.
 
 10 Open items
 =============
@@ -446,8 +556,8 @@ FF, +6.8 ps (section 3.1).
 
 The hand-off itself has the gaps below.
 
-* No LEF or Liberty view of the top is written.
-* The top's timing reports cover SS and FF only, and no TT report is
-  written.
+* The top's LEF and Liberty views have the limits listed in section 9.4.
+  They model the functional mode only and were never used for timing at
+  chip level.
 * The SPEF of each corner is one extraction, because the kit's rules have a
   single process corner.

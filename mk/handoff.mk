@@ -93,7 +93,7 @@ handoff-top-build:
 
 HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_RESULTS)/6_final.v \
 	$(TILE_RESULTS)/6_final.gds $(TOP_TILE_VIEWS)/hpg_tile.gds \
-	$(TOP_TILE_VIEWS)/hpg_tile_ss.lib $(TOP_TILE_VIEWS)/hpg_tile_ff.lib \
+	$(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/hpg_tile_$(corner).lib) \
 	$(HANDOFF_TILE_REPORT) $(HANDOFF_TOP_REPORT)
 
 # The project checks write their sessions under the hand-off folder.
@@ -103,7 +103,7 @@ HANDOFF_CHECKS = CHECK_WORK=$(HANDOFF_TOP)/checks CHECK_THREADS=$(HANDOFF_THREAD
 
 # A miss of the design is written to the reports and does not stop the
 # hand-off. A report without its check's verdict line stops it.
-handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, netlist, SPEF, SDC, timing and IR reports
+handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF, Liberty, netlist, SPEF, SDC, timing and IR reports
 	@$(call handoff_need,$(HANDOFF_TOP_INPUTS))
 	@$(call handoff_report,$(HANDOFF_TILE_REPORT),$(TILE_RESULTS)/6_final.gds)
 	@$(call handoff_report,$(HANDOFF_TOP_REPORT),$(HANDOFF_TOP_RESULTS)/6_final.gds)
@@ -122,7 +122,7 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, netl
 		$(HANDOFF_SESSION) flow/scripts/handoff_spef.tcl > $(HANDOFF_TOP)/logs/spef.log 2>&1
 
 	for mode in func shift; do \
-		for corner in SS FF; do \
+		for corner in SS TT FF; do \
 			lower=$$(echo $$corner | tr A-Z a-z); \
 			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
 			HANDOFF_LIBS="$(HANDOFF_SRAM_LIBS) $(TOP_TILE_VIEWS)/hpg_tile_$$lower.lib" \
@@ -135,6 +135,32 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, netl
 		done; \
 	done
 
+	HANDOFF_CORNER=abstract HANDOFF_VIEW=$(HANDOFF_TOP)/hpg_top.lef HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+		$(HANDOFF_SESSION) flow/scripts/handoff_views.tcl > $(HANDOFF_TOP)/logs/lef.log 2>&1 || \
+		{ echo "FAIL  handoff: no abstract, see $(HANDOFF_TOP)/logs/lef.log"; exit 1; }
+	for corner in SS TT FF; do \
+		lower=$$(echo $$corner | tr A-Z a-z); \
+		HANDOFF_CORNER=$$corner HANDOFF_VIEW=$(HANDOFF_TOP)/hpg_top_$$lower.lib HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+		HANDOFF_LIBS="$(HANDOFF_SRAM_LIBS) $(TOP_TILE_VIEWS)/hpg_tile_$$lower.lib" \
+		HANDOFF_SPEF=$(HANDOFF_TOP)/hpg_top_$$lower.spef HANDOFF_SDC=constraints/hpg_top_views.sdc FLOW_HOME=$(FLOW_HOME) \
+			$(HANDOFF_SESSION) flow/scripts/handoff_views.tcl > $(HANDOFF_TOP)/logs/lib_$$lower.log 2>&1 || \
+			{ echo "FAIL  handoff: no $$corner timing model, see $(HANDOFF_TOP)/logs/lib_$$lower.log"; exit 1; }; \
+	done
+
+# Each model is read back by OpenSTA and Yosys, and its ports are held to
+# the netlist's.
+	for corner in ss tt ff; do \
+		log=$(HANDOFF_TOP)/logs/readback_$$corner.log; \
+		blackbox=$(HANDOFF_TOP)/logs/readback_$$corner.v; \
+		yosys -q -l $(HANDOFF_TOP)/logs/yosys_$$corner.log \
+			-p "read_liberty -lib $(HANDOFF_TOP)/hpg_top_$$corner.lib; write_verilog -blackboxes $$blackbox" > /dev/null 2>&1 || \
+			{ echo "FAIL  liberty readback: Yosys cannot read hpg_top_$$corner.lib, see $(HANDOFF_TOP)/logs/yosys_$$corner.log"; exit 1; }; \
+		HANDOFF_LIB=$(HANDOFF_TOP)/hpg_top_$$corner.lib HANDOFF_NETLIST=$(HANDOFF_TOP)/hpg_top.v HANDOFF_BLACKBOX=$$blackbox \
+			$(HANDOFF_SESSION) flow/scripts/handoff_readback.tcl > $$log 2>&1; \
+		grep -h "^pass\|^FAIL" $$log; \
+		grep -q "^pass  liberty readback" $$log || { echo "FAIL  liberty readback: see $$log"; exit 1; }; \
+	done
+
 	-$(MAKE) --no-print-directory checks-flat $(HANDOFF_CHECKS) > $(HANDOFF_TOP)/timing/tile_ports.txt 2>&1
 	grep -E "^(pass|FAIL)  (flat|[A-Z]+:)" $(HANDOFF_TOP)/timing/tile_ports.txt
 	@grep -qE "^(pass|FAIL)  flat timing across the hierarchy" $(HANDOFF_TOP)/timing/tile_ports.txt || \
@@ -145,8 +171,9 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, netl
 	@grep -qE "^(pass|FAIL)  static IR drop across the hierarchy" $(HANDOFF_TOP)/hpg_top_ir.txt || \
 		{ echo "FAIL  handoff: make checks-ir gave no verdict, see $(HANDOFF_TOP)/hpg_top_ir.txt"; exit 1; }
 
-	@$(call handoff_need,$(foreach corner,ss tt ff,$(HANDOFF_TOP)/hpg_top_$(corner).spef) \
-		$(HANDOFF_TOP)/hpg_top_func.sdc $(HANDOFF_TOP)/hpg_top_shift.sdc)
+	@$(call handoff_need,$(foreach corner,ss tt ff,$(HANDOFF_TOP)/hpg_top_$(corner).spef $(HANDOFF_TOP)/hpg_top_$(corner).lib) \
+		$(HANDOFF_TOP)/hpg_top.lef $(HANDOFF_TOP)/hpg_top_func.sdc $(HANDOFF_TOP)/hpg_top_shift.sdc \
+		$(foreach mode,func shift,$(foreach corner,SS TT FF,$(HANDOFF_TOP)/timing/hpg_top_$(mode)_$(corner).rpt)))
 	cd $(HANDOFF_TOP) && sha256sum hpg_top* timing/* > SHA256SUMS
 	ls -l $(HANDOFF_TOP) $(HANDOFF_TOP)/timing
 
