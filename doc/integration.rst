@@ -312,7 +312,7 @@ the write data of the curve SRAM (``u_curve_ram.u_sram/wd_in[45]``, from
 view. With the ECO stage's hold margin, run top_13_eco_hold_margin has
 +58.8 ps on that path and +10.1 ps of hold at FF over the whole top, whose
 sign-off run ends OPEN on the same row of section 10 alone. Its hand-off
-was written once, to bring up the top's LEF and Liberty views (section 9.4).
+was written to bring up the top's LEF and Liberty views (section 9.4).
 
 9 Hand-off views
 ================
@@ -351,7 +351,8 @@ The top's files are listed below.
 File                                Contents
 ==================================  ================================================
 ``hpg_top.gds``                     layout, with the tile layout merged
-``hpg_top.lef``                     abstract, with occupied layers bloated
+``hpg_top.lef``                     abstract, with occupied layers bloated and
+                                    the supplies on their M9 straps
 ``hpg_top_ss.lib``,                 timing models of the functional mode at SS, TT
 ``hpg_top_tt.lib``,                 and FF (section 9.4)
 ``hpg_top_ff.lib``
@@ -430,10 +431,12 @@ are listed below.
 ======================  =========================================================
 File                    Written by
 ======================  =========================================================
-``hpg_top.lef``         ``write_abstract_lef -bloat_occupied_layers``
+``hpg_top.lef``         ``write_abstract_lef -bloat_occupied_layers``, with
+                        ``VDD`` and ``VSS`` on their M9 straps
 ``hpg_top_ss.lib``,     ``write_timing_model``, with the standard cells, the tile's
 ``hpg_top_tt.lib``,     Liberty view and the SRAM models of the corner, the
-``hpg_top_ff.lib``      hand-off SPEF of the corner and the propagated clock tree
+``hpg_top_ff.lib``      hand-off SPEF of the corner and the propagated clock
+                        tree, with ``VDD`` and ``VSS`` as ``pg_pin`` groups
 ======================  =========================================================
 
 Each file opens with a comment line that names its generator. The models
@@ -458,7 +461,7 @@ Ports                                        Arcs
 ``scan_out``                                 clock to output against load, from the falling
                                              edge that opens the lockup latches
 ``scan_en``, ``test_mode``                   none, since they are held low
-``VDD``, ``VSS``                             none, listed as input pins
+``VDD``, ``VSS``                             none, ``pg_pin`` groups
 ===========================================  ==================================================
 
 No model of the shift mode is written. The scan ports carry the arcs that
@@ -466,15 +469,62 @@ they have in functional mode, in which the chains are timed too. In shift
 mode ``rst_n`` and ``cfg_rst_n`` also reach every flop as data, because
 ``test_mode`` is high, and these models do not show those paths.
 
-``make handoff-top`` reads every model back before it finishes. OpenSTA
+Both kinds of view carry ``VDD`` and ``VSS`` as supply pins. In the abstract
+they are the M9 straps that take the bumps of section 7, 29 straps of 1.8 um
+for each net. The abstract session reads them from the special wires of each
+net and makes them the only pin shapes of the block terminal before
+``write_abstract_lef`` runs, and the database is not saved. The boundary
+pins that the grid leaves on the die edge (on M1, M2, M5, M6 and M8) are
+left out, because the chip can reach them only by abutment. As in the kit's
+SRAM abstracts, the obstruction of each occupied layer covers the whole
+outline, so on M9 it also covers the 58 supply ports.
+
+``write_timing_model`` gives ``VDD`` and ``VSS`` as input pins without arcs.
+Each of these groups is replaced by a ``pg_pin`` group of type
+``primary_power`` or ``primary_ground``, whose ``voltage_name`` has an entry
+in the library's ``voltage_map``. ``VSS`` is mapped to 0 V, and ``VDD`` to
+the nominal voltage of the corner (0.63, 0.70 and 0.77 V at SS, TT and FF).
+
+``make handoff-top`` reads every view back before it finishes. The abstract
+is read as a library into an OpenROAD session that also holds the final
+database. Its ``VDD`` and ``VSS`` must carry ``USE POWER`` and ``USE GROUND``,
+their M9 rectangles must be the M9 straps of their nets in the database, one
+for one, and no other pin may touch one of them on its layer. OpenSTA
 (``read_liberty`` in a new OpenROAD session) and Yosys (``read_liberty -lib``)
-must each load it without error, and the cell's port bits must match those of
-``hpg_top.v`` in name and direction, ``VDD`` and ``VSS`` aside. A model that
-fails to load, or whose ports differ, fails the target. On the hand-off of
-top_13_eco_hold_margin all three models passed, with 190 ports. A copy of the
-SS model cut short at 100,000 bytes failed in both tools with a syntax error
-at line 2353, and a copy without ``refresh_trigger`` failed the port
-comparison.
+must each load every model without error, and the cell's port bits must
+match those of ``hpg_top.v`` in name and direction. OpenSTA must also find
+``VDD`` and ``VSS`` as ``pg_pin`` groups of power and ground type, each with
+a ``voltage_name`` that the ``voltage_map`` lists. A view that fails to load,
+or fails a comparison, fails the target. The results on the hand-off of
+top_13_eco_hold_margin are listed below, together with copies of the views
+that were broken by hand to see each comparison fail.
+
+===============================================  ===============================================
+View                                             Readback
+===============================================  ===============================================
+``hpg_top.lef``                                  pass, 29 ports of each net, equal to its straps
+``hpg_top_ss.lib``, ``_tt.lib``, ``_ff.lib``     pass, 190 ports and both ``pg_pin`` groups
+Abstract with the grid's boundary pins only      fail, ``VDD`` lacks 29 of 29 straps
+Abstract without one ``VDD`` strap               fail, ``VDD`` lacks 1 of 29 straps
+Abstract with an extra ``VDD`` rectangle         fail, 1 rectangle that is not a strap
+Abstract with ``USE SIGNAL`` on ``VSS``          fail, ``VSS`` is not ``USE GROUND``
+Abstract with an M9 ``clk`` shape on ``VDD``     fail, ``clk`` touches ``VDD`` on M9
+SS model cut short at 100,000 bytes              fail, syntax error at line 2351 in both tools
+SS model without ``refresh_trigger``             fail, 1 port missing
+SS model with ``VDD`` and ``VSS`` as input pins  fail, ``VDD`` is a plain input pin
+SS model without the ``VDD`` group               fail, no ``pg_pin`` ``VDD``
+SS model with ``VSS`` of ``primary_power``       fail, ``VSS`` of power type
+SS model without the ``VDD`` voltage entry       fail, no ``voltage_map`` for ``VDD``
+SS model without ``voltage_name`` on ``VSS``     fail, no ``voltage_name``
+===============================================  ===============================================
+
+One chip-level use of the abstract was tried by hand, and is not repeated
+by make. In a new OpenROAD session with the kit's technology LEF, the
+abstract was placed in an empty block of 300 by 640 um, and ``pdngen`` built
+``Pad`` straps of 8 um for each net at a 50 um pitch, with a macro grid that
+joins M9 to ``Pad``. Each of the 29 straps of each net received 11 V9 vias,
+319 for each net. The abstract with the boundary pins only stopped ``pdngen``
+with PDN-0006 (``VSS on M8 is blocked by obstructions on M9``).
 
 The models were not compared with flat timing at chip level, and no chip
 level design has timed the top through them. One comparison was made by hand
@@ -516,11 +566,10 @@ the checks itself. The other limits of the views are listed below.
   (133.8 ps), so it lies below the minimum (394.4 ps, at an SRAM clock pin).
 * The area of the cell is the sum of the areas of its instances,
   64,889 um2, and not the outline of section 2.
-* ``VDD`` and ``VSS`` are input pins of the models and not supply pins.
-* The abstract's supply pins are the database's boundary pins of ``VDD`` and
-  ``VSS`` on M1, M2, M5, M6 and M8. The M9 straps that take the bumps of
-  section 7 are not pins, and the obstruction covers the whole outline on
-  every layer from M1 to M9.
+* The M9 obstruction covers the supply ports. ``pdngen`` connects through
+  it, but no other chip-level tool has read the abstract.
+* The signal pins of the models name no ``related_power_pin`` or
+  ``related_ground_pin``, and the models hold no leakage or internal power.
 * The SRAM models have one typical view for every corner, so every arc whose
   path starts or ends at an SRAM is an estimate.
 

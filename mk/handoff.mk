@@ -138,6 +138,15 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 	HANDOFF_CORNER=abstract HANDOFF_VIEW=$(HANDOFF_TOP)/hpg_top.lef HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
 		$(HANDOFF_SESSION) flow/scripts/handoff_views.tcl > $(HANDOFF_TOP)/logs/lef.log 2>&1 || \
 		{ echo "FAIL  handoff: no abstract, see $(HANDOFF_TOP)/logs/lef.log"; exit 1; }
+
+# The abstract is read back, and its supply pins are held to the database's
+# M9 straps.
+	HANDOFF_LEF=$(HANDOFF_TOP)/hpg_top.lef HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+		$(HANDOFF_SESSION) flow/scripts/handoff_lef_readback.tcl > $(HANDOFF_TOP)/logs/lef_readback.log 2>&1; \
+	grep -h "^pass\|^FAIL" $(HANDOFF_TOP)/logs/lef_readback.log; \
+	grep -q "^pass  lef readback" $(HANDOFF_TOP)/logs/lef_readback.log || \
+		{ echo "FAIL  lef readback: see $(HANDOFF_TOP)/logs/lef_readback.log"; exit 1; }
+
 	for corner in SS TT FF; do \
 		lower=$$(echo $$corner | tr A-Z a-z); \
 		HANDOFF_CORNER=$$corner HANDOFF_VIEW=$(HANDOFF_TOP)/hpg_top_$$lower.lib HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
@@ -147,8 +156,8 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 			{ echo "FAIL  handoff: no $$corner timing model, see $(HANDOFF_TOP)/logs/lib_$$lower.log"; exit 1; }; \
 	done
 
-# Each model is read back by OpenSTA and Yosys, and its ports are held to
-# the netlist's.
+# Each model is read back by OpenSTA and Yosys. Its ports are held to the
+# netlist's, and VDD and VSS must be pg_pin groups on a voltage_map entry.
 	for corner in ss tt ff; do \
 		log=$(HANDOFF_TOP)/logs/readback_$$corner.log; \
 		blackbox=$(HANDOFF_TOP)/logs/readback_$$corner.v; \

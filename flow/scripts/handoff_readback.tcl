@@ -7,7 +7,7 @@ set view      $::env(HANDOFF_LIB)
 set netlist   $::env(HANDOFF_NETLIST)
 set blackbox  $::env(HANDOFF_BLACKBOX)
 set cell_name hpg_top
-set supplies  {VDD VSS}
+set supplies  {VDD power VSS ground}
 
 proc fail {text} {
   puts "FAIL  liberty readback: $text"
@@ -70,7 +70,7 @@ proc compare {label found expected} {
 # ------------------------------------------------------------------------------
 
 set expected [verilog_ports $netlist $cell_name]
-foreach supply $supplies {
+foreach supply [dict keys $supplies] {
   dict unset expected $supply
 }
 if {![dict size $expected]} {
@@ -89,6 +89,32 @@ if {[llength $cells] != 1} {
   fail "OpenSTA finds [llength $cells] cells $cell_name in $view"
 }
 
+# Supply pins
+set handle [open $view]
+set text [read $handle]
+close $handle
+set voltages {}
+dict for {supply type} $supplies {
+  set port [$cells find_liberty_port $supply]
+  if {$port eq "NULL"} {
+    fail "$view has no pg_pin $supply"
+  }
+  set direction [sta::liberty_port_direction $port]
+  if {![$port is_pwr_gnd]} {
+    fail "$supply in $view is a plain $direction pin, not a pg_pin"
+  }
+  if {$direction ne $type} {
+    fail "pg_pin $supply in $view is of type $direction, not $type"
+  }
+  if {![regexp [format {pg_pin *\("?%s"?\) *\{[^\}]*voltage_name *: *"?(\w+)} $supply] $text -> name]} {
+    fail "pg_pin $supply in $view has no voltage_name"
+  }
+  if {![regexp [format {voltage_map *\( *"?%s"? *, *([0-9.]+) *\)} $name] $text -> voltage]} {
+    fail "$view has no voltage_map for $name"
+  }
+  lappend voltages "$supply $voltage V"
+}
+
 # Bus ports are listed with their bits, and only the bits are compared.
 set pins [get_lib_pins -of_objects $cells]
 set buses {}
@@ -100,7 +126,7 @@ foreach pin $pins {
 set found {}
 foreach pin $pins {
   set name [get_property $pin name]
-  if {$name in $supplies || [dict exists $buses $name]} {
+  if {[dict exists $buses $name]} {
     continue
   }
   dict set found $name [get_property $pin direction]
@@ -113,9 +139,6 @@ compare "OpenSTA, $view" $found $expected
 
 # The calling target writes the blackbox from Yosys's read_liberty -lib.
 set found [verilog_ports $blackbox $cell_name]
-foreach supply $supplies {
-  dict unset found $supply
-}
 compare "Yosys, $view" $found $expected
 
-puts "pass  liberty readback: [file tail $view], [dict size $expected] ports as in [file tail $netlist], read by OpenSTA and Yosys"
+puts "pass  liberty readback: [file tail $view], [dict size $expected] ports as in [file tail $netlist], pg_pin [join $voltages {, }], read by OpenSTA and Yosys"
