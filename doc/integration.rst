@@ -13,33 +13,30 @@ is fed from bumps over the block. The function and the timing of a refresh
 are given in the Starogard-HPG specification, and every port and register in
 the Starogard-HPG interface specification.
 
-The design is not signed off. The top run is top_12_clean_rebuild, in which
-``make signoff`` rebuilt both levels from a clean checkout of release 1.0.
-The top was built to GDS as variant ``base`` on the rebuilt tile views, and
-the post-route ECO stage then ran as variant ``base_eco``. It found no miss
-and routed nothing, so ``base_eco`` holds the routed top unchanged. The
-top's synthesis and placement are those of top_11_ten_chains, and its clock
-tree and everything after it differ slightly. The tile came out bit for bit
-as tile run tile_10_cut_keepout. Every database of the tile has the same
-SHA-1 as that run's, and its GDS differs only in the date fields of the
-library and structure records, so the tile's figures keep that run's name.
+The design is not signed off. The delivered top is that of run
+top_14_clean_eco_margin, in which ``make signoff`` rebuilt both levels from
+a clean checkout. The top was built to GDS as variant ``base`` on the
+rebuilt tile views, and the post-route ECO stage then wrote variant
+``base_eco`` with its default hold margin of 10 ps at FF. The run repeats
+earlier runs bit for bit. Every database of the tile has the same SHA-1 as
+in tile run tile_10_cut_keepout, every database of the top up to the routed
+one as in top_12_clean_rebuild, and every database of the ECO stage as in
+top_13_eco_hold_margin. The stage added 17 hold buffers and 8 slew buffers
+and routed again the 51 nets that it touched. The tile's figures keep the
+name of tile_10_cut_keepout, and the top's synthesis and placement are those
+of top_11_ten_chains.
 
 The tile ends its sign-off with PASS, 29 checks passing. The top ends it
 OPEN, with 29 checks passing and the parasitics check open as a ``tool:``
-row (section 10). Every figure below names the run that gave it. The ECO
-stage's rule check after each route session and its hold margin came after
-release 1.0. This run did not exercise them, since the stage ran without a
-margin and routed nothing. With the margin of 10 ps, now the default, the
-stage took this run's routed top to +10.1 ps of hold at FF in run
-top_13_eco_hold_margin (section 8).
+row (section 10). Every figure below names the run that gave it.
 
 2 Outline
 =========
 
-The measured outline of top_12_clean_rebuild is listed below.
+The measured outline of top_14_clean_eco_margin is listed below.
 
 ======================  ==============================================
-Figure                  top_12_clean_rebuild
+Figure                  top_14_clean_eco_margin
 ======================  ==============================================
 Die width               210.816 um
 Die height              542.160 um
@@ -71,30 +68,30 @@ SRAM pin may lie on the boundary.
 
 Port delays count from the mean clock arrival at the top's registers, and
 every minimum delay is 0 ps. The table gives the budget of each functional
-interface and its worst slack in top_12_clean_rebuild, setup at SS and hold
-at FF in functional mode. The slacks are the port slack by bus of that run's
-hand-off timing reports (section 9.1), which agree with the worst slack of
-each endpoint in its sign-off timing wherever both give a figure.
+interface and its worst slack in top_14_clean_eco_margin, setup at SS and
+hold at FF in functional mode. The slacks are the port slack by bus of that
+run's hand-off timing reports (section 9.1), which agree with the worst
+slack of each endpoint in its sign-off timing wherever both give a figure.
 
 ========================================  =======  ===========  ========  ==========  ========
 Ports                                     Edge     Clock        Delay     Setup       Hold
 ========================================  =======  ===========  ========  ==========  ========
-``refresh_trigger``                       north    ``clk``      400 ps    220.4 ps    6.8 ps
-``drive_valid``, ``drive_code``           east     ``clk``      445 ps    277.6 ps    54.4 ps
+``refresh_trigger``                       north    ``clk``      400 ps    108.9 ps    42.7 ps
+``drive_valid``, ``drive_code``           east     ``clk``      445 ps    277.5 ps    54.3 ps
 ``reg_req``, ``reg_write``,               north    ``cfg_clk``  5 ns      4,079.7 ps  202.5 ps
 ``reg_addr``, ``reg_wdata``
 ``reg_ack``, ``reg_rdata``                north    ``cfg_clk``  5 ns      4,215.7 ps  321.2 ps
 ========================================  =======  ===========  ========  ==========  ========
 
-The hold of ``refresh_trigger`` at FF is the narrowest margin at a port. No
-SRAM lies on its path, so unlike the margin of section 8 it is not an
-estimate.
+The narrowest margins at a functional port are those of ``refresh_trigger``,
+whose input carries hold buffers. No SRAM lies on its path, so unlike the
+figures of section 8 they are not estimates.
 
 Every input, the clocks included, is taken as driven by a
 ``BUFx4_ASAP7_75t_R``. The drive outputs carry 4 fF, the serializer flop
 beside each pin, and the register port and scan outputs 10 fF. The arrival
 of ``rst_n`` and ``cfg_rst_n`` is bounded to 889 ps, which they meet with
-837.6 ps and 459.4 ps to spare at SS in top_12_clean_rebuild, and their
+837.6 ps and 459.4 ps to spare at SS in top_14_clean_eco_margin, and their
 removal is not timed. Paths between the two clocks are bounded to 889 ps and
 carry no hold check.
 ``scan_en`` and ``test_mode`` are static in each mode. The scan ports are
@@ -106,7 +103,7 @@ top level floorplan, clocks and budgets, section 5.
 
 Pins lie on M4 on the east and west edges and on M5 on the north and south
 edges. The floorplan script places each group by rule from the tile and SRAM
-views. The positions below hold for top_12_clean_rebuild, whose pins are
+views. The positions below hold for top_14_clean_eco_margin, whose pins are
 placed exactly as in top_11_ten_chains. Each coordinate falls within the
 24 nm width of its pin.
 
@@ -144,7 +141,7 @@ Clock          Functional mode   Shift mode   Uncertainty
 
 The top balances its own registers against those inside the tiles, so the
 insertion that it presents at ``clk`` covers the whole hierarchy. The figures
-of top_12_clean_rebuild are listed below, in three groups. The first five
+of top_14_clean_eco_margin are listed below, in three groups. The first five
 rows are flat timing over every flop of the top and the twelve tiles
 (``make checks-clock``). The next three come from ``make top-clock``, which
 reads each tile through its timing view and counts the SRAM clock pins with
@@ -155,22 +152,22 @@ derates.
 =================================================  ===================  ===================
 Figure                                             SS                   FF
 =================================================  ===================  ===================
-``clk`` port to the tile clock pins                356.9 to 366.8 ps    237.8 to 248.2 ps
-``clk`` port to every flop                         446.0 to 499.4 ps    297.4 to 336.7 ps
-Skew across the hierarchy                          53.4 ps              39.3 ps
+``clk`` port to the tile clock pins                356.7 to 366.7 ps    237.7 to 248.2 ps
+``clk`` port to every flop                         445.8 to 499.3 ps    297.3 to 336.6 ps
+Skew across the hierarchy                          53.5 ps              39.3 ps
 Tile clock pin to its flops, largest               129.1 ps             84.9 ps
 Clock pins of neighbouring tiles                   6.7 ps               6.2 ps
 Tile clock pin to its registers, timing view       88.3 to 133.8 ps     60.0 to 90.1 ps
-``clk`` port to any register or SRAM               430.4 to 500.6 ps    294.1 to 338.3 ps
-``cfg_clk`` port to any register                   398.6 to 403.7 ps    284.3 to 289.7 ps
-``clk`` mean arrival at its port registers         453.5 ps             302.7 ps
-``cfg_clk`` mean arrival at its port registers     394.4 ps             282.5 ps
-``cfg_clk`` port to the latest port register       425.8 ps             305.0 ps
+``clk`` port to any register or SRAM               430.3 to 500.5 ps    294.0 to 338.3 ps
+``cfg_clk`` port to any register                   398.5 to 403.6 ps    284.3 to 289.6 ps
+``clk`` mean arrival at its port registers         453.3 ps             302.6 ps
+``cfg_clk`` mean arrival at its port registers     394.3 ps             282.4 ps
+``cfg_clk`` port to the latest port register       425.7 ps             304.9 ps
 =================================================  ===================  ===================
 
 The specification limits the path from the root to any flop to 595 ps and
 the skew across the hierarchy to 100 ps. Counted over the pins of
-``make top-clock``, the skew is 70.2 ps at SS and 44.2 ps at FF, because the
+``make top-clock``, the skew is 70.3 ps at SS and 44.2 ps at FF, because the
 earliest of them is an SRAM clock pin. Because the port budgets of section
 3.1 count from the mean arrival at the top's registers, the chip's own timing
 of these interfaces must add that insertion to the clock at the port.
@@ -218,7 +215,7 @@ Starogard-HPG interface specification, section 1.
 ----------
 
 The design has ten scan chains, listed below with their lengths in
-top_12_clean_rebuild as ``make checks-scan-top`` traced them on the final
+top_14_clean_eco_margin as ``make checks-scan-top`` traced them on the final
 netlists of that run and of tile run tile_10_cut_keepout. Chains 0 to 7 run
 port to port through the tile stack by abutment, and the top's own flops
 have chains 8 and 9 with a port pair each.
@@ -237,7 +234,7 @@ Chain    Clock        Route                                      Length
 The ten chains hold 27,205 flops. The four flops of the reset synchronizers
 have an asynchronous reset and stay off the chains. Each scan input passes
 through hold delay cells before the first flop of its chain, 36
-``HB2xp67_ASAP7_75t_R`` cells in all in top_12_clean_rebuild, which leave
+``HB2xp67_ASAP7_75t_R`` cells in all in top_14_clean_eco_margin, which leave
 62.7 to 81.0 ps of hold at the scan inputs at FF (``make checks-cascade``).
 
 Every scan flop is an ``SDFHx1``, which has only an inverted output, so each
@@ -270,7 +267,7 @@ relies on the functional timing.
 
 The supply mesh is fed at bumps on M9. Each net has a bump every 50 um in
 both directions, with ``VSS`` offset 25 um from ``VDD`` in x and y, over the
-542.16 um die of top_12_clean_rebuild. The 40 ``VDD`` bumps are at
+542.16 um die of top_14_clean_eco_margin. The 40 ``VDD`` bumps are at
 (36.7 + 50i, 36.7 + 50j) um for j up to 9 and the 44 ``VSS`` bumps at
 (11.7 + 50i, 11.7 + 50j) um for j up to 10, with i from 0 to 3. Each feeds
 the strap beneath it at three points across a 16 um pad. A bump whose pad
@@ -280,7 +277,7 @@ and the last ``VSS`` row 30.5 um from the north edge.
 The static drop limit of 2% of the supply per rail is shared as 0.5% inside
 the tile and 1.5% in the top's grid. The drop is listed below, at TT
 (0.70 V) and at the workload's power, for tile run tile_10_cut_keepout and
-top run top_12_clean_rebuild, from the sign-off runs of the rebuild added by
+top run top_14_clean_eco_margin, from the sign-off runs of that run added by
 ``make checks-ir``.
 
 ======  ===========  ===========  ===========  =======
@@ -290,14 +287,15 @@ VDD     0.199%       0.587%       0.786%       2.0%
 VSS     0.177%       0.632%       0.809%       2.0%
 ======  ===========  ===========  ===========  =======
 
-The worst point of the top's grid in top_12_clean_rebuild is the curve SRAM
-on the south edge. The workload draws 153.4 mW at TT over its refresh window
-in top_12_clean_rebuild, 4.556 mW of it in each tile (tile_10_cut_keepout).
-Each SRAM is taken at the power of its model plus the specification's 4 mW
-for a ``fakeram7_2048x39`` and 2 mW for the ``fakeram_256x64``. The tile's
-own drop check (``make tile-ir``), run in the rebuild at a uniform toggle
-rate of 0.01 that draws 8.344 mW, gives 0.380% on ``VDD`` and 0.413% on
-``VSS``, within the tile's 0.5%.
+The worst point of the top's grid in top_14_clean_eco_margin is the curve
+SRAM on the south edge. The workload draws 153.4 mW at TT over its refresh
+window in top_14_clean_eco_margin, 4.556 mW of it in each tile
+(tile_10_cut_keepout). Each SRAM is taken at the power of its model plus the
+specification's 4 mW for a ``fakeram7_2048x39`` and 2 mW for the
+``fakeram_256x64``. The tile's own drop check (``make tile-ir``), run in
+top_14_clean_eco_margin at a uniform toggle rate of 0.01 that draws
+8.344 mW, gives 0.380% on ``VDD`` and 0.413% on ``VSS``, within the tile's
+0.5%.
 
 8 SRAM models
 =============
@@ -306,13 +304,13 @@ The ``fakeram`` macros have one typical timing view for every corner, which
 the constraints derate by 10% instead of the 5% of the cells, and their
 layouts are abstracts. Every figure of a path that starts or ends at an
 SRAM, and the drop and power of section 7, are therefore estimates. The
-narrowest margin of top_12_clean_rebuild is such a path. Hold at FF into
-the write data of the curve SRAM (``u_curve_ram.u_sram/wd_in[45]``, from
-``u_blend.ram_wdata[45]``) has +2.6 ps in both modes, on the SRAM's typical
-view. With the ECO stage's hold margin, run top_13_eco_hold_margin has
-+58.8 ps on that path and +10.1 ps of hold at FF over the whole top, whose
-sign-off run ends OPEN on the same row of section 10 alone. Its hand-off
-was written to bring up the top's LEF and Liberty views (section 9.4).
+narrowest such margin of top_14_clean_eco_margin is hold at FF into the
+write data of coordinate SRAM 0 (``g_coord[0].u_coord_ram.u_sram/wd_in[6]``,
+from ``u_sequencer.ram_wdata[6]``), +10.5 ps in both modes on the SRAM's
+typical view. It lies just above the 10 ps to which the ECO stage repairs
+hold at FF. The narrowest margin of the whole top, +10.1 ps of hold at FF
+in both modes into the scan input of ``u_sequencer.gather_data[36]``, rests
+on no SRAM view.
 
 9 Hand-off views
 ================
@@ -416,8 +414,8 @@ The tile's LEF and three Liberty views are committed under
 Each carries a first line that names its generator, and the hand-off copies
 carry the same line. The tile's sign-off configuration holds the committed
 views to the rebuilt ones with two ``[[rebuilt]]`` entries, one for the LEF
-and one for the Liberty views. In top_12_clean_rebuild the check passed all
-4 items, so the committed views are those of tile_10_cut_keepout.
+and one for the Liberty views. In top_14_clean_eco_margin the check passed
+all 4 items, so the committed views are those of tile_10_cut_keepout.
 
 9.4 Top views
 -------------
@@ -438,6 +436,11 @@ File                    Written by
 ``hpg_top_ff.lib``      hand-off SPEF of the corner and the propagated clock
                         tree, with ``VDD`` and ``VSS`` as ``pg_pin`` groups
 ======================  =========================================================
+
+The commit that top_14_clean_eco_margin checked out predates these views and
+the TT timing reports, so its hand-off holds neither. The views described
+here were written on the hand-off of top_13_eco_hold_margin, whose final
+database is the same.
 
 Each file opens with a comment line that names its generator. The models
 describe the functional mode. They are timed with the constraints of
@@ -582,26 +585,27 @@ configuration, with the run that gave its figure.
 =========================  ===============================================================
 Check                      State
 =========================  ===============================================================
-Parasitics (``tool:``)     top_12_clean_rebuild: 891 of 13,185 loaded nets carry no
-                           parasitics at SS, TT and FF. They are the 891 nets of
-                           top_11_ten_chains, 803 cascade and 88 scan nets between
-                           abutted tiles. ``make checks-abutment`` on this
-                           run shows that each joins two tile pins whose shapes touch
-                           and has no wire in the routed database, and that none is in
-                           the command's own SPEF, so there is nothing to extract. Flat timing
-                           across the hierarchy (``make checks-flat``), which times
-                           these nets with the tiles' pin loads and wire capacitance,
-                           stands in and passes in this run.
+Parasitics (``tool:``)     top_14_clean_eco_margin: 891 of 13,210 loaded nets carry no
+                           parasitics at SS, TT and FF. They are the 803 cascade and
+                           88 scan nets between abutted tiles, the same as in every
+                           run since top_11_ten_chains. ``make checks-abutment`` on
+                           the final database and sign-off extraction of this run
+                           shows that each joins two tile pins whose shapes touch and
+                           has no wire in the routed database, and that none is in the
+                           command's own SPEF, so there is nothing to extract. Flat
+                           timing across the hierarchy (``make checks-flat``), which
+                           times these nets with the tiles' pin loads and wire
+                           capacitance, stands in and passes in this run.
 =========================  ===============================================================
 
 Because the release bars of ``signoff run --release`` allow no open item,
-the same row fails the top's release sign-off in top_12_clean_rebuild. The
-tile's release sign-off passes.
+this row fails the top's release sign-off. It did so in
+top_12_clean_rebuild, in which the tile's release sign-off passed. Neither
+level was signed off under the release bars in top_14_clean_eco_margin.
 
-The narrowest timing margin of top_12_clean_rebuild, +2.6 ps of hold at
-FF, rests on the SRAM's typical view and is an estimate (section 8). The
-narrowest that rests on no SRAM view is the hold of ``refresh_trigger`` at
-FF, +6.8 ps (section 3.1).
+The narrowest timing margin of top_14_clean_eco_margin, +10.1 ps of hold at
+FF, rests on no SRAM view. The narrowest on a path at an SRAM, +10.5 ps of
+hold at FF, is an estimate (section 8).
 
 The hand-off itself has the gaps below.
 
@@ -610,3 +614,6 @@ The hand-off itself has the gaps below.
   chip level.
 * The SPEF of each corner is one extraction, because the kit's rules have a
   single process corner.
+* The SRAMs are ``fakeram`` models with one typical timing view and an
+  abstract layout, so the figures of every path at an SRAM, the power and
+  the drop are estimates (section 8).
