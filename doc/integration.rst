@@ -438,9 +438,11 @@ File                    Written by
 ======================  =========================================================
 
 The commit that top_14_clean_eco_margin checked out predates these views and
-the TT timing reports, so its hand-off holds neither. The views described
-here were written on the hand-off of top_13_eco_hold_margin, whose final
-database is the same.
+the TT timing reports. The top's hand-off was therefore written again on
+that build at commit 3b7ea3e (``make handoff-top HANDOFF_BUILD=``). Its
+views and its TT reports are byte for byte those written earlier on the
+hand-off of top_13_eco_hold_margin, whose final database is the same, and
+the readback of each view passed again.
 
 Each file opens with a comment line that names its generator. The models
 describe the functional mode. They are timed with the constraints of

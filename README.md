@@ -10,27 +10,28 @@ refresh sequencer, the curve blend engine and the cascade source. It is built in
 ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts, as one hardened tile
 (`hpg_tile`) placed twelve times under the top (`hpg_top`).
 
-<img src="runs/top_12_clean_rebuild.png" alt="Routed top" width="220">
+<img src="runs/top_14_clean_eco_margin.png" alt="Routed top" width="220">
 
 ## Status
 
-Release 1.0 is commit 6a74801 (doc/release.rst). The design is **not
-signed off**. `make signoff` was run on a clean checkout of that commit
-(run top_12_clean_rebuild). It rebuilt the tile bit for bit as run
-tile_10_cut_keepout, which ends its sign-off run with SIGNOFF PASS, also
-under `signoff run --release`. The top (210.816 x 542.16 um) ends its run
-OPEN with 29 checks passing and one open: parasitics, which stands as a
-`tool:` row in `signoff/pending`, and its release run fails on that row
-alone. The sign-off command finds 891 loaded nets without parasitics, every
-one of them a cascade or scan net between abutted tiles. `make
-checks-abutment` shows that each joins two touching tile pins and carries
-no wire, so the command has nothing to extract there. Flat timing across the
-hierarchy (`make checks-flat`), which times these nets with the tiles' pin
-loads and wire capacitance, is the check that stands in. Every project check
-passes on the rebuild. The RTL was frozen at commit 06947c3. Two later RTL
-changes have a report as their reason: ten scan ports (the equivalence
-report of run 09) and one `rst_n` register a tile (the model comparison of
-run 09). Both are in commit dd75894.
+Release 1.1 is commit 3b7ea3e (doc/release.rst). The design is **not
+signed off**. `make signoff` was run on a clean checkout of commit f7bd877,
+whose flow equals the release's up to the top's hand-off, with an empty
+build folder (run top_14_clean_eco_margin). It rebuilt the tile bit for bit
+as run tile_10_cut_keepout, which ends its sign-off run with SIGNOFF PASS.
+The top (210.816 x 542.16 um) ends its run OPEN with 29 checks passing and
+one open: parasitics, which stands as a `tool:` row in `signoff/pending`,
+and its release run fails on that row alone (run top_12_clean_rebuild). The
+sign-off command finds 891 loaded nets without parasitics, every one of
+them a cascade or scan net between abutted tiles. `make checks-abutment`
+shows that each joins two touching tile pins and carries no wire, so the
+command has nothing to extract there. Flat timing across the hierarchy
+(`make checks-flat`), which times these nets with the tiles' pin loads and
+wire capacitance, is the check that stands in. Every project check passes
+on the rebuild. The RTL was frozen at commit 06947c3. Two later RTL changes
+have a report as their reason: ten scan ports (the equivalence report of
+run 09) and one `rst_n` register a tile (the model comparison of run 09).
+Both are in commit dd75894.
 
 The table below compares each target of the requirements with the latest
 measured figure and the run that gave it.
@@ -40,22 +41,22 @@ measured figure and the run that gave it.
 | Refresh of 2,048 elements | at most 2,112 cycles | 2,060 cycles | bench `workload` | met |
 | Cascade in-to-out latency | at most 3 cycles | 2 cycles, every tile | specification, bench | met |
 | Tile setup at SS, hold at FF, with 5% OCV | slack at least 0 | +16.0 ps, +19.6 ps (sign-off, func and shift) | tile_10_cut_keepout | met |
-| Top setup at SS, hold at FF, with 5% OCV | slack at least 0 | +56.0 ps, +2.6 ps (sign-off, func and shift) | top_12_clean_rebuild | met |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over, worst slew 286.7 ps of 320 | top_12_clean_rebuild | met |
-| SLVT share | at most 28% of cells | tile 9.3%, top's own cells 2.5% | tile_10_cut_keepout, top_12_clean_rebuild | met |
+| Top setup at SS, hold at FF, with 5% OCV | slack at least 0 | +56.0 ps, +10.1 ps (sign-off, func and shift) | top_14_clean_eco_margin | met |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over, worst slew 255.1 ps of 320 | top_14_clean_eco_margin | met |
+| SLVT share | at most 28% of cells | tile 9.3%, top's own cells 2.5% | tile_10_cut_keepout, top_14_clean_eco_margin | met |
 | Tile clock insertion and skew | at most 350 ps, 80 ps | 103 to 143 ps at SS over every flop, 40 ps | tile_10_cut_keepout | met |
-| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 499.4 ps, 53.4 ps at SS and 336.7 ps, 39.3 ps at FF (flat, no OCV) | top_12_clean_rebuild | met |
-| Neighbouring tile clock pins | within 20 ps | 6.7 ps | top_12_clean_rebuild | met |
-| Static IR drop at the workload's power | 2% per rail, tile and top added | VDD 0.199% + 0.587% = 0.786%, VSS 0.177% + 0.632% = 0.809% | tile_10_cut_keepout, top_12_clean_rebuild | met (estimate) |
-| Tile models against flat timing | within 10 ps at every tile port | largest 9.0 ps at SS, 6.7 ps at TT, 5.8 ps at FF, both modes | top_12_clean_rebuild | met |
-| Top outline | about 2.5:1, at most 120,000 um2 | 210.816 x 542.16 um, 2.57:1, 114,296 um2 | top_12_clean_rebuild | met |
+| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 499.3 ps, 53.5 ps at SS and 336.6 ps, 39.3 ps at FF (flat, no OCV) | top_14_clean_eco_margin | met |
+| Neighbouring tile clock pins | within 20 ps | 6.7 ps | top_14_clean_eco_margin | met |
+| Static IR drop at the workload's power | 2% per rail, tile and top added | VDD 0.199% + 0.587% = 0.786%, VSS 0.177% + 0.632% = 0.809% | tile_10_cut_keepout, top_14_clean_eco_margin | met (estimate) |
+| Tile models against flat timing | within 10 ps at every tile port | largest 9.0 ps at SS, 6.7 ps at TT, 5.8 ps at FF, both modes | top_14_clean_eco_margin | met |
+| Top outline | about 2.5:1, at most 120,000 um2 | 210.816 x 542.16 um, 2.57:1, 114,296 um2 | top_14_clean_eco_margin | met |
 | Tile outline | 2:1, at most 3,024 um2 | 77.76 x 38.88 um, 3,023 um2 | tile_10_cut_keepout | met |
 | Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,453 placed | tile_01_synthesis, tile_10_cut_keepout | met |
-| Top's own cells | at most 30,000 (estimate 15,000) | 9,477 at synthesis, 11,730 placed | top_12_clean_rebuild | met |
+| Top's own cells | at most 30,000 (estimate 15,000) | 9,477 at synthesis, 11,755 placed | top_14_clean_eco_margin | met |
 | Coverage of lines and branches | at least 90% | 100% at both levels | CI | met |
 | Mutants caught | 85% of 30, 70% of 20 | tile 30/30, 20/20; top 28/30, 20/20 | CI | met |
-| DRC and LVS | clean | both levels clean | tile_10_cut_keepout, top_12_clean_rebuild | met |
-| Parasitics of every loaded net | extracted | 891 abutment nets without wire | top_12_clean_rebuild | open (`tool:`) |
+| DRC and LVS | clean | both levels clean | tile_10_cut_keepout, top_14_clean_eco_margin | met |
+| Parasitics of every loaded net | extracted | 891 abutment nets without wire | top_14_clean_eco_margin | open (`tool:`) |
 
 Power at TT in the workload's refresh window is 4.556 mW a tile and
 153.4 mW for the whole top. The sign-off command counts each SRAM macro at
@@ -63,21 +64,16 @@ its own Liberty power with the specification's 4 mW (2048x39) or 2 mW
 (256x64) added, so the SRAM share of that figure is above the
 specification's figures alone. The drop and power figures and every timing
 path through an SRAM rest on the SRAM models, which have one typical view,
-and are estimates. The narrowest timing margin is hold at FF into the curve
-SRAM's write data (+2.6 ps in top_12_clean_rebuild), such a path.
-
-Since the release, the post-route ECO stage restores the 10 ps hold margin
-at FF that the flow repairs to after the clock tree (`ECO_HOLD_MARGIN`).
-On the release's routed top (run top_13_eco_hold_margin) it added 17 hold
-and 8 slew buffers and routed 51 nets again. Hold at FF rose to +10.1 ps,
-+58.8 ps at the curve SRAM's write data and +42.7 ps at `refresh_trigger`,
-and the whole sign-off run ended OPEN on the same `tool:` row alone. `make
-signoff` has not been run from a clean checkout with this default.
+and are estimates. The narrowest timing margin is hold at FF, +10.1 ps on a
+scan path between two of the sequencer's registers (top_14_clean_eco_margin),
+which is the margin that the post-route ECO stage restores.
 
 `make signoff` runs the post-route ECO stage (`make top-eco`), which repairs
-slew, capacitance, setup and hold on the routed top, routes only the nets
-that it touched and checks the rules around them after each route. In
-top_12_clean_rebuild, without a hold margin, it found nothing to repair.
+slew, capacitance, setup and hold on the routed top to a hold margin of
+10 ps at FF (`ECO_HOLD_MARGIN`), routes only the nets that it touched and
+checks the rules around them after each route. In top_14_clean_eco_margin
+it added 17 hold and 8 slew buffers and routed 51 nets again, and hold at FF
+rose from +2.6 ps to +10.1 ps.
 
 The first synthesis gave 10,352 tile cells at `SEGMENTS` = 32 and 7,801 at
 16, against the planned 24,000. `SEGMENTS` stays at 32, the value nearest
@@ -122,5 +118,5 @@ Verilog, SymbiYosys with Z3, KLayout and Python 3. Only `SIGNOFF PASS` from
 | `make checks`, `make checks-faults` | the project's own checks, and their failure on bad inputs |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, timing and IR reports) under `build/handoff` |
 | `make checks-abutment` | the nets between abutted tiles, which stand in the `tool:` row, and their extraction |
-| `make signoff` | rebuild both levels from a clean checkout with the ECO stage, sign both off, run the own checks and write both hand-offs (about 3.5 hours) |
+| `make signoff` | rebuild both levels from a clean checkout with the ECO stage, sign both off, run the own checks and write both hand-offs (about 4 hours) |
 | `make help` | every target |
