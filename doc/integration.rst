@@ -602,8 +602,8 @@ Parasitics (``tool:``)     top_14_clean_eco_margin: 891 of 13,210 loaded nets ca
 
 Because the release bars of ``signoff run --release`` allow no open item,
 this row fails the top's release sign-off. It did so in
-top_12_clean_rebuild, in which the tile's release sign-off passed. Neither
-level was signed off under the release bars in top_14_clean_eco_margin.
+top_12_clean_rebuild and again on the build of top_14_clean_eco_margin, in
+both of which the tile's release sign-off passed.
 
 The narrowest timing margin of top_14_clean_eco_margin, +10.1 ps of hold at
 FF, rests on no SRAM view. The narrowest on a path at an SRAM, +10.5 ps of

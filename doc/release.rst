@@ -76,12 +76,12 @@ buffers and routed 51 nets again.
 
 The verdicts are listed below. Only SIGNOFF PASS counts as signed off.
 
-=========  ==========================  ==============
-Level      Run                         make signoff
-=========  ==========================  ==============
-hpg_tile   tile_10_cut_keepout         PASS, 29
-hpg_top    top_14_clean_eco_margin     OPEN, 29
-=========  ==========================  ==============
+=========  ==========================  ==============  ================
+Level      Run                         make signoff    ``--release``
+=========  ==========================  ==============  ================
+hpg_tile   tile_10_cut_keepout         PASS, 29        PASS, 29
+hpg_top    top_14_clean_eco_margin     OPEN, 29        FAIL, 29
+=========  ==========================  ==============  ================
 
 The number after each verdict counts the checks passed. At the top, the
 parasitics check is the only one that does not pass. It finds 891 of 13,210
@@ -90,7 +90,8 @@ between abutted tiles whose pins touch and which carry no wire. The row in
 ``signoff/pending`` that holds it open starts with ``tool:``, because the
 command has nothing to extract on these nets. The release bars allow no open
 row, so the top's release run fails on it, as it did for release 1.0 (run
-top_12_clean_rebuild). The release bars were not run again on this build.
+top_12_clean_rebuild). The release runs were made on the build of section
+3 at commit 3b7ea3e.
 ``make checks-abutment`` gives the evidence for the row, and flat timing
 across the hierarchy (``make checks-flat``) is the check that stands in for
 it.

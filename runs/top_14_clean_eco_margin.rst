@@ -74,8 +74,12 @@ sign-off's SPEF read::
     abutment_nets: 12319 nets in .../build/signoff/hpg_top/parasitics/SS.spef, 0 of them without wire
     abutment_nets: 891 nets of macro pins only without wire, 891 with touching pins, 0 apart, 0 other nets without wire
 
-The release bars were not run on this build. On run 12 they failed the top
-on the parasitics row alone, and nothing that they judge differs here.
+Both levels were then run once more under ``signoff run --release`` on
+this build, at commit 3b7ea3e. The tile passed, and the top failed on the
+parasitics row alone, as in run 12::
+
+    SIGNOFF PASS hpg_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF FAIL hpg_top (not signed off): 29 passed; failed: parasitics; not applicable: frozen, antenna, rebuilt, faults
 
 3 Result
 ========
@@ -163,8 +167,6 @@ files as those written on run 13's database while the views were developed.
 6 Not run
 =========
 
-``signoff run --release`` was not run on this build at either level. The
-top's release run fails on the parasitics row, as run 12's did. No
-``--record`` run was made, so ``runs/signoff.csv`` still holds the figures
+No ``--record`` run was made, so ``runs/signoff.csv`` still holds the figures
 of tile run tile_09_trunk_tree and top run top_11_ten_chains, and the record
 check passed against them.

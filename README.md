@@ -18,10 +18,11 @@ Release 1.1 is commit 3b7ea3e (doc/release.rst). The design is **not
 signed off**. `make signoff` was run on a clean checkout of commit f7bd877,
 whose flow equals the release's up to the top's hand-off, with an empty
 build folder (run top_14_clean_eco_margin). It rebuilt the tile bit for bit
-as run tile_10_cut_keepout, which ends its sign-off run with SIGNOFF PASS.
+as run tile_10_cut_keepout, which ends its sign-off run with SIGNOFF PASS,
+also under `signoff run --release`.
 The top (210.816 x 542.16 um) ends its run OPEN with 29 checks passing and
 one open: parasitics, which stands as a `tool:` row in `signoff/pending`,
-and its release run fails on that row alone (run top_12_clean_rebuild). The
+and its release run fails on that row alone. The
 sign-off command finds 891 loaded nets without parasitics, every one of
 them a cascade or scan net between abutted tiles. `make checks-abutment`
 shows that each joins two touching tile pins and carries no wire, so the
