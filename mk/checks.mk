@@ -133,7 +133,8 @@ CHECK_SESSION = $(CHECK_INPUTS) $(CHECK_STA)
 
 CHECK_HIER_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TILE_NETLIST) $(CHECK_TILE_SPEF) \
 	$(foreach corner,$(CHECK_MODEL_CORNERS),$(CHECK_TILE_LIBS)/hpg_tile_$(shell echo $(corner) | tr A-Z a-z).lib) \
-	$(CHECK_SDC_DIR)/hpg_top_func.sdc $(CHECK_SDC_DIR)/hpg_top_shift.sdc scripts/hier_timing.tcl
+	$(CHECK_SDC_DIR)/hpg_top_func.sdc $(CHECK_SDC_DIR)/hpg_top_shift.sdc scripts/hier_timing.tcl \
+	flow/scripts/corner_libs.tcl
 
 # The sessions are kept while they are newer than every input, so that the
 # clock, cascade and flat checks share them.

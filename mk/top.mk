@@ -35,7 +35,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TILE_ODB      ?= build/tile/results/asap7/hpg_tile/base/3_place.odb
 TILE_ABSTRACT := build/top/tile_abstract
 
-$(TILE_ABSTRACT)/hpg_tile_ss.lib: $(TILE_ODB) flow/tile/views.tcl flow/tile/model_tables.py
+$(TILE_ABSTRACT)/hpg_tile_ss.lib: $(TILE_ODB) flow/tile/views.tcl flow/scripts/corner_libs.tcl flow/tile/model_tables.py
 	$(call tile_views,$(TILE_ODB),,$(TILE_ABSTRACT))
 
 .PHONY: top-tile-abstract

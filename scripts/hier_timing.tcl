@@ -46,16 +46,10 @@ if {[info exists ::env(CHECK_THREADS)]} {
 # Libraries of one corner
 # ------------------------------------------------------------------------------
 
-set lib_dir [need FLOW_HOME]/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram7_2048x39.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+need FLOW_HOME
+source [file dirname [info script]]/../flow/scripts/corner_libs.tcl
+read_corner_libs $corner
+read_sram_libs
 if {$view eq "model"} {
   read_liberty $tile_lib
 }

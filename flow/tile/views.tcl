@@ -24,15 +24,9 @@ file mkdir $work
 
 # With several corners loaded every view takes the slow corner's
 # clock-to-output, so a session holds one.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lib_corner [expr {$corner eq "abstract" ? "SS" : $corner}]
-foreach vt {L R SL} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${lib_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${lib_corner}_nldm_220123.lib
-}
+source [file dirname [info script]]/../scripts/corner_libs.tcl
+read_corner_libs $lib_corner
 
 # ------------------------------------------------------------------------------
 # Database and parasitics

@@ -4,20 +4,13 @@
 # ==============================================================================
 
 set corner   $::env(TOP_CORNER)
-set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 read_db $::env(TOP_ODB)
 
 # Libraries of one corner
-foreach vt {L R SL} {
-    foreach group {AO OA SIMPLE} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram7_2048x39.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+source [file dirname [info script]]/../scripts/corner_libs.tcl
+read_corner_libs $corner
+read_sram_libs
 read_liberty $::env(TILE_LIB)
 
 read_sdc $::env(TOP_SDC)
