@@ -7,17 +7,9 @@ import argparse
 import re
 import sys
 
-from openroad import Design, Tech
-import odb
+from database_copy import read_database, write_database
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--odb", required=True)
-parser.add_argument("--out", required=True)
-arguments = parser.parse_args()
-
-tech = Tech()
-design = Design(tech)
-design.readDb(arguments.odb)
+arguments, design = read_database(argparse.ArgumentParser())
 block = design.getBlock()
 
 # Tile 0's scan_in[0] is moved from its port to the lockup latch of chain 8,
@@ -33,5 +25,5 @@ if len(tiles) != 1 or latch is None:
 pin = tiles[0].findITerm("scan_in[0]")
 pin.disconnect()
 pin.connect(latch.findITerm("Q").getNet())
-odb.write_db(design.getDb(), arguments.out)
+write_database(design, arguments.out)
 print(f"{tiles[0].getName()}/scan_in[0] now on {latch.getName()}/Q")

@@ -6,17 +6,9 @@
 import argparse
 import sys
 
-from openroad import Design, Tech
-import odb
+from database_copy import read_database, write_database
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--odb", required=True)
-parser.add_argument("--out", required=True)
-arguments = parser.parse_args()
-
-tech = Tech()
-design = Design(tech)
-design.readDb(arguments.odb)
+arguments, design = read_database(argparse.ArgumentParser())
 database = design.getDb()
 block = design.getBlock()
 
@@ -34,5 +26,5 @@ for instance in block.getInsts():
 if swapped == 0:
     print(f"FAIL  no cell of {arguments.odb} has an SLVT twin")
     sys.exit(2)
-odb.write_db(database, arguments.out)
+write_database(design, arguments.out)
 print(f"{swapped} cells swapped to SLVT in {arguments.out}")

@@ -7,17 +7,11 @@ import argparse
 import sys
 
 import odb
-from openroad import Design, Tech
+from database_copy import read_database, write_database
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--odb", required=True)
 parser.add_argument("--height", type=float, required=True, help="new die height in um")
-parser.add_argument("--out", required=True)
-arguments = parser.parse_args()
-
-tech = Tech()
-design = Design(tech)
-design.readDb(arguments.odb)
+arguments, design = read_database(parser)
 block = design.getBlock()
 micron = block.getDbUnitsPerMicron()
 
@@ -28,5 +22,5 @@ if top <= die.yMax():
     print(f"FAIL  {arguments.height} um is not above the die height of {arguments.odb}")
     sys.exit(2)
 block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), top))
-odb.write_db(design.getDb(), arguments.out)
+write_database(design, arguments.out)
 print(f"die of {arguments.out} is {die.dx() / micron:.3f} x {arguments.height:.3f} um")
