@@ -5,11 +5,12 @@
 
 import argparse
 import collections
-import csv
 import math
 import pathlib
 import re
 import sys
+
+from session_tables import cannot_run, read_table
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", nargs=2, action="append", required=True, metavar=("CORNER", "FLAT"),
@@ -21,11 +22,6 @@ parser.add_argument("--limit", type=float, default=0.0, help="smallest hold slac
 parser.add_argument("--scan-ports", type=int, default=10, help="scan_in ports expected")
 parser.add_argument("--scan-limit", type=float, default=25.0, help="smallest hold slack at a scan input in ps")
 arguments = parser.parse_args()
-
-
-def cannot_run(text):
-    print(f"FAIL  cannot run: {text}")
-    sys.exit(2)
 
 
 def label(name):
@@ -42,10 +38,7 @@ def label(name):
 # margin.
 def scan_inputs(corner, mode, flat):
     path = pathlib.Path(flat) / "scan_hold.tsv"
-    if not path.is_file():
-        cannot_run(f"{path} is missing")
-    with open(path) as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
+    rows = read_table(path)
     if len(rows) != arguments.scan_ports:
         cannot_run(f"{corner} {mode}: {len(rows)} scan inputs in {path}, {arguments.scan_ports} expected")
     print(f"corner {corner}, {mode} mode: hold slack at the scan inputs, limit {arguments.scan_limit:.0f} ps")
@@ -69,14 +62,11 @@ def scan_inputs(corner, mode, flat):
 failed = False
 for corner, flat in arguments.run:
     path = pathlib.Path(flat) / "cascade_hold.tsv"
-    if not path.is_file():
-        cannot_run(f"{path} is missing")
     hops = collections.OrderedDict()
-    with open(path) as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            if row["hold"] == "MISSING":
-                cannot_run(f"{corner}: no leaf pin behind {row['port']} on the hop {row['source']} -> {row['sink']}")
-            hops.setdefault((row["source"], row["sink"]), []).append((row["port"], row["hold"]))
+    for row in read_table(path):
+        if row["hold"] == "MISSING":
+            cannot_run(f"{corner}: no leaf pin behind {row['port']} on the hop {row['source']} -> {row['sink']}")
+        hops.setdefault((row["source"], row["sink"]), []).append((row["port"], row["hold"]))
     if len(hops) != arguments.hops:
         cannot_run(f"{corner}: {len(hops)} cascade hops in {path}, {arguments.hops} expected")
 

@@ -4,11 +4,12 @@
 # ==============================================================================
 
 import argparse
-import csv
 import math
 import pathlib
 import re
 import sys
+
+from session_tables import cannot_run, read_table
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", nargs=3, action="append", required=True,
@@ -19,18 +20,6 @@ parser.add_argument("--root", type=float, default=595.0)
 parser.add_argument("--skew", type=float, default=100.0)
 parser.add_argument("--neighbour", type=float, default=20.0)
 arguments = parser.parse_args()
-
-
-def cannot_run(text):
-    print(f"FAIL  cannot run: {text}")
-    sys.exit(2)
-
-
-def table(path):
-    if not path.is_file():
-        cannot_run(f"{path} is missing")
-    with open(path) as handle:
-        return list(csv.DictReader(handle, delimiter="\t"))
 
 
 def number(text, where):
@@ -65,11 +54,11 @@ for corner, flat, model in arguments.run:
     # Arrivals
     # --------------------------------------------------------------------------
 
-    flops = table(flat / "flop_clock.tsv")
+    flops = read_table(flat / "flop_clock.tsv")
     entries = {row["tile"]: number(row["arrival"], f"{corner} clock entry of {row['tile']}")
-               for row in table(flat / "tile_clock_pins.tsv")}
+               for row in read_table(flat / "tile_clock_pins.tsv")}
     pins = {row["tile"]: number(row["arrival"], f"{corner} clock pin of {row['tile']}")
-            for row in table(model / "tile_clock_pins.tsv")}
+            for row in read_table(model / "tile_clock_pins.tsv")}
     if len(entries) != 12 or len(pins) != 12:
         cannot_run(f"{corner}: {len(entries)} flat and {len(pins)} model tile clock pins, 12 expected")
     if not flops:

@@ -4,12 +4,13 @@
 # ==============================================================================
 
 import argparse
-import csv
 import fnmatch
 import math
 import pathlib
 import re
 import sys
+
+from session_tables import cannot_run, read_table
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", nargs=4, action="append", required=True,
@@ -22,16 +23,8 @@ arguments = parser.parse_args()
 checks = arguments.check or ("setup", "hold")
 
 
-def cannot_run(text):
-    print(f"FAIL  cannot run: {text}")
-    sys.exit(2)
-
-
-def table(path):
-    if not path.is_file():
-        cannot_run(f"{path} is missing")
-    with open(path) as handle:
-        return {(row["tile"], row["port"]): row for row in csv.DictReader(handle, delimiter="\t")}
+def port_table(path):
+    return {(row["tile"], row["port"]): row for row in read_table(path)}
 
 
 def value(text):
@@ -67,8 +60,8 @@ for corner, mode, flat, _ in [] if arguments.ports_only else arguments.run:
 # The difference is the model's slack less the flat slack, so a positive
 # difference is an optimistic model.
 for corner, mode, flat, model in arguments.run:
-    flat_table = table(pathlib.Path(flat) / "port_slack.tsv")
-    model_table = table(pathlib.Path(model) / "port_slack.tsv")
+    flat_table = port_table(pathlib.Path(flat) / "port_slack.tsv")
+    model_table = port_table(pathlib.Path(model) / "port_slack.tsv")
     # The model also lists the supply pins, which the flat view has no port for.
     absent = set(flat_table) - set(model_table)
     if absent:
