@@ -20,18 +20,23 @@ if not os.path.isfile(arguments.lib):
     print(f"FAIL  cannot run: {arguments.lib} is missing")
     sys.exit(2)
 
+
+# A group ends where its braces balance.
+def closing_brace(text, opening):
+    depth = 0
+    for index in range(opening, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            break
+    return index
+
+
 text = open(arguments.lib).read()
 start = re.search(rf'pin\("?{re.escape(arguments.pin)}"?\)\s*{{', text)
 if not start:
     print(f"FAIL  no pin {arguments.pin} in {arguments.lib}")
     sys.exit(2)
-
-# The pin group ends where its braces balance.
-depth = 0
-for end in range(start.end() - 1, len(text)):
-    depth += {"{": 1, "}": -1}.get(text[end], 0)
-    if depth == 0:
-        break
+end = closing_brace(text, start.end() - 1)
 group = text[start.start():end]
 
 
@@ -51,11 +56,7 @@ if arguments.setup:
     count = 0
     position = 0
     for timing in re.finditer(r"timing\s*\(\s*\)\s*{", group):
-        depth = 0
-        for close in range(timing.end() - 1, len(group)):
-            depth += {"{": 1, "}": -1}.get(group[close], 0)
-            if depth == 0:
-                break
+        close = closing_brace(group, timing.end() - 1)
         block = group[timing.start():close]
         if re.search(r"timing_type\s*:\s*setup_rising", block):
             block, found = pattern.subn(slower, block)
