@@ -351,9 +351,12 @@ File                                Contents
 ``hpg_top.gds``                     layout, with the tile layout merged
 ``hpg_top.lef``                     abstract, with occupied layers bloated and
                                     the supplies on their M9 straps
-``hpg_top_ss.lib``,                 timing models of the functional mode at SS, TT
-``hpg_top_tt.lib``,                 and FF (section 9.4)
-``hpg_top_ff.lib``
+``hpg_top_ss_late.lib``,            late timing models of the functional mode at SS,
+``hpg_top_tt_late.lib``,            TT and FF, for setup and the latest
+``hpg_top_ff_late.lib``             clock-to-output (section 9.4)
+``hpg_top_ss_early.lib``,           early timing models of the functional mode at
+``hpg_top_tt_early.lib``,           SS, TT and FF, for hold and the earliest
+``hpg_top_ff_early.lib``            clock-to-output (section 9.4)
 ``hpg_top.v``                       final netlist
 ``hpg_top_ss.spef`` and so on       parasitics at SS, TT and FF
 ``hpg_top_func.sdc``,               constraints of each mode
@@ -361,6 +364,8 @@ File                                Contents
 ``timing/hpg_top_MODE_CORNER.rpt``  worst slack, clock latency, worst paths and
                                     slack by port bus, with the worst path of
                                     each bus, for each mode at SS, TT and FF
+``timing/hpg_top_models_SS.txt``,   the top's models against flat timing at the
+``timing/hpg_top_models_FF.txt``    worst port path of each bus (section 9.4)
 ``timing/tile_ports.txt``           flat timing, and the tile models against flat
                                     timing at every tile port (``make checks-flat``)
 ``hpg_top_ir.txt``                  drop of each rail, tile and top added
@@ -397,6 +402,8 @@ Variable                   Meaning
 ``HANDOFF_BUILD``          empty to take databases, views and sign-off
                            reports as they stand
 ``HANDOFF_THREADS``        threads of each session, default 4
+``HANDOFF_MODEL_BOUND``    largest difference between the top's models and
+                           flat timing, default 10 ps (section 9.4)
 =========================  ====================================================
 
 A missing input fails the target. The tile views must hold the tile
@@ -421,42 +428,90 @@ all 4 items, so the committed views are those of tile_10_cut_keepout.
 -------------
 
 The top is delivered for placement and timing at chip level as an abstract
-and a timing model at each corner. ``make handoff-top`` writes them from the
-final database, each in an OpenROAD session of its own, because with several
-corners loaded every model takes the slow corner's clock-to-output. The views
-are listed below.
+and, at each corner, a late and an early timing model of the functional
+mode. ``make handoff-top`` writes them from the final database, the models
+of each corner in an OpenROAD session of their own, because with several
+corners loaded every model takes the slow corner's clock-to-output. The
+views are listed below.
 
-======================  =========================================================
-File                    Written by
-======================  =========================================================
-``hpg_top.lef``         ``write_abstract_lef -bloat_occupied_layers``, with
-                        ``VDD`` and ``VSS`` on their M9 straps
-``hpg_top_ss.lib``,     ``write_timing_model``, with the standard cells, the tile's
-``hpg_top_tt.lib``,     Liberty view and the SRAM models of the corner, the
-``hpg_top_ff.lib``      hand-off SPEF of the corner and the propagated clock
-                        tree, with ``VDD`` and ``VSS`` as ``pg_pin`` groups
-======================  =========================================================
+==========================  =====================================================
+File                        Written by
+==========================  =====================================================
+``hpg_top.lef``             ``write_abstract_lef -bloat_occupied_layers``, with
+                            ``VDD`` and ``VSS`` on their M9 straps
+``hpg_top_ss_late.lib``,    ``write_timing_model``, with setup, hold and the
+``hpg_top_tt_late.lib``,    latest clock-to-output timed again with the
+``hpg_top_ff_late.lib``     functional derates
+``hpg_top_ss_early.lib``,   the same, with the earliest clock-to-output
+``hpg_top_tt_early.lib``,
+``hpg_top_ff_early.lib``
+==========================  =====================================================
 
-The commit that top_14_clean_eco_margin checked out predates these views and
-the TT timing reports. The top's hand-off was therefore written again on
-that build at commit 3b7ea3e (``make handoff-top HANDOFF_BUILD=``). Its
-views and its TT reports are byte for byte those written earlier on the
-hand-off of top_13_eco_hold_margin, whose final database is the same, and
-the readback of each view passed again.
+The top's hand-off was written on the build of top_14_clean_eco_margin,
+whose final database is the ``c12_h10`` database of the ECO stage
+(``make handoff-top HANDOFF_BUILD=``), and every figure of this section
+comes from that run. The abstract equals the earlier one byte for byte.
 
-Each file opens with a comment line that names its generator. The models
-describe the functional mode. They are timed with the constraints of
-``constraints/hpg_top_views.sdc``, which create ``clk`` and ``cfg_clk`` at
-their functional periods, hold ``scan_en`` and ``test_mode`` low and leave the
-removal of ``rst_n`` and ``cfg_rst_n`` untimed, as the functional constraints
-do. No driving cell, load, derate or uncertainty is set, because the chip
-applies its own to the instance, and a driving cell on a clock port would be
-counted into every arc. The arcs of each port are listed below.
+Each model is timed with the standard cells, the tile's Liberty view and the
+SRAM models of its corner, the hand-off SPEF of the corner and the
+propagated clock tree, under ``constraints/hpg_top_views.sdc``. These
+constraints create ``clk`` and ``cfg_clk`` at their functional periods, hold
+``scan_en`` and ``test_mode`` low, leave the removal of ``rst_n`` and
+``cfg_rst_n`` untimed and set the functional derates (5% on cells and nets,
+10% on the SRAMs), as the functional constraints do. No driving cell, load or
+uncertainty is set, because the chip applies its own to the instance, and a
+driving cell on a clock port would be counted into every arc.
+
+``write_timing_model`` gives the ports, the arcs, the index points of each
+table, the input pin capacitance and the clock tree path arcs. Its timing
+values cannot be delivered as written, for the three reasons below, which
+were found on single SS sessions of this database.
+
+* It applies no ``set_timing_derate``. A model written with the functional
+  derates equals the one written without them byte for byte, also with the
+  derates given separately for clock and data.
+* Each clock-to-output arc has one table, the latest arrival. At
+  ``drive_code[0]`` the earliest flat arrival without derates is 15.2 ps
+  below the latest, and at ``reg_rdata[0]`` 53.1 ps, although each output of
+  the top is driven by exactly one register or tile pin.
+* The tables follow the last cell's gate delay without the wire to the port,
+  and the output pin carries the capacitance of the port net instead. For
+  ``reg_rdata[5]`` at 11.52 fF the table gives 944.4 ps and a 22.4 ps slew,
+  where the wire to the north edge gives 965.2 ps and 104.2 ps.
+
+The script ``flow/scripts/handoff_views.tcl`` therefore times every setup,
+hold and clock-to-output value again in the same session, with the derates
+of the views SDC, and writes the two models from the one written model.
+Each input is launched at 0 ps by the rising edge of its related clock, with
+ideal edges at the input and clock ports, and the worst endpoint of that
+clock gives the value. Setup takes the late data path against the early
+capture clock, and hold the early data path against the late capture clock,
+so both models carry the same checks. For clock-to-output all outputs are
+loaded with one index point of their tables at a time, and the latest
+(late model) or earliest (early model) arrival and slew at each port are
+taken from the clock edge at the clock port. The wire to the port is in the
+tables, so the output pins carry no capacitance. A load set after the
+parasitics are reduced is not seen by the delay calculator, so the SPEF is
+read again at each index point. The clock tree path arcs stay as written.
+With the derates left out, the setup and hold values of the script equal
+those of ``write_timing_model`` to 0.01 ps. Each model opens with the
+generator's comment line and a second comment that names this
+characterisation and the arrival that its clock-to-output tables hold.
+
+A chip reads the late model as the maximum library and the early model as
+the minimum library of the instance (in OpenSTA ``read_liberty -max`` and
+``read_liberty -min``). Both hold the cell ``hpg_top`` with the same arcs.
+Because the models carry the top's derates, a chip-level cell derate must
+not reach the instance a second time, and it can be set to 1.0 on the
+instance. Reading only one of the two models gives either optimistic hold
+(late model) or optimistic setup (early model) at the outputs. The arcs of
+each port are listed below.
 
 ===========================================  ==================================================
 Ports                                        Arcs
 ===========================================  ==================================================
-``clk``, ``cfg_clk``                         minimum and maximum clock tree path
+``clk``, ``cfg_clk``                         minimum and maximum clock tree path, as written,
+                                             without derate
 ``refresh_trigger``, ``reg_req``,            setup and hold to their clock, one value for each
 ``reg_write``, ``reg_addr``, ``reg_wdata``,  data edge
 ``scan_in``
@@ -485,43 +540,95 @@ SRAM abstracts, the obstruction of each occupied layer covers the whole
 outline, so on M9 it also covers the 58 supply ports.
 
 ``write_timing_model`` gives ``VDD`` and ``VSS`` as input pins without arcs.
-Each of these groups is replaced by a ``pg_pin`` group of type
+In each model these groups are replaced by a ``pg_pin`` group of type
 ``primary_power`` or ``primary_ground``, whose ``voltage_name`` has an entry
 in the library's ``voltage_map``. ``VSS`` is mapped to 0 V, and ``VDD`` to
 the nominal voltage of the corner (0.63, 0.70 and 0.77 V at SS, TT and FF).
 
-``make handoff-top`` reads every view back before it finishes. The abstract
-is read as a library into an OpenROAD session that also holds the final
-database. Its ``VDD`` and ``VSS`` must carry ``USE POWER`` and ``USE GROUND``,
-their M9 rectangles must be the M9 straps of their nets in the database, one
-for one, and no other pin may touch one of them on its layer. OpenSTA
-(``read_liberty`` in a new OpenROAD session) and Yosys (``read_liberty -lib``)
-must each load every model without error, and the cell's port bits must
-match those of ``hpg_top.v`` in name and direction. OpenSTA must also find
-``VDD`` and ``VSS`` as ``pg_pin`` groups of power and ground type, each with
-a ``voltage_name`` that the ``voltage_map`` lists. A view that fails to load,
-or fails a comparison, fails the target. The results on the hand-off of
-top_13_eco_hold_margin are listed below, together with copies of the views
-that were broken by hand to see each comparison fail.
+``make handoff-top`` compares the models of SS and FF with flat timing
+before it finishes. The functional timing session of each corner writes,
+for the worst setup and the worst hold path of each port bus in its port
+report, the flat figure of that path. For an input it is the slack without
+clock uncertainty, and for an output the arrival at the port.
+``flow/scripts/handoff_compare.tcl`` then reads the late and early models
+in OpenSTA (``sta``) as the maximum and minimum library of one instance in
+a chip netlist. It applies the clocks, the driving cell and the loads of
+the functional constraints, with the flat arrival at each input port as its
+input delay, and times the same port, edge and check. The difference is the
+slack with the models less the flat slack, so a positive value is
+optimistic. A difference beyond 10 ps fails the target. This is the bound
+that the specification sets on model against flat slack at the tile ports.
+It covers what a model cannot follow. The models are timed with ideal edges
+at the ports, while the functional driving cell gives the ``clk`` port a
+slew of 36.6 ps at SS, and the output loads of 4 and 10 fF lie between
+index points or 1.5 fF below the first one. The latest outputs of ``clk``
+lie 8.6 to 8.8 ps earlier in the models at SS, the largest differences
+found, and 2.2 to 2.6 ps earlier at FF. The paths from ``rst_n`` and
+``cfg_rst_n`` are bounded by ``set_max_delay`` and are not compared,
+because no model arc stands for them. The TT models are not compared.
 
-===============================================  ===============================================
-View                                             Readback
-===============================================  ===============================================
-``hpg_top.lef``                                  pass, 29 ports of each net, equal to its straps
-``hpg_top_ss.lib``, ``_tt.lib``, ``_ff.lib``     pass, 190 ports and both ``pg_pin`` groups
-Abstract with the grid's boundary pins only      fail, ``VDD`` lacks 29 of 29 straps
-Abstract without one ``VDD`` strap               fail, ``VDD`` lacks 1 of 29 straps
-Abstract with an extra ``VDD`` rectangle         fail, 1 rectangle that is not a strap
-Abstract with ``USE SIGNAL`` on ``VSS``          fail, ``VSS`` is not ``USE GROUND``
-Abstract with an M9 ``clk`` shape on ``VDD``     fail, ``clk`` touches ``VDD`` on M9
-SS model cut short at 100,000 bytes              fail, syntax error at line 2351 in both tools
-SS model without ``refresh_trigger``             fail, 1 port missing
-SS model with ``VDD`` and ``VSS`` as input pins  fail, ``VDD`` is a plain input pin
-SS model without the ``VDD`` group               fail, no ``pg_pin`` ``VDD``
-SS model with ``VSS`` of ``primary_power``       fail, ``VSS`` of power type
-SS model without the ``VDD`` voltage entry       fail, no ``voltage_map`` for ``VDD``
-SS model without ``voltage_name`` on ``VSS``     fail, no ``voltage_name``
-===============================================  ===============================================
+The range of the differences is listed below for the models of this
+hand-off, and for the earlier models without derates, read as both
+libraries, in the same comparison. Each range holds the worst path of every
+bus that has the figure.
+
+=================  ==================  ==================  ==================  ==================
+Figure             Earlier, SS         Earlier, FF         Delivered, SS       Delivered, FF
+=================  ==================  ==================  ==================  ==================
+Input setup        +27.5 to +61.1 ps   +17.5 to +38.6 ps   -1.3 to +8.6 ps     +0.7 to +2.3 ps
+Input hold         +33.2 to +46.5 ps   +16.2 to +30.5 ps   -1.8 to +5.2 ps     +0.5 to +0.9 ps
+Latest output      +37.8 to +76.0 ps   +21.3 to +55.8 ps   +6.1 to +8.8 ps     +2.2 to +2.6 ps
+Earliest output    +35.3 to +69.0 ps   +25.2 to +41.1 ps   -5.3 to -3.3 ps     -1.4 to -1.1 ps
+=================  ==================  ==================  ==================  ==================
+
+The largest difference is 8.77 ps at SS (``drive_valid[6]``, latest
+output) and 2.59 ps at FF (``scan_out[0]``, latest output), so both
+corners pass. The comparison reports are ``timing/hpg_top_models_SS.txt``
+and ``timing/hpg_top_models_FF.txt``.
+
+``make handoff-top`` also reads every view back. The abstract is read as a
+library into an OpenROAD session that also holds the final database. Its
+``VDD`` and ``VSS`` must carry ``USE POWER`` and ``USE GROUND``, their M9
+rectangles must be the M9 straps of their nets in the database, one for
+one, and no other pin may touch one of them on its layer. OpenSTA
+(``read_liberty`` in a new OpenROAD session) and Yosys (``read_liberty
+-lib``) must each load every model without error, and the cell's port bits
+must match those of ``hpg_top.v`` in name and direction. OpenSTA must also
+find ``VDD`` and ``VSS`` as ``pg_pin`` groups of power and ground type, each
+with a ``voltage_name`` that the ``voltage_map`` lists. A view that fails
+to load, fails a comparison or differs from flat timing beyond the bound
+fails the target. The results of this hand-off are listed below, together
+with copies of the views that were broken by hand to see each check fail.
+The rows of the abstract and of the single SS model were made on the
+hand-off of top_13_eco_hold_margin, whose final database is the same, and
+the rows of the late and early models on this hand-off.
+
+=====================================================  ===============================================
+View                                                   Result
+=====================================================  ===============================================
+``hpg_top.lef``                                        pass, 29 ports of each net, equal to its straps
+Late and early models at SS, TT and FF                 pass, 190 ports and both ``pg_pin`` groups
+Late and early models at SS against flat timing        pass, 22 figures, largest 8.77 ps
+Late and early models at FF against flat timing        pass, 22 figures, largest 2.59 ps
+Abstract with the grid's boundary pins only            fail, ``VDD`` lacks 29 of 29 straps
+Abstract without one ``VDD`` strap                     fail, ``VDD`` lacks 1 of 29 straps
+Abstract with an extra ``VDD`` rectangle               fail, 1 rectangle that is not a strap
+Abstract with ``USE SIGNAL`` on ``VSS``                fail, ``VSS`` is not ``USE GROUND``
+Abstract with an M9 ``clk`` shape on ``VDD``           fail, ``clk`` touches ``VDD`` on M9
+SS model cut short at 100,000 bytes                    fail, syntax error at line 2351 in both tools
+SS model without ``refresh_trigger``                   fail, 1 port missing
+SS model with ``VDD`` and ``VSS`` as input pins        fail, ``VDD`` is a plain input pin
+SS model without the ``VDD`` group                     fail, no ``pg_pin`` ``VDD``
+SS model with ``VSS`` of ``primary_power``             fail, ``VSS`` of power type
+SS model without the ``VDD`` voltage entry             fail, no ``voltage_map`` for ``VDD``
+SS model without ``voltage_name`` on ``VSS``           fail, no ``voltage_name``
+SS early model copied from the late model              fail, 5 of 22 figures, earliest output +63.9
+                                                       to +131.8 ps
+SS late model timed without the derates                fail, 11 of 22 figures, setup and latest
+                                                       output +27.5 to +61.7 ps
+Earlier SS models, without derates, as both libraries  fail, 22 of 22 figures, up to +76.0 ps
+Earlier FF models, without derates, as both libraries  fail, 22 of 22 figures, up to +55.8 ps
+=====================================================  ===============================================
 
 One chip-level use of the abstract was tried by hand, and is not repeated
 by make. In a new OpenROAD session with the kit's technology LEF, the
@@ -531,44 +638,23 @@ joins M9 to ``Pad``. Each of the 29 straps of each net received 11 V9 vias,
 319 for each net. The abstract with the boundary pins only stopped ``pdngen``
 with PDN-0006 (``VSS on M8 is blocked by obstructions on M9``).
 
-The models were not compared with flat timing at chip level, and no chip
-level design has timed the top through them. One comparison was made by hand
-on the hand-off of top_13_eco_hold_margin, and is not repeated by make. For
-the worst path of each port bus in the functional port reports at SS and FF,
-the setup, hold or clock-to-output that the report gives at the port was set
-against the model's, with the input figures taken at the port after the
-driving cell of the constraints. The same paths were then timed again without
-derates and without a driving cell on the clocks, as the models are written.
-The TT model was not compared. The range of the differences, model less
-report, is listed below.
+The limits of the views that still stand are listed below.
 
-=================  ==================  ==================  =================  =================
-Figure             Reports, SS         Reports, FF         No derate, SS      No derate, FF
-=================  ==================  ==================  =================  =================
-Input setup        -54.6 to -13.5 ps   -35.0 to -10.9 ps   -7.8 to -3.7 ps    -2.7 to -0.4 ps
-Input hold         -51.1 to -38.5 ps   -33.2 to -22.4 ps   +4.0 to +7.2 ps    -0.6 to +2.3 ps
-Latest output      -90.3 to -37.4 ps   -63.3 to -23.4 ps   -23.0 to -0.6 ps   -20.2 to -0.5 ps
-Earliest output    +19.3 to +54.0 ps   +17.8 to +33.6 ps   +10.9 to +24.7 ps  +3.9 to +17.0 ps
-=================  ==================  ==================  =================  =================
-
-Most of the difference from the reports is the top's own 5% derate, and 10%
-on the SRAMs, which the models do not carry. A chip-level derate of cell
-delays reaches the clock-to-output arcs but not the setup and hold checks
-(in OpenSTA that takes ``-cell_check``), so the chip must add that margin to
-the checks itself. The other limits of the views are listed below.
-
-* Setup and hold are single values, taken with ideal edges at the input and
-  clock ports, so they do not follow the slew that the chip presents.
-* A clock-to-output arc has one table for the earliest and the latest
-  arrival, close to the latest, so hold at chip level is optimistic by up to
-  24.7 ps at SS.
-* The register port outputs, which reach the north edge over long wires,
-  are up to 23.0 ps short at their 10 fF. Part of that grows with the load,
-  because the tables follow the load dependence of the last cell before the
-  port and not that of the wire.
-* The maximum clock tree path of ``clk`` on the rising edge (345.3 ps at SS)
+* Setup, hold and clock-to-output are timed with ideal edges at the input
+  and clock ports, so they do not follow the slew that the chip presents.
+  With the functional driving cell the models are up to 8.8 ps optimistic
+  at SS.
+* The clock tree path arcs are those of ``write_timing_model`` and carry
+  no derate. The maximum of ``clk`` on the rising edge (345.3 ps at SS)
   stops at the tile's clock pin and leaves out the tile's own insertion
   (133.8 ps), so it lies below the minimum (394.4 ps, at an SRAM clock pin).
+* The clock-to-output tables at the largest index points hold slews of up
+  to 3.9 ns at ``reg_rdata``, because the wire to the port is in them. The
+  chip's own slew limit at the pin must be met with a load near the first
+  index points.
+* A path from ``rst_n`` or ``cfg_rst_n`` is modelled as a recovery check at
+  the synchronizers, while the functional constraints bound it with
+  ``set_max_delay`` from the port. It is not compared with flat timing.
 * The area of the cell is the sum of the areas of its instances,
   64,889 um2, and not the outline of section 2.
 * The M9 obstruction covers the supply ports. ``pdngen`` connects through
@@ -577,6 +663,11 @@ the checks itself. The other limits of the views are listed below.
   ``related_ground_pin``, and the models hold no leakage or internal power.
 * The SRAM models have one typical view for every corner, so every arc whose
   path starts or ends at an SRAM is an estimate.
+* The comparison covers the worst setup and hold path of each port bus,
+  22 figures at each corner, and not every port and edge. No chip-level
+  design has timed the top through these models beyond the one-instance
+  netlist of the comparison, and the TT models are not compared with flat
+  timing.
 
 10 Open items
 =============
@@ -612,8 +703,9 @@ hold at FF, is an estimate (section 8).
 The hand-off itself has the gaps below.
 
 * The top's LEF and Liberty views have the limits listed in section 9.4.
-  They model the functional mode only and were never used for timing at
-  chip level.
+  They model the functional mode only. The late and early models are held
+  to flat timing at SS and FF by ``make handoff-top``, in a netlist with one
+  instance, but no chip-level design has used them.
 * The SPEF of each corner is one extraction, because the kit's rules have a
   single process corner.
 * The SRAMs are ``fakeram`` models with one typical timing view and an

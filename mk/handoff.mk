@@ -24,6 +24,10 @@ HANDOFF_TOP_REPORT  ?= build/signoff/hpg_top/report.json
 
 HANDOFF_SESSION = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
 
+# The specification's bound on model against flat slack at the tile ports,
+# applied to the top's models.
+HANDOFF_MODEL_BOUND ?= 10
+
 handoff_need = for file in $(1); do \
 	test -s $$file || { echo "FAIL  handoff: $$file is missing"; exit 1; }; done
 
@@ -103,7 +107,7 @@ HANDOFF_CHECKS = CHECK_WORK=$(HANDOFF_TOP)/checks CHECK_THREADS=$(HANDOFF_THREAD
 
 # A miss of the design is written to the reports and does not stop the
 # hand-off. A report without its check's verdict line stops it.
-handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF, Liberty, netlist, SPEF, SDC, timing and IR reports
+handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF, early and late Liberty, netlist, SPEF, SDC, timing and IR reports
 	@$(call handoff_need,$(HANDOFF_TOP_INPUTS))
 	@$(call handoff_report,$(HANDOFF_TILE_REPORT),$(TILE_RESULTS)/6_final.gds)
 	@$(call handoff_report,$(HANDOFF_TOP_REPORT),$(HANDOFF_TOP_RESULTS)/6_final.gds)
@@ -128,6 +132,7 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 			HANDOFF_LIBS="$(HANDOFF_SRAM_LIBS) $(TOP_TILE_VIEWS)/hpg_tile_$$lower.lib" \
 			HANDOFF_SPEF=$(HANDOFF_TOP)/hpg_top_$$lower.spef HANDOFF_SDC=constraints/hpg_top_$$mode.sdc \
 			HANDOFF_SDC_OUT=$$([ $$corner = SS ] && echo $(HANDOFF_TOP)/hpg_top_$$mode.sdc) \
+			HANDOFF_FIGURES=$$([ $$mode = func ] && echo $(HANDOFF_TOP)/logs/ports_$$lower.txt) \
 			HANDOFF_REPORT=yes FLOW_HOME=$(FLOW_HOME) \
 				$(HANDOFF_SESSION) flow/scripts/handoff_timing.tcl \
 				> $(HANDOFF_TOP)/timing/hpg_top_$${mode}_$$corner.rpt 2>&1 || exit 1; \
@@ -149,7 +154,8 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 
 	for corner in SS TT FF; do \
 		lower=$$(echo $$corner | tr A-Z a-z); \
-		HANDOFF_CORNER=$$corner HANDOFF_VIEW=$(HANDOFF_TOP)/hpg_top_$$lower.lib HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+		HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+		HANDOFF_LATE=$(HANDOFF_TOP)/hpg_top_$${lower}_late.lib HANDOFF_EARLY=$(HANDOFF_TOP)/hpg_top_$${lower}_early.lib \
 		HANDOFF_LIBS="$(HANDOFF_SRAM_LIBS) $(TOP_TILE_VIEWS)/hpg_tile_$$lower.lib" \
 		HANDOFF_SPEF=$(HANDOFF_TOP)/hpg_top_$$lower.spef HANDOFF_SDC=constraints/hpg_top_views.sdc FLOW_HOME=$(FLOW_HOME) \
 			$(HANDOFF_SESSION) flow/scripts/handoff_views.tcl > $(HANDOFF_TOP)/logs/lib_$$lower.log 2>&1 || \
@@ -158,16 +164,31 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 
 # Each model is read back by OpenSTA and Yosys. Its ports are held to the
 # netlist's, and VDD and VSS must be pg_pin groups on a voltage_map entry.
-	for corner in ss tt ff; do \
-		log=$(HANDOFF_TOP)/logs/readback_$$corner.log; \
-		blackbox=$(HANDOFF_TOP)/logs/readback_$$corner.v; \
-		yosys -q -l $(HANDOFF_TOP)/logs/yosys_$$corner.log \
-			-p "read_liberty -lib $(HANDOFF_TOP)/hpg_top_$$corner.lib; write_verilog -blackboxes $$blackbox" > /dev/null 2>&1 || \
-			{ echo "FAIL  liberty readback: Yosys cannot read hpg_top_$$corner.lib, see $(HANDOFF_TOP)/logs/yosys_$$corner.log"; exit 1; }; \
-		HANDOFF_LIB=$(HANDOFF_TOP)/hpg_top_$$corner.lib HANDOFF_NETLIST=$(HANDOFF_TOP)/hpg_top.v HANDOFF_BLACKBOX=$$blackbox \
+	for model in $(foreach corner,ss tt ff,$(corner)_late $(corner)_early); do \
+		log=$(HANDOFF_TOP)/logs/readback_$$model.log; \
+		blackbox=$(HANDOFF_TOP)/logs/readback_$$model.v; \
+		yosys -q -l $(HANDOFF_TOP)/logs/yosys_$$model.log \
+			-p "read_liberty -lib $(HANDOFF_TOP)/hpg_top_$$model.lib; write_verilog -blackboxes $$blackbox" > /dev/null 2>&1 || \
+			{ echo "FAIL  liberty readback: Yosys cannot read hpg_top_$$model.lib, see $(HANDOFF_TOP)/logs/yosys_$$model.log"; exit 1; }; \
+		HANDOFF_LIB=$(HANDOFF_TOP)/hpg_top_$$model.lib HANDOFF_NETLIST=$(HANDOFF_TOP)/hpg_top.v HANDOFF_BLACKBOX=$$blackbox \
 			$(HANDOFF_SESSION) flow/scripts/handoff_readback.tcl > $$log 2>&1; \
 		grep -h "^pass\|^FAIL" $$log; \
 		grep -q "^pass  liberty readback" $$log || { echo "FAIL  liberty readback: see $$log"; exit 1; }; \
+	done
+
+# The late and early models of SS and FF are read as the maximum and minimum
+# library of one instance in OpenSTA, and timed at the worst port path of
+# each bus against the flat figures of the functional reports. A difference
+# beyond HANDOFF_MODEL_BOUND fails the target.
+	for corner in SS FF; do \
+		lower=$$(echo $$corner | tr A-Z a-z); \
+		report=$(HANDOFF_TOP)/timing/hpg_top_models_$$corner.txt; \
+		HANDOFF_CORNER=$$corner HANDOFF_BOUND=$(HANDOFF_MODEL_BOUND) HANDOFF_WORK=$(HANDOFF_TOP)/logs \
+		HANDOFF_LATE=$(HANDOFF_TOP)/hpg_top_$${lower}_late.lib HANDOFF_EARLY=$(HANDOFF_TOP)/hpg_top_$${lower}_early.lib \
+		HANDOFF_FIGURES=$(HANDOFF_TOP)/logs/ports_$$lower.txt FLOW_HOME=$(FLOW_HOME) \
+			sta -no_splash -exit flow/scripts/handoff_compare.tcl > $$report 2>&1; \
+		grep -h "^pass\|^FAIL" $$report; \
+		grep -q "^pass  model comparison" $$report || { echo "FAIL  model comparison: see $$report"; exit 1; }; \
 	done
 
 	-$(MAKE) --no-print-directory checks-flat $(HANDOFF_CHECKS) > $(HANDOFF_TOP)/timing/tile_ports.txt 2>&1
@@ -180,9 +201,11 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 	@grep -qE "^(pass|FAIL)  static IR drop across the hierarchy" $(HANDOFF_TOP)/hpg_top_ir.txt || \
 		{ echo "FAIL  handoff: make checks-ir gave no verdict, see $(HANDOFF_TOP)/hpg_top_ir.txt"; exit 1; }
 
-	@$(call handoff_need,$(foreach corner,ss tt ff,$(HANDOFF_TOP)/hpg_top_$(corner).spef $(HANDOFF_TOP)/hpg_top_$(corner).lib) \
+	@$(call handoff_need,$(foreach corner,ss tt ff,$(HANDOFF_TOP)/hpg_top_$(corner).spef \
+		$(HANDOFF_TOP)/hpg_top_$(corner)_late.lib $(HANDOFF_TOP)/hpg_top_$(corner)_early.lib) \
 		$(HANDOFF_TOP)/hpg_top.lef $(HANDOFF_TOP)/hpg_top_func.sdc $(HANDOFF_TOP)/hpg_top_shift.sdc \
-		$(foreach mode,func shift,$(foreach corner,SS TT FF,$(HANDOFF_TOP)/timing/hpg_top_$(mode)_$(corner).rpt)))
+		$(foreach mode,func shift,$(foreach corner,SS TT FF,$(HANDOFF_TOP)/timing/hpg_top_$(mode)_$(corner).rpt)) \
+		$(foreach corner,SS FF,$(HANDOFF_TOP)/timing/hpg_top_models_$(corner).txt))
 	cd $(HANDOFF_TOP) && sha256sum hpg_top* timing/* > SHA256SUMS
 	ls -l $(HANDOFF_TOP) $(HANDOFF_TOP)/timing
 

@@ -12,16 +12,9 @@ read_db $::env(HANDOFF_ODB)
 # Libraries of one corner
 # ------------------------------------------------------------------------------
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir  $platform/lib/NLDM
-source $platform/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
+source [file dirname [info script]]/corner_libs.tcl
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+read_corner_libs $corner
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
@@ -60,6 +53,16 @@ proc worst {paths} {
     }
   }
   return $slack
+}
+
+proc worst_end {paths} {
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
 }
 
 proc shown {slack} {
@@ -123,21 +126,83 @@ foreach port [get_ports *] {
   dict lappend buses $bus $port
 }
 
+# For the worst setup and hold path of each bus, the input figure is the
+# slack without clock uncertainty, and the output figure the arrival at the
+# port. A path that is not a check between edges of one clock is listed with
+# its reason, because no model arc stands for it. Each figure is taken at
+# once, because the next search frees the path.
+proc picoseconds {seconds} {
+  return [format %.2f [expr {$seconds * 1e12}]]
+}
+
+proc port_figure {bus short check path} {
+  if {$path eq ""} {
+    return {}
+  }
+  set launch [get_property $path startpoint_clock]
+  set launch [expr {$launch eq "NULL" ? "none" : [get_name $launch]}]
+  if {$short eq "out"} {
+    set port [get_ports [get_full_name [$path pin]]]
+    set figure [dict get {setup latest hold earliest} $check]
+    set transition [dict get {^ rise v fall} [$path end_transition]]
+    if {$launch eq "none"} {
+      return [list [list $bus [get_full_name $port] out $figure $transition $launch - - "not compared, launched by no clock"]]
+    }
+    set period [get_property [get_clocks $launch] period]
+    set load [format %.2f [expr {[sta::port_ext_pin_cap $port [dict get {setup max hold min} $check]] * 1e15}]]
+    return [list [list $bus [get_full_name $port] out $figure $transition $launch $period $load \
+      [picoseconds [$path data_arrival_time]]]]
+  }
+
+  set start [[$path path] start_path]
+  set port [get_full_name [$start pin]]
+  set transition [dict get {^ rise v fall} [$start edge]]
+  if {[$path is_path_delay] || ![$path is_check]} {
+    return [list [list $bus $port in $check $transition $launch - - "not compared, bounded by set_max_delay"]]
+  }
+  set capture [$path target_clk]
+  if {[get_name $capture] ne $launch || [sta::ClockEdge_transition [$path target_clk_edge]] ne "^"} {
+    return [list [list $bus $port in $check $transition $launch - - "not compared, captured by [get_name $capture]"]]
+  }
+
+  set period [get_property $capture period]
+  set data [$path data_arrival_time]
+  set clock [$path target_clk_delay]
+  set margin [$path margin]
+  if {$check eq "setup"} {
+    set figure [expr {$period * 1e-12 + $clock - $margin - $data}]
+  } else {
+    set figure [expr {$data - $clock - $margin}]
+  }
+  return [list [list $bus $port in $check $transition $launch $period [picoseconds [$start arrival]] [picoseconds $figure]]]
+}
+
 puts ""
 puts "Port slack by bus, $mode mode at $corner (ps)"
 puts [format "%-20s %-4s %5s %14s %14s" bus dir bits setup hold]
 set ports_reported {}
+set figures {}
 foreach bus [lsort -dictionary [dict keys $buses]] {
   set ports [dict get $buses $bus]
   set direction [get_property [lindex $ports 0] direction]
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   set short [expr {$direction eq "input" ? "in" : "out"}]
-  set setup [worst [find_timing_paths $side $ports -path_delay max -group_path_count 1 -endpoint_path_count 1]]
-  set hold  [worst [find_timing_paths $side $ports -path_delay min -group_path_count 1 -endpoint_path_count 1]]
+  set path [worst_end [find_timing_paths $side $ports -path_delay max -group_path_count 1 -endpoint_path_count 1]]
+  set setup [worst $path]
+  lappend figures {*}[port_figure $bus $short setup $path]
+  set path [worst_end [find_timing_paths $side $ports -path_delay min -group_path_count 1 -endpoint_path_count 1]]
+  set hold [worst $path]
+  lappend figures {*}[port_figure $bus $short hold $path]
   puts [format "%-20s %-4s %5d %14s %14s" $bus $short [llength $ports] [shown $setup] [shown $hold]]
   if {$setup ne "" || $hold ne ""} {
     lappend ports_reported $side $ports
   }
+}
+
+if {[info exists ::env(HANDOFF_FIGURES)] && $::env(HANDOFF_FIGURES) ne ""} {
+  set output [open $::env(HANDOFF_FIGURES) w]
+  puts $output [join $figures "\n"]
+  close $output
 }
 
 foreach {side ports} $ports_reported {

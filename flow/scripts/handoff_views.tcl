@@ -1,10 +1,9 @@
 # ==============================================================================
 # handoff_views.tcl
-# Top abstract or timing model of one corner
+# Top abstract, or early and late models of one corner
 # ==============================================================================
 
 set corner $::env(HANDOFF_CORNER)
-set view   $::env(HANDOFF_VIEW)
 set origin "Written by %s in flow/scripts/handoff_views.tcl (make handoff-top)"
 
 proc read_raw {raw} {
@@ -33,6 +32,7 @@ read_db $::env(HANDOFF_ODB)
 # that the grid leaves at the die edge are dropped, because the chip can
 # reach them only by abutment. The database is not saved.
 if {$corner eq "abstract"} {
+  set view       $::env(HANDOFF_VIEW)
   set block      [ord::get_db_block]
   set bump_layer [[$block getTech] findLayer M9]
   foreach net {VDD VSS} {
@@ -69,16 +69,9 @@ if {$corner eq "abstract"} {
 
 # With several corners loaded every view takes the slow corner's
 # clock-to-output, so a session holds one.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir  $platform/lib/NLDM
-source $platform/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
+source [file dirname [info script]]/corner_libs.tcl
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+read_corner_libs $corner
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
@@ -91,9 +84,9 @@ read_spef $::env(HANDOFF_SPEF)
 
 read_sdc $::env(HANDOFF_SDC)
 
-set library hpg_top_[string tolower $corner]
-write_timing_model -library_name $library -cell_name hpg_top $view.raw
-set text [read_raw $view.raw]
+set raw $::env(HANDOFF_LATE).raw
+write_timing_model -cell_name hpg_top $raw
+set text [read_raw $raw]
 
 # ------------------------------------------------------------------------------
 # Supply pins
@@ -104,13 +97,13 @@ set text [read_raw $view.raw]
 # VDD at the nominal voltage of the corner.
 set map "\\1\n  voltage_map (VDD, \\2);\n  voltage_map (VSS, 0.0);"
 if {![regsub -line {^( *nom_voltage *: *([0-9.]+) *;)$} $text $map text]} {
-  error "$view.raw gives no nom_voltage"
+  error "the written model gives no nom_voltage"
 }
 
 foreach {net type} {VDD primary_power VSS primary_ground} {
   set pattern [format {\n( *)pin *\("?%s"?\) *\{} $net]
   if {![regexp -indices $pattern $text span indent]} {
-    error "$view.raw has no pin $net"
+    error "the written model has no pin $net"
   }
   set start [expr {[lindex $span 0] + 1}]
   set depth 0
@@ -124,7 +117,7 @@ foreach {net type} {VDD primary_power VSS primary_ground} {
     }
   }
   if {$depth} {
-    error "$view.raw ends inside pin $net"
+    error "the written model ends inside pin $net"
   }
   set margin [string range $text {*}$indent]
   set group [join [list "${margin}pg_pin(\"$net\") \{" \
@@ -132,4 +125,203 @@ foreach {net type} {VDD primary_power VSS primary_ground} {
   set text [string replace $text $start $index $group]
 }
 
-write_with_origin $view "/* [format $origin write_timing_model] */" $text
+# ------------------------------------------------------------------------------
+# Tables of the written model
+# ------------------------------------------------------------------------------
+
+# write_timing_model applies no set_timing_derate, and its clock-to-output
+# tables hold the latest arrival only. Every check and clock-to-output
+# table is therefore timed again below with the derates of the views SDC,
+# at the index points that the tool chose.
+set tables {}
+set pin ""
+set related ""
+set type ""
+set table ""
+set index {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\((\w+)\)\s*\{} $line -> table]} {
+    set index {}
+  } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> list]} {
+    set index [lmap value [split $list ","] {string trim $value}]
+  } elseif {[regexp {^\s*values\(} $line]} {
+    dict set tables [list $pin $type $table] [list $related $index]
+  }
+}
+
+proc picoseconds {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+proc worst_path {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] != 1} {
+    error "no path for find_timing_paths $args"
+  }
+  return [lindex $paths 0]
+}
+
+# ------------------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------------------
+
+# Each input is launched at 0 ps by the edge of its related clock, with an
+# ideal edge at the input and clock ports. Setup takes the late data path
+# against the early capture clock, and hold the reverse.
+set checks {}
+dict for {key entry} $tables {
+  lassign $key pin type table
+  lassign $entry related
+  switch -- $type {
+    setup_rising - hold_rising {
+      set_input_delay 0 -clock $related [get_ports $pin]
+      lappend checks $key
+    }
+    rising_edge - falling_edge - min_clock_tree_path - max_clock_tree_path {}
+    default {
+      error "no characterisation for timing type $type of $pin"
+    }
+  }
+}
+
+set values {}
+foreach key $checks {
+  lassign $key pin type table
+  set related [lindex [dict get $tables $key] 0]
+  set transition [dict get {rise_constraint rise fall_constraint fall} $table]
+  set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+  set path [worst_path -${transition}_from [get_ports $pin] -to [get_clocks $related] -path_delay $side]
+  set data [$path data_arrival_time]
+  set clock [$path target_clk_delay]
+  set margin [$path margin]
+  if {$side eq "max"} {
+    set value [picoseconds [expr {$data + $margin - $clock}]]
+  } else {
+    set value [picoseconds [expr {$clock + $margin - $data}]]
+  }
+  dict set values late $key [list $value]
+  dict set values early $key [list $value]
+}
+
+# ------------------------------------------------------------------------------
+# Clock to output
+# ------------------------------------------------------------------------------
+
+# The late model takes the latest arrival and slew at each output, the early
+# model the earliest, both from the edge at the clock port and with the wire
+# to the port. All outputs are loaded with the same index point of their own
+# tables in turn.
+set outputs {}
+dict for {key entry} $tables {
+  lassign $key pin type table
+  if {$type in {rising_edge falling_edge} && $table eq "cell_rise"} {
+    lassign $entry related index
+    if {[dict exists $outputs $pin]} {
+      error "$pin has more than one clock-to-output arc"
+    }
+    dict set outputs $pin [list $type $related $index]
+  }
+}
+
+set points [llength [lindex [dict values $outputs] 0 2]]
+dict for {pin output} $outputs {
+  if {[llength [lindex $output 2]] != $points} {
+    error "$pin has [llength [lindex $output 2]] index points, not $points"
+  }
+}
+for {set point 0} {$point < $points} {incr point} {
+  dict for {pin output} $outputs {
+    set_load [lindex $output 2 $point] [get_ports $pin]
+  }
+
+  # A load set after the parasitics were reduced is not seen by the delay
+  # calculator, so the parasitics are read again at every index point.
+  read_spef $::env(HANDOFF_SPEF)
+
+  dict for {pin output} $outputs {
+    lassign $output type related
+    set clock [get_clocks $related]
+    set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+    set edge_time [picoseconds [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+    foreach {model side} {late max early min} {
+      foreach transition {rise fall} {
+        set path [worst_path -${edge}_from $clock -${transition}_to [get_ports $pin] -path_delay $side -unconstrained]
+        set delay [expr {[picoseconds [$path data_arrival_time]] - $edge_time}]
+        set slew [get_property [get_ports $pin] slew_${side}_$transition]
+        dict update values $model table_values {
+          dict lappend table_values [list $pin $type cell_$transition] $delay
+          dict lappend table_values [list $pin $type ${transition}_transition] $slew
+        }
+      }
+    }
+  }
+}
+
+# Every table but the clock tree paths must have a value at each index point.
+dict for {key entry} $tables {
+  lassign $key pin type table
+  if {$type in {min_clock_tree_path max_clock_tree_path}} {
+    continue
+  }
+  set expected [expr {max(1, [llength [lindex $entry 1]])}]
+  foreach model {late early} {
+    if {![dict exists $values $model $key] || [llength [dict get $values $model $key]] != $expected} {
+      error "the $model model has no full $table table of $type at $pin"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Early and late models
+# ------------------------------------------------------------------------------
+
+# Every values line of a check or clock-to-output table is replaced. The
+# clock tree path arcs stay as written. The output tables hold the wire to
+# the port, so the output pins carry no capacitance, which a chip would
+# otherwise add to the load a second time.
+proc fill {text values} {
+  set result {}
+  set pin ""
+  set direction ""
+  set type ""
+  set table ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set direction ""
+    } elseif {[regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
+    } elseif {$direction eq "output" && [regexp {^(\s*)capacitance\s*:} $line -> indent]} {
+      set line "${indent}capacitance : 0.0000;"
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\((\w+)\)\s*\{} $line -> table]} {
+    } elseif {[regexp {^(\s*)values\(} $line -> indent] && [dict exists $values [list $pin $type $table]]} {
+      set numbers [lmap value [dict get $values [list $pin $type $table]] {format %.5f $value}]
+      set line "${indent}values(\"[join $numbers ,]\");"
+    }
+    lappend result $line
+  }
+  return [join $result "\n"]
+}
+
+set library hpg_top_[string tolower $corner]
+foreach {model path} [list late $::env(HANDOFF_LATE) early $::env(HANDOFF_EARLY)] {
+  set model_text [fill $text [dict get $values $model]]
+  if {![regsub {library \(hpg_top\)} $model_text "library (${library}_$model)" model_text]} {
+    error "the written model has no library group"
+  }
+  set side [dict get {late latest early earliest} $model]
+  set header [join [list \
+      "/* [format $origin write_timing_model] */" \
+      "/* Setup, hold and clock-to-output tables timed again in OpenSTA by the same" \
+      "   script, with the functional derates and the $side arrival at each output */"] "\n"]
+  write_with_origin $path $header $model_text
+}
