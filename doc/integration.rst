@@ -365,7 +365,8 @@ File                                Contents
                                     slack by port bus, with the worst path of
                                     each bus, for each mode at SS, TT and FF
 ``timing/hpg_top_models_SS.txt``,   the top's models against flat timing at the
-``timing/hpg_top_models_FF.txt``    worst port path of each bus (section 9.4)
+``timing/hpg_top_models_FF.txt``    worst port path of each bus and at the clock
+                                    insertion (section 9.4)
 ``timing/tile_ports.txt``           flat timing, and the tile models against flat
                                     timing at every tile port (``make checks-flat``)
 ``hpg_top_ir.txt``                  drop of each rail, tile and top added
@@ -464,7 +465,7 @@ driving cell on a clock port would be counted into every arc.
 
 ``write_timing_model`` gives the ports, the arcs, the index points of each
 table, the input pin capacitance and the clock tree path arcs. Its timing
-values cannot be delivered as written, for the three reasons below, which
+values cannot be delivered as written, for the four reasons below, which
 were found on single SS sessions of this database.
 
 * It applies no ``set_timing_derate``. A model written with the functional
@@ -478,13 +479,18 @@ were found on single SS sessions of this database.
   and the output pin carries the capacitance of the port net instead. For
   ``reg_rdata[5]`` at 11.52 fF the table gives 944.4 ps and a 22.4 ps slew,
   where the wire to the north edge gives 965.2 ps and 104.2 ps.
+* Each clock tree path maximum is the arrival at the clock pin with the
+  latest insertion, without the insertion of the tile behind that pin. The
+  maximum of ``clk`` on the rising edge is 345.3 ps, the arrival at the
+  clock pin of tile 6, whose own tree adds another 133.8 ps, so it lies
+  below the minimum of 394.4 ps (at the clock pin of coordinate SRAM 3).
 
 The script ``flow/scripts/handoff_views.tcl`` therefore times every setup,
-hold and clock-to-output value again in the same session, with the derates
-of the views SDC, and writes the two models from the one written model.
-Each input is launched at 0 ps by the rising edge of its related clock, with
-ideal edges at the input and clock ports, and the worst endpoint of that
-clock gives the value. Setup takes the late data path against the early
+hold, clock-to-output and clock tree path value again in the same session,
+with the derates of the views SDC, and writes the two models from the one
+written model. Each input is launched at 0 ps by the rising edge of its
+related clock, with ideal edges at the input and clock ports, and the worst
+endpoint of that clock gives the value. Setup takes the late data path against the early
 capture clock, and hold the early data path against the late capture clock,
 so both models carry the same checks. For clock-to-output all outputs are
 loaded with one index point of their tables at a time, and the latest
@@ -492,11 +498,38 @@ loaded with one index point of their tables at a time, and the latest
 taken from the clock edge at the clock port. The wire to the port is in the
 tables, so the output pins carry no capacitance. A load set after the
 parasitics are reduced is not seen by the delay calculator, so the SPEF is
-read again at each index point. The clock tree path arcs stay as written.
-With the derates left out, the setup and hold values of the script equal
-those of ``write_timing_model`` to 0.01 ps. Each model opens with the
-generator's comment line and a second comment that names this
-characterisation and the arrival that its clock-to-output tables hold.
+read again at each index point. With the derates left out, the setup and
+hold values of the script equal those of ``write_timing_model`` to 0.01 ps.
+Each model opens with the generator's comment line and a second comment
+that names this characterisation and the arrival that its clock-to-output
+tables hold.
+
+The clock tree paths of ``clk`` and ``cfg_clk`` are the earliest
+(``min_clock_tree_path``) and the latest (``max_clock_tree_path``)
+insertion of each clock edge over every register and macro clock pin that
+the clock reaches (``all_registers -clock_pins``), counted from the ideal
+edge at the clock port. A pin of a cell whose Liberty view is the timing
+model of a block (``is_macro_cell``) adds that view's own clock tree path,
+the minimum to the earliest arrival and the maximum to the latest. This
+gives the twelve tile clock pins the tile's own insertion, 88.3 to 133.8 ps
+on the rising edge at SS, while an SRAM clock pin is an endpoint. OpenSTA
+applies no derate to a view's clock tree path, so the script reads every
+arrival a second time without the derates and scales the tile's insertion
+by the ratio of the two arrivals at its clock pin (0.95 for the earliest,
+1.05 for the latest). The tile's tree thus takes the derate of the top's
+tree that feeds it. A view of a block without the arcs, a clock that
+reaches no pin, a pin reached by both clocks or through an inversion stops
+the script. Without the derates, every clock tree path value of the script
+equals that of ``write_timing_model`` to 0.01 ps except the maximum of
+``clk`` on the rising edge at SS and on both edges at FF, which are taken at
+a tile clock pin and differ by exactly the tile's own insertion.
+
+Both models carry the same clock tree paths, each with its own derate. In
+OpenSTA a chip takes both arcs from the library that links the instance,
+the one read first, whether it was read with ``-max`` or with ``-min``. This
+was seen on copies of the SS models with different clock tree path values.
+A clock tree tool that balances against the block reads a single library
+as well, so either model must give the full range.
 
 A chip reads the late model as the maximum library and the early model as
 the minimum library of the instance (in OpenSTA ``read_liberty -max`` and
@@ -510,8 +543,8 @@ each port are listed below.
 ===========================================  ==================================================
 Ports                                        Arcs
 ===========================================  ==================================================
-``clk``, ``cfg_clk``                         minimum and maximum clock tree path, as written,
-                                             without derate
+``clk``, ``cfg_clk``                         minimum and maximum clock tree path of each edge,
+                                             tile insertion included, the same in both models
 ``refresh_trigger``, ``reg_req``,            setup and hold to their clock, one value for each
 ``reg_write``, ``reg_addr``, ``reg_wdata``,  data edge
 ``scan_in``
@@ -544,6 +577,9 @@ In each model these groups are replaced by a ``pg_pin`` group of type
 ``primary_power`` or ``primary_ground``, whose ``voltage_name`` has an entry
 in the library's ``voltage_map``. ``VSS`` is mapped to 0 V, and ``VDD`` to
 the nominal voltage of the corner (0.63, 0.70 and 0.77 V at SS, TT and FF).
+The top has one supply domain, so each of the 190 signal pin groups names
+``VDD`` as its ``related_power_pin`` and ``VSS`` as its
+``related_ground_pin``.
 
 ``make handoff-top`` compares the models of SS and FF with flat timing
 before it finishes. The functional timing session of each corner writes,
@@ -567,24 +603,87 @@ found, and 2.2 to 2.6 ps earlier at FF. The paths from ``rst_n`` and
 ``cfg_rst_n`` are bounded by ``set_max_delay`` and are not compared,
 because no model arc stands for them. The TT models are not compared.
 
+The functional timing session of each corner also writes the earliest and
+latest insertion of each edge of ``clk`` and ``cfg_clk``, found as for the
+models (``flow/scripts/handoff_clock.tcl``) but with the functional driving
+cell on the clock ports. The comparison reads the insertion of the instance
+with ``report_clock_latency -include_internal_latency``, which is the delay
+of the driving cell into the clock pin of the model plus the model's clock
+tree path. A chip that balances its clock tree against the model moves the
+clock of every path between chip and top by the error of the insertion, so
+that error reaches the slack unchanged and the same 10 ps bound applies.
+The flat figures rest on the same computation and tile view as the models.
+This part of the comparison therefore checks how the insertion is written
+into the models and read by a chip, and what the ideal edge leaves out, but
+not the computation itself, which was compared by hand with ``make
+top-clock`` as described below.
+
 The range of the differences is listed below for the models of this
 hand-off, and for the earlier models without derates, read as both
 libraries, in the same comparison. Each range holds the worst path of every
-bus that has the figure.
+bus that has the figure, or both edges of both clocks. The insertion rows of
+the earlier models were taken with the models of the previous hand-off,
+whose clock tree paths are those of ``write_timing_model``, as in the models
+without derates.
 
-=================  ==================  ==================  ==================  ==================
-Figure             Earlier, SS         Earlier, FF         Delivered, SS       Delivered, FF
-=================  ==================  ==================  ==================  ==================
-Input setup        +27.5 to +61.1 ps   +17.5 to +38.6 ps   -1.3 to +8.6 ps     +0.7 to +2.3 ps
-Input hold         +33.2 to +46.5 ps   +16.2 to +30.5 ps   -1.8 to +5.2 ps     +0.5 to +0.9 ps
-Latest output      +37.8 to +76.0 ps   +21.3 to +55.8 ps   +6.1 to +8.8 ps     +2.2 to +2.6 ps
-Earliest output    +35.3 to +69.0 ps   +25.2 to +41.1 ps   -5.3 to -3.3 ps     -1.4 to -1.1 ps
-=================  ==================  ==================  ==================  ==================
+==================  ==================  ==================  ==================  ==================
+Figure              Earlier, SS         Earlier, FF         Delivered, SS       Delivered, FF
+==================  ==================  ==================  ==================  ==================
+Input setup         +27.5 to +61.1 ps   +17.5 to +38.6 ps   -1.3 to +8.6 ps     +0.7 to +2.3 ps
+Input hold          +33.2 to +46.5 ps   +16.2 to +30.5 ps   -1.8 to +5.2 ps     +0.5 to +0.9 ps
+Latest output       +37.8 to +76.0 ps   +21.3 to +55.8 ps   +6.1 to +8.8 ps     +2.2 to +2.6 ps
+Earliest output     +35.3 to +69.0 ps   +25.2 to +41.1 ps   -5.3 to -3.3 ps     -1.4 to -1.1 ps
+Latest insertion    +25.8 to +166.5 ps  +16.6 to +115.8 ps  +6.1 to +8.7 ps     +2.2 to +2.7 ps
+Earliest insertion  +14.5 to +16.8 ps   +12.3 to +13.2 ps   -5.3 to -3.3 ps     -1.5 to -1.1 ps
+==================  ==================  ==================  ==================  ==================
 
 The largest difference is 8.77 ps at SS (``drive_valid[6]``, latest
-output) and 2.59 ps at FF (``scan_out[0]``, latest output), so both
-corners pass. The comparison reports are ``timing/hpg_top_models_SS.txt``
-and ``timing/hpg_top_models_FF.txt``.
+output) and 2.66 ps at FF (``cfg_clk``, latest insertion of the falling
+edge), so both corners pass. The comparison reports are
+``timing/hpg_top_models_SS.txt`` and ``timing/hpg_top_models_FF.txt``.
+
+The clock tree paths of the delivered models are listed below, against
+those that ``write_timing_model`` wrote.
+
+=====================================  ==========  ==========  ==========  ==========
+Arc                                    Written,    Delivered,  Written,    Delivered,
+                                       SS          SS          FF          FF
+=====================================  ==========  ==========  ==========  ==========
+``clk`` minimum, rising edge           394.4 ps    374.7 ps    275.6 ps    261.8 ps
+``clk`` minimum, falling edge          420.4 ps    399.4 ps    291.4 ps    276.8 ps
+``clk`` maximum, rising edge           345.3 ps    503.1 ps    240.0 ps    346.6 ps
+``clk`` maximum, falling edge          509.8 ps    535.3 ps    257.5 ps    370.7 ps
+``cfg_clk`` minimum, rising edge       374.7 ps    356.0 ps    270.2 ps    256.7 ps
+``cfg_clk`` minimum, falling edge      407.4 ps    387.0 ps    293.4 ps    278.7 ps
+``cfg_clk`` maximum, rising edge       392.4 ps    412.1 ps    284.5 ps    298.8 ps
+``cfg_clk`` maximum, falling edge      426.0 ps    447.3 ps    309.3 ps    324.8 ps
+=====================================  ==========  ==========  ==========  ==========
+
+The latest insertion of ``clk`` is taken at the clock pin of tile 6 with the
+tile's own tree, except on the falling edge at SS, where it is the clock
+pin of ``u_sequencer.ram_wdata[45]``. The earliest is the clock pin of
+coordinate SRAM 3, except on the rising edge at FF, where it is
+``u_sequencer.elem_first[9]``. Those of ``cfg_clk`` are
+``u_regport.reg_rdata[29]`` and ``u_regport.reg_rdata[8]``.
+
+The computation was also run by hand on the same database with the
+functional constraints and without derates, as ``make top-clock`` reads the
+tree (section 4). It gives the latest insertion of ``clk`` as 500.5 ps at SS
+and 338.3 ps at FF, and that of ``cfg_clk`` as 403.6 and 289.6 ps, equal to
+the root-to-register figures of ``make top-clock``, which also counts each
+tile through its view and the SRAM clock pins as registers. The earliest
+figures differ, because ``make top-clock`` reads the late arrival at every
+pin (430.3 ps at SS at its earliest, an SRAM clock pin), while a clock tree
+path minimum is an early arrival, 414.4 ps without derates at the clock pin
+of coordinate SRAM 3. Early and late arrivals differ even without derates,
+since the two analyses load each net with a different capacitance
+(17.29 against 17.90 fF at the output of the first trunk buffer at SS). Flat timing
+through the tiles' own trees (``make checks-clock``) gives 499.3 ps at SS
+and 336.6 ps at FF from the root to the latest flop, 1.2 and 1.7 ps below
+the figures above. The delivered maxima, 503.1 ps at SS and 346.6 ps at FF,
+carry the late derate and start from an ideal edge at the port, whereas the
+figures of this paragraph carry no derate and include the functional
+driving cell.
 
 ``make handoff-top`` also reads every view back. The abstract is read as a
 library into an OpenROAD session that also holds the final database. Its
@@ -595,21 +694,28 @@ one, and no other pin may touch one of them on its layer. OpenSTA
 -lib``) must each load every model without error, and the cell's port bits
 must match those of ``hpg_top.v`` in name and direction. OpenSTA must also
 find ``VDD`` and ``VSS`` as ``pg_pin`` groups of power and ground type, each
-with a ``voltage_name`` that the ``voltage_map`` lists. A view that fails
+with a ``voltage_name`` that the ``voltage_map`` lists. Every signal pin
+group must name a ``related_power_pin`` and a ``related_ground_pin``, in the
+group itself or in its bus group. The first must name a ``pg_pin`` of power
+type and the second one of ground type. A view that fails
 to load, fails a comparison or differs from flat timing beyond the bound
 fails the target. The results of this hand-off are listed below, together
 with copies of the views that were broken by hand to see each check fail.
 The rows of the abstract and of the single SS model were made on the
 hand-off of top_13_eco_hold_margin, whose final database is the same, and
-the rows of the late and early models on this hand-off.
+the rows of the late and early models on this database, those with 22
+figures before the clock insertion was added to the comparison. The broken
+copies of the late and early models were read by hand with the scripts of
+``make handoff-top``, and make does not repeat them.
 
 =====================================================  ===============================================
 View                                                   Result
 =====================================================  ===============================================
 ``hpg_top.lef``                                        pass, 29 ports of each net, equal to its straps
-Late and early models at SS, TT and FF                 pass, 190 ports and both ``pg_pin`` groups
-Late and early models at SS against flat timing        pass, 22 figures, largest 8.77 ps
-Late and early models at FF against flat timing        pass, 22 figures, largest 2.59 ps
+Late and early models at SS, TT and FF                 pass, 190 ports, both ``pg_pin`` groups, and
+                                                       190 signal pins related to both
+Late and early models at SS against flat timing        pass, 30 figures, largest 8.77 ps
+Late and early models at FF against flat timing        pass, 30 figures, largest 2.66 ps
 Abstract with the grid's boundary pins only            fail, ``VDD`` lacks 29 of 29 straps
 Abstract without one ``VDD`` strap                     fail, ``VDD`` lacks 1 of 29 straps
 Abstract with an extra ``VDD`` rectangle               fail, 1 rectangle that is not a strap
@@ -622,12 +728,24 @@ SS model without the ``VDD`` group                     fail, no ``pg_pin`` ``VDD
 SS model with ``VSS`` of ``primary_power``             fail, ``VSS`` of power type
 SS model without the ``VDD`` voltage entry             fail, no ``voltage_map`` for ``VDD``
 SS model without ``voltage_name`` on ``VSS``           fail, no ``voltage_name``
+SS model of the previous hand-off                      fail, 190 signal pins lack a supply
+SS model, no power relation at ``refresh_trigger``     fail, 1 signal pin lacks a supply
+SS model, ``reg_ack`` related to ground pin ``clk``    fail, ``clk`` is not a ``pg_pin``
+SS model, ``VSS`` as power pin of ``drive_code[5]``    fail, ``VSS`` is a ``pg_pin`` of
+                                                       ``primary_ground``
+SS model, ``drive_code`` related in its bus group      pass, the pins take both from their bus
 SS early model copied from the late model              fail, 5 of 22 figures, earliest output +63.9
                                                        to +131.8 ps
 SS late model timed without the derates                fail, 11 of 22 figures, setup and latest
                                                        output +27.5 to +61.7 ps
 Earlier SS models, without derates, as both libraries  fail, 22 of 22 figures, up to +76.0 ps
 Earlier FF models, without derates, as both libraries  fail, 22 of 22 figures, up to +55.8 ps
+Previous SS models, clock tree paths as written        fail, 8 of 30 figures, all insertions,
+                                                       up to +166.5 ps
+Previous FF models, clock tree paths as written        fail, 8 of 30 figures, all insertions,
+                                                       up to +115.8 ps
+SS models with the tile's insertion without derate     fail, 1 of 30 figures, latest insertion of
+                                                       ``clk`` on the rising edge, +15.4 ps
 =====================================================  ===============================================
 
 One chip-level use of the abstract was tried by hand, and is not repeated
@@ -640,14 +758,25 @@ with PDN-0006 (``VSS on M8 is blocked by obstructions on M9``).
 
 The limits of the views that still stand are listed below.
 
-* Setup, hold and clock-to-output are timed with ideal edges at the input
-  and clock ports, so they do not follow the slew that the chip presents.
-  With the functional driving cell the models are up to 8.8 ps optimistic
-  at SS.
-* The clock tree path arcs are those of ``write_timing_model`` and carry
-  no derate. The maximum of ``clk`` on the rising edge (345.3 ps at SS)
-  stops at the tile's clock pin and leaves out the tile's own insertion
-  (133.8 ps), so it lies below the minimum (394.4 ps, at an SRAM clock pin).
+* Setup, hold, clock-to-output and the clock tree paths are timed with
+  ideal edges at the input and clock ports, so they do not follow the slew
+  that the chip presents. With the functional driving cell the models are
+  up to 8.8 ps optimistic at SS, and the latest insertion of ``clk`` lies
+  8.7 ps early. The clock tree paths are scalars without an index of input
+  slew.
+* The clock tree paths count each tile's own insertion from its timing view,
+  up to 133.8 ps at SS, where the flat tree of a tile reaches 129.1 ps
+  (section 4).
+* The flat figures of the clock insertion in the scripted comparison rest
+  on the same computation and tile view as the models. The computation was
+  compared with ``make top-clock`` and ``make checks-clock`` by hand only.
+* A block's own insertion is added only where its Liberty view carries
+  ``is_macro_cell``, as ``write_timing_model`` writes it. A view of a
+  hardened block without that attribute would be taken as an endpoint, like
+  an SRAM, and its insertion left out without a message.
+* The supply relations are checked by the project's readback alone. OpenSTA
+  and Yosys load them without using them, and no tool that checks supply
+  relations has read the models.
 * The clock-to-output tables at the largest index points hold slews of up
   to 3.9 ns at ``reg_rdata``, because the wire to the port is in them. The
   chip's own slew limit at the pin must be met with a load near the first
@@ -659,15 +788,15 @@ The limits of the views that still stand are listed below.
   64,889 um2, and not the outline of section 2.
 * The M9 obstruction covers the supply ports. ``pdngen`` connects through
   it, but no other chip-level tool has read the abstract.
-* The signal pins of the models name no ``related_power_pin`` or
-  ``related_ground_pin``, and the models hold no leakage or internal power.
+* The models hold no leakage or internal power.
 * The SRAM models have one typical view for every corner, so every arc whose
   path starts or ends at an SRAM is an estimate.
-* The comparison covers the worst setup and hold path of each port bus,
-  22 figures at each corner, and not every port and edge. No chip-level
-  design has timed the top through these models beyond the one-instance
-  netlist of the comparison, and the TT models are not compared with flat
-  timing.
+* The comparison covers the worst setup and hold path of each port bus and
+  the insertion of both edges of both clocks, 30 figures at each corner,
+  and not every port and edge. No chip-level design has timed the top
+  through these models beyond the one-instance netlist of the comparison,
+  no clock tree tool has balanced against their clock tree paths, and the
+  TT models are not compared with flat timing.
 
 10 Open items
 =============
@@ -704,8 +833,9 @@ The hand-off itself has the gaps below.
 
 * The top's LEF and Liberty views have the limits listed in section 9.4.
   They model the functional mode only. The late and early models are held
-  to flat timing at SS and FF by ``make handoff-top``, in a netlist with one
-  instance, but no chip-level design has used them.
+  to flat timing at SS and FF by ``make handoff-top``, at the ports and at
+  the clock insertion, in a netlist with one instance, but no chip-level
+  design has used them.
 * The SPEF of each corner is one extraction, because the kit's rules have a
   single process corner.
 * The SRAMs are ``fakeram`` models with one typical timing view and an

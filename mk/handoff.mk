@@ -163,7 +163,8 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 	done
 
 # Each model is read back by OpenSTA and Yosys. Its ports are held to the
-# netlist's, and VDD and VSS must be pg_pin groups on a voltage_map entry.
+# netlist's, VDD and VSS must be pg_pin groups on a voltage_map entry, and
+# every signal pin must name them as its related power and ground pins.
 	for model in $(foreach corner,ss tt ff,$(corner)_late $(corner)_early); do \
 		log=$(HANDOFF_TOP)/logs/readback_$$model.log; \
 		blackbox=$(HANDOFF_TOP)/logs/readback_$$model.v; \
@@ -178,8 +179,9 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 
 # The late and early models of SS and FF are read as the maximum and minimum
 # library of one instance in OpenSTA, and timed at the worst port path of
-# each bus against the flat figures of the functional reports. A difference
-# beyond HANDOFF_MODEL_BOUND fails the target.
+# each bus and at the clock insertion against the flat figures of the
+# functional sessions. A difference beyond HANDOFF_MODEL_BOUND fails the
+# target.
 	for corner in SS FF; do \
 		lower=$$(echo $$corner | tr A-Z a-z); \
 		report=$(HANDOFF_TOP)/timing/hpg_top_models_$$corner.txt; \

@@ -77,7 +77,8 @@ link_design chip
 
 # Clocks, driving cell and loads are those of the flat session, and the
 # input delays are the flat arrivals at each port before its driving cell.
-# Clock uncertainty is left out on both sides.
+# Clock uncertainty is left out on both sides. The clock insertion figures
+# need no constraint.
 set figures {}
 set input [open $::env(HANDOFF_FIGURES)]
 foreach line [split [read $input] "\n"] {
@@ -101,7 +102,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 foreach figure $figures {
   lassign $figure bus port direction check transition clock period value flat
-  if {$period eq "-"} {
+  if {$period eq "-" || $direction eq "clock"} {
     continue
   }
   switch -- $check {
@@ -126,6 +127,29 @@ proc worst_path {args} {
   return [lindex $paths 0]
 }
 
+# Earliest and latest insertion of each edge of a clock, as the chip reads
+# them from the models through the port and its driving cell
+proc chip_insertion {clock} {
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -clock [get_clocks $clock] -digits 3
+  set report [sta::redirect_string_end]
+  set insertion {}
+  set edge ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+      set edge [expr {$from eq $to ? $from : ""}]
+    } elseif {$edge ne "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> min max]} {
+      dict set insertion $edge [dict create earliest $min latest $max]
+    }
+  }
+  foreach edge {rise fall} {
+    if {![dict exists $insertion $edge]} {
+      fail "report_clock_latency gives no $edge insertion of $clock"
+    }
+  }
+  return $insertion
+}
+
 puts [format "%-16s %-16s %-9s %-5s %9s %9s %9s" bus port figure edge flat model difference]
 set misses 0
 set compared 0
@@ -140,7 +164,10 @@ foreach figure $figures {
   }
 
   set side [dict get {setup max hold min latest max earliest min} $check]
-  if {$direction eq "in"} {
+  if {$direction eq "clock"} {
+    set model [dict get [chip_insertion $clock] $transition $check]
+    set difference [expr {$check eq "latest" ? $flat - $model : $model - $flat}]
+  } elseif {$direction eq "in"} {
     set path [worst_path -${transition}_from [get_ports $port] -to [get_clocks $clock] -path_delay $side]
     set data [$path data_arrival_time]
     set latency [$path target_clk_delay]

@@ -115,6 +115,81 @@ dict for {supply type} $supplies {
   lappend voltages "$supply $voltage V"
 }
 
+# Related supplies
+# Every pin group must name a related power and a related ground pin, in
+# the group or in its bus group, and each must be a pg_pin of that kind.
+# Groups are tracked by their braces.
+set stack {}
+set pg_types {}
+set unrelated {}
+set relations {}
+set signals 0
+set number 0
+foreach line [split $text "\n"] {
+  incr number
+  if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{\s*$} $line -> group name]} {
+    lappend stack [dict create group $group name $name attributes {}]
+    continue
+  }
+  if {[regexp {^\s*\}\s*$} $line]} {
+    if {![llength $stack]} {
+      fail "$view closes a group that is not open at line $number"
+    }
+    set frame [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    switch -- [dict get $frame group] {
+      pg_pin {
+        if {![dict exists $frame attributes pg_type]} {
+          fail "pg_pin [dict get $frame name] in $view has no pg_type"
+        }
+        dict set pg_types [dict get $frame name] [dict get $frame attributes pg_type]
+      }
+      pin {
+        incr signals
+        set inherited [expr {[llength $stack] ? [dict get [lindex $stack end] attributes] : {}}]
+        foreach {attribute kind} {related_power_pin power related_ground_pin ground} {
+          if {[dict exists $frame attributes $attribute]} {
+            set supply [dict get $frame attributes $attribute]
+          } elseif {[dict exists $inherited $attribute] && [dict get [lindex $stack end] group] eq "bus"} {
+            set supply [dict get $inherited $attribute]
+          } else {
+            dict lappend unrelated [dict get $frame name] $attribute
+            continue
+          }
+          lappend relations [list [dict get $frame name] $attribute $supply $kind]
+        }
+      }
+    }
+    continue
+  }
+  if {[llength $stack] && [regexp {^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;\s*$} $line -> attribute value]} {
+    set frame [lindex $stack end]
+    dict set frame attributes $attribute $value
+    lset stack end $frame
+  }
+}
+if {[llength $stack]} {
+  fail "$view ends inside [llength $stack] open groups"
+}
+if {!$signals} {
+  fail "$view holds no signal pin"
+}
+if {[dict size $unrelated]} {
+  fail "[dict size $unrelated] signal pins of $view lack a supply: [lrange $unrelated 0 9]"
+}
+set misnamed {}
+foreach entry $relations {
+  lassign $entry pin attribute supply kind
+  if {![dict exists $pg_types $supply]} {
+    lappend misnamed "$pin $attribute $supply, not a pg_pin"
+  } elseif {![string match *_$kind [dict get $pg_types $supply]]} {
+    lappend misnamed "$pin $attribute $supply, a pg_pin of [dict get $pg_types $supply]"
+  }
+}
+if {[llength $misnamed]} {
+  fail "[llength $misnamed] supply relations of $view are wrong: [lrange $misnamed 0 4]"
+}
+
 # Bus ports are listed with their bits, and only the bits are compared.
 set pins [get_lib_pins -of_objects $cells]
 set buses {}
@@ -141,4 +216,4 @@ compare "OpenSTA, $view" $found $expected
 set found [verilog_ports $blackbox $cell_name]
 compare "Yosys, $view" $found $expected
 
-puts "pass  liberty readback: [file tail $view], [dict size $expected] ports as in [file tail $netlist], pg_pin [join $voltages {, }], read by OpenSTA and Yosys"
+puts "pass  liberty readback: [file tail $view], [dict size $expected] ports as in [file tail $netlist], pg_pin [join $voltages {, }], $signals signal pins related to both, read by OpenSTA and Yosys"

@@ -199,13 +199,40 @@ foreach bus [lsort -dictionary [dict keys $buses]] {
   }
 }
 
-if {[info exists ::env(HANDOFF_FIGURES)] && $::env(HANDOFF_FIGURES) ne ""} {
-  set output [open $::env(HANDOFF_FIGURES) w]
-  puts $output [join $figures "\n"]
-  close $output
-}
-
 foreach {side ports} $ports_reported {
   report_checks $side $ports -path_delay min_max -group_path_count 1 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
+
+if {![info exists ::env(HANDOFF_FIGURES)] || $::env(HANDOFF_FIGURES) eq ""} {
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Clock insertion figures
+# ------------------------------------------------------------------------------
+
+# The earliest and latest insertion of each clock edge, with the tile view's
+# own insertion, are the flat figures of the timing models' clock tree
+# paths. This step removes the derates from the session, so it comes last.
+source [file dirname [info script]]/handoff_clock.tcl
+
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+set insertion [clock_insertion $clocks [tree_path_views $::env(HANDOFF_LIBS)]]
+foreach clock $clocks {
+  set object [get_clocks $clock]
+  set period [get_property $object period]
+  foreach port [get_property $object sources] {
+    foreach {side check} {max latest min earliest} {
+      foreach edge {rise fall} {
+        set figure [lindex [dict get $insertion $clock $side $edge derated] 0]
+        lappend figures [list [get_full_name $port] [get_full_name $port] clock $check $edge $clock $period - \
+          [format %.2f $figure]]
+      }
+    }
+  }
+}
+
+set output [open $::env(HANDOFF_FIGURES) w]
+puts $output [join $figures "\n"]
+close $output

@@ -125,14 +125,29 @@ foreach {net type} {VDD primary_power VSS primary_ground} {
   set text [string replace $text $start $index $group]
 }
 
+# The top has one supply domain, so every signal pin is related to VDD
+# and VSS.
+set supplied {}
+set group ""
+foreach line [split $text "\n"] {
+  lappend supplied $line
+  if {[regexp {^\s*(\w+)\s*\(.*\{\s*$} $line -> group]} {
+    continue
+  }
+  if {$group eq "pin" && [regexp {^(\s*)direction\s*:} $line -> indent]} {
+    lappend supplied "${indent}related_power_pin : VDD;" "${indent}related_ground_pin : VSS;"
+  }
+}
+set text [join $supplied "\n"]
+
 # ------------------------------------------------------------------------------
 # Tables of the written model
 # ------------------------------------------------------------------------------
 
-# write_timing_model applies no set_timing_derate, and its clock-to-output
-# tables hold the latest arrival only. Every check and clock-to-output
-# table is therefore timed again below with the derates of the views SDC,
-# at the index points that the tool chose.
+# write_timing_model applies no set_timing_derate, its clock-to-output
+# tables hold the latest arrival only, and its clock tree paths leave out
+# the tiles' own insertion. Every table is therefore timed again below with
+# the derates of the views SDC, at the index points that the tool chose.
 set tables {}
 set pin ""
 set related ""
@@ -265,12 +280,50 @@ for {set point 0} {$point < $points} {incr point} {
   }
 }
 
-# Every table but the clock tree paths must have a value at each index point.
+# ------------------------------------------------------------------------------
+# Clock tree paths
+# ------------------------------------------------------------------------------
+
+# The minimum is the earliest arrival at any register or macro clock pin,
+# the maximum the latest, each from the edge at the clock port and with the
+# tile view's own insertion at a tile clock pin. Both models carry the same
+# values, because OpenSTA takes both arcs from the library that it links
+# and a clock tree tool may read either model. This step removes the
+# derates from the session, so it comes last.
+source [file dirname [info script]]/handoff_clock.tcl
+
+set sources {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    dict set sources [get_full_name $port] [get_name $clock]
+  }
+}
+set trees {}
 dict for {key entry} $tables {
   lassign $key pin type table
   if {$type in {min_clock_tree_path max_clock_tree_path}} {
-    continue
+    if {![dict exists $sources $pin]} {
+      error "$pin has a clock tree path but no clock"
+    }
+    dict set trees $pin [dict get $sources $pin]
   }
+}
+
+set insertion [clock_insertion [lsort -unique [dict values $trees]] [tree_path_views $::env(HANDOFF_LIBS)]]
+dict for {pin clock} $trees {
+  foreach {type side} {min_clock_tree_path min max_clock_tree_path max} {
+    foreach edge {rise fall} {
+      set value [lindex [dict get $insertion $clock $side $edge derated] 0]
+      foreach model {late early} {
+        dict set values $model [list $pin $type cell_$edge] [list $value]
+      }
+    }
+  }
+}
+
+# Every table must have a value at each index point.
+dict for {key entry} $tables {
+  lassign $key pin type table
   set expected [expr {max(1, [llength [lindex $entry 1]])}]
   foreach model {late early} {
     if {![dict exists $values $model $key] || [llength [dict get $values $model $key]] != $expected} {
@@ -283,9 +336,8 @@ dict for {key entry} $tables {
 # Early and late models
 # ------------------------------------------------------------------------------
 
-# Every values line of a check or clock-to-output table is replaced. The
-# clock tree path arcs stay as written. The output tables hold the wire to
-# the port, so the output pins carry no capacitance, which a chip would
+# Every values line is replaced. The output tables hold the wire to the
+# port, so the output pins carry no capacitance, which a chip would
 # otherwise add to the load a second time.
 proc fill {text values} {
   set result {}
@@ -321,7 +373,8 @@ foreach {model path} [list late $::env(HANDOFF_LATE) early $::env(HANDOFF_EARLY)
   set side [dict get {late latest early earliest} $model]
   set header [join [list \
       "/* [format $origin write_timing_model] */" \
-      "/* Setup, hold and clock-to-output tables timed again in OpenSTA by the same" \
-      "   script, with the functional derates and the $side arrival at each output */"] "\n"]
+      "/* Setup, hold, clock-to-output and clock tree path tables timed again in" \
+      "   OpenSTA by the same script, with the functional derates and the $side" \
+      "   arrival at each output */"] "\n"]
   write_with_origin $path $header $model_text
 }
