@@ -21,4 +21,5 @@ are the placed instances without fill.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 level made with ``--record``. The sign-off command compares later runs with
-it.
+it. The figures now in the file come from the ``--record`` runs of both
+levels on the build of top_14_clean_eco_margin (section 7 of its record).

@@ -2,31 +2,31 @@ name,figure,value
 hpg_tile,bench_active_end_ns,2.27046e+06
 hpg_tile,bench_active_start_ns,2.26681e+06
 hpg_tile,bench_refresh_cycles,2060
-hpg_tile,cell_area_um2,1851.31
+hpg_tile,cell_area_um2,1851.03
 hpg_tile,core_area_um2,2898.5
 hpg_tile,die_area_um2,3023.31
 hpg_tile,excepted_endpoints,0
 hpg_tile,exceptions,1
-hpg_tile,hold_slack_ns,0.014111
+hpg_tile,hold_slack_ns,0.019554
 hpg_tile,period_ns,0.889
-hpg_tile,power_mw,4.55604
-hpg_tile,setup_slack_ns,0.015899
+hpg_tile,power_mw,4.55619
+hpg_tile,setup_slack_ns,0.016003
 hpg_tile,synth_cells,10352
 hpg_tile,timed_endpoints,11053
-hpg_tile,wire_length_um,49152.6
+hpg_tile,wire_length_um,49171.2
 hpg_top,bench_active_end_ns,2.27046e+06
 hpg_top,bench_active_start_ns,2.26681e+06
 hpg_top,bench_refresh_cycles,2060
-hpg_top,cell_area_um2,1741.84
+hpg_top,cell_area_um2,1744.79
 hpg_top,core_area_um2,114068
 hpg_top,die_area_um2,114296
 hpg_top,excepted_endpoints,504
 hpg_top,exceptions,16
-hpg_top,hold_slack_ns,0.0043
+hpg_top,hold_slack_ns,0.010109
 hpg_top,max_delays_ns,5.889
 hpg_top,period_ns,0.889
 hpg_top,power_mw,153.427
-hpg_top,setup_slack_ns,0.054819
+hpg_top,setup_slack_ns,0.056007
 hpg_top,synth_cells,9477
 hpg_top,timed_endpoints,11520
-hpg_top,wire_length_um,223774
+hpg_top,wire_length_um,223760

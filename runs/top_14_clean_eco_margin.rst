@@ -170,3 +170,41 @@ files as those written on run 13's database while the views were developed.
 No ``--record`` run was made, so ``runs/signoff.csv`` still holds the figures
 of tile run tile_09_trunk_tree and top run top_11_ten_chains, and the record
 check passed against them.
+
+7 Record run
+============
+
+Both levels were signed off again on this build with ``--record`` (signoff
+1.6d, 6 threads, the tile first), with the checkout at commit f5ad5f1, whose
+flow equals that of f7bd877. ``runs/signoff.csv`` now holds their figures.
+The verdicts are listed below.
+
+=============================  ===============  ============================================
+Run                            Verdict          Checks
+=============================  ===============  ============================================
+hpg_tile, ``--record``         SIGNOFF PASS     28 passed, record not compared
+hpg_top, ``--record``          SIGNOFF OPEN     28 passed, parasitics open (``tool:`` row),
+                                                record not compared
+=============================  ===============  ============================================
+
+With ``--record`` the command writes the figures instead of comparing them,
+and it lists no faults, so both runs count one check fewer than the runs of
+section 2. The parasitics check was tried again and finds the same 891 of
+13,210 loaded nets without parasitics at SS, TT and FF. The figures that
+changed from the earlier record are listed below.
+
+=========================  ==================  ==================
+Figure                     Earlier record      This build
+=========================  ==================  ==================
+Tile setup slack           15.9 ps             16.0 ps
+Tile hold slack            14.1 ps             19.6 ps
+Tile wire length           49,153 um           49,171 um
+Tile power                 4.556 mW            4.556 mW
+Top setup slack            54.8 ps             56.0 ps
+Top hold slack             4.3 ps              10.1 ps
+Top cell area              1,741.8 um2         1,744.8 um2
+Top wire length            223,774 um          223,760 um
+=========================  ==================  ==================
+
+The earlier record held tile run tile_09_trunk_tree and top run
+top_11_ten_chains.
