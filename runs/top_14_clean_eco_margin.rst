@@ -188,8 +188,8 @@ hpg_top, ``--record``          SIGNOFF OPEN     28 passed, parasitics open (``to
 =============================  ===============  ============================================
 
 With ``--record`` the command writes the figures instead of comparing them,
-and it lists no faults, so both runs count one check fewer than the runs of
-section 2. The parasitics check was tried again and finds the same 891 of
+so the record check is not applicable and both runs count one check fewer
+than the runs of section 2. The parasitics check was tried again and finds the same 891 of
 13,210 loaded nets without parasitics at SS, TT and FF. The figures that
 changed from the earlier record are listed below.
 
