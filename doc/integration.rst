@@ -517,9 +517,9 @@ applies no derate to a view's clock tree path, so the script reads every
 arrival a second time without the derates and scales the tile's insertion
 by the ratio of the two arrivals at its clock pin (0.95 for the earliest,
 1.05 for the latest). The tile's tree thus takes the derate of the top's
-tree that feeds it. A view of a block without the arcs, a clock that
-reaches no pin, a pin reached by both clocks or through an inversion stops
-the script. Without the derates, every clock tree path value of the script
+tree that feeds it. A view of a block without the arcs, a view with the
+arcs that is not marked ``is_macro_cell``, a clock that reaches no pin, a
+pin reached by both clocks or through an inversion stops the script. Without the derates, every clock tree path value of the script
 equals that of ``write_timing_model`` to 0.01 ps except the maximum of
 ``clk`` on the rising edge at SS and on both edges at FF, which are taken at
 a tile clock pin and differ by exactly the tile's own insertion.
@@ -746,6 +746,8 @@ Previous FF models, clock tree paths as written        fail, 8 of 30 figures, al
                                                        up to +115.8 ps
 SS models with the tile's insertion without derate     fail, 1 of 30 figures, latest insertion of
                                                        ``clk`` on the rising edge, +15.4 ps
+SS tile view without ``is_macro_cell``                 fail, the view of ``hpg_tile`` has clock
+                                                       tree paths but is not a macro cell
 =====================================================  ===============================================
 
 One chip-level use of the abstract was tried by hand, and is not repeated
@@ -770,10 +772,6 @@ The limits of the views that still stand are listed below.
 * The flat figures of the clock insertion in the scripted comparison rest
   on the same computation and tile view as the models. The computation was
   compared with ``make top-clock`` and ``make checks-clock`` by hand only.
-* A block's own insertion is added only where its Liberty view carries
-  ``is_macro_cell``, as ``write_timing_model`` writes it. A view of a
-  hardened block without that attribute would be taken as an endpoint, like
-  an SRAM, and its insertion left out without a message.
 * The supply relations are checked by the project's readback alone. OpenSTA
   and Yosys load them without using them, and no tool that checks supply
   relations has read the models.

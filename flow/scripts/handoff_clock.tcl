@@ -125,6 +125,8 @@ proc clock_insertion {clocks views} {
             error "the view of $cell has no clock tree path at $port"
           }
           set own [dict get $views $cell pins $port]
+        } elseif {[dict size [dict get $views $cell pins]]} {
+          error "the view of $cell has clock tree paths but is not a macro cell"
         }
       }
 
