@@ -15,7 +15,8 @@ stacked at the top lie on the top's tracks. The row count is therefore one
 of 4, 12, 20 and so on.
 
 The figures of the first full-size synthesis (``SEGMENTS`` = 32) are listed
-below.
+below. The floorplan of the delivered tile, run tile_10_cut_keepout, gives
+the same figures.
 
 =====================================  ==============
 Item                                   Value
@@ -102,12 +103,13 @@ M6     horizontal  0.288 um pair   5.40 um, 0.096 space   0.513 um
 The three M5 offsets put a strap pair every 1.8 um. The two inner pairs stop
 short of the north and south edges, so the pins keep their tracks. The
 tile's share of the static drop is 0.5% of the supply, and the top's grid
-takes the other 1.5%. Fed over its M6 pins, the grid of run tile_09 drops
-0.38% on ``VDD`` and 0.41% on ``VSS`` in the project's vectorless estimate
-at TT (8.3 mW, above the workload's 4.72 mW, ``make tile-ir``). Run tile_08,
-with one pair every 5.4 um, gave 1.11% and 1.13% in the same estimate, and
-0.26% and 0.25% in the sign-off command's own drop check at the workload's
-power.
+takes the other 1.5%. Fed over its M6 pins, the grid of run tile_10 drops
+0.380% on ``VDD`` and 0.413% on ``VSS`` in the project's vectorless estimate
+at TT (8.3 mW, above the workload's 4.56 mW, ``make tile-ir``), and 0.199%
+and 0.177% in the sign-off command's own drop check at the workload's power
+(top_14_clean_eco_margin, which rebuilt run tile_10 bit for bit). Run
+tile_08, with one pair every 5.4 um, gave 1.11% and 1.13% in the vectorless
+estimate, and 0.26% and 0.25% in the sign-off drop check.
 
 5 Scan
 ======
@@ -172,17 +174,22 @@ timing. Runs up to tile_08 used the stock tree, which reached the flops about
 6.2 Figures
 -----------
 
-The figures of run tile_09 are listed below, from ``make tile-clock`` on the
-extracted database with derates set to 1. The script fails when the
-insertion exceeds 350 ps or the spread over every flop exceeds 50 ps.
+The figures of run tile_10 are listed below, from ``make tile-clock`` on the
+extracted database with derates set to 1, and from the tile views that
+``make signoff`` wrote, both in run top_14_clean_eco_margin. The script
+fails when the insertion exceeds 350 ps or the spread over every flop
+exceeds 50 ps.
 
 ===============================  ==============  ==============
 Item                             SS              FF
 ===============================  ==============  ==============
-Every flop                       104-146 ps      66-95 ps
-Spread over every flop           42 ps           29 ps
-Tree paths in the SS view        85-132 ps
+Every flop                       103-143 ps      66-93 ps
+Spread over every flop           40 ps           27 ps
+Tree paths in the timing views   88-134 ps       60-90 ps
 ===============================  ==============  ==============
+
+Run tile_09 gave 104-146 ps and 66-95 ps over every flop and 85-132 ps of
+tree paths in its SS view.
 
 The timing views give the earliest and the latest register of the tree as
 the clock pin's minimum and maximum tree paths, which the top's clock check
@@ -297,10 +304,11 @@ at SS and at FF on the extracted database and fails on a negative slack.
 =========
 
 Signals are routed on M2 to M5, and the clock on M4 and M5. The router's
-iterations are capped at ten, and a marker left after them is for an ECO on
-the routed database. ASAP7 has no antenna rules in its technology LEF, so
-the antenna check finds nothing to judge and no diode is inserted. Fill
-cells close every row. Run tile_10 is summarized below.
+iterations are capped at ten. The post-route ECO stage (``make top-eco``)
+serves the top alone, so the tile's flow has no stage that clears a marker
+left after them. Run tile_10 left none. ASAP7 has no antenna rules in its
+technology LEF, so the antenna check finds nothing to judge and no diode is
+inserted. Fill cells close every row. Run tile_10 is summarized below.
 
 ===============================  ==========
 Item                             Value

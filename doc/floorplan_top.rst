@@ -266,7 +266,8 @@ The FENCE return register (``u_cascade_src.fence_north``) is placed in the
 feed channel beside tile 11, 79 um west and 20 um south of the
 ``casc_out_valid`` pin of tile 11 (80 um west and 5 um south in run 09).
 Tile 0 takes the cascade from the south band as before, so the entry hop is
-unchanged.
+unchanged. The final database of run top_14_clean_eco_margin keeps the
+register positions given above.
 
 The clock balancing put one delay buffer ahead of every tile pin, as in run
 09. The trunk starts at the control region's rows 39 um from the west pin and
@@ -288,8 +289,12 @@ By the sign-off constraints, 26 hold endpoints of run fp4 at FF miss by up to
 17.9 ps at global route, 23 of them at SRAM inputs, against 15 by up to
 27.7 ps in run 09 at the same stage. The flow's own report of run fp4, on its
 flow constraints, gives a setup slack of 49.6 ps and a hold slack of 10.0 ps,
-with no routing overflow. Detailed routing, extraction and sign-off were not
-run on the new outline.
+with no routing overflow. Run fp4 ended at global routing. The outline was
+first routed, extracted and signed off in run top_11_ten_chains. On the
+delivered run top_14_clean_eco_margin, which keeps it, sign-off reads a
+setup slack of 56.0 ps at SS and a hold slack of 10.1 ps at FF, with 58.8 ps
+of hold at the curve SRAM's write data and 42.7 ps at ``refresh_trigger``,
+and a static drop of 0.587% on VDD and 0.632% on VSS.
 
 2 Scan
 ======
@@ -388,21 +393,24 @@ window, which is the tile pin's arrival plus the insertion range of the tile
 view (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
 clock pin). Arrivals are read without the OCV derates, at SS and at FF.
 
-The table gives the tree of run 09 as ``make top-clock`` measured it after
-the tree was built, with clock wires estimated on M5 and without the OCV
-derates. Top registers include the SRAM clock pins. The tile's registers are
-its clock pin's arrival plus the insertion range of the tile view (85 to
-132 ps at SS, 58 to 90 ps at FF).
+The table gives the tree of run top_14_clean_eco_margin as ``make
+top-clock`` measured it on the final database with its parasitics and
+without the OCV derates. Top registers include the SRAM clock pins. The
+tile's registers are its clock pin's arrival plus the insertion range of the
+tile view (88 to 134 ps at SS, 60 to 90 ps at FF).
 
 =============================================  ===========  ===========  ===========
 Figure                                         SS (ps)      FF (ps)      Limit (ps)
 =============================================  ===========  ===========  ===========
-Top registers, earliest to latest              442 to 482   299 to 332
-Top registers, mean                            468          312
-Root to any register                           496          334          595
-Skew across the hierarchy                      54           36           100
-Clock pins of neighbouring tiles               3.6          3.4          20
+Top registers, earliest to latest              430 to 494   294 to 324
+Top registers, mean                            464          309
+Root to any register                           500.5        338.3        595
+Skew across the hierarchy                      70.3         44.2         100
+Clock pins of neighbouring tiles               6.7          6.2          20
 =============================================  ===========  ===========  ===========
+
+Run 09, with clock wires estimated on M5 after the tree was built, gave
+496 ps and 334 ps from the root and 54 ps and 36 ps across the hierarchy.
 
 Run 07, on the flow's own tree with the SRAMs hung on it afterwards, reached
 the top's registers about 230 ps after the tile pins and missed with 722 ps
@@ -417,19 +425,22 @@ fails on the placed database (``make top-clock-fault``), which has no tree.
 
 The tile pins are reached at about 382 ps at SS (run fp4), so a tile's own
 insertion must stay under 595 - 382 = 213 ps for the root-to-register limit,
-well inside the 350 ps that the specification allows a tile alone. The
-tile of run 09 takes 132 ps. A tile rebuilt with a deeper tree is caught by
-``make top-clock``, which adds the tile view's insertion to each pin.
+well inside the 350 ps that the specification allows a tile alone. In run
+top_14_clean_eco_margin the tile pins are reached at 357 to 367 ps at SS, and
+the view of tile run tile_10 gives 134 ps. A tile rebuilt with a deeper tree
+is caught by ``make top-clock``, which adds the tile view's insertion to each
+pin.
 
 3.2 Configuration clock
 -----------------------
 
-``cfg_clk`` clocks the 81 flops of the register port's configuration side and
-the lockup latch of chain 9. It has a tree of its own, built in the same step,
-and its paths to the compute clock are bounded as section 5.2 states. Its pin
-is on the north edge and its flops lie in the control region at the south
-edge, so ``make top-clock`` also judges its root-to-register latency against
-the 595 ps limit.
+``cfg_clk`` clocks the 81 flops of the register port's configuration side,
+the two stages of its reset synchronizer and the lockup latch of chain 9. It
+has a tree of its own, built in the same step, and its paths to the compute
+clock are bounded as section 5.2 states. Its pin is on the north edge and its
+flops lie in the control region at the south edge, so ``make top-clock``
+also judges its root-to-register latency against the 595 ps limit. Run
+top_14_clean_eco_margin reads 403.6 ps at SS and 289.6 ps at FF.
 
 4 Supply
 ========
@@ -446,7 +457,7 @@ Layer  Direction  Width (um)  Pitch (um)   Use
 M1     x          0.018       0.54         row rails
 M2     x          0.018       0.54         row rails
 M5     y          0.12        2.544        rows, 2.7 over each SRAM's M4 supply pins
-M6     x          0.288       2.7          rows and SRAMs
+M6     x          0.288       2.7, 5.4     rows, and SRAMs at 5.4
 M7     y          0.544       5.4          whole die, to the tiles' M6 supply pins
 M8     x          1.8         6.0          mesh, a pair of straps every 6 um
 M9     y          1.8         7.143        mesh, seven straps of each net every 50 um
@@ -497,7 +508,10 @@ and put a strap centre within 0.1 um of each bump column.
 
 The static drop budget is 2% of the supply, of which the top's grid takes
 1.5% and each tile 0.5%. The IR figures use 4 mW for each 2048x39 SRAM and
-2 mW for the 256x64 SRAM.
+2 mW for the 256x64 SRAM. In run top_14_clean_eco_margin sign-off measured
+0.587% on VDD and 0.632% on VSS at 153.4 mW, both worst at the curve SRAM.
+Added to the tile's 0.199% and 0.177%, the drop is 0.786% and 0.809%
+(``make checks-ir``).
 
 5 Budgets
 =========

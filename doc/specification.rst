@@ -666,9 +666,13 @@ Top, own logic            15,000    6,859 to 7,702     top_02_placement to top_0
 ========================  ========  =================  ====================================
 
 ``SEGMENTS`` stays at 32, the value nearest 24,000. The element pipeline maps
-to far fewer gates than estimated, so the tile comes to 43% of its estimate
-and the design to about 132,000 cells against the 303,000 estimated. The
-placed tile holds 10,166 cells (tile_03_placed).
+to far fewer gates than estimated, so at the first synthesis the tile came to
+43% of its estimate and the design to about 132,000 cells against the 303,000
+estimated. The delivered tile (tile_10_cut_keepout) still synthesizes to
+10,352 cells and holds 12,453 placed cells. The top's own logic synthesizes
+to 9,477 cells and holds 11,755 placed cells (top_14_clean_eco_margin), so
+the design holds 12 x 12,453 + 11,755 = 161,191 placed cells without fill
+and tap cells.
 
 8 Clocking and floorplan
 ========================
@@ -678,8 +682,8 @@ tile at the middle of the tile's west edge. The top's tree reaches each tile
 pin early by the tile's own insertion, so that tile and top registers are
 balanced across the hierarchy. The SRAMs are clocked from the register tree.
 The configuration clock ``cfg_clk`` enters on the north edge and clocks only
-the configuration side of the register port and its reset synchronizer, which
-form scan chain 9.
+the configuration side of the register port, whose 81 flops form scan chain
+9, and the two stages of its reset synchronizer.
 
 The tile is a 2:1 rectangle with the element flowing west to east and the
 cascade south to north. The twelve tiles abut in one column of the top, with
@@ -689,17 +693,24 @@ port budgets of the two levels are given in the two parts that follow, Tile
 floorplan, clocking and ports and Starogard-HPG top level floorplan, clocks
 and budgets. Figures in them that rest on the SRAM models are estimates.
 
-The RTL is frozen at commit 06947c3. The outlines that its utilization gives
-are listed below, from tile run 09 and top run 09.
+The RTL was frozen at commit 06947c3 and changed once after that, in commit
+dd75894, which added scan chains 8 and 9 and one ``rst_n`` register a tile
+after the equivalence and model comparison reports of top run 09. The
+outlines of the delivered runs, tile_10_cut_keepout and
+top_14_clean_eco_margin, are listed below.
 
 =====  ====================  ===================================  ==============
 Level  Die                   Sized by                             Utilization
 =====  ====================  ===================================  ==============
 Tile   77.76 x 38.88 um      cells at 58% of the core, 2:1        55.9% at the
                                                                   floorplan
-Top    210.816 x 604.8 um    the tile stack and the SRAM array    62.6% with
-                                                                  macros
+Top    210.816 x 542.16 um   the SRAM array with the curve SRAM   69.0% with
+                             under it, and the tile stack         macros at the
+                                                                  floorplan
 =====  ====================  ===================================  ==============
+
+Top run 09 had a die 604.8 um tall, above the area goal of 120,000 um2, and
+run top_10_outline set the present outline of 114,296 um2.
 
 .. include:: floorplan_tile.rst
 
