@@ -11,8 +11,11 @@ the review of the redrawn top outline added DR-15 to DR-17. A review of the
 floorplan document of that outline, given only the requirements and the
 document, added F-1 to F-7. Each
 finding below gives the failing case, its severity, the fix taken into the
-specification and the test or run that covers it. Findings whose cover is a
-layout run name the run of the next milestone.
+specification and the test or run that covers it. Failing cases keep the
+figures of the plan and runs that the reviews read. Where a layout run covers
+a finding, the table gives the figure of the delivered top run
+top_14_clean_eco_margin and, where it differs, the run that first showed
+the fix.
 
 2 Findings
 ==========
@@ -36,8 +39,9 @@ The table lists every finding of both reviews.
        clock arrival, so the tile holds its own hold margin. Neighbouring
        tile clock pins stay within 20 ps.
      - Tile sign-off with that budget; flat hold at FF across every hop in
-       the routed top (``make checks-cascade``), at least 65.8 ps in run
-       top_09_clock_trunk.
+       the routed top (``make checks-cascade``), at least 87.5 ps between
+       tiles and 55.3 ps from tile 11 back to the top in run
+       top_14_clean_eco_margin (65.8 ps at worst in run top_09_clock_trunk).
    * - DR-2
      - With back-to-back sweeps, element 0 enters E0 while E4 to E6 still
        hold elements of the previous refresh, so a single-instant exchange
@@ -120,9 +124,11 @@ The table lists every finding of both reviews.
      - The tile is planned at 50 ps of skew and the top at 50 ps including
        corner tracking.
      - The project's clock scripts at SS and FF on the routed top
-       (``make checks-clock``, ``make top-clock``): 69 ps at SS and 46 ps at
-       FF across the hierarchy in run top_09_clock_trunk, with the tile's
-       flops within 42 ps (tile_09_trunk_tree).
+       (``make checks-clock``, ``make top-clock``): 53.5 ps at SS and
+       39.3 ps at FF across the hierarchy in flat timing, and 70.3 ps and
+       44.2 ps by ``make top-clock``, in run top_14_clean_eco_margin, with
+       the tile's flops within 40.0 ps (tile_10_cut_keepout). Run
+       top_09_clock_trunk first met the limit, with 69 ps and 46 ps.
    * - DR-12
      - A stage filled to 750 ps misses 889 ps once derate, skew, setup and
        uncertainty are added.
@@ -144,8 +150,9 @@ The table lists every finding of both reviews.
      - medium
      - An elements-per-refresh register. Only the workload run loads every
        word.
-     - Bench run times recorded by sign-off (``rtl_simulation_s``, about
-       26 s for all seven runs).
+     - Bench run times recorded by sign-off (``rtl_simulation_s``, 71 s at
+       the top and 78 s at the tile for all seven runs in run
+       top_14_clean_eco_margin).
    * - DR-15
      - With the tile-stack chains running port to port, the top's 1,513
        compute flops and 81 configuration flops need a chain each, and nine
@@ -154,9 +161,11 @@ The table lists every finding of both reviews.
      - medium
      - Ten scan ports. Chain 8 holds the top's ``clk`` flops and chain 9
        its ``cfg_clk`` flops.
-     - Sign-off's equiv and rtl checks on every tile pin of the next top
-       run, and the scan shift simulation through all ten chains
-       (``make checks-scan-top``).
+     - Sign-off's equiv and rtl checks on every tile pin (2,235 of 2,235
+       macro inputs proved in run top_14_clean_eco_margin, first in
+       top_11_ten_chains), and the scan shift simulation through all ten
+       chains (``make checks-scan-top``), where chains 8 and 9 hold 1,648
+       and 81 flops.
    * - DR-16
      - Driven straight from its port, each scan input of tile 0 carries the
        5% late derate of about 360 ps (SS) and 238 ps (FF) of top tree up to
@@ -168,7 +177,8 @@ The table lists every finding of both reviews.
      - Hold delay on the port-to-tile-0 nets in the south band, with at
        least 25 ps of margin.
      - Flat hold at SS and FF on these nets in the cascade hold report
-       (``make checks-cascade``), and sign-off slack.
+       (``make checks-cascade``), at least 62.7 ps at FF in run
+       top_14_clean_eco_margin, and sign-off slack.
    * - DR-17
      - The SRAM columns and the feed channel fill the 116.6 um west of the
        stack, so the control region and the 42 um curve SRAM sit under the
@@ -180,7 +190,8 @@ The table lists every finding of both reviews.
        2.70:1), and the bump list follows the height.
      - Sign-off's die area goal, and the project's floorplan check of the
        aspect ratio and area (``make top-floorplan-check``, seen to fail on
-       a die stretched to 604.8 um).
+       a die stretched to 604.8 um). Run top_14_clean_eco_margin is
+       210.816 x 542.16 um (2.57:1, 114,296 um2).
    * - F-1
      - The top reaches the tile clock pins at 381.9 ps (SS, run fp4), which
        leaves 213 ps of the 595 ps root-to-register limit for the tile's own
@@ -188,9 +199,10 @@ The table lists every finding of both reviews.
        breaks the top's.
      - medium
      - The floorplan document derives the 213 ps budget. The tile of run
-       tile_09_trunk_tree takes 132 ps.
+       tile_10_cut_keepout takes 134 ps in its SS view.
      - ``make top-clock``, which adds the tile view's insertion to every
-       tile pin and fails over 595 ps.
+       tile pin and fails over 595 ps: 500.5 ps at SS in run
+       top_14_clean_eco_margin.
    * - F-2
      - At FF after global routing, 23 SRAM inputs miss hold by up to
        17.9 ps (run fp4). The document placed each SRAM's clock driver
@@ -199,7 +211,11 @@ The table lists every finding of both reviews.
      - The drivers of the three western columns sit in the feed channel and
        the document says so. Hold at the SRAM inputs is repaired after the
        clock tree with the hold buffers freed, as in run top_09.
-     - Sign-off slack at FF on the next routed top.
+     - Sign-off slack at FF on the routed top: every hold path, SRAM
+       inputs included, meets from run top_11_ten_chains on. In run
+       top_14_clean_eco_margin the worst hold slack is 10.1 ps and the curve
+       SRAM's write data has 58.8 ps. Paths at an SRAM rest on a model with
+       one typical view, so their figures are estimates.
    * - F-3
      - From an ideal clock at the port, the drive outputs have 417 ps and
        the tile registers launch 467 to 514 ps late, so the 445 ps budget
@@ -208,8 +224,8 @@ The table lists every finding of both reviews.
      - Port budgets count from the mean register arrival, as the locked
        limits and the document's budget table state, so the latency
        cancels.
-     - Sign-off's port budget and skew checks (clocks, slack) on the next
-       routed top.
+     - Sign-off's port budget and skew checks (clocks, slack) on the routed
+       top, passed in run top_14_clean_eco_margin.
    * - F-4
      - The ``cfg_clk`` latency from its north pin to the register port's
        flops in the south control region, about 530 um, was never measured
@@ -217,7 +233,8 @@ The table lists every finding of both reviews.
      - low
      - ``make top-clock`` judges the ``cfg_clk`` root-to-register latency
        as well.
-     - ``make top-clock``: 487.1 ps at SS and 354.7 ps at FF on run top_09.
+     - ``make top-clock``: 403.6 ps at SS and 289.6 ps at FF in run
+       top_14_clean_eco_margin (487.1 ps and 354.7 ps in run top_09).
    * - F-5
      - The floorplan check accepted only 2.57:1 to 2.70:1, so a die at the
        required 2.5:1 would fail it.
@@ -274,7 +291,8 @@ The table lists every finding of both reviews.
        so the tile's insertion delay comes out of the output side.
      - The tile's configuration holds ``casc_out_*`` at 578 ps against the
        ``clk`` pin; its timing after the clock tree is in run
-       tile_04_clock_tree.
+       tile_04_clock_tree, and tile sign-off in run tile_10_cut_keepout
+       reads +55.3 ps of output setup at SS on ``casc_out_data[22]``.
    * - R-5
      - A commit that waits can send ``beta`` of a later beam with ``kx``
        and ``ky`` of the committed one.

@@ -202,14 +202,16 @@ Every input is a make variable, listed below with its default.
 =========================  ===================================================
 Variable                   Default
 =========================  ===================================================
-``CHECK_TILE_SYNTH``       ``build/tile/results/asap7/hpg_tile/base/1_2_yosys.v``
-``CHECK_TOP_SYNTH``        ``build/top/results/asap7/hpg_top/base/1_2_yosys.v``
-``CHECK_TILE_ODB``         ``build/tile/results/asap7/hpg_tile/base/6_final.odb``
-``CHECK_TOP_ODB``          ``build/top/results/asap7/hpg_top/base/6_final.odb``
-``CHECK_TILE_NETLIST``     ``build/tile/results/asap7/hpg_tile/base/6_final.v``
-``CHECK_TILE_SPEF``        ``build/tile/results/asap7/hpg_tile/base/6_final.spef``
-``CHECK_TOP_NETLIST``      ``build/top/results/asap7/hpg_top/base/6_final.v``
-``CHECK_TOP_SPEF``         ``build/top/results/asap7/hpg_top/base/6_final.spef``
+``CHECK_TILE_RESULTS``     ``build/tile/results/asap7/hpg_tile/base``
+``CHECK_TOP_RESULTS``      ``build/top/results/asap7/hpg_top/base``
+``CHECK_TILE_SYNTH``       ``1_2_yosys.v`` in ``CHECK_TILE_RESULTS``
+``CHECK_TOP_SYNTH``        ``1_2_yosys.v`` in ``CHECK_TOP_RESULTS``
+``CHECK_TILE_ODB``         ``6_final.odb`` in ``CHECK_TILE_RESULTS``
+``CHECK_TOP_ODB``          ``6_final.odb`` in ``CHECK_TOP_RESULTS``
+``CHECK_TILE_NETLIST``     ``6_final.v`` in ``CHECK_TILE_RESULTS``
+``CHECK_TILE_SPEF``        ``6_final.spef`` in ``CHECK_TILE_RESULTS``
+``CHECK_TOP_NETLIST``      ``6_final.v`` in ``CHECK_TOP_RESULTS``
+``CHECK_TOP_SPEF``         ``6_final.spef`` in ``CHECK_TOP_RESULTS``
 ``CHECK_TILE_LIBS``        the tile views the top uses (``hpg_tile_ss.lib`` and so on)
 ``CHECK_TILE_REPORT``      ``build/signoff/hpg_tile/report.json``
 ``CHECK_TOP_REPORT``       ``build/signoff/hpg_top/report.json``
@@ -218,13 +220,17 @@ Variable                   Default
 ``CHECK_SDC_DIR``          ``constraints``, the folder of the top's SDC files
 =========================  ===================================================
 
+``make signoff`` sets ``CHECK_TOP_RESULTS`` to the variant that sign-off
+judges, which is the result of the post-route ECO stage (``base_eco``).
+
 6 Results
 =========
 
-The results on tile run tile_10_cut_keepout and top run top_11_ten_chains
-are listed below (``make checks`` with ``CHECK_TOP_RESULTS`` and
-``CHECK_TILE_RESULTS`` set to those runs, the tile views written from tile
-run 10, and the sign-off reports of both levels).
+The results on top run top_14_clean_eco_margin, whose rebuild of the tile
+is bit for bit tile run tile_10_cut_keepout, are listed below. They come
+from the checks that ``make signoff`` ran on the tile's ``base`` and the
+top's ``base_eco`` databases, the tile views of the same build and the
+sign-off reports of both levels.
 
 =========================  ==========================================  ===============================================
 Check                      Run on                                      Result
@@ -237,16 +243,17 @@ Scan, top                  ``6_final.odb`` of top and tile             pass, 10 
 Chains, top                ``6_final.odb`` of the top                  pass, 1,729 of 1,729 top scan flops on
                                                                        exactly one chain
 SLVT, tile                 ``6_final.odb`` of the tile                 pass, 9.3% of 12,453 cells
-SLVT, top                  ``6_final.odb`` of the top                  pass, 2.7% of 11,731 cells
-Clock                      flat sessions at SS and FF                  pass, root to flop 496.0 ps (SS), skew
-                                                                       across the hierarchy 53.1 ps (SS) and
-                                                                       40.1 ps (FF), tile skew 40.0 ps,
-                                                                       neighbouring pins 6.6 ps
-Cascade hold               flat sessions, both modes                   pass at every hop, worst 56.2 ps at FF
-                                                                       (tile 11 back to the top); scan inputs
-                                                                       63.1 ps at FF at worst
-Flat                       flat and model sessions, both modes, SS,    pass, worst flat slack +54.8 ps setup at SS
-                           TT and FF                                   and +4.3 ps hold at FF; every tile port
+SLVT, top                  ``6_final.odb`` of the top                  pass, 2.5% of 11,755 cells
+Clock                      flat sessions at SS and FF                  pass, root to flop 499.3 ps (SS), skew
+                                                                       across the hierarchy 53.5 ps (SS) and
+                                                                       39.3 ps (FF), tile skew 40.0 ps,
+                                                                       neighbouring pins 6.7 ps
+Cascade hold               flat sessions, both modes                   pass at every hop, worst 55.3 ps at FF
+                                                                       (tile 11 back to the top), 87.5 ps
+                                                                       between tiles; scan inputs 62.7 ps at
+                                                                       FF at worst
+Flat                       flat and model sessions, both modes, SS,    pass, worst flat slack +56.0 ps setup at SS
+                           TT and FF                                   and +10.1 ps hold at FF; every tile port
                                                                        within 10 ps of the model view, largest
                                                                        9.0 ps (hold at SS)
 IR                         sign-off reports of both levels             pass, VDD 0.786% and VSS 0.809% summed
@@ -258,9 +265,10 @@ tile timing views against flat timing". With one ``rst_n`` register a tile
 the reset pins no longer stand out.
 
 On the bad inputs of ``make checks-faults`` every check fails as it must on
-runs 10 and 11: the clock check at the late tile's pin, the cascade check at
-the hop into that tile, the model comparison at ``elem_y[0]`` of every tile,
-and the reset, scan, chains, SLVT and IR checks.
+the build of run top_14_clean_eco_margin (8 of 8): the clock check at the
+late tile's pin, the cascade check at the hop into that tile, the model
+comparison at ``elem_y[0]`` of every tile, and the reset, scan, chains, SLVT
+and IR checks.
 
 7 Testbench, coverage and mutants
 =================================
@@ -268,47 +276,51 @@ and the reset, scan, chains, SLVT and IR checks.
 The self-checking testbench (``tb/hpg_top_tb.sv``) is written from the
 specification and compares every drive code of every tile with cases that
 the reference model generates. Its seven runs are listed below with their
-times in the sign-off function checks of the tile and of the top.
+times in the sign-off bench checks of the tile and of the top in run
+top_14_clean_eco_margin. The times vary with the load on the machine.
 
 =============  ======  ======  ==========================================================
 Run            Tile s  Top s   Checks
 =============  ======  ======  ==========================================================
-smoke          0.7     1.1     short refreshes, a commit and an update, STATUS
-workload       49.5    72.7    every coordinate word loaded at speed, back-to-back full
+smoke          1.1     1.2     short refreshes, a commit and an update, STATUS
+workload       67.7    61.9    every coordinate word loaded at speed, back-to-back full
                                refreshes with a commit and an update between them,
                                ``FIGURE refresh_cycles``
-resets         2.4     2.7     both resets at minimum length from a random start, each
+resets         3.2     2.5     both resets at minimum length from a random start, each
                                alone in mid-traffic and swept across a transfer, first
                                access after each
-races          1.6     2.0     a commit and an update at every cycle offset around a
+races          1.9     1.8     a commit and an update at every cycle offset around a
                                trigger
-banks          0.9     1.3     held updates, a second trigger one edge either side of
+banks          1.6     1.0     held updates, a second trigger one edge either side of
                                the SWAP of a held update, commits and updates under
                                full-rate triggers, the saturated residual case
-startup        0.6     1.0     triggers in the first cycles after reset, one- and
+startup        1.2     1.2     triggers in the first cycles after reset, one- and
                                two-element refreshes, changes under full-rate short
                                refreshes
-access         0.8     1.3     register map, every bit of one coordinate and one curve
+access         1.0     1.2     register map, every bit of one coordinate and one curve
                                word, accesses under back-to-back refreshes
 =============  ======  ======  ==========================================================
 
-The workload is also the power workload of both levels, and sign-off reads
-the period of ``clk`` over the run, not only in the power window. The run
-therefore keeps ``clk`` at 889 ps from reset to the end, and fails if the
-mean period over the run is more than 1% longer. The power window lies between ``FIGURE active_start_ns``
-and ``FIGURE active_end_ns`` and holds the two refreshes, 3,654 ns in all.
-Loading the 24,576 coordinates through the register port takes 2.27 ms of
-simulated time before the window, about 2.55 million ``clk`` cycles. This
-load is most of the run time, and on the tile's final netlist one run of the
-workload takes about 25 minutes. The other runs load registers with ``clk``
-at the 10 ns period of ``cfg_clk``, since every clock edge costs about the
-same in simulation whatever the design does.
+The workload is also the power workload of both levels, and sign-off reads the
+period of ``clk`` over the run, not only in the power window. The run
+therefore keeps ``clk`` at 889 ps from reset to the end, and fails if the mean
+period over the run is more than 1% longer. The power window lies between
+``FIGURE active_start_ns`` and ``FIGURE active_end_ns`` and holds the two
+refreshes, 3,654 ns in all. Loading the 24,576 coordinates through the
+register port takes 2.27 ms of simulated time before the window, about 2.55
+million ``clk`` cycles. This load is most of the run time, and on the tile's
+final netlist one run of the workload took 13 to 14 minutes in run
+top_14_clean_eco_margin. The other runs load registers with ``clk`` at the
+10 ns period of ``cfg_clk``, since every clock edge costs about the same in
+simulation whatever the design does.
 
 Both levels reach 100% of lines and branches. At the tile all 30 general and
 20 control mutants are caught. At the top 28 of 30 general and 20 of 20
-control mutants are caught (sign-off run of the design, bench, coverage and
-mutants checks on the top, with the held update probes in ``banks``). Two
-top mutants survive, and both are equivalent to the design, as shown below.
+control mutants are caught (whole sign-off run of top_14_clean_eco_margin,
+with the held update probes in ``banks``). Two top mutants survive,
+``hpg_blend.sv:164`` and ``hpg_tile_cascade.sv:89``, and both are equivalent
+to the design, as shown below after ``hpg_blend.sv:125``, which only the held
+update probes catch.
 
 ``hpg_blend.sv:125`` (``read_upper`` stuck at 0 in ``blend_read``) is caught
 only by the held update probes. With it the four-pair read-ahead limit also
