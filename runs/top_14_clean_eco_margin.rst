@@ -167,9 +167,9 @@ files as those written on run 13's database while the views were developed.
 6 Not run
 =========
 
-No ``--record`` run was made, so ``runs/signoff.csv`` still holds the figures
-of tile run tile_09_trunk_tree and top run top_11_ten_chains, and the record
-check passed against them.
+``make signoff`` makes no ``--record`` run, so the record check of this run
+passed against the figures of tile run tile_09_trunk_tree and top run
+top_11_ten_chains. Section 7 gives the record run made later on this build.
 
 7 Record run
 ============

@@ -128,8 +128,8 @@ export TILE_CASCADE_HOLD_MARGIN = 20
 
 export POST_GLOBAL_ROUTE_TCL  = $(HPG_ROOT)/flow/tile/post_grt.tcl
 
-# An iteration of the router takes about seven minutes here. Residual markers
-# after ten are left to the ECO stage on the routed database.
+# An iteration of the router takes about seven minutes here. A marker left
+# after ten fails sign-off, because the tile has no post-route ECO stage.
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # The router spaces V1 cuts by the technology LEF alone, which allows corner
