@@ -448,10 +448,12 @@ File                        Written by
 ``hpg_top_ff_early.lib``
 ==========================  =====================================================
 
-The top's hand-off was written on the build of top_14_clean_eco_margin,
-whose final database is the ``c12_h10`` database of the ECO stage
-(``make handoff-top HANDOFF_BUILD=``), and every figure of this section
-comes from that run. The abstract equals the earlier one byte for byte.
+The top's hand-off was written at commit 8788749 on the build of
+top_14_clean_eco_margin (``make handoff-top HANDOFF_BUILD=``), and every
+figure of this section comes from that database. Its views and timing
+reports equal byte for byte those written while the models were developed
+on the final database of top_13_eco_hold_margin, which is the same
+database. The abstract equals the one of release 1.1 byte for byte.
 
 Each model is timed with the standard cells, the tile's Liberty view and the
 SRAM models of its corner, the hand-off SPEF of the corner and the
