@@ -365,8 +365,8 @@ File                                Contents
                                     slack by port bus, with the worst path of
                                     each bus, for each mode at SS, TT and FF
 ``timing/hpg_top_models_SS.txt``,   the top's models against flat timing at the
-``timing/hpg_top_models_FF.txt``    worst port path of each bus and at the clock
-                                    insertion (section 9.4)
+``timing/hpg_top_models_TT.txt``,   worst port path of each bus and at the clock
+``timing/hpg_top_models_FF.txt``    insertion (section 9.4)
 ``timing/tile_ports.txt``           flat timing, and the tile models against flat
                                     timing at every tile port (``make checks-flat``)
 ``hpg_top_ir.txt``                  drop of each rail, tile and top added
@@ -583,7 +583,7 @@ The top has one supply domain, so each of the 190 signal pin groups names
 ``VDD`` as its ``related_power_pin`` and ``VSS`` as its
 ``related_ground_pin``.
 
-``make handoff-top`` compares the models of SS and FF with flat timing
+``make handoff-top`` compares the models of SS, TT and FF with flat timing
 before it finishes. The functional timing session of each corner writes,
 for the worst setup and the worst hold path of each port bus in its port
 report, the flat figure of that path. For an input it is the slack without
@@ -603,7 +603,7 @@ index points or 1.5 fF below the first one. The latest outputs of ``clk``
 lie 8.6 to 8.8 ps earlier in the models at SS, the largest differences
 found, and 2.2 to 2.6 ps earlier at FF. The paths from ``rst_n`` and
 ``cfg_rst_n`` are bounded by ``set_max_delay`` and are not compared,
-because no model arc stands for them. The TT models are not compared.
+because no model arc stands for them.
 
 The functional timing session of each corner also writes the earliest and
 latest insertion of each edge of ``clk`` and ``cfg_clk``, found as for the
@@ -641,8 +641,10 @@ Earliest insertion  +14.5 to +16.8 ps   +12.3 to +13.2 ps   -5.3 to -3.3 ps     
 
 The largest difference is 8.77 ps at SS (``drive_valid[6]``, latest
 output) and 2.66 ps at FF (``cfg_clk``, latest insertion of the falling
-edge), so both corners pass. The comparison reports are
-``timing/hpg_top_models_SS.txt`` and ``timing/hpg_top_models_FF.txt``.
+edge). At TT the differences lie between -2.8 and +4.8 ps, and the largest
+is 4.80 ps (setup at ``reg_wdata[23]`` and the latest insertion of ``clk``
+on the falling edge). Every corner passes. The comparison reports are
+``timing/hpg_top_models_SS.txt``, ``_TT.txt`` and ``_FF.txt``.
 
 The clock tree paths of the delivered models are listed below, against
 those that ``write_timing_model`` wrote.
@@ -717,6 +719,7 @@ View                                                   Result
 Late and early models at SS, TT and FF                 pass, 190 ports, both ``pg_pin`` groups, and
                                                        190 signal pins related to both
 Late and early models at SS against flat timing        pass, 30 figures, largest 8.77 ps
+Late and early models at TT against flat timing        pass, 30 figures, largest 4.80 ps
 Late and early models at FF against flat timing        pass, 30 figures, largest 2.66 ps
 Abstract with the grid's boundary pins only            fail, ``VDD`` lacks 29 of 29 straps
 Abstract without one ``VDD`` strap                     fail, ``VDD`` lacks 1 of 29 straps
@@ -795,8 +798,7 @@ The limits of the views that still stand are listed below.
   the insertion of both edges of both clocks, 30 figures at each corner,
   and not every port and edge. No chip-level design has timed the top
   through these models beyond the one-instance netlist of the comparison,
-  no clock tree tool has balanced against their clock tree paths, and the
-  TT models are not compared with flat timing.
+  and no clock tree tool has balanced against their clock tree paths.
 
 10 Open items
 =============

@@ -177,12 +177,12 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 		grep -q "^pass  liberty readback" $$log || { echo "FAIL  liberty readback: see $$log"; exit 1; }; \
 	done
 
-# The late and early models of SS and FF are read as the maximum and minimum
+# The late and early models of each corner are read as the maximum and minimum
 # library of one instance in OpenSTA, and timed at the worst port path of
 # each bus and at the clock insertion against the flat figures of the
 # functional sessions. A difference beyond HANDOFF_MODEL_BOUND fails the
 # target.
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 		lower=$$(echo $$corner | tr A-Z a-z); \
 		report=$(HANDOFF_TOP)/timing/hpg_top_models_$$corner.txt; \
 		HANDOFF_CORNER=$$corner HANDOFF_BOUND=$(HANDOFF_MODEL_BOUND) HANDOFF_WORK=$(HANDOFF_TOP)/logs \
@@ -207,7 +207,7 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 		$(HANDOFF_TOP)/hpg_top_$(corner)_late.lib $(HANDOFF_TOP)/hpg_top_$(corner)_early.lib) \
 		$(HANDOFF_TOP)/hpg_top.lef $(HANDOFF_TOP)/hpg_top_func.sdc $(HANDOFF_TOP)/hpg_top_shift.sdc \
 		$(foreach mode,func shift,$(foreach corner,SS TT FF,$(HANDOFF_TOP)/timing/hpg_top_$(mode)_$(corner).rpt)) \
-		$(foreach corner,SS FF,$(HANDOFF_TOP)/timing/hpg_top_models_$(corner).txt))
+		$(foreach corner,SS TT FF,$(HANDOFF_TOP)/timing/hpg_top_models_$(corner).txt))
 	cd $(HANDOFF_TOP) && sha256sum hpg_top* timing/* > SHA256SUMS
 	ls -l $(HANDOFF_TOP) $(HANDOFF_TOP)/timing
 
