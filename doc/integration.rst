@@ -448,7 +448,7 @@ File                        Written by
 ``hpg_top_ff_early.lib``
 ==========================  =====================================================
 
-The top's hand-off was written at commit 8788749 on the build of
+The top's hand-off was written at commit ef89d29 on the build of
 top_14_clean_eco_margin (``make handoff-top HANDOFF_BUILD=``), and every
 figure of this section comes from that database. Its views and timing
 reports equal byte for byte those written while the models were developed
