@@ -1,22 +1,25 @@
 ==========================================
-Starogard-HPG release 1.1
+Starogard-HPG release 1.2
 ==========================================
 
 1 Release
 =========
 
-Release 1.1 of Starogard-HPG is commit 3b7ea3e. It holds the RTL of both
+Release 1.2 of Starogard-HPG is commit 8788749. It holds the RTL of both
 levels, frozen at commit 06947c3 with the two changes of commit dd75894
 (ten scan ports, one ``rst_n`` register a tile), the constraints, the flow,
 the sign-off configurations with their locked limits, and the tile's LEF and
 Liberty views under ``views/hpg_tile``. Every other view is rebuilt by
 ``make signoff`` and is not committed.
 
-Against release 1.0 (commit 6a74801) the post-route ECO stage checks the
-rules after each route and restores a hold margin of 10 ps at FF by
-default, and the top's hand-off adds an abstract LEF, Liberty views at SS,
-TT and FF and timing reports at TT. The RTL, the constraints of sign-off and
-every flow stage before the ECO stage are those of release 1.0.
+Against release 1.1 (commit 3b7ea3e) the top's hand-off replaces its one
+timing model a corner with a late and an early model a corner, which carry
+the top's own OCV, the earliest clock-to-output, the tiles' insertion in the
+clock tree paths and the supply relations of every signal pin, and
+``make handoff-top`` compares them with flat timing. The timing and view
+scripts share their library reading and a few other pieces of code, with
+every output unchanged. The RTL, the constraints of sign-off and every
+database of the flow are those of release 1.1.
 
 The design is **not signed off**. The tile ends its sign-off run with SIGNOFF
 PASS. The top ends its run with SIGNOFF OPEN, because the parasitics check
@@ -41,7 +44,8 @@ Tile LEF, Liberty at SS,        ``views/hpg_tile``                              
 TT and FF
 Tile hand-off                   ``build/handoff/tile``                          built
 Top hand-off, with LEF and      ``build/handoff/top``                           built
-Liberty at SS, TT and FF
+late and early Liberty at SS,
+TT and FF
 Sign-off reports                ``build/signoff/hpg_tile``,                     built
                                 ``build/signoff/hpg_top``
 ==============================  ==============================================  ==========
@@ -55,43 +59,45 @@ with what was and was not checked about them.
 3 Rebuild
 =========
 
-``make signoff`` ran on a fresh clone of commit f7bd877 with an empty
+``make signoff`` ran on a fresh clone of commit 0c83c33 with an empty
 ``build/`` folder, at the thread counts that the Makefile pins (4 for the
-tile, 8 for the top). The run record is top_14_clean_eco_margin. The target
-took 4 hours 12 minutes on a shared machine, and exits with an error because
-the top's verdict is not PASS. Commits 9ebd2c0 and 3b7ea3e, which follow
-f7bd877, change only the top's hand-off (its make target, its scripts and
-the constraints of its timing views) and the integration notes. The top's
-hand-off was therefore written again on the same build at commit 3b7ea3e,
-with ``make handoff-top HANDOFF_BUILD=``.
+tile, 8 for the top). The run record is top_15_clean_shared_scripts. The
+target exits with an error because the top's verdict is not PASS. The
+commits that follow 0c83c33 up to ef89d29 change only the top's hand-off
+(its scripts and make target) and the documents, and one comment of the
+tile's flow settings. The hand-off of ef89d29 was written with ``make
+handoff-top HANDOFF_BUILD=`` on the build of run top_14_clean_eco_margin,
+whose layout and netlist equal those of this rebuild.
 
-Every database of the rebuild equals that of an earlier build. The tile is
-tile run tile_10_cut_keepout bit for bit, the routed top is that of run
-top_12_clean_rebuild, and every database of the ECO stage is that of run
-top_13_eco_hold_margin. The ECO stage added 17 hold buffers and 8 slew
-buffers and routed 51 nets again.
+The tile's databases equal those of tile run tile_10_cut_keepout byte for
+byte. The top's placement, wires and netlist equal those of run
+top_14_clean_eco_margin, and so of release 1.1, and the ECO stage added the
+same 17 hold and 8 slew buffers and routed the same 51 nets again.
 
 4 Sign-off
 ==========
 
 The verdicts are listed below. Only SIGNOFF PASS counts as signed off.
 
-=========  ==========================  ==============  ================
-Level      Run                         make signoff    ``--release``
-=========  ==========================  ==============  ================
-hpg_tile   tile_10_cut_keepout         PASS, 29        PASS, 29
-hpg_top    top_14_clean_eco_margin     OPEN, 29        FAIL, 29
-=========  ==========================  ==============  ================
+=========  ============================  ==============  ================
+Level      Run                           make signoff    ``--release``
+=========  ============================  ==============  ================
+hpg_tile   top_15_clean_shared_scripts   PASS, 29        PASS, 29 (1.1)
+hpg_top    top_15_clean_shared_scripts   OPEN, 29        FAIL, 29 (1.1)
+=========  ============================  ==============  ================
 
-The number after each verdict counts the checks passed. At the top, the
+The number after each verdict counts the checks passed. Every figure of
+both sign-off reports equals that of run top_14_clean_eco_margin, apart
+from the run time of the RTL simulation. The release runs were not
+repeated for this release. Those of release 1.1, made on the build of run
+top_14_clean_eco_margin, are given, because the sign-off configurations and
+the judged layouts and netlists are the same. At the top, the
 parasitics check is the only one that does not pass. It finds 891 of 13,210
 loaded nets without parasitics, every one of them a cascade or scan net
 between abutted tiles whose pins touch and which carry no wire. The row in
 ``signoff/pending`` that holds it open starts with ``tool:``, because the
 command has nothing to extract on these nets. The release bars allow no open
-row, so the top's release run fails on it, as it did for release 1.0 (run
-top_12_clean_rebuild). The release runs were made on the build of section
-3 at commit 3b7ea3e.
+row, so the top's release run fails on it.
 ``make checks-abutment`` gives the evidence for the row, and flat timing
 across the hierarchy (``make checks-flat``) is the check that stands in for
 it.
@@ -99,9 +105,13 @@ it.
 Every project check passed on the rebuild: reset, scan shift at both
 levels, chain membership, SLVT share, clock across the hierarchy, flat
 timing and the tile model comparison, cascade and scan input hold, drop
-with the tile added, and the tile's own clock and drop. Each of them
-failed on its bad input when ``make checks-faults`` was run on the same
-build (8 of 8).
+with the tile added, and the tile's own clock and drop. Each printed the
+same line as in run top_14_clean_eco_margin, on whose build each of them
+failed on its bad input under ``make checks-faults`` (8 of 8), as they did
+again after the scripts were merged, on the development build of the same
+databases. The late
+and early models of the top's hand-off lie within 8.77 ps of flat timing at
+SS, 4.80 ps at TT and 2.66 ps at FF, against a bound of 10 ps.
 
 5 Figures
 =========
@@ -128,7 +138,7 @@ Tile ports, model against flat           n/a                   largest 9.0 ps
 6 Open items
 ============
 
-The items below stand open in release 1.1.
+The items below stand open in release 1.2.
 
 * The parasitics check of the top stands open as a ``tool:`` row
   (section 4), so the top cannot reach SIGNOFF PASS while the tiles abut.
@@ -137,9 +147,10 @@ The items below stand open in release 1.1.
   +10.1 ps, is the margin that the ECO stage restores.
 * The SPEF of each corner is one extraction, because the kit's rules hold a
   single process corner.
-* The top's Liberty views model the functional mode only, carry no derate,
-  and give one clock-to-output table for the earliest and the latest
-  arrival. They were not compared with flat timing at chip level. The
+* The top's late and early Liberty views model the functional mode only,
+  with ideal edges at the ports, so they lie up to 8.8 ps on the optimistic
+  side of flat timing at SS. They were compared with flat timing in a
+  netlist of one instance, and no chip-level design has used them. The
   integration notes, section 9.4, list their limits.
 * The tile's locked limits carry no budget for the cascade ports. The
   requirements fix it at 578 ps in and out, and the tile's sign-off

@@ -14,12 +14,14 @@ ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts, as one hardened tile
 
 ## Status
 
-Release 1.1 is commit 3b7ea3e (doc/release.rst). The design is **not
-signed off**. `make signoff` was run on a clean checkout of commit f7bd877,
+Release 1.2 is commit ef89d29 (doc/release.rst). The design is **not
+signed off**. `make signoff` was run on a clean checkout of commit 0c83c33,
 whose flow equals the release's up to the top's hand-off, with an empty
-build folder (run top_14_clean_eco_margin). It rebuilt the tile bit for bit
-as run tile_10_cut_keepout, which ends its sign-off run with SIGNOFF PASS,
-also under `signoff run --release`.
+build folder (run top_15_clean_shared_scripts). It rebuilt both levels as
+run top_14_clean_eco_margin: the tile byte for byte as run
+tile_10_cut_keepout, which ends its sign-off run with SIGNOFF PASS, also
+under `signoff run --release`, and the top with the same placement, wires
+and netlist.
 The top (210.816 x 542.16 um) ends its run OPEN with 29 checks passing and
 one open: parasitics, which stands as a `tool:` row in `signoff/pending`,
 and its release run fails on that row alone. The
@@ -33,6 +35,16 @@ on the rebuild. The RTL was frozen at commit 06947c3. Two later RTL changes
 have a report as their reason: ten scan ports (the equivalence report of
 run 09) and one `rst_n` register a tile (the model comparison of run 09).
 Both are in commit dd75894.
+
+The top's hand-off holds, besides GDS, netlist, SPEF and SDC, an abstract
+LEF with the supplies on their M9 straps and a late and an early Liberty
+model at SS, TT and FF. The models carry the top's own OCV, the earliest
+and latest clock-to-output and the tiles' clock insertion. `make
+handoff-top` holds them within 10 ps of flat timing at the worst port path
+of each bus and at the clock insertion, and on the build of
+top_14_clean_eco_margin at commit ef89d29 the largest differences were
+8.77 ps at SS, 4.80 ps at TT and 2.66 ps at FF. The integration notes,
+section 9.4, list what the models leave out.
 
 The table below compares each target of the requirements with the latest
 measured figure and the run that gave it.
