@@ -19,7 +19,8 @@ export TOP_FLOW  = $(HPG_ROOT)/flow/top
 TOP_RTL = hpg_sync hpg_reset_sync hpg_clock_gate hpg_coord_ram hpg_curve_ram \
           hpg_regport hpg_reg_target hpg_regs hpg_sequencer hpg_blend \
           hpg_cascade_src hpg_top
-export VERILOG_FILES ?= $(foreach module,$(TOP_RTL),$(HPG_ROOT)/rtl/$(module).sv)
+TOP_RTL_DIR ?= $(HPG_ROOT)/rtl
+export VERILOG_FILES ?= $(foreach module,$(TOP_RTL),$(TOP_RTL_DIR)/$(module).sv)
 export SYNTH_HDL_FRONTEND = slang
 
 export SDC_FILE = $(TOP_FLOW)/hpg_top_flow.sdc
