@@ -29,6 +29,11 @@ CHECK_TILE_LIBS    ?= $(TOP_TILE_VIEWS)
 CHECK_TILE_REPORT  ?= build/signoff/hpg_tile/report.json
 CHECK_TOP_REPORT   ?= build/signoff/hpg_top/report.json
 
+# The reset check simulates the RTL of CHECK_DESIGN. An empty
+# CHECK_RESET_BENCH leaves the script's own bench, the release's.
+CHECK_DESIGN       ?= designs/hpg_top.json
+CHECK_RESET_BENCH  ?=
+
 check_need = test -f $(1) || { echo "FAIL  cannot run: $(1) is missing"; exit 2; }
 
 .PHONY: checks checks-faults checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top checks-chains-top
@@ -47,13 +52,13 @@ $(CHECK_MODELS)/asap7_cells.v: scripts/sim_models.py
 
 checks-reset-rtl: $(CHECK_MODELS)/asap7_cells.v ## Checks: four-state reset of the top RTL in Icarus
 	$(PYTHON) scripts/reset_check.py --models $(CHECK_MODELS) --work $(CHECK_WORK)/reset/rtl \
-		--design designs/hpg_top.json
+		--design $(CHECK_DESIGN)$(if $(CHECK_RESET_BENCH), --bench $(CHECK_RESET_BENCH))
 
 checks-reset-netlist: $(CHECK_MODELS)/asap7_cells.v ## Checks: four-state reset of the synthesized top and tile
 	@$(call check_need,$(CHECK_TOP_SYNTH))
 	@$(call check_need,$(CHECK_TILE_SYNTH))
 	$(PYTHON) scripts/reset_check.py --models $(CHECK_MODELS) --work $(CHECK_WORK)/reset/netlist \
-		--netlist $(CHECK_TOP_SYNTH) --netlist $(CHECK_TILE_SYNTH)
+		--netlist $(CHECK_TOP_SYNTH) --netlist $(CHECK_TILE_SYNTH)$(if $(CHECK_RESET_BENCH), --bench $(CHECK_RESET_BENCH))
 
 # ==============================================================================
 # Scan shift

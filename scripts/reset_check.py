@@ -47,6 +47,8 @@ if arguments.netlist:
     sources += [pathlib.Path(name) for name in arguments.netlist]
     label = "netlist"
 elif arguments.design:
+    if not pathlib.Path(arguments.design).is_file():
+        cannot_run(f"{arguments.design} is missing")
     files = json.loads(pathlib.Path(arguments.design).read_text())["files"]
     for name in files:
         if not pathlib.Path(name).is_file():
