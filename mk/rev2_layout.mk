@@ -30,7 +30,7 @@ $(REV2_PATCH_JSON): $(REV2_RELEASE_NETLIST) $(REV2_PATCHED_NETLIST) scripts/eco_
 	  --json $@.tmp --report $(REV2_CONES)/rev2_patch.rpt
 	mv $@.tmp $@
 
-.PHONY: rev2-cones rev2-patch-db
+.PHONY: rev2-cones rev2-patch-db rev2-patch-check
 
 rev2-cones: $(REV2_PATCH_JSON) ## registers and fan-in cones that revision 2 adds or changes
 
@@ -64,5 +64,23 @@ rev2-patch-db: $(REV2_PATCH_JSON) ## copy the patch cones into the release's fin
 	  $(REV2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rev2/patch.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_1_patch > /dev/null; \
 	log=$(REV2_LOGS)/6_0_eco_1_patch.log; \
-	grep -h "FLW-099[0-9]" $$log; \
+	grep -h "FLW-09[789][0-9]" $$log | grep -v "FLW-0996"; \
+	echo "rev2-patch-db: $$(grep -c "FLW-0996" $$log) removed cells listed in $$log"; \
 	test -f $(REV2_RESULTS)/6_0_eco_1_grt.odb || { echo "rev2-patch-db: no database written, see $$log"; exit 1; }
+	$(MAKE) --no-print-directory rev2-patch-check
+
+# ------------------------------------------------------------------------------
+# Check of the edit
+# ------------------------------------------------------------------------------
+
+# The written database against its start: new cells placed and legal, no
+# start cell moved, new flops on chain 8 and on ungated clk leaves, no
+# floating input and one driver on every touched net.
+rev2-patch-check: ## check the database that rev2-patch-db wrote against its start
+	@PATCH_JSON=$(REV2_PATCH_JSON) START_DB=$(REV2_RESULTS)/6_0_eco_0.odb \
+	  PATCH_DB=$(REV2_RESULTS)/6_0_eco_1_grt.odb PATCH_NETS=$(REV2_REPORTS)/6_0_eco_1_grt_nets.txt \
+	  openroad -exit -no_splash -threads $(REV2_THREADS) flow/rev2/patch_check.tcl \
+	  > $(REV2_LOGS)/6_0_eco_1_check.log 2>&1; \
+	status=$$?; \
+	grep -h "FLW-09\(3[3-8]\|40\)" $(REV2_LOGS)/6_0_eco_1_check.log; \
+	[ $$status -eq 0 ] || { echo "rev2-patch-check: failed, see $(REV2_LOGS)/6_0_eco_1_check.log"; exit 1; }
