@@ -51,6 +51,11 @@ ECO_ROUND = \
     grep -q "FLW-096[24]" $$log && break; \
     echo "top-eco: repair session of round $$round failed, see $$log"; exit 1; \
   fi; \
+  $(ECO_ROUTE)
+
+# The route sessions of a round route ECO_RESULTS/6_0_eco_$round_grt.odb
+# into 6_0_eco_$round.odb, and on success set last to the round.
+ECO_ROUTE = \
   output=6_0_eco_$$round; input=$${output}_grt; retry=; clean=; \
   for attempt in $$(seq $(ECO_ATTEMPTS)); do \
     rm -f $(ECO_RESULTS)/$$output.odb $(ECO_RESULTS)/$${output}_release.odb; \

@@ -6,6 +6,7 @@
 REV2_PATCH   = eco/rev2.patch
 REV2_SRC     = build/rev2/src
 REV2_VARIANT = rev2
+REV2_SYNTH_RESULTS = build/top/results/asap7/hpg_top/$(REV2_VARIANT)_synth
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -36,3 +37,37 @@ rev2-sources: $(REV2_SRC)/patched ## apply the revision 2 patch to copies of rtl
 rev2-synth: rev2-sources ## synthesize the patched top with the release's scripts and settings
 	$(MAKE) --no-print-directory top-synth TOP_VARIANT=$(REV2_VARIANT)_synth TOP_TILE=routed \
 	  TOP_RTL_DIR=$(CURDIR)/$(REV2_SRC)/rtl
+
+# ------------------------------------------------------------------------------
+# Route, repair and finish
+# ------------------------------------------------------------------------------
+
+# make rev2-patch-db leaves the edited release database as 6_0_eco_1_grt,
+# globally routed. Its touched nets are routed as one round of the
+# post-route ECO stage, and the stage's repair rounds follow, with the
+# release's hold margin at FF. Fill, the final report, GDS, the rule check
+# around every routed net and the extracted timing follow as in top-eco.
+.PHONY: rev2-eco rev2-eco-stage
+
+rev2-eco: ## route the revision 2 edit, repair it to the release's margins and write its GDS
+	$(MAKE) --no-print-directory rev2-eco-stage ECO_VARIANT=$(REV2_VARIANT) TOP_TILE=routed
+
+rev2-eco-stage:
+	@test -f $(ECO_RESULTS)/6_0_eco_1_grt.odb || \
+	  { echo "rev2-eco: no $(ECO_RESULTS)/6_0_eco_1_grt.odb, run make rev2-patch-db"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_0_eco_1.* $(ECO_RESULTS)/6_0_eco_1_r* $(ECO_RESULTS)/6_0_eco_[2-9]* \
+	  $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/6_final* $(ECO_LOGS)/6_0_eco_1_[rc]* \
+	  $(ECO_LOGS)/6_0_eco_[2-9]* $(ECO_LOGS)/6_eco_* \
+	  $(ECO_REPORTS)/6_0_eco_1_[!g]* $(ECO_REPORTS)/6_0_eco_[2-9]* $(ECO_REPORTS)/6_eco_*
+	cp $(REV2_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	@start=$$(date +%s); round=1; last=0; \
+	$(ECO_ROUTE); \
+	for round in $$(seq 2 $(ECO_ROUNDS)); do $(ECO_ROUND); done; \
+	echo "rev2-eco: edit and $$((last - 1)) repair rounds routed in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	cp $(ECO_RESULTS)/6_0_eco_$$last.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1
+	@test -f $(ECO_RESULTS)/6_final.gds || { echo "rev2-eco: no GDS, see $(ECO_LOGS)/6_eco_finish.log"; exit 1; }
+	$(MAKE) --no-print-directory top-eco-rules
+	$(MAKE) --no-print-directory top-eco-timing
