@@ -68,7 +68,9 @@
       "+test=races",
       "+test=banks",
       "+test=startup",
-      "+test=access"
+      "+test=access",
+      "+test=sweeps",
+      "+test=sweep_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,7 +99,7 @@ except subprocess.TimeoutExpired:
 output = run_log.read_text()
 verdicts = re.findall(r"^RESET (PASS|FAIL)$", output, re.M)
 for line in output.splitlines():
-    if line.startswith(("unknown", "checked", "tile", "ID read", "ELEMENTS")):
+    if line.startswith(("unknown", "checked", "tile", "ID read", "ELEMENTS", "SWEEPS")):
         print(f"      {line}")
 if not verdicts:
     cannot_run(f"the simulation gave no verdict, see {run_log}")
