@@ -178,13 +178,14 @@ is listed below.
 ==========  ======================  ======  ======  =============================================
 Address     Name                    Access  Reset   Function
 ==========  ======================  ======  ======  =============================================
-0x000       ``ID``                  R       const   0x4850_4701
+0x000       ``ID``                  R       const   revision code (section 4.7)
 0x001       ``COMMAND``             W       0       commands, reads zero
 0x002       ``STATUS``              R       0       state and flags
 0x003       ``ELEMENTS``            RW      2048    elements per refresh ``N``
 0x004       ``BETA``                RW      0       ``beta[15:0]`` of the next beam
 0x005       ``KX``                  RW      0       ``kx[15:0]`` of the next beam
 0x006       ``KY``                  RW      0       ``ky[15:0]`` of the next beam
+0x007       ``SWEEPS``              R       0       sweep starts, revision 2 (section 4.6)
 0x008-013   ``TEMP0``-``TEMP11``    RW      0       ``{t[7:4], w[3:0]}`` of tile 0 to 11
 0x020       ``COORD_PTR``           RW      0       ``{tile[15:12], word[10:0]}``, invalid
 0x021       ``COORD_LO``            RW      none    ``{y[25:13], x[12:0]}``
@@ -195,8 +196,8 @@ Address     Name                    Access  Reset   Function
 A read of ``COORD_LO`` and ``COORD_HI`` returns SRAM data as section 4.4
 states, and a read of ``CURVE`` as section 4.5 states, so ``COORD_LO`` and
 ``CURVE`` have no reset value. The latched ``r`` and the latched high half of
-a curve word reset to zero. Writes to ``ID`` and
-``STATUS`` are acknowledged and have no effect.
+a curve word reset to zero. Writes to ``ID``, ``STATUS`` and ``SWEEPS``
+are acknowledged and have no effect.
 
 4.1 COMMAND
 -----------
@@ -298,6 +299,39 @@ half. A high-half read returns the latched high half, whatever ``w`` it names.
 Either reset invalidates the staged half. A high-half write without a valid
 staged half is acknowledged but not performed, and sets ``STATUS.ERROR``.
 
+4.6 SWEEPS
+----------
+
+``SWEEPS`` counts sweep starts, so that the host can confirm that its triggers
+started refreshes and can measure the refresh rate from two reads. Its fields
+are listed below.
+
+======  =========  ==================================================================
+Bits    Name       Meaning
+======  =========  ==================================================================
+15:0    ``COUNT``  sweep starts since the last compute reset, wrapping from 0xFFFF
+                   to 0
+31:16              zero
+======  =========  ==================================================================
+
+Every sweep start adds one, including the start of a held trigger's sweep. A
+trigger counted as an overrun starts no sweep and adds nothing, so a sweep
+with one held trigger and two overruns behind it adds two. The cases in which
+a read meets a sweep start, a reset or scan shift are given in section 5.
+
+4.7 Revisions
+-------------
+
+Release 1.2 is revision 1. Revision 2 adds ``SWEEPS`` and changes ``ID``, and
+the rest of this document holds for both. The differences are listed below.
+
+==========  ===============  =============================================================
+Revision    ``ID``           Address 0x007
+==========  ===============  =============================================================
+1           0x4850_4701      not listed, so a read returns zero and a write has no effect
+2           0x4850_4702      ``SWEEPS`` (section 4.6)
+==========  ===============  =============================================================
+
 5 Requests that meet
 ====================
 
@@ -380,3 +414,20 @@ register accesses never meet each other.
    * - ``rst_n`` and ``cfg_rst_n`` together
      - Both sides return to idle. A request still held after both resets is a
        new one.
+   * - ``SWEEPS`` read in the cycle of a sweep start
+     - Returns the count before that start. The sweep start of a trigger
+       from idle is decided in cycle 1 of the refresh timing given in the
+       Starogard-HPG specification, section 6.
+   * - ``SWEEPS`` read during ``rst_n`` alone
+     - As section 1.1. A read acknowledged during the reset was performed
+       before it and returns the count at that time. A read held through the
+       reset, or raised in the first cycle after it, is performed on the reset
+       state and returns the sweep starts since the reset, which is zero
+       unless a trigger taken after the reset has already started a sweep.
+   * - Sweep starts during ``cfg_rst_n`` alone
+     - Counted, and the count is kept. A ``SWEEPS`` read still held after the
+       reset is a new request and returns the count at the cycle in which it
+       is performed.
+   * - ``SWEEPS`` and scan shift
+     - The count flops are stages of scan chain 8 and take chain data in
+       shift mode, so the count is valid again only after a compute reset.
