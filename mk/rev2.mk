@@ -49,8 +49,13 @@ rev2-synth: rev2-sources ## synthesize the patched top with the release's script
 # around every routed net and the extracted timing follow as in top-eco.
 .PHONY: rev2-eco rev2-eco-stage
 
+# Pinned, because the detailed router's result depends on the thread count.
+# The edit's first route takes about a thousand nets, twenty times the
+# release's post-route stage, so it runs on eight.
+REV2_ECO_THREADS ?= 8
+
 rev2-eco: ## route the revision 2 edit, repair it to the release's margins and write its GDS
-	$(MAKE) --no-print-directory rev2-eco-stage ECO_VARIANT=$(REV2_VARIANT) TOP_TILE=routed
+	$(MAKE) --no-print-directory rev2-eco-stage ECO_VARIANT=$(REV2_VARIANT) ECO_THREADS=$(REV2_ECO_THREADS) TOP_TILE=routed
 
 rev2-eco-stage:
 	@test -f $(ECO_RESULTS)/6_0_eco_1_grt.odb || \
