@@ -76,3 +76,18 @@ rev2-eco-stage:
 	@test -f $(ECO_RESULTS)/6_final.gds || { echo "rev2-eco: no GDS, see $(ECO_LOGS)/6_eco_finish.log"; exit 1; }
 	$(MAKE) --no-print-directory top-eco-rules
 	$(MAKE) --no-print-directory top-eco-timing
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The ECO database with the cells that the release lacks shown alone, whole
+# and around the new cells
+.PHONY: rev2-image
+
+rev2-image: ## revision 2 layout pictures that show the cells it adds
+	QT_QPA_PLATFORM=offscreen REV2_START=$(REV2_RELEASE_DB)/6_final.odb \
+	  REV2_ODB=build/top/results/asap7/hpg_top/$(REV2_VARIANT)/6_final.odb \
+	  REV2_IMAGE=build/top/reports/asap7/hpg_top/$(REV2_VARIANT)/rev2.png \
+	  REV2_DETAIL=build/top/reports/asap7/hpg_top/$(REV2_VARIANT)/rev2_detail.png \
+	  openroad -exit -no_splash flow/rev2/image.tcl > build/top/logs/asap7/hpg_top/$(REV2_VARIANT)/rev2_image.log 2>&1
