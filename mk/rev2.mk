@@ -91,3 +91,30 @@ rev2-image: ## revision 2 layout pictures that show the cells it adds
 	  REV2_IMAGE=build/top/reports/asap7/hpg_top/$(REV2_VARIANT)/rev2.png \
 	  REV2_DETAIL=build/top/reports/asap7/hpg_top/$(REV2_VARIANT)/rev2_detail.png \
 	  openroad -exit -no_splash flow/rev2/image.tcl > build/top/logs/asap7/hpg_top/$(REV2_VARIANT)/rev2_image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Frozen table and goals
+# ------------------------------------------------------------------------------
+
+# Repair buffers allowed beyond the edit: two hold cells for each of the 17
+# new flop-to-flop scan links, and the 25 buffers (17 hold, 8 slew) that the
+# release's own post-route stage needed for the whole top, for the copied
+# cones' nets.
+REV2_REPAIR_BOUND ?= 59
+REV2_FROZEN        = signoff/hpg_top_rev2_frozen.toml
+
+.PHONY: rev2-frozen
+
+# The sign-off configuration includes the committed table. The target
+# writes it again from the edit and fails where it differs; copy the new
+# one over the committed file after a change of the patch.
+rev2-frozen: ## frozen table and goals of revision 2 from its edit, compared with the committed one
+	@mkdir -p build/rev2
+	REV2_START=$(REV2_RELEASE_DB)/6_final.odb \
+	  REV2_EDIT=build/top/results/asap7/hpg_top/$(REV2_VARIANT)/6_0_eco_1_grt.odb \
+	  REV2_REPAIR_BOUND=$(REV2_REPAIR_BOUND) REV2_FROZEN=build/rev2/$(notdir $(REV2_FROZEN)) \
+	  openroad -exit -no_splash flow/rev2/frozen.tcl > build/rev2/frozen.log 2>&1 || \
+	  { echo "FAIL  rev2-frozen: see build/rev2/frozen.log"; exit 1; }
+	@grep -h "FLW-0993" build/rev2/frozen.log
+	@cmp -s build/rev2/$(notdir $(REV2_FROZEN)) $(REV2_FROZEN) || \
+	  { echo "FAIL  rev2-frozen: build/rev2/$(notdir $(REV2_FROZEN)) differs from $(REV2_FROZEN)"; exit 1; }

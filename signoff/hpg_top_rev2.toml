@@ -3,7 +3,11 @@
 # Sign-off configuration of revision 2, an ECO on release 1.2
 # ------------------------------------------------------------------------------
 
-include = ["signoff/hpg_top.limits.toml", "signoff/hpg_top_parts.toml"]
+include = [
+    "signoff/hpg_top.limits.toml",
+    "signoff/hpg_top_parts.toml",
+    "signoff/hpg_top_rev2_frozen.toml",
+]
 design  = "designs/hpg_top_rev2.json"
 
 # ==============================================================================
@@ -11,7 +15,8 @@ design  = "designs/hpg_top_rev2.json"
 # ==============================================================================
 
 # make rev2-sources writes the patched sources that the design file names,
-# and make rev2 the ECO database.
+# and make rev2 the ECO database. The frozen table and the ECO's goals are
+# written by make rev2-frozen from the edit.
 [vars]
 variant    = "rev2"
 tile_views = "build/tile/views"
