@@ -372,3 +372,78 @@ cascade source acts only on a returning FENCE (kind 4). The cascade is a
 pipeline without stalls, so the extra message takes no other message's
 place. The drive outputs and the register port are not reached. The sign-off
 proof left it undecided.
+
+8 Revision 2
+============
+
+Revision 2 is verified on copies of the release's sources, to which
+``make rev2-sources`` applies ``eco/rev2.patch``. Besides the RTL, the patch
+changes the testbench, the reset check's bench and the reference model. The
+testbench copy expects ``ID`` 0x4850_4702, no longer counts 0x007 among the
+unlisted addresses, and has the two runs below, which
+``designs/hpg_top_rev2.json`` adds to the seven of section 7. Their times are
+those of the sign-off bench check of the patched design, in which all nine
+runs took 107 s on a loaded machine.
+
+=============  ======  ==========================================================
+Run            Top s   Checks
+=============  ======  ==========================================================
+sweeps         1.3     ``SWEEPS`` after reset and after single refreshes, one
+                       sweep with a held trigger and two overruns behind it,
+                       writes, a read in the cycle of a sweep start, ``cfg_rst_n``
+                       and ``rst_n`` in mid-count, ``rst_n`` in each cycle of a
+                       read, the first read after each reset
+sweep_wrap     7.4     65,536 one-element sweeps with a trigger every second
+                       cycle (about 131,000 ``clk`` cycles), read at 0xFFFF, 0
+                       and 1
+=============  ======  ==========================================================
+
+The expected count is the number of refreshes that the drive monitor has seen
+since the last compute reset, so every ``SWEEPS`` read is also checked against
+the drive outputs.
+
+The cycle in which the host's read is performed cannot be seen at the ports,
+so the ``sweeps`` run finds it through the rule for ``ELEMENTS``. A write of
+``ELEMENTS`` performed in the cycle of a sweep start applies only to the next
+sweep, while a ``SWEEPS`` read in that cycle returns the old count. For each
+of 24 trigger offsets the run raises first an ``ELEMENTS`` write and then a
+``SWEEPS`` read from the same clock phase, with ``clk`` following ``cfg_clk``
+so that the crossing takes the same number of cycles every time. It requires
+the first code of each refresh one cycle later at each offset, equal access
+latencies, and exactly one offset at which both accesses give the old value,
+with the new count before it and the new ``ELEMENTS`` after it. That offset
+was 11. A read that returned the new count in the cycle of the start leaves
+no such offset and fails the run.
+
+The results on the patched design are listed below, beside those of the
+release in section 7. Coverage and mutants ran with ``-j 4``.
+
+====================  ================  ================
+Check                 Revision 2        Release 1.2
+====================  ================  ================
+bench                 9 runs pass       7 runs pass
+lines                 870 of 870        863 of 863
+branches              490 of 490        486 of 486
+general mutants       28 of 30          28 of 30
+control mutants       20 of 20          20 of 20
+====================  ================  ================
+
+The two surviving mutants are those of the release, ``hpg_blend.sv:164`` and
+``hpg_tile_cascade.sv:89``, shown equivalent in section 7. The draw placed
+no mutant in the sweep counter. Four wrong counters were therefore built by
+hand on scratch copies, which are not kept: a read that returns the count
+after a start in the same cycle, a count cleared by the configuration reset,
+a count that stops at 0xFFFF and a count cleared by a write. The ``sweeps``
+run failed on the first, second and fourth, and ``sweep_wrap`` on the third.
+
+The patched reset bench also reads ``SWEEPS`` after its one refresh and
+requires 1. ``make rev2-reset-rtl`` passes on the patched RTL (490 samples,
+none unknown), and ``make rev2-reset-fault`` shows that the same bench fails
+on the release RTL, which gives the old ``ID``. ``make rev2-reset-netlist``
+takes the top netlist as ``REV2_RESET_NETLIST`` and has not been run here,
+because the patched netlist did not exist yet. ``make rev2-model-test`` runs
+the patched model's self-tests (35 pass), and the new count test fails on a
+model whose configuration reset clears the count. CI runs ``make
+ci-rev2-function`` after the proofs on their two threads: the patch, the
+model self-tests and lock, design and bench of the patched design, 3 min 8 s
+when run alone.
