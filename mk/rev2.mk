@@ -21,7 +21,7 @@ $(REV2_SRC)/patched: $(REV2_INPUTS)
 	mkdir -p $(REV2_SRC)/tests/cases/checks
 	cp -r rtl tb model $(REV2_SRC)/
 	cp tests/cases/checks/reset_tb.sv $(REV2_SRC)/tests/cases/checks/
-	patch -p1 --no-backup-if-mismatch -s -d $(REV2_SRC) < $(REV2_PATCH)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(REV2_SRC) < $(REV2_PATCH)
 	touch $@
 
 .PHONY: rev2-sources rev2-synth
