@@ -66,7 +66,7 @@ rev2-eco-stage:
 	  $(ECO_REPORTS)/6_0_eco_1_[!g]* $(ECO_REPORTS)/6_0_eco_[2-9]* $(ECO_REPORTS)/6_eco_*
 	cp $(REV2_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	@start=$$(date +%s); round=1; last=0; \
-	$(ECO_ROUTE); \
+	$(if $(filter 1,$(REV2_ROUTE_ALL)),$(REV2_ALL_ROUTE),$(ECO_ROUTE)); \
 	for round in $$(seq 2 $(ECO_ROUNDS)); do $(ECO_ROUND); done; \
 	echo "rev2-eco: edit and $$((last - 1)) repair rounds routed in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	cp $(ECO_RESULTS)/6_0_eco_$$last.odb $(ECO_RESULTS)/6_1_fill.odb; \
@@ -76,6 +76,56 @@ rev2-eco-stage:
 	@test -f $(ECO_RESULTS)/6_final.gds || { echo "rev2-eco: no GDS, see $(ECO_LOGS)/6_eco_finish.log"; exit 1; }
 	$(MAKE) --no-print-directory top-eco-rules
 	$(MAKE) --no-print-directory top-eco-timing
+
+# The alternative: the same edit with every signal wire taken up, so that
+# the first route draws all nets and holds none, as variant rev2_all. The
+# router then sees every wire that it draws, where the held wires of the
+# touched-net route hide corner spacing from it, and its own markers are
+# the whole check: the first route must leave none. The windowed rule check
+# that follows a touched-net route is left out for it, since its windows
+# would cover the die, and the stage's final check looks around the nets of
+# the repair rounds; sign-off checks the whole die. The release's own route
+# of the whole top took 30 minutes on eight threads.
+REV2_ALL_VARIANT    = $(REV2_VARIANT)_all
+REV2_ALL_ITERATIONS ?= 64
+REV2_EDIT_RESULTS   = build/top/results/asap7/hpg_top/$(REV2_VARIANT)
+REV2_ALL_RESULTS    = build/top/results/asap7/hpg_top/$(REV2_ALL_VARIANT)
+REV2_ALL_REPORTS    = build/top/reports/asap7/hpg_top/$(REV2_ALL_VARIANT)
+REV2_ALL_LOGS       = build/top/logs/asap7/hpg_top/$(REV2_ALL_VARIANT)
+
+REV2_ALL_ROUTE = \
+  ECO_INPUT=6_0_eco_1_grt ECO_OUTPUT=6_0_eco_1 ECO_ROUTE_ITERATIONS=$(REV2_ALL_ITERATIONS) ECO_RELEASE=0 \
+    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
+    RUN_LOG_NAME_STEM=6_0_eco_1_route_1 > /dev/null; \
+  log=$(ECO_LOGS)/6_0_eco_1_route_1.log; \
+  grep -h "FLW-09[6-7][0-9]\|DRT-0199" $$log | tail -4; \
+  test -f $(ECO_RESULTS)/6_0_eco_1.odb || { echo "rev2-eco: route of all nets failed, see $$log"; exit 1; }; \
+  grep -q "FLW-0966\] eco: 0 markers" $$log || \
+    { echo "rev2-eco: the route of all nets left markers, see $(ECO_REPORTS)/6_0_eco_1_drc.rpt"; exit 1; }; \
+  mv $(ECO_REPORTS)/6_0_eco_1_nets.txt $(ECO_REPORTS)/6_0_eco_1_all_nets.lst; \
+  last=1
+
+.PHONY: rev2-eco-all
+
+rev2-eco-all: ## revision 2 edit with all nets routed again, as variant rev2_all
+	@test -f $(REV2_EDIT_RESULTS)/6_0_eco_1_grt.odb || \
+	  { echo "rev2-eco-all: no $(REV2_EDIT_RESULTS)/6_0_eco_1_grt.odb, run make rev2-patch-db"; exit 1; }
+	mkdir -p $(REV2_ALL_RESULTS) $(REV2_ALL_REPORTS) $(REV2_ALL_LOGS)
+	rm -f $(REV2_ALL_RESULTS)/6_* $(REV2_ALL_REPORTS)/6_* $(REV2_ALL_LOGS)/6_*
+	cp $(REV2_EDIT_RESULTS)/6_0_eco_0.odb $(REV2_EDIT_RESULTS)/6_0_eco_0.sdc $(REV2_EDIT_RESULTS)/6_0_eco_0.spef \
+	  $(REV2_ALL_RESULTS)/
+	cp $(REV2_EDIT_RESULTS)/6_0_eco_1_grt.odb $(REV2_ALL_RESULTS)/6_0_eco_1_edit.odb
+	cp $(REV2_EDIT_RESULTS)/6_0_eco_1_grt.sdc $(REV2_ALL_RESULTS)/6_0_eco_1_edit.sdc
+	ECO_INPUT=6_0_eco_1_edit ECO_OUTPUT=6_0_eco_1_grt \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(REV2_ALL_VARIANT) NUM_CORES=$(REV2_ECO_THREADS) \
+	  DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_TILE=routed $(TOP_ORFS_VARS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/rev2/route_all.tcl RUN_LOG_NAME_STEM=6_0_eco_1_all > /dev/null
+	@grep -h "FLW-0983" $(REV2_ALL_LOGS)/6_0_eco_1_all.log
+	@test -f $(REV2_ALL_RESULTS)/6_0_eco_1_grt.odb || \
+	  { echo "rev2-eco-all: no database written, see $(REV2_ALL_LOGS)/6_0_eco_1_all.log"; exit 1; }
+	$(MAKE) --no-print-directory rev2-eco-stage ECO_VARIANT=$(REV2_ALL_VARIANT) \
+	  ECO_THREADS=$(REV2_ECO_THREADS) TOP_TILE=routed REV2_ROUTE_ALL=1
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -525,6 +525,95 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+
+# Kept wires over a new cell. The new cells stand in free sites, which the
+# release's wires cross on M1 and M2. A kept M1 or V1 shape over a new cell
+# can short its pins, and kept M2 or V2 shapes over a pin can take every
+# access to it. The post-route stage holds kept nets as fixed shapes: a
+# first route of the edit left 65 markers on 33 such kept nets after twenty
+# iterations, and the route after their release left 2. Kept nets with such
+# shapes are therefore routed with the touched nets from the first route.
+set micron [$block getDbUnitsPerMicron]
+set halo   [expr {round(0.02 * $micron)}]
+set bin    [expr {2 * $micron}]
+set cell_boxes [dict create]
+set pin_boxes  [dict create]
+proc add_box {boxes_name box} {
+  upvar 1 $boxes_name boxes
+  global bin
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      dict lappend boxes "$i,$j" $box
+    }
+  }
+}
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  add_box cell_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer shape
+      add_box pin_boxes [list [expr {[$shape xMin] - $halo}] [expr {[$shape yMin] - $halo}] \
+                              [expr {[$shape xMax] + $halo}] [expr {[$shape yMax] + $halo}]]
+    }
+  }
+}
+proc over {boxes_name x0 y0 x1 y1} {
+  upvar 1 $boxes_name boxes
+  global bin
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      if {![dict exists $boxes "$i,$j"]} continue
+      foreach box [dict get $boxes "$i,$j"] {
+        lassign $box a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set paths [odb::new_dbWirePathItr]
+set path  [odb::new_dbWirePath]
+set step  [odb::new_dbWirePathShape]
+set still_kept {}
+set over_cells 0
+foreach {net wire} $kept {
+  set hit 0
+  $paths begin $wire
+  while {!$hit && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$layer eq "M1"} {
+        if {[over cell_boxes {*}$box]} { set hit 1; break }
+      } elseif {$layer eq "M2"} {
+        if {[over pin_boxes {*}$box]} { set hit 1; break }
+      }
+    }
+  }
+  if {$hit} {
+    lappend touched [$net getName]
+    odb::dbWire_destroy $wire
+    incr over_cells
+  } else {
+    lappend still_kept $net $wire
+  }
+}
+set kept $still_kept
+utl::info FLW 984 "rev2 patch: $over_cells kept nets with wires over new cells routed again"
+
 set listing [open $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_nets.txt w]
 puts $listing [join $touched \n]
 close $listing
