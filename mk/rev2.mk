@@ -103,7 +103,13 @@ REV2_ALL_ROUTE = \
   grep -q "FLW-0966\] eco: 0 markers" $$log || \
     { echo "rev2-eco: the route of all nets left markers, see $(ECO_REPORTS)/6_0_eco_1_drc.rpt"; exit 1; }; \
   mv $(ECO_REPORTS)/6_0_eco_1_nets.txt $(ECO_REPORTS)/6_0_eco_1_all_nets.lst; \
+  mv $(ECO_REPORTS)/6_0_eco_1_grt_nets.txt $(ECO_REPORTS)/6_0_eco_1_grt_all_nets.lst; \
   last=1
+
+# The route that revision 2's sign-off, checks, hand-off and make rev2 take:
+# all (rev2-eco-all, variant rev2_all) or touched (rev2-eco, variant rev2).
+REV2_ROUTE         ?= all
+REV2_FINAL_VARIANT  = $(if $(filter all,$(REV2_ROUTE)),$(REV2_ALL_VARIANT),$(REV2_VARIANT))
 
 .PHONY: rev2-eco-all
 
@@ -137,10 +143,10 @@ rev2-eco-all: ## revision 2 edit with all nets routed again, as variant rev2_all
 
 rev2-image: ## revision 2 layout pictures that show the cells it adds
 	QT_QPA_PLATFORM=offscreen REV2_START=$(REV2_RELEASE_DB)/6_final.odb \
-	  REV2_ODB=build/top/results/asap7/hpg_top/$(REV2_VARIANT)/6_final.odb \
-	  REV2_IMAGE=build/top/reports/asap7/hpg_top/$(REV2_VARIANT)/rev2.png \
-	  REV2_DETAIL=build/top/reports/asap7/hpg_top/$(REV2_VARIANT)/rev2_detail.png \
-	  openroad -exit -no_splash flow/rev2/image.tcl > build/top/logs/asap7/hpg_top/$(REV2_VARIANT)/rev2_image.log 2>&1
+	  REV2_ODB=build/top/results/asap7/hpg_top/$(REV2_FINAL_VARIANT)/6_final.odb \
+	  REV2_IMAGE=build/top/reports/asap7/hpg_top/$(REV2_FINAL_VARIANT)/rev2.png \
+	  REV2_DETAIL=build/top/reports/asap7/hpg_top/$(REV2_FINAL_VARIANT)/rev2_detail.png \
+	  openroad -exit -no_splash flow/rev2/image.tcl > build/top/logs/asap7/hpg_top/$(REV2_FINAL_VARIANT)/rev2_image.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Frozen table and goals

@@ -3,7 +3,7 @@
 # Sign-off, own checks and hand-off of revision 2
 # ==============================================================================
 
-REV2_FINAL         ?= build/top/results/asap7/hpg_top/$(REV2_VARIANT)
+REV2_FINAL         ?= build/top/results/asap7/hpg_top/$(REV2_FINAL_VARIANT)
 REV2_CHECK_SYNTH   ?= $(REV2_SYNTH_RESULTS)/1_2_yosys.v
 REV2_SIGNOFF_WORK  ?= build/signoff/hpg_top_rev2
 REV2_TOP_REPORT    ?= $(REV2_SIGNOFF_WORK)/report.json
@@ -67,7 +67,8 @@ rev2-tile-signoff-run:
 rev2-signoff: ## sign-off of the revision 2 database, where only SIGNOFF PASS passes
 	@mkdir -p $(dir $(REV2_SIGNOFF_WORK))
 	@signoff run signoff/hpg_top_rev2.toml --out $(REV2_SIGNOFF_WORK) -j $(SIGNOFF_THREADS) \
-		-D tile_views=$(SIGNOFF_TILE_VIEWS) > $(REV2_SIGNOFF_WORK).log 2>&1; \
+		-D variant=$(REV2_FINAL_VARIANT) -D tile_views=$(SIGNOFF_TILE_VIEWS) $(REV2_SIGNOFF_ARGS) \
+		> $(REV2_SIGNOFF_WORK).log 2>&1; \
 	verdict=$$(grep -h "^SIGNOFF " $(REV2_SIGNOFF_WORK).log | tail -1); \
 	printf '%-13s %s\n' hpg_top_rev2 "$${verdict:-no verdict, see $(REV2_SIGNOFF_WORK).log}"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
@@ -123,7 +124,7 @@ rev2: ## revision 2 from a clean checkout: release inputs, ECO to GDS, sign-off,
 	$(MAKE) --no-print-directory rev2-sources
 	$(MAKE) --no-print-directory rev2-synth
 	$(MAKE) --no-print-directory rev2-patch-db
-	$(MAKE) --no-print-directory rev2-eco
+	$(MAKE) --no-print-directory $(if $(filter all,$(REV2_ROUTE)),rev2-eco-all,rev2-eco)
 	@status=0; \
 	$(MAKE) --no-print-directory -k rev2-tile-signoff rev2-signoff rev2-checks || status=1; \
 	$(MAKE) --no-print-directory rev2-handoff || status=1; \

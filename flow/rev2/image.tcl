@@ -22,14 +22,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 990 "rev2 image: [llength $added] new cells marked"
 
-# The picture shows the new cells alone. Every other standard cell is taken
-# out of this session's copy of the database, which is never written.
+# The picture shows the new cells alone over the macros. Every other cell,
+# fill and tap cells included, is taken out of this session's copy of the
+# database, which is never written.
 set marked [dict create]
 foreach name $added {
   dict set marked $name 1
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
+  if {[[$inst getMaster] isBlock]} continue
   if {[dict exists $marked [$inst getName]]} continue
   $inst setDoNotTouch false
   odb::dbInst_destroy $inst
@@ -49,8 +50,11 @@ set micron [$block getDbUnitsPerMicron]
 set whole [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $micron} }]
 save_image -area $whole -resolution 0.25 {*}$options $::env(REV2_IMAGE)
 
+# The detail frames the edit, the copied gates (rev2 prefix) and the new
+# registers; repair buffers elsewhere stay in the whole picture only.
 set x0 1e9; set y0 1e9; set x1 -1e9; set y1 -1e9
 foreach name $added {
+  if {![string match rev2* $name] && ![string match *sweeps* $name]} continue
   set box [[$block findInst $name] getBBox]
   set x0 [expr {min($x0, [$box xMin])}]
   set y0 [expr {min($y0, [$box yMin])}]
