@@ -47,7 +47,7 @@ rev2-synth: rev2-sources ## synthesize the patched top with the release's script
 # post-route ECO stage, and the stage's repair rounds follow, with the
 # release's hold margin at FF. Fill, the final report, GDS, the rule check
 # around every routed net and the extracted timing follow as in top-eco.
-.PHONY: rev2-eco rev2-eco-stage
+.PHONY: rev2-eco rev2-eco-stage rev2-eco-rounds
 
 # Pinned, because the detailed router's result depends on the thread count.
 # The edit's first route takes about a thousand nets, twenty times the
@@ -60,15 +60,34 @@ rev2-eco: ## route the revision 2 edit, repair it to the release's margins and w
 rev2-eco-stage:
 	@test -f $(ECO_RESULTS)/6_0_eco_1_grt.odb || \
 	  { echo "rev2-eco: no $(ECO_RESULTS)/6_0_eco_1_grt.odb, run make rev2-patch-db"; exit 1; }
-	rm -f $(ECO_RESULTS)/6_0_eco_1.* $(ECO_RESULTS)/6_0_eco_1_r* $(ECO_RESULTS)/6_0_eco_[2-9]* \
-	  $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/6_final* $(ECO_LOGS)/6_0_eco_1_[rc]* \
-	  $(ECO_LOGS)/6_0_eco_[2-9]* $(ECO_LOGS)/6_eco_* \
-	  $(ECO_REPORTS)/6_0_eco_1_[!g]* $(ECO_REPORTS)/6_0_eco_[2-9]* $(ECO_REPORTS)/6_eco_*
+	rm -f $(ECO_RESULTS)/6_0_eco_1.* $(ECO_RESULTS)/6_0_eco_1_r* $(ECO_LOGS)/6_0_eco_1_[rc]* \
+	  $(ECO_REPORTS)/6_0_eco_1_[!g]*
 	cp $(REV2_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	@start=$$(date +%s); round=1; last=0; \
 	$(if $(filter 1,$(REV2_ROUTE_ALL)),$(REV2_ALL_ROUTE),$(ECO_ROUTE)); \
+	echo "rev2-eco: edit routed in $$(( ($$(date +%s) - start) / 60 )) min"
+	$(MAKE) --no-print-directory rev2-eco-rounds
+
+# The repair rounds after the edit's route, with fill, GDS, the rule check
+# and the extracted timing. Setup repair runs without its sizing-up, buffer
+# removal and last-gasp moves, so that it changes a start cell only by a
+# Vt swap or a pin swap, which keep its footprint, and works otherwise with
+# new buffers and clones: in a trial with the release's moves, a start cell
+# that setup repair sized up moved by 7 um in legalization, which the
+# frozen placement check fails. Marking the start cells dont_touch instead
+# stopped repair with RSZ-3006, since no buffer can be put before a
+# dont_touch load pin.
+REV2_SETUP_MOVES = vt_swap,swap,buffer,clone,split
+
+rev2-eco-rounds:
+	@test -f $(ECO_RESULTS)/6_0_eco_1.odb || \
+	  { echo "rev2-eco: no $(ECO_RESULTS)/6_0_eco_1.odb, the edit is not routed"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_0_eco_[2-9]* $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/6_final* \
+	  $(ECO_LOGS)/6_0_eco_[2-9]* $(ECO_LOGS)/6_eco_* $(ECO_REPORTS)/6_0_eco_[2-9]* $(ECO_REPORTS)/6_eco_*
+	@start=$$(date +%s); last=1; \
+	export SETUP_MOVE_SEQUENCE=$(REV2_SETUP_MOVES) SKIP_BUFFER_REMOVAL=1 SKIP_LAST_GASP=1; \
 	for round in $$(seq 2 $(ECO_ROUNDS)); do $(ECO_ROUND); done; \
-	echo "rev2-eco: edit and $$((last - 1)) repair rounds routed in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	echo "rev2-eco: $$((last - 1)) repair rounds routed in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	cp $(ECO_RESULTS)/6_0_eco_$$last.odb $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
 	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_final.sdc

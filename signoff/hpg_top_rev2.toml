@@ -15,10 +15,12 @@ design  = "designs/hpg_top_rev2.json"
 # ==============================================================================
 
 # make rev2-sources writes the patched sources that the design file names,
-# and make rev2 the ECO database. The frozen table and the ECO's goals are
-# written by make rev2-frozen from the edit.
+# and make rev2 the ECO database: variant rev2_all, whose first route took
+# every net (make rev2-eco-all), or with -D variant=rev2 the route of the
+# touched nets alone (make rev2-eco). The frozen table and the ECO's goals
+# are written by make rev2-frozen from the edit.
 [vars]
-variant    = "rev2"
+variant    = "rev2_all"
 tile_views = "build/tile/views"
 
 [files]
