@@ -30,3 +30,20 @@ hpg_top,setup_slack_ns,0.056007
 hpg_top,synth_cells,9477
 hpg_top,timed_endpoints,11520
 hpg_top,wire_length_um,223760
+hpg_top_rev2,bench_active_end_ns,2.27046e+06
+hpg_top_rev2,bench_active_start_ns,2.26681e+06
+hpg_top_rev2,bench_refresh_cycles,2060
+hpg_top_rev2,cell_area_um2,1770.25
+hpg_top_rev2,core_area_um2,114068
+hpg_top_rev2,die_area_um2,114296
+hpg_top_rev2,excepted_endpoints,504
+hpg_top_rev2,exceptions,16
+hpg_top_rev2,hold_slack_ns,0.010192
+hpg_top_rev2,max_delays_ns,5.889
+hpg_top_rev2,period_ns,0.889
+hpg_top_rev2,power_mw,153.464
+hpg_top_rev2,repair_cells,24
+hpg_top_rev2,setup_slack_ns,0.046042
+hpg_top_rev2,synth_cells,9521
+hpg_top_rev2,timed_endpoints,11588
+hpg_top_rev2,wire_length_um,228330
