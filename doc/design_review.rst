@@ -9,7 +9,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. A second review of the plan added six cases (R-1 to R-6), and
 the review of the redrawn top outline added DR-15 to DR-17. A review of the
 floorplan document of that outline, given only the requirements and the
-document, added F-1 to F-7. Each
+document, added F-1 to F-7. The review of the revision 2 plan (specification,
+section 9) added DR-18 to DR-20. Each
 finding below gives the failing case, its severity, the fix taken into the
 specification and the test or run that covers it. Failing cases keep the
 figures of the plan and runs that the reviews read. Where a layout run covers
@@ -192,6 +193,48 @@ The table lists every finding of both reviews.
        aspect ratio and area (``make top-floorplan-check``, seen to fail on
        a die stretched to 604.8 um). Run top_14_clean_eco_margin is
        210.816 x 542.16 um (2.57:1, 114,296 um2).
+   * - DR-18
+     - The frozen table of the revision 2 ECO kept placement and listed only
+       the new clock tree sinks under ``except``. The gates of
+       ``access_rdata[15:0]`` that the sweep removes are start cells, and a
+       removed cell fails the placement item. With the clock tree not kept,
+       the ``except`` entries for the new flops matched no change, which
+       fails on its own. The bound on copied cells also left out the hold
+       buffers of the new flop-to-flop scan links.
+     - high
+     - The table keeps placement and the clock tree and excepts both the new
+       registers and the swept gates, with the reason, as written from the
+       edit by ``make rev2-frozen``. Copied cells and repair cells are
+       bounded apart.
+     - The frozen check and goals of ``signoff/hpg_top_rev2.toml`` in run
+       top_16_rev2_eco.
+   * - DR-19
+     - The four-state reset check's bench requires ID 0x4850_4701 after
+       reset, and its RTL run reads the locked RTL. It fails on the
+       revision 2 netlist, and the revision 2 RTL is never simulated.
+       Editing the bench in place would break the check on release 1.2.
+     - medium
+     - The patch covers a copy of the reset bench and of the reference
+       model, and both reset checks of revision 2 run on the patched design
+       with that copy.
+     - ``make rev2-reset-rtl`` and the reset checks of ``make rev2-checks``
+       on the patched RTL and patched synthesized netlist of run
+       top_16_rev2_eco, with the bench copy that requires 0x4850_4702, and
+       ``make rev2-reset-fault``, in which that copy fails on the release
+       RTL.
+   * - DR-20
+     - A decode register for 0x007 in the style of ``hpg_regs`` is a 17th
+       new register. If the ECO copied only the 16 count flops, the read
+       multiplexer would read a register that the database lacks: an
+       undriven input, a missing register in equivalence, or an unstitched
+       flop in the chain check.
+     - medium
+     - New registers are found by comparing the register names of the two
+       netlists. All 17 are copied, clocked, stitched onto chain 8 and
+       excepted in the frozen table.
+     - ``make rev2-cones`` (17 new, 16 changed, 1,717 proved unchanged),
+       equivalence and structure in the sign-off of run top_16_rev2_eco,
+       and the chain membership check of ``make rev2-checks``.
    * - F-1
      - The top reaches the tile clock pins at 381.9 ps (SS, run fp4), which
        leaves 213 ps of the 595 ps root-to-register limit for the tile's own

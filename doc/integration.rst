@@ -13,8 +13,9 @@ is fed from bumps over the block. The function and the timing of a refresh
 are given in the Starogard-HPG specification, and every port and register in
 the Starogard-HPG interface specification.
 
-The design is not signed off. The delivered top is that of run
-top_14_clean_eco_margin, in which ``make signoff`` rebuilt both levels from
+The design is not signed off. Revision 2, release 1.3, is described in
+section 11; sections 2 to 10 describe revision 1, release 1.2. The
+delivered top of release 1.2 is that of run top_14_clean_eco_margin, in which ``make signoff`` rebuilt both levels from
 a clean checkout. The top was built to GDS as variant ``base`` on the
 rebuilt tile views, and the post-route ECO stage then wrote variant
 ``base_eco`` with its default hold margin of 10 ps at FF. The run repeats
@@ -822,6 +823,9 @@ Parasitics (``tool:``)     top_14_clean_eco_margin: 891 of 13,210 loaded nets ca
                            capacitance, stands in and passes in this run.
 =========================  ===============================================================
 
+Under revision 2 the same row stands as ``hpg_top_rev2:parasitics``, with
+the same 891 nets and evidence from run top_16_rev2_eco (section 11.4).
+
 Because the release bars of ``signoff run --release`` allow no open item,
 this row fails the top's release sign-off. It did so in
 top_12_clean_rebuild and again on the build of top_14_clean_eco_margin, in
@@ -843,3 +847,93 @@ The hand-off itself has the gaps below.
 * The SRAMs are ``fakeram`` models with one typical timing view and an
   abstract layout, so the figures of every path at an SRAM, the power and
   the drop are estimates (section 8).
+
+11 Revision 2
+=============
+
+11.1 What changes
+-----------------
+
+Revision 2 (release 1.3) adds the read-only register ``SWEEPS`` at word
+address 0x007, which counts sweep starts, and reads ``ID`` as 0x4850_4702.
+The Starogard-HPG interface specification, sections 4.6, 4.7 and 5, gives
+the register, both revisions of the register map and the outcome where a
+``SWEEPS`` read meets a sweep start, a reset or scan shift. Software that
+reads ``ID`` tells the revisions apart: revision 1 reads 0x4850_4701 and
+reads 0x007 as zero.
+
+Nothing changes at the pins. Revision 2 is an ECO on the final top database
+of release 1.2, and its sign-off keeps the ports, the pin shapes and their
+order and the outline of that database (its ``[frozen]`` table). The tile
+and its views are those of release 1.2, and so are the constraints of both
+modes, the supply grid and its bumps. The scan chains keep their ports:
+chain 8 grows by the 17 new registers, ahead of its lockup latch, so a
+chip-level shift of chain 8 takes 1,665 flops and its latch, and the
+longest chain is still a tile chain of 3,192 flops (section 6.1).
+
+11.2 The change in the layout
+-----------------------------
+
+The design has no spare cells, so revision 2 is an all-layer ECO: its new
+cells stand in free sites of the release's rows and need new base layers.
+In run top_16_rev2_eco the ECO added 531 cells (514 copied gates and the
+17 new registers) next to ``hpg_regs`` at the south end of the control
+column, removed the 304 gates of the old read multiplexer, and moved no
+start cell. The edit was routed with every signal wire taken up, so the
+wires of revision 2 differ from the release's all over the die, although
+no pin, port or clock tree cell moved. Repair then added 24 buffers. The
+frozen table of its sign-off holds the ports, pins, pin order, outline,
+placement and clock tree of release 1.2, except the new registers and the
+removed gates (section 11.4).
+
+A metal-only ECO of the same change would need spare cells placed and
+tied off in release 1.2 beside ``hpg_regs``. Written by hand, reusing the
+release's read multiplexer, the change needs 17 flops (16 count bits and
+the decode register), a 16-bit incrementer of about 16 half adders, and
+one AND-OR stage into each of the 16 low read data bits, about 70 gates in
+all. The spares would have to be scan flops, so that the count joins a
+chain without a new base layer, and enough of them would have to stand
+within a few rows of ``hpg_regs`` for the new nets to close timing at
+1.125 GHz.
+
+11.3 Views
+----------
+
+``make rev2-handoff`` writes the hand-off of revision 2 under
+``build/handoff/rev2``, with the files of the top listed in section 9.1,
+written by the same scripts from the revision 2 database. The tile's files
+are those of release 1.2. In run top_16_rev2_eco the late and early models lay within 8.78 ps of
+flat timing at SS, 4.80 ps at TT and 2.65 ps at FF (bound 10 ps), against
+8.77, 4.80 and 2.66 ps for release 1.2 on the same machine. The models keep
+the limits of section 9.4. The abstract LEF and the SS
+model name the same 192 pins as release 1.2's, with the same first three lines under
+each LEF pin; their timing figures differ, and the LEF's obstructions were
+not compared.
+
+11.4 Sign-off of revision 2
+---------------------------
+
+Revision 2 is signed off with ``signoff/hpg_top_rev2.toml``, which includes
+the top's locked limits and a ``[frozen]`` table that starts from release
+1.2's final top database. In run top_16_rev2_eco it ended OPEN with 29
+checks passing and the parasitics check open as the ``tool:`` row
+``hpg_top_rev2:parasitics``, on the same 891 abutment nets as the release
+(section 10). Its frozen check found no change of ports, pins, pin order,
+outline, placement or clock tree outside the 17 new registers and the 304
+removed gates, and its goals passed (no start cell moved, 24 repair cells
+of at most 59).
+
+For chip integration the figures that change are the ones below, from the
+sign-off and project checks of run top_16_rev2_eco; every other figure of
+sections 2 to 7 stands.
+
+======================================  ===========================================
+Figure                                  Revision 2
+======================================  ===========================================
+Setup and hold slack, SS and FF         +46.0 ps, +10.2 ps (functional mode)
+Placed own cells, registers             12,006, 1,750
+Power at TT, workload                   153.5 mW
+Drop with the tile added, VDD / VSS     0.786% / 0.809%
+Root to flop, skew (SS, flat)           496.2 ps, 52.8 ps
+Chain 8                                 1,665 flops and its lockup latch
+======================================  ===========================================

@@ -1,11 +1,134 @@
 ==========================================
-Starogard-HPG release 1.2
+Starogard-HPG releases 1.3 and 1.2
 ==========================================
 
-1 Release
-=========
+1 Releases
+==========
 
-Release 1.2 of Starogard-HPG is commit 8788749. It holds the RTL of both
+Two releases stand. Release 1.2 is revision 1 of the design and is frozen.
+Release 1.3 is revision 2, made as an ECO on the final top database of
+release 1.2. Neither is signed off: the top ends its sign-off OPEN in both,
+on the parasitics check alone, which stands as a ``tool:`` row.
+
+=======  ========  =======  ===================================================
+Release  Revision  Commit   State
+=======  ========  =======  ===================================================
+1.3      2         96cbbcc  top (``hpg_top_rev2``) OPEN, 29 checks passed,
+                            parasitics open (``tool:``); tile of release 1.2
+1.2      1         ef89d29  tile PASS, 29 checks; top OPEN, 29 checks passed,
+                            parasitics open (``tool:``)
+=======  ========  =======  ===================================================
+
+2 Release 1.3 (revision 2)
+==========================
+
+2.1 Release
+-----------
+
+Release 1.3 of Starogard-HPG is commit 96cbbcc. Revision 2 adds the
+read-only register ``SWEEPS`` at word address 0x007, which counts sweep
+starts, and reads ``ID`` as 0x4850_4702 (the Starogard-HPG interface
+specification, sections 4.6 and 4.7). No port, pin, tile or constraint
+changes. The RTL and test change is one patch, ``eco/rev2.patch``, which
+the build applies to copies of ``rtl/``, ``tb/``, the reset check's bench
+and the reference model, so that the committed sources remain release 1.2.
+The Starogard-HPG specification, section 9, gives the method, and run
+top_16_rev2_eco its result.
+
+2.2 Contents
+------------
+
+==============================  ==============================================  ==========
+Item                            Location                                        Kind
+==============================  ==============================================  ==========
+RTL and test patch              ``eco/rev2.patch``                              committed
+Patched sources                 ``build/rev2/src``                              built
+ECO scripts                     ``flow/rev2/``, ``mk/rev2*.mk``,                committed
+                                ``scripts/eco_cones.py``
+Sign-off configuration          ``signoff/hpg_top_rev2.toml``,                  committed
+                                ``signoff/hpg_top_rev2_frozen.toml``,
+                                ``designs/hpg_top_rev2.json``
+ECO database, GDS, netlist      ``build/top/results/asap7/hpg_top/rev2_all``    built
+Top hand-off                    ``build/handoff/rev2``                          built
+Sign-off report                 ``build/signoff/hpg_top_rev2``                  built
+==============================  ==============================================  ==========
+
+The tile, its views and its hand-off are those of release 1.2.
+
+2.3 Build
+---------
+
+``make rev2`` builds revision 2 from a clean checkout: the release's top
+database (rebuilt by ``make signoff-build`` where it is missing), the patch,
+its synthesis, the cones, the edit of the database, the route of all nets
+with the repair rounds, fill and GDS, then sign-off, the own checks and the
+hand-off. ``make signoff`` still rebuilds and signs off release 1.2. Run
+top_16_rev2_eco ran these steps one by one on an empty build folder; ``make
+rev2`` and ``make signoff`` as single targets were not run. The route of
+the touched nets alone (``make rev2-eco``) is scripted too, but did not
+reach a clean result in that run (section 2.5).
+
+2.4 Sign-off
+------------
+
+Run top_16_rev2_eco signed off revision 2 with ``make rev2-signoff``
+(``signoff/hpg_top_rev2.toml``, variant ``rev2_all``)::
+
+    SIGNOFF OPEN hpg_top_rev2 (not signed off): 29 passed; open: parasitics; not applicable: antenna, rebuilt, faults, record
+
+The configuration includes the top's locked limits and a ``[frozen]``
+table that starts from release 1.2's final top database. Ports, pins, pin
+order, outline, placement and clock tree passed, with the 17 new registers
+and the 304 removed gates excepted, and every goal passed: no start cell
+moved, 304 removed, 555 added (at least 531), 1,750 registers, 24 repair
+cells (at most 59). The tile's sign-off is that of release 1.2 on the same
+tile GDS (PASS, 29 checks), which the levels check read. Every own check of
+``make rev2-checks`` passed.
+
+The main figures beside those of release 1.2 (section 3.5) are listed
+below, from the sign-off runs of run top_16_rev2_eco.
+
+=======================================  ====================  ====================
+Figure                                   Release 1.2           Release 1.3
+=======================================  ====================  ====================
+Setup slack at SS                        +56.0 ps              +46.0 ps
+Hold slack at FF                         +10.1 ps              +10.2 ps
+Worst slew at SS                         255.1 ps of 320 ps    252.1 ps of 320 ps
+Placed own cells, registers              11,755, 1,733         12,006, 1,750
+Power at TT, workload                    153.4 mW              153.5 mW
+Drop with the tile added, VDD / VSS      0.786 / 0.809%        0.786 / 0.809%
+SLVT share of the top's own cells        2.5%                  2.7%
+Root to flop, skew (SS, flat)            499.3 ps, 53.5 ps     496.2 ps, 52.8 ps
+Tile ports, model against flat           largest 9.0 ps        largest 9.0 ps
+=======================================  ====================  ====================
+
+2.5 Open items
+--------------
+
+The items below stand open in release 1.3, besides those of release 1.2
+that it keeps (section 3.6).
+
+* The parasitics check stands open as the ``tool:`` row
+  ``hpg_top_rev2:parasitics``, with the same 891 abutment nets and the same
+  evidence as the release's row.
+* Revision 2 is signed off on a route of all nets: the route of only the
+  nets whose pins changed still had 49 router markers after three routes
+  in run top_16_rev2_eco and was stopped. The cells, pins and clock tree of
+  release 1.2 are kept, but every wire of the die is new.
+* The copied cones hold 514 gates where a hand-made change would need about
+  70, because whole fan-in cones of the changed registers are copied.
+* ``make rev2`` and ``make signoff`` have not been run as single targets
+  from a clean checkout; run top_16_rev2_eco ran their steps one by one.
+* ``signoff run --release`` was not run for revision 2; it would fail on
+  the open row, as the release's does.
+
+3 Release 1.2 (revision 1)
+==========================
+
+3.1 Release
+-----------
+
+Release 1.2 of Starogard-HPG is commit ef89d29. It holds the RTL of both
 levels, frozen at commit 06947c3 with the two changes of commit dd75894
 (ten scan ports, one ``rst_n`` register a tile), the constraints, the flow,
 the sign-off configurations with their locked limits, and the tile's LEF and
@@ -24,13 +147,13 @@ database of the flow are those of release 1.1.
 The design is **not signed off**. The tile ends its sign-off run with SIGNOFF
 PASS. The top ends its run with SIGNOFF OPEN, because the parasitics check
 stands open as a ``tool:`` row, and the release bars fail it for that reason
-alone (section 4).
+alone (section 3.4).
 
-2 Contents
-==========
+3.2 Contents
+------------
 
 The release consists of the files listed below. The built views come from
-the rebuild of section 3.
+the rebuild of section 3.3.
 
 ==============================  ==============================================  ==========
 Item                            Location                                        Kind
@@ -52,12 +175,12 @@ Sign-off reports                ``build/signoff/hpg_tile``,                     
 
 The committed tile views carry a first line that names their generator.
 The tile's sign-off configuration holds them to the views just rebuilt with
-a ``[[rebuilt]]`` entry, which passed in the rebuild of section 3. The top's
+a ``[[rebuilt]]`` entry, which passed in the rebuild of section 3.3. The top's
 views are described in the Starogard-HPG integration notes, section 9.4,
 with what was and was not checked about them.
 
-3 Rebuild
-=========
+3.3 Rebuild
+-----------
 
 ``make signoff`` ran on a fresh clone of commit 0c83c33 with an empty
 ``build/`` folder, at the thread counts that the Makefile pins (4 for the
@@ -74,8 +197,15 @@ byte. The top's placement, wires and netlist equal those of run
 top_14_clean_eco_margin, and so of release 1.1, and the ECO stage added the
 same 17 hold and 8 slew buffers and routed the same 51 nets again.
 
-4 Sign-off
-==========
+Run top_16_rev2_eco rebuilt release 1.2 once more on an empty build folder
+at commit 846dc7b, whose release flow is that of release 1.3, and ran the
+steps of ``make signoff`` after the rebuild one by one. Its ECO stage
+printed the same lines, both sign-off runs gave the verdicts and figures of
+section 3.4, every own check passed with the same figures, and the top's
+models lay within 8.77, 4.80 and 2.66 ps of flat timing at SS, TT and FF.
+
+3.4 Sign-off
+------------
 
 The verdicts are listed below. Only SIGNOFF PASS counts as signed off.
 
@@ -113,8 +243,8 @@ databases. The late
 and early models of the top's hand-off lie within 8.77 ps of flat timing at
 SS, 4.80 ps at TT and 2.66 ps at FF, against a bound of 10 ps.
 
-5 Figures
-=========
+3.5 Figures
+-----------
 
 The main figures of the release are listed below. Timing is from the
 sign-off runs with 5% OCV, in the functional mode, which binds.
@@ -135,13 +265,13 @@ Root to flop, skew (SS, flat)            103 to 143 ps, 40 ps  499.3 ps, 53.5 ps
 Tile ports, model against flat           n/a                   largest 9.0 ps
 =======================================  ====================  ====================
 
-6 Open items
-============
+3.6 Open items
+--------------
 
 The items below stand open in release 1.2.
 
 * The parasitics check of the top stands open as a ``tool:`` row
-  (section 4), so the top cannot reach SIGNOFF PASS while the tiles abut.
+  (section 3.4), so the top cannot reach SIGNOFF PASS while the tiles abut.
 * The SRAMs have one typical timing view, so every SRAM path, the drop and
   the power are estimates. The narrowest hold margin of the top at FF,
   +10.1 ps, is the margin that the ECO stage restores.

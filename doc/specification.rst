@@ -715,3 +715,79 @@ run top_10_outline set the present outline of 114,296 um2.
 .. include:: floorplan_tile.rst
 
 .. include:: floorplan_top.rst
+
+9 Revision 2
+============
+
+9.1 Function
+------------
+
+Revision 2 adds the read-only register ``SWEEPS`` at word address 0x007 and
+changes ``ID`` to 0x4850_4702. ``SWEEPS`` counts the sweep starts of the
+sequencer since the last compute reset in 16 flip-flops of ``hpg_regs``,
+and wraps from 0xFFFF to 0. A configuration reset alone leaves the count. The
+address is decoded one cycle ahead of the access into a register of its own,
+as every other address is, and the read multiplexer takes one more input.
+The interface specification, sections 4.6, 4.7 and 5, gives the register
+with both revisions and the outcome wherever a read meets a sweep start, a
+reset or scan shift. No port of the top or the tile changes.
+
+9.2 ECO method
+--------------
+
+Release 1.2 is frozen, so revision 2 is made on the release's routed top
+database and the tile is not touched. The RTL and test changes form one
+patch, ``eco/rev2.patch``, which ``make rev2-sources`` applies to copies of
+the RTL, the testbench, the reset check's bench and the reference model
+under the build folder. The steps below follow.
+
+1. The patched RTL is synthesized with the release's scripts and settings
+   (``make rev2-synth``).
+2. The registers of the two synthesized netlists are compared by name, and
+   the next-state function of every register common to both is compared by
+   proof, with every register output, port and macro output as a cut point
+   (``make rev2-cones``). The patched netlist has 17 new registers, the
+   count and its decode register, and 16 changed ones, ``access_rdata[15:0]``.
+   The other 1,717 are proved unchanged.
+3. The fan-in cones of the new and changed registers are copied from the
+   patched netlist into the database, matched by register name, and the
+   gates that lose every load are removed (``make rev2-patch-db``). The cones
+   hold 514 gates, because each ``access_rdata`` bit takes its whole read
+   multiplexer, and 304 gates of the old multiplexer go.
+4. New cells are placed next to their fan-in and legalized with every start
+   cell locked, so that no start cell moves.
+5. The new registers become scan flops at the end of chain 8, ahead of its
+   lockup latch, and are clocked from the compute tree leaves of the nearest
+   ``hpg_regs`` flops.
+6. The edit is routed. ``make rev2-eco`` routes only the nets whose pins
+   changed, together with the kept nets whose wires cross a new cell or its
+   pins, as one round of the post-route ECO stage in which every other net
+   is held. ``make rev2-eco-all`` takes up every signal wire and routes all
+   nets with nothing held. In run top_16_rev2_eco the first still had 49
+   router markers after four routes and was stopped; the second was clean
+   after one route. Revision 2 is signed off on the route of all nets
+   (variant ``rev2_all``), so its wires differ from the release's all over
+   the die, while cells, pins and the clock tree are kept.
+7. The stage's repair rounds restore setup, slew and the 10 ps hold margin
+   at FF with new buffers, Vt swaps and pin swaps only, so that no start
+   cell changes its footprint or moves, followed by fill and GDS
+   (``make rev2-eco-rounds``).
+
+The design has no spare cells, so the ECO places new cells on the base
+layers and is an all-layer change. A metal-only ECO would need spare gates
+and flops, placed and tied off in the release, near the register file.
+
+9.3 Sign-off and targets
+------------------------
+
+Revision 2 has its own sign-off configuration, ``signoff/hpg_top_rev2.toml``,
+with the same locked limits as the release. Its ``[frozen]`` table starts
+from the release's final top database and keeps ports, pins, pin order,
+outline, placement and the clock tree. It excepts, with the reason, the 17
+new registers, which are new clock tree sinks, and the 304 removed gates,
+and is written from the edit by ``make rev2-frozen``. Its goals bound the
+frozen figures: no start cell moves, no more than the 304 swept gates are
+removed, the 531 cells of the edit remain, the design holds 1,750
+registers, and the repair adds no more than 59 cells. The last bound allows
+two hold cells for each of the 17 new flop-to-flop scan links and the 25
+buffers that the release's own post-route stage needed for the whole top.

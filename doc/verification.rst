@@ -428,6 +428,10 @@ general mutants       28 of 30          28 of 30
 control mutants       20 of 20          20 of 20
 ====================  ================  ================
 
+The sign-off run of revision 2 in run top_16_rev2_eco, on ``-j 6``, gave
+the same figures: 100% of lines and branches, 28 of 30 general and 20 of 20
+control mutants, and the nine bench runs in 105 s.
+
 The two surviving mutants are those of the release, ``hpg_blend.sv:164`` and
 ``hpg_tile_cascade.sv:89``, shown equivalent in section 7. The draw placed
 no mutant in the sweep counter. Four wrong counters were therefore built by
@@ -439,9 +443,12 @@ run failed on the first, second and fourth, and ``sweep_wrap`` on the third.
 The patched reset bench also reads ``SWEEPS`` after its one refresh and
 requires 1. ``make rev2-reset-rtl`` passes on the patched RTL (490 samples,
 none unknown), and ``make rev2-reset-fault`` shows that the same bench fails
-on the release RTL, which gives the old ``ID``. ``make rev2-reset-netlist``
-takes the top netlist as ``REV2_RESET_NETLIST`` and has not been run here,
-because the patched netlist did not exist yet. ``make rev2-model-test`` runs
+on the release RTL, which gives the old ``ID``. The netlist check of ``make
+rev2-checks`` ran the same bench on the patched synthesized top netlist
+with the release's synthesized tile netlist in run top_16_rev2_eco, as the
+release's check does with its own, and passed (no control
+output unknown after reset); ``make rev2-reset-netlist``, which takes the
+top netlist as ``REV2_RESET_NETLIST``, was not run on its own. ``make rev2-model-test`` runs
 the patched model's self-tests (35 pass), and the new count test fails on a
 model whose configuration reset clears the count. CI runs ``make
 ci-rev2-function`` after the proofs on their two threads: the patch, the

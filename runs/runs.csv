@@ -39,3 +39,4 @@ top_12_clean_rebuild,top,sign-off,56.0,0,2.6,0,0,1742,11730,top_12_clean_rebuild
 top_13_eco_hold_margin,top,sign-off,56.0,0,10.1,0,0,1745,11755,top_13_eco_hold_margin.rst
 top_14_clean_eco_margin,top,sign-off,56.0,0,10.1,0,0,1745,11755,top_14_clean_eco_margin.rst
 top_15_clean_shared_scripts,top,sign-off,56.0,0,10.1,0,0,1745,11755,top_15_clean_shared_scripts.rst
+top_16_rev2_eco,top,sign-off,46.0,0,10.2,0,0,1770,12006,top_16_rev2_eco.rst

@@ -14,7 +14,24 @@ ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts, as one hardened tile
 
 ## Status
 
-Release 1.2 is commit ef89d29 (doc/release.rst). The design is **not
+Two releases stand (doc/release.rst). Release 1.3, commit 96cbbcc, is
+revision 2: the read-only register `SWEEPS` at 0x007 and `ID` 0x4850_4702,
+made as an all-layer ECO on release 1.2's final top database, with no pin,
+tile or constraint changed (run top_16_rev2_eco). Its sign-off
+(`make rev2-signoff`, `signoff/hpg_top_rev2.toml`) ends OPEN with 29
+checks passing and only the parasitics check open, as the `tool:` row
+`hpg_top_rev2:parasitics` on the same 891 abutment nets. Its frozen table
+holds the release's ports, pins, pin order, outline, placement and clock
+tree, except the 17 new registers and the 304 removed gates, and its goals
+passed: no start cell moved, 555 cells added, 24 of them repair buffers.
+Setup is +46.0 ps at SS and hold +10.2 ps at FF, and every own check of
+`make rev2-checks` passes. The edit was signed off on a route of all nets,
+since the route of only the changed nets did not converge in that run.
+`make rev2` is the target that builds revision 2 from a clean checkout
+(run top_16_rev2_eco ran its steps one by one), and `make signoff` still
+builds release 1.2.
+
+Release 1.2 is commit ef89d29, revision 1. The design is **not
 signed off**. `make signoff` was run on a clean checkout of commit 0c83c33,
 whose flow equals the release's up to the top's hand-off, with an empty
 build folder (run top_15_clean_shared_scripts). It rebuilt both levels as
@@ -122,7 +139,7 @@ Verilog, SymbiYosys with Z3, KLayout and Python 3. Only `SIGNOFF PASS` from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, proofs, the sign-off function checks of both levels, the tile flow through placement with its checks, and the early sign-off of both levels |
+| `make ci` | the test command: model self-tests, proofs, the sign-off function checks of both levels, the tile flow through placement with its checks, the early sign-off of both levels, and revision 2's patch with the lock, design and bench checks of its sign-off configuration |
 | `make model-test` | reference model self-tests |
 | `make formal formal-fault` | register-port proofs, and their failure on deliberately broken variants |
 | `make bench` | every testbench run, with Verilator |
@@ -132,4 +149,7 @@ Verilog, SymbiYosys with Z3, KLayout and Python 3. Only `SIGNOFF PASS` from
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, timing and IR reports) under `build/handoff` |
 | `make checks-abutment` | the nets between abutted tiles, which stand in the `tool:` row, and their extraction |
 | `make signoff` | rebuild both levels from a clean checkout with the ECO stage, sign both off, run the own checks and write both hand-offs (about 4 hours) |
+| `make rev2` | revision 2 from a clean checkout: the release's top database (rebuilt where missing), the patch, its synthesis and cones, the ECO stage to GDS, sign-off, the own checks and the hand-off |
+| `make rev2-patch-db`, `make rev2-eco` | the revision 2 edit of the release's final top database, and its route, repair, fill and GDS |
+| `make rev2-signoff`, `make rev2-checks`, `make rev2-handoff` | sign-off of revision 2, the own checks on its database and patched design, and its hand-off under `build/handoff/rev2` |
 | `make help` | every target |
