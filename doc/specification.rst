@@ -764,7 +764,7 @@ under the build folder. The steps below follow.
    pins, as one round of the post-route ECO stage in which every other net
    is held. ``make rev2-eco-all`` takes up every signal wire and routes all
    nets with nothing held. In run top_16_rev2_eco the first still had 49
-   router markers after four routes and was stopped; the second was clean
+   router markers after three routes and was stopped; the second was clean
    after one route. Revision 2 is signed off on the route of all nets
    (variant ``rev2_all``), so its wires differ from the release's all over
    the die, while cells, pins and the clock tree are kept.
