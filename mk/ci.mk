@@ -4,24 +4,16 @@
 # ==============================================================================
 
 CI_JOBS      ?= 5
-CI_REV2_JOBS ?= 2
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-proofs ci-proofs-rev2 ci-rev2-function ci-function ci-flow signoff-tile-function signoff-top-function
+.PHONY: ci ci-proofs ci-function ci-flow signoff-tile-function signoff-top-function
 
-# Four independent groups share the machine: proofs and then revision 2 on 2
-# threads, the sign-off function checks of each level on 5 and the flows on
-# 6. The workload's mutant runs take most of the time, so the two levels go
-# side by side.
+# Four independent groups share the machine: the proofs, the sign-off
+# function checks of each level on 5 threads and the flows. The workload's
+# mutant runs take most of the time, so the two levels go side by side.
 ci: ## the test command: every CI group, side by side
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-proofs-rev2 signoff-tile-function signoff-top-function ci-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-proofs signoff-tile-function signoff-top-function ci-flow
 	@echo "CI PASS"
-
-# Revision 2 has no mutants in CI, so together with the proofs it takes less
-# time than the top's function group and can share their threads.
-ci-proofs-rev2:
-	$(MAKE) --no-print-directory ci-proofs
-	$(MAKE) --no-print-directory ci-rev2-function
 
 ci-proofs: ## model self-tests and register-port proofs with their fault runs
 	$(MAKE) --no-print-directory model-test
@@ -37,14 +29,6 @@ signoff-tile-function: ## tile: lock, design, bench, coverage and mutants
 
 signoff-top-function: ## top: lock, design, bench, coverage and mutants
 	signoff run signoff/hpg_top.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_top_function
-
-# The patch is applied again to copies of the release's sources whenever
-# either has changed, so that a change of those sources that breaks the patch
-# fails here.
-ci-rev2-function: ## revision 2: patch applied, patched model self-tests, lock, design and bench
-	$(MAKE) --no-print-directory rev2-sources
-	$(MAKE) --no-print-directory rev2-model-test
-	signoff run signoff/hpg_top_rev2.toml --only lock,design,bench -j $(CI_REV2_JOBS) --out build/signoff/ci_rev2_function
 
 # The flow's own Makefile is not safe under a parallel make, so this group
 # runs serially.

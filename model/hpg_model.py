@@ -55,6 +55,7 @@ REG_ELEMENTS     = 0x003
 REG_BETA         = 0x004
 REG_KX           = 0x005
 REG_KY           = 0x006
+REG_SWEEPS       = 0x007
 REG_TEMP0        = 0x008
 REG_COORD_PTR    = 0x020
 REG_COORD_LO     = 0x021
@@ -62,7 +63,8 @@ REG_COORD_HI     = 0x022
 REG_CURVE        = 0x200
 REG_CURVE_LAST   = 0x3FF
 
-ID_VALUE         = 0x48504701
+ID_VALUE         = 0x48504702
+SWEEPS_WRAP      = 1 << 16
 
 COMMAND_COMMIT   = 1 << 0
 COMMAND_UPDATE   = 1 << 1
@@ -594,6 +596,7 @@ class HpgSystem:
         self.update_pending = False
         self.error = False
         self.overruns = 0
+        self.sweep_count = 0
 
         # Reset values of the interface specification
         self.temperature = [0] * TILES
@@ -611,7 +614,7 @@ class HpgSystem:
             tile.compute_reset()
 
     def config_reset(self):
-        """Configuration reset alone. The pointer and both staged low halves become invalid."""
+        """Configuration reset alone. The pointer and both staged low halves become invalid, the sweep count is kept."""
         self.pointer_valid = False
         self.coordinate_staged_valid = False
         self.curve_staged_valid = False
@@ -692,6 +695,8 @@ class HpgSystem:
             return self.kx
         if address == REG_KY:
             return self.ky
+        if address == REG_SWEEPS:
+            return self.sweep_count
         if REG_TEMP0 <= address < REG_TEMP0 + TILES:
             return self.temperature[address - REG_TEMP0]
 
@@ -834,7 +839,11 @@ class HpgSystem:
         return message
 
     def refresh(self):
-        """One sweep of words 0 to N-1 on every tile; returns twelve code lists."""
+        """One sweep of words 0 to N-1 on every tile; returns twelve code lists.
+
+        A SWEEPS read that the RTL performs in the cycle of the sweep start
+        belongs before this call.
+        """
         count = self.elements
         sweeps = []
         for index in range(TILES):
@@ -843,6 +852,7 @@ class HpgSystem:
                 raise ModelError(f"tile {index} coordinate word {words.index(None)} never written")
             sweeps.append([unpack_coordinate(word) for word in words])
 
+        self.sweep_count = (self.sweep_count + 1) % SWEEPS_WRAP
         codes = []
         for tile, elements in zip(self.tiles, sweeps):
             tile.start_refresh()

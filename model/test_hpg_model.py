@@ -452,13 +452,13 @@ def test_stack_unicast_and_fence():
 
 def test_register_basics():
     system = hpg.HpgSystem()
-    assert system.read(hpg.REG_ID) == 0x48504701
+    assert system.read(hpg.REG_ID) == 0x48504702
     assert system.read(hpg.REG_COMMAND) == 0
-    assert system.read(0x007) == 0
+    assert system.read(0x014) == 0
     assert system.read(0x400) == 0
-    system.write(0x007, 0xFFFFFFFF)
+    system.write(0x014, 0xFFFFFFFF)
     system.write(hpg.REG_ID, 0)
-    assert system.read(hpg.REG_ID) == 0x48504701
+    assert system.read(hpg.REG_ID) == 0x48504702
 
     assert system.read(hpg.REG_ELEMENTS) == 2048
     for value, expected in ((1, 1), (0, 1), (2049, 1), (4095, 1), (2048, 2048), (0x1000 | 7, 7)):
@@ -475,6 +475,46 @@ def test_register_basics():
     system.write(hpg.REG_TEMP0 + 4, 0x1A5)
     assert system.read(hpg.REG_TEMP0 + 4) == 0xA5
     assert system.read(hpg.REG_STATUS) & hpg.STATUS_STABLE_MASK == 0
+
+
+def test_sweep_count():
+    system, elements, temperatures, coefficients = configured_system(count=4)
+    assert system.read(hpg.REG_SWEEPS) == 0
+    system.commit()
+    for count in range(1, 4):
+        if count < 3:
+            system.update()
+        system.refresh()
+        assert system.read(hpg.REG_SWEEPS) == count
+
+    # Overruns, CLEAR and writes leave the count
+    system.note_overrun()
+    system.note_overrun()
+    system.write(hpg.REG_COMMAND, hpg.COMMAND_CLEAR)
+    for value in (0, 0xFFFFFFFF):
+        system.write(hpg.REG_SWEEPS, value)
+    assert system.read(hpg.REG_SWEEPS) == 3
+
+    # A read in the cycle of a sweep start comes before it
+    before = system.read(hpg.REG_SWEEPS)
+    system.refresh()
+    assert (before, system.read(hpg.REG_SWEEPS)) == (3, 4)
+
+    system.config_reset()
+    assert system.read(hpg.REG_SWEEPS) == 4
+    system.compute_reset()
+    assert system.read(hpg.REG_SWEEPS) == 0
+    system.write(hpg.REG_ELEMENTS, 4)
+    system.refresh()
+    assert system.read(hpg.REG_SWEEPS) == 1
+
+    # Wrap from 0xFFFF, set directly to spare 65,534 refreshes
+    system.sweep_count = 0xFFFE
+    values = []
+    for _ in range(3):
+        system.refresh()
+        values.append(system.read(hpg.REG_SWEEPS))
+    assert values == [0xFFFF, 0, 1]
 
 
 def test_coordinate_access():

@@ -217,6 +217,7 @@ module hpg_top #(
     .sweep_running     (sweep_running),
     .trigger_held      (trigger_held),
     .overruns          (overruns),
+    .sweep_start       (sweep_start),
     .commit_pending    (commit_pending),
     .commit_coef       (commit_coef),
     .coef_sent         (coef_sent),

@@ -142,7 +142,7 @@ module reset_tb;
     repeat (20) @(negedge clk);
 
     access(1'b0, 12'h000, 32'h0, read_data, done);
-    if (!done || read_data !== 32'h4850_4701) begin
+    if (!done || read_data !== 32'h4850_4702) begin
       $display("ID read gave %h, acknowledge %0d", read_data, done);
       failed++;
     end
@@ -165,6 +165,13 @@ module reset_tb;
         $display("tile %0d gave %0d drive codes, 4 expected", k, codes[k]);
         failed++;
       end
+    end
+
+    // One sweep start since the reset
+    access(1'b0, 12'h007, 32'h0, read_data, done);
+    if (!done || read_data !== 32'h0000_0001) begin
+      $display("SWEEPS read gave %h, acknowledge %0d", read_data, done);
+      failed++;
     end
 
     $display("checked %0d samples, %0d unknown", samples, unknowns);
