@@ -191,7 +191,7 @@ checks-ir: ## Checks: tile and top static IR drop added per rail
 # All checks
 # ==============================================================================
 
-CHECK_TARGETS := checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top checks-chains-top \
+CHECK_TARGETS := checks-reset-domains checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top checks-chains-top \
 	checks-vt-tile checks-vt-top checks-clock checks-flat checks-cascade checks-ir
 
 # A dry run (make -n) lists the commands of every check instead of a summary
@@ -239,6 +239,7 @@ checks-faults: $(CHECK_MODELS)/asap7_cells.v ## Checks: each check fails on its 
 		esac; \
 		printf '%-8s %s\n' $$name "$$verdict"; \
 	}; \
+	fault domains sh -c '$(MAKE) --no-print-directory checks-reset-domains-fault || exit 2; exit 1'; \
 	fault reset $(PYTHON) scripts/reset_check.py --models $(CHECK_MODELS) --work $(CHECK_FAULTS)/reset \
 		--design designs/hpg_top.json --patch tests/cases/checks/reset_fault.patch; \
 	fault scan sh -c 'NETLIST_ODB=$(CHECK_TILE_ODB) NETLIST_OUT=$(CHECK_FAULTS)/hpg_tile.v \

@@ -15,10 +15,12 @@ ci: ## the test command: every CI group, side by side
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-proofs signoff-tile-function signoff-top-function ci-flow
 	@echo "CI PASS"
 
-ci-proofs: ## model self-tests and register-port proofs with their fault runs
+ci-proofs: ## model self-tests, register-port proofs and the reset-domain check, with their fault runs
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory formal
 	$(MAKE) --no-print-directory formal-fault
+	$(MAKE) --no-print-directory checks-reset-domains
+	$(MAKE) --no-print-directory checks-reset-domains-fault
 
 ci-function: ## sign-off function checks of both levels
 	$(MAKE) --no-print-directory signoff-tile-function

@@ -53,6 +53,7 @@ TOP_TILE_LIB_FF = $(TOP_TILE_VIEWS)/hpg_tile_ff.lib
 .PHONY: top-cts top-grt top-route top-gds top-clock top-clock-fault top-signoff
 
 top-synth: $(TOP_TILE_LIB_SS) ## synthesize the top's own logic with the tiles as macros
+	@test -z "$(VERILOG_TOP_PARAMS)" || { echo "top-synth: the tile is hardened at SEGMENTS = 32, so the top takes no VERILOG_TOP_PARAMS"; exit 1; }
 	$(TOP_ORFS) synth DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_SL"
 	flow/top/count_cells.sh $(TOP_RESULTS)/1_2_yosys.v $(TOP_REPORTS)/synth_cells.txt
 

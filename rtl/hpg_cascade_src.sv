@@ -19,7 +19,6 @@ module hpg_cascade_src (
 
   input  logic        sweep_start,
   input  logic        first_clear,
-  input  logic        first_passed,
   output logic        config_idle,
   output logic        swap_waiting,
   output logic        swap_sent,
@@ -38,7 +37,14 @@ module hpg_cascade_src (
   localparam logic [3:0] KIND_SWAP  = 4'd3;
   localparam logic [3:0] KIND_FENCE = 4'd4;
 
+  // Cycles from the sweep start that performs an armed exchange until ARMED
+  // falls, which is in cycle s + 10 for a start decided in cycle s, when the
+  // exchange has been made at edge s + 8 in every tile.
+  localparam logic [3:0] EXCHANGE_HOLD = 4'd9;
+
   logic        fence_due;
+  logic [3:0]  exchange_count;
+  logic        exchange_done;
   logic        fence_wait;
   logic        fence_north;
   logic        fence_return;
@@ -82,6 +88,21 @@ module hpg_cascade_src (
   assign seg_taken   = send_seg;
   assign config_idle = !fence_due && !fence_wait;
 
+  // The first sweep start after a SWAP performs the exchange, since no sweep
+  // starts while the SWAP's FENCE is in flight. Its count is not restarted by
+  // the sweep starts that follow, however close together they come.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exchange_count <= '0;
+    end else if (sweep_start && armed && exchange_count == 4'd0) begin
+      exchange_count <= EXCHANGE_HOLD;
+    end else if (exchange_count != 4'd0) begin
+      exchange_count <= exchange_count - 4'd1;
+    end
+  end
+
+  assign exchange_done = exchange_count == 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fence_due         <= 1'b0;
@@ -96,7 +117,7 @@ module hpg_cascade_src (
       commit_fence_wait <= send_coef || (commit_fence_wait && !fence_return);
       update_fence_wait <= send_swap || (update_fence_wait && !fence_return);
       swap_waiting      <= (send_seg && seg_last) || (swap_waiting && !send_swap);
-      armed             <= send_swap || (armed && !first_passed);
+      armed             <= send_swap || (armed && !exchange_done);
     end
   end
 

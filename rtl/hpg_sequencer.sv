@@ -31,7 +31,6 @@ module hpg_sequencer (
   input  logic                   swap_sent,
   output logic                   sweep_start,
   output logic                   first_clear,
-  output logic                   first_passed,
 
   output logic [11:0]            ram_ce,
   output logic [2:0]             ram_we,
@@ -215,7 +214,10 @@ module hpg_sequencer (
     end
   end
 
-  // elem_first position
+  // elem_first position. Every sweep start reloads the count, so that a COEF
+  // or SWAP waits for elem_first of the latest sweep. Starts that follow each
+  // other closely can hold first_clear low only until a start finds the
+  // message waiting, which blocks the next start (block_coef, block_swap).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_count <= '0;
@@ -226,8 +228,7 @@ module hpg_sequencer (
     end
   end
 
-  assign first_clear  = first_count == 4'd0;
-  assign first_passed = first_count == 4'd1;
+  assign first_clear = first_count == 4'd0;
 
   // ---------------------------------------------------------------------------
   // SRAM stage

@@ -3,8 +3,9 @@
 // Pattern generator top level
 // =============================================================================
 
-// The tile is hardened with its own SEGMENTS and is instantiated without an
-// override, so this value must equal the tile's default.
+// SEGMENTS is passed to the blend and to every tile. The tile is hardened at
+// its default of 32, which the top's synthesis takes as a black box with the
+// same module name, so a layout is built only at SEGMENTS = 32.
 module hpg_top #(
   parameter int SEGMENTS = 32
 ) (
@@ -37,6 +38,7 @@ module hpg_top #(
   logic [TILES-1:0]       tile_rst_n;
   logic                   unit_rst_n;
   logic                   cfg_reset_n;
+  logic                   cfg_port_rst_n;
   logic                   cfg_ready;
 
   logic                   cross_req;
@@ -77,7 +79,6 @@ module hpg_top #(
   logic                   config_idle;
   logic                   sweep_start;
   logic                   first_clear;
-  logic                   first_passed;
 
   logic                   update_start;
   logic [TILES-1:0][7:0]  temperatures;
@@ -149,6 +150,15 @@ module hpg_top #(
     end
   end
 
+  // The register port takes the configuration reset one register after the
+  // synchronizer, so that its assertion, which the synchronizer passes on
+  // asynchronously, reaches every flop of the port at the same cfg_clk edge.
+  // A request that meets the edge at which the reset arrives is then taken
+  // whole or not at all.
+  always_ff @(posedge cfg_clk) begin
+    cfg_port_rst_n <= cfg_reset_n;
+  end
+
   hpg_sync #(.WIDTH(1)) u_cfg_ready_sync (
     .clk   (clk),
     .rst_n (unit_rst_n),
@@ -162,7 +172,7 @@ module hpg_top #(
 
   hpg_regport u_regport (
     .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_reset_n),
+    .cfg_rst_n   (cfg_port_rst_n),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -265,7 +275,6 @@ module hpg_top #(
     .swap_sent        (swap_sent),
     .sweep_start      (sweep_start),
     .first_clear      (first_clear),
-    .first_passed     (first_passed),
     .ram_ce           (coord_ce),
     .ram_we           (coord_we),
     .ram_addr         (coord_addr),
@@ -337,7 +346,6 @@ module hpg_top #(
     .seg_taken         (seg_taken),
     .sweep_start       (sweep_start),
     .first_clear       (first_clear),
-    .first_passed      (first_passed),
     .config_idle       (config_idle),
     .swap_waiting      (swap_waiting),
     .swap_sent         (swap_sent),
@@ -357,7 +365,7 @@ module hpg_top #(
   assign scan_chain[0] = scan_in[7:0];
 
   for (genvar k = 0; k < TILES; k++) begin : g_tile
-    hpg_tile u_tile (
+    hpg_tile #(.SEGMENTS(SEGMENTS)) u_tile (
       .clk            (clk),
       .rst_n          (tile_rst_n[k]),
       .elem_x         (coord_rdata[k][12:0]),

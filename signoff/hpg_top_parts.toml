@@ -216,8 +216,8 @@ reason   = "The register port request level and the synchronized configuration r
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_reg_target.cross_ack*"]
-gated_by = ["u_cfg_reset_sync.stage_2*"]
-reason   = "The acknowledge level enters the configuration domain through a two-flip-flop hpg_sync, cleared by the synchronized configuration reset."
+gated_by = ["cfg_port_rst_n*"]
+reason   = "The acknowledge level enters the configuration domain through a two-flip-flop hpg_sync, cleared by the register port's reset, the synchronized configuration reset registered once more."
 
 [[crossing]]
 scheme = "qualified"

@@ -23,6 +23,13 @@ TOP_RTL_DIR ?= $(HPG_ROOT)/rtl
 export VERILOG_FILES ?= $(foreach module,$(TOP_RTL),$(TOP_RTL_DIR)/$(module).sv)
 export SYNTH_HDL_FRONTEND = slang
 
+# The top passes SEGMENTS to each tile, while the tile's Liberty view, which
+# stands for the tile hardened at its default of 32, has no parameters. The
+# override is dropped there, so the instances keep the module name hpg_tile.
+# top-synth refuses VERILOG_TOP_PARAMS, so the top is synthesized at its
+# default SEGMENTS of 32, the tile's.
+export SYNTH_SLANG_ARGS = -Wno-undefined-param-override
+
 export SDC_FILE = $(TOP_FLOW)/hpg_top_flow.sdc
 
 # The flow reads the synthesis target from a -period in SDC_FILE, which the
