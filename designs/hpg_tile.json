@@ -28,7 +28,7 @@
       "rtl/hpg_sequencer.sv",
       "rtl/hpg_blend.sv",
       "rtl/hpg_cascade_src.sv",
-      "rtl/hpg_top.sv",
+      "build/tile_bench/hpg_top.sv",
       "tb/hpg_top_tb.sv"
     ],
     "inc": [],

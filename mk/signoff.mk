@@ -43,7 +43,7 @@ endif
 # Only SIGNOFF PASS counts. OPEN exits with 0 but leaves misses on the
 # pending list, so it fails here too. The tile runs first, because the top's
 # levels check reads the tile's report.
-signoff-levels:
+signoff-levels: tile-bench-harness
 	@mkdir -p $(SIGNOFF_WORK)
 	@failed=0; \
 	run() { \
