@@ -35,7 +35,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke", "+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=races", "+test=banks", "+test=startup", "+test=access", "+test=sweeps", "+test=sweep_wrap"]
+    "plusargs": ["+test=smoke", "+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=races", "+test=banks", "+test=startup", "+test=access", "+test=sweeps", "+test=sweep_wrap", "+test=segments", "+test=armed"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hpg_model.py",

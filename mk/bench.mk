@@ -4,10 +4,23 @@
 # ==============================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
-BENCH_WORK     ?= build/bench
 BENCH_THREADS  ?= 2
 BENCH_SEGMENTS ?= 32
 BENCH_PERIOD   ?= 0.889
+
+# The committed cases are for the hardened 32 segments. Any other count gets
+# its own build folder, with cases from the model and SEGMENTS passed down to
+# the design.
+ifeq ($(BENCH_SEGMENTS),32)
+BENCH_WORK     ?= build/bench
+BENCH_CASES    := tests/cases
+BENCH_SIZE     :=
+else
+BENCH_WORK     ?= build/bench$(BENCH_SEGMENTS)
+BENCH_CASES    := $(BENCH_WORK)/cases
+BENCH_SIZE     := -GSEGMENTS=$(BENCH_SEGMENTS) -DDUT_SEGMENTS
+endif
+
 BENCH_KIT      := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_JSON     := designs/hpg_top.json
 BENCH_RTL      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['files']))")
@@ -17,10 +30,14 @@ BENCH_MODELS   := $(BENCH_WORK)/models/fakeram7_2048x39.v $(BENCH_WORK)/models/f
 BENCH_BIN      := $(BENCH_WORK)/obj/Vhpg_top_tb
 BENCH_VFLAGS   ?=
 
-.PHONY: cases bench bench-build
+.PHONY: cases bench bench-build bench16
 
 cases: ## Regenerate tests/cases from the reference model
-	PYTHONPYCACHEPREFIX=$(BENCH_WORK)/pycache $(PYTHON) model/gen_cases.py --out tests/cases --segments $(BENCH_SEGMENTS)
+	PYTHONPYCACHEPREFIX=$(BENCH_WORK)/pycache $(PYTHON) model/gen_cases.py --out tests/cases --segments 32
+
+$(BENCH_WORK)/cases/manifest.hex: model/gen_cases.py model/hpg_model.py
+	PYTHONPYCACHEPREFIX=$(BENCH_WORK)/pycache $(PYTHON) model/gen_cases.py --out $(BENCH_WORK)/cases \
+	  --segments $(BENCH_SEGMENTS)
 
 # ------------------------------------------------------------------------------
 # Simulation models of the kit cells, for local runs only
@@ -49,11 +66,11 @@ bench-build: $(BENCH_BIN) ## Build the testbench with Verilator
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_JSON)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --x-initial unique --x-assign unique -DFUNCTIONAL \
-	  -j $(BENCH_THREADS) $(BENCH_VFLAGS) --top-module hpg_top_tb --Mdir $(BENCH_WORK)/obj -o Vhpg_top_tb \
+	  -j $(BENCH_THREADS) $(BENCH_SIZE) $(BENCH_VFLAGS) --top-module hpg_top_tb --Mdir $(BENCH_WORK)/obj -o Vhpg_top_tb \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_WORK)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_WORK)/build.log; exit 1; }
 
-bench: $(BENCH_BIN) ## Run every bench run of designs/hpg_top.json
+bench: $(BENCH_BIN) $(BENCH_CASES)/manifest.hex ## Run every bench run of designs/hpg_top.json at BENCH_SEGMENTS
 	@mkdir -p $(BENCH_WORK)/logs
 	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(BENCH_JSON)'))['bench']['plusargs']))" \
 	  > $(BENCH_WORK)/runs.txt
@@ -61,7 +78,7 @@ bench: $(BENCH_BIN) ## Run every bench run of designs/hpg_top.json
 	while IFS= read -r args; do \
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	  start=$$EPOCHREALTIME; \
-	  $(BENCH_BIN) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_WORK)/logs/$$name.log 2>&1; \
+	  $(BENCH_BIN) +verilator+seed+1 $$args +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD) > $(BENCH_WORK)/logs/$$name.log 2>&1; \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$EPOCHREALTIME - $$start }"); \
 	  total=$$(awk "BEGIN { printf \"%.2f\", $$total + $$seconds }"); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_WORK)/logs/$$name.log | tail -1); \
@@ -71,3 +88,6 @@ bench: $(BENCH_BIN) ## Run every bench run of designs/hpg_top.json
 	done < $(BENCH_WORK)/runs.txt; \
 	echo "all runs $$total s"; \
 	exit $$failed
+
+bench16: ## Run every bench run at 16 segments, in build/bench16
+	$(MAKE) --no-print-directory bench BENCH_SEGMENTS=16

@@ -15,18 +15,19 @@ ci: ## the test command: every CI group, side by side
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-proofs signoff-tile-function signoff-top-function ci-flow
 	@echo "CI PASS"
 
-ci-proofs: ## model self-tests, register-port proofs and the reset-domain check, with their fault runs
+ci-proofs: ## model self-tests, register-port proofs and the reset-domain check with their fault runs, and the bench at 16 segments
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory formal
 	$(MAKE) --no-print-directory formal-fault
 	$(MAKE) --no-print-directory checks-reset-domains
 	$(MAKE) --no-print-directory checks-reset-domains-fault
+	$(MAKE) --no-print-directory bench16
 
 ci-function: ## sign-off function checks of both levels
 	$(MAKE) --no-print-directory signoff-tile-function
 	$(MAKE) --no-print-directory signoff-top-function
 
-signoff-tile-function: ## tile: lock, design, bench, coverage and mutants
+signoff-tile-function: tile-bench-harness ## tile: lock, design, bench, coverage and mutants
 	signoff run signoff/hpg_tile.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_tile_function
 
 signoff-top-function: ## top: lock, design, bench, coverage and mutants

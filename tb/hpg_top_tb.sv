@@ -3,7 +3,9 @@
 // Self-checking testbench of the pattern generator
 // =============================================================================
 
-module hpg_top_tb;
+module hpg_top_tb #(
+  parameter int SEGMENTS = 32
+);
 
   // ===========================================================================
   // Sizes and register map
@@ -70,7 +72,13 @@ module hpg_top_tb;
   logic [9:0]  scan_in;
   logic [9:0]  scan_out;
 
+  // Netlists have no parameters, so the default build takes the design as it
+  // stands. Only a build at another segment count passes SEGMENTS on.
+`ifdef DUT_SEGMENTS
+  hpg_top #(.SEGMENTS(SEGMENTS)) dut (
+`else
   hpg_top dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -232,19 +240,29 @@ module hpg_top_tb;
   int held_old_code    = 0;
   int held_new_code    = 0;
 
+  string cases_folder = "tests/cases";
+
   task automatic read_cases(bit full);
-    $readmemh("tests/cases/manifest.hex", manifest);
-    $readmemh("tests/cases/coord.hex", coord_case);
-    $readmemh("tests/cases/curve.hex", curve_case);
-    $readmemh("tests/cases/coef.hex", coef_case);
-    $readmemh("tests/cases/temp.hex", temp_case);
+    void'($value$plusargs("cases=%s", cases_folder));
+    $readmemh({cases_folder, "/manifest.hex"}, manifest);
+    $readmemh({cases_folder, "/coord.hex"}, coord_case);
+    $readmemh({cases_folder, "/curve.hex"}, curve_case);
+    $readmemh({cases_folder, "/coef.hex"}, coef_case);
+    $readmemh({cases_folder, "/temp.hex"}, temp_case);
     if (full)
-      $readmemh("tests/cases/expect_full.hex", expect_code);
+      $readmemh({cases_folder, "/expect_full.hex"}, expect_code);
     else
-      $readmemh("tests/cases/expect_small.hex", expect_code);
+      $readmemh({cases_folder, "/expect_small.hex"}, expect_code);
     if (manifest[1] != COEF_SETS || manifest[2] != TEMP_SETS || manifest[3] != SMALL_WORDS ||
         $isunknown(manifest[9]) || $isunknown(manifest[10]) || $isunknown(manifest[11]))
-      fail("tests/cases does not match the testbench, so the cases must be generated again");
+      fail($sformatf("%s does not match the testbench, so the cases must be generated again", cases_folder));
+    if (manifest[0] != SEGMENTS)
+      fail($sformatf("%s holds cases for SEGMENTS = %0d, but the design is built with %0d",
+                     cases_folder, manifest[0], SEGMENTS));
+`ifndef DUT_SEGMENTS
+    if (SEGMENTS != 32)
+      fail($sformatf("testbench: SEGMENTS = %0d is not passed to the design without DUT_SEGMENTS", SEGMENTS));
+`endif
     segments         = manifest[0];
     residual_coef    = manifest[4];
     workload_coef[0] = manifest[5];
@@ -256,7 +274,7 @@ module hpg_top_tb;
     held_new_code    = manifest[11];
     for (int index = 0; index < CURVE_WORDS; index++)
       curve_mirror[index] = curve_case[index];
-    note($sformatf("cases for SEGMENTS = %0d", segments));
+    note($sformatf("cases for SEGMENTS = %0d from %s", segments, cases_folder));
   endtask
 
   function automatic int config_id(int coef, int temp);
@@ -581,8 +599,11 @@ module hpg_top_tb;
     if (port_monitor_on && !shift_at_edge) begin
       if (!reg_ack && reg_rdata != 32'h0)
         fail($sformatf("reg_rdata is %08h while reg_ack is low", reg_rdata));
+      // The port takes cfg_rst_n one edge late, so on the first edge of a
+      // configuration reset it can still finish a transfer whose request the
+      // host dropped with the reset.
       if (reg_ack && !ack_before) begin
-        if (!request_at_edge)
+        if (!request_at_edge && config_reset_age != 1)
           fail("reg_ack rose without reg_req");
         if (compute_reset_age > 3)
           fail("reg_ack rose while rst_n was held low");
@@ -1769,9 +1790,9 @@ module hpg_top_tb;
     check_register(REG_STATUS, ST_ERROR, ST_ERROR, {what, ": COORD_HI write with the old staged half"});
     check_register(REG_COORD_PTR, 32'd60, ST_ALL, {what, ": COORD_PTR after a dropped write"});
     clear_flags();
-    write_register(REG_CURVE + 12'd21, 32'hdead_beef);
+    write_register(REG_CURVE + 12'd11, 32'hdead_beef);
     check_register(REG_STATUS, ST_ERROR, ST_ERROR, {what, ": curve high-half write with the old staged half"});
-    check_curve(10, {what, ": curve word after a dropped write"});
+    check_curve(5, {what, ": curve word after a dropped write"});
     clear_flags();
   endtask
 
@@ -2381,6 +2402,663 @@ module hpg_top_tb;
   endtask
 
   // ===========================================================================
+  // Element arithmetic for directed cases
+  // ===========================================================================
+
+  localparam int FRACTION_BITS = 12 - $clog2(SEGMENTS);
+
+  function automatic int cosine_entry(int index);
+    return $rtoi($floor(2048.0 * $cos(3.14159265358979323846 / 2.0 * real'(index) / 64.0) + 0.5));
+  endfunction
+
+  function automatic int element_depth(logic [15:0] beta, logic [15:0] kx, logic [15:0] ky, logic [38:0] coordinate);
+    longint sum;
+    int     phase;
+    int     part;
+    int     angle;
+    int     index;
+    int     step;
+    int     cosine;
+    bit     negative;
+    sum = longint'($signed(beta)) * longint'(coordinate[38:26]) - longint'($signed(kx)) * longint'($signed(coordinate[12:0]))
+        - longint'($signed(ky)) * longint'($signed(coordinate[25:13]));
+    sum      = sum & 64'hf_ffff;
+    phase    = int'(((sum + 8) >> 4) & 64'hffff);
+    part     = phase & 16'h3fff;
+    angle    = (phase[14] == 1'b0) ? part : 16384 - part;
+    negative = phase[15] != phase[14];
+    index    = angle >> 8;
+    step     = cosine_entry((index < 64) ? index + 1 : 64) - cosine_entry(index);
+    cosine   = cosine_entry(index) + ((step * (angle & 255) + 128) >>> 8);
+    if (negative)
+      return 2048 - cosine;
+    return (2048 + cosine > 4095) ? 4095 : 2048 + cosine;
+  endfunction
+
+  function automatic int curve_target(int depth, int base, int slope);
+    int target;
+    target = base + ((slope * (depth % (1 << FRACTION_BITS)) + (1 << (FRACTION_BITS - 1))) >>> FRACTION_BITS);
+    return (target < 0) ? 0 : (target > 4095) ? 4095 : target;
+  endfunction
+
+  function automatic int first_code(int target);
+    return ((target + 32) / 64 > SATURATED) ? SATURATED : (target + 32) / 64;
+  endfunction
+
+  // ===========================================================================
+  // segments: segment and fraction of the depth at the design's SEGMENTS
+  // ===========================================================================
+
+  // Word 0 of each tile and the depth that it gives under the beam below
+  localparam logic [15:0] SELECT_BETA = 16'd128;
+  localparam logic [15:0] SELECT_KX   = 16'hffff;
+  localparam logic [15:0] SELECT_KY   = 16'd0;
+  localparam int SELECT_X[TILES]     = '{96, 8, -24, -40, 56, -24, 40, 40, 56, -56, -40, -64};
+  localparam int SELECT_R[TILES]     = '{3835, 3610, 2952, 2048, 1822, 1692, 1488, 1344, 1107, 927, 574, 0};
+  localparam int SELECT_DEPTH[TILES] = '{40, 140, 739, 2048, 2400, 2600, 2900, 3100, 3400, 3600, 3900, 4095};
+
+  int select_base[32];
+  int select_slope[32];
+
+  function automatic logic [38:0] select_coordinate(int tile);
+    return {13'(SELECT_R[tile]), 13'd0, 13'(SELECT_X[tile])};
+  endfunction
+
+  function automatic logic [31:0] select_record(int segment);
+    return {7'd0, 13'(select_slope[segment]), 12'(select_base[segment])};
+  endfunction
+
+  // Temperature points 0 and 1 alike, so that any weight gives these records
+  task automatic load_select_curves();
+    for (int point = 0; point < 2; point++)
+      for (int pair = 0; pair < SEGMENTS / 2; pair++)
+        write_curve(16 * point + pair, {select_record(2 * pair + 1), select_record(2 * pair)});
+  endtask
+
+  task automatic select_update();
+    write_register(REG_COMMAND, CMD_UPDATE);
+    wait_status_clear(ST_UPDATE_BUSY, "update of the directed curves");
+  endtask
+
+  task automatic unchecked_refresh();
+    trigger();
+    idle_cycles(40);
+  endtask
+
+  // One refresh of one element, each tile's code against the arithmetic
+  task automatic select_refresh(string what);
+    longint deadline;
+    int     depth;
+    int     segment;
+    int     target;
+    int     want;
+    trigger();
+    deadline = cycle + 100;
+    while (drive_valid !== 12'hfff && cycle < deadline)
+      @(negedge clk);
+    if (drive_valid !== 12'hfff) begin
+      fail($sformatf("%s: no drive codes within 100 cycles of the trigger", what));
+      return;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      depth = element_depth(SELECT_BETA, SELECT_KX, SELECT_KY, select_coordinate(tile));
+      if (depth != SELECT_DEPTH[tile])
+        fail($sformatf("testbench: tile %0d word 0 gives depth %0d, not %0d", tile, depth, SELECT_DEPTH[tile]));
+      segment = depth >> FRACTION_BITS;
+      target  = curve_target(depth, select_base[segment], select_slope[segment]);
+      want    = first_code(target);
+      if (drive_code[6*tile +: 6] !== 6'(want))
+        fail($sformatf("%s: tile %0d at depth %0d gives code %0d, expected %0d from segment %0d, target %0d",
+                       what, tile, depth, drive_code[6*tile +: 6], want, segment, target));
+      if (tile == 0)
+        note($sformatf("%s: depth %0d, segment %0d, target %0d, code %0d expected, %0d seen", what, depth,
+                       segment, target, want, drive_code[5:0]));
+    end
+    idle_cycles(8);
+  endtask
+
+  task automatic test_segments();
+    start_bench(1'b0);
+    mute_monitor();
+    clock_for_loading();
+    for (int tile = 0; tile < TILES; tile++) begin
+      write_coordinate(tile, 0, select_coordinate(tile));
+      write_register(REG_TEMP0 + 12'(tile), 32'h0);
+    end
+    set_elements(1);
+
+    // Base 1000 and slope 2000 in both banks
+    for (int segment = 0; segment < 32; segment++) begin
+      select_base[segment]  = 1000;
+      select_slope[segment] = 2000;
+    end
+    load_select_curves();
+    select_update();
+    unchecked_refresh();
+    select_update();
+    unchecked_refresh();
+    write_register(REG_BETA, {16'h0, SELECT_BETA});
+    write_register(REG_KX, {16'h0, SELECT_KX});
+    write_register(REG_KY, {16'h0, SELECT_KY});
+    write_register(REG_COMMAND, CMD_COMMIT);
+    wait_status_clear(ST_COMMIT_BUSY, "directed beam");
+    select_refresh("base 1000, slope 2000");
+
+    // A base of its own in every segment, slope 0
+    for (int segment = 0; segment < 32; segment++) begin
+      select_base[segment]  = 64 * segment + 40;
+      select_slope[segment] = 0;
+    end
+    load_select_curves();
+    select_update();
+    select_refresh("a base for each segment");
+    check_register(REG_STATUS, 32'h0, ST_ALL, "STATUS after the directed refreshes");
+  endtask
+
+  // ===========================================================================
+  // armed: exchanges, updates and commits under sweep starts a few cycles apart
+  // ===========================================================================
+
+  // Cycle figures of the sequencing rules, from the sweep start or from the
+  // cycle in which a COEF or SWAP is sent
+  localparam int START_TO_CODE     = 12;
+  localparam int START_TO_CLEAR    = 10;
+  localparam int START_TO_EXCHANGE = 10;
+  localparam int SENT_TO_START     = 30;
+  localparam int PAIRS             = 6 * SEGMENTS;
+  localparam int HELD_SWAP         = 8 + 2 * PAIRS;
+  localparam int IDLE_SWAP         = 6 + 2 * PAIRS;
+
+  int          burst_coef       = 0;
+  int          burst_temps[3]   = '{0, 1, 2};
+  int          burst_active     = 0;
+  longint      burst_rises[$];
+  bit          burst_running    = 1'b0;
+  longint      status_from[$];
+  longint      status_to[$];
+  logic [31:0] status_value[$];
+
+  function automatic bit first_codes_differ(int first, int second);
+    for (int tile = 0; tile < TILES; tile++)
+      if (expect_code[(first * TILES + tile) * expect_words] != expect_code[(second * TILES + tile) * expect_words])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Three temperature sets whose first codes differ pairwise, so that a
+  // one-element refresh tells them apart
+  task automatic choose_burst_sets();
+    for (int first = 0; first < TEMP_SETS; first++)
+      for (int second = first + 1; second < TEMP_SETS; second++)
+        for (int third = second + 1; third < TEMP_SETS; third++)
+          if (first_codes_differ(config_id(burst_coef, first), config_id(burst_coef, second)) &&
+              first_codes_differ(config_id(burst_coef, first), config_id(burst_coef, third)) &&
+              first_codes_differ(config_id(burst_coef, second), config_id(burst_coef, third))) begin
+            burst_temps = '{first, second, third};
+            return;
+          end
+    fail("testbench: no three temperature sets give different first codes");
+  endtask
+
+  // Triggers of one cycle, spacing cycles apart, starting at a negedge. Each
+  // rise is recorded as the cycle in which its sweep start can be decided.
+  task automatic trigger_burst(int spacing, int count);
+    longint first;
+    first         = cycle;
+    burst_running = 1'b1;
+    burst_rises.delete();
+    for (int index = 0; index < count; index++) begin
+      wait_cycle(first + longint'(spacing) * index);
+      refresh_trigger = 1'b1;
+      burst_rises.push_back(cycle + 2);
+      wait_cycle(cycle + 1);
+      refresh_trigger = 1'b0;
+    end
+    burst_running = 1'b0;
+  endtask
+
+  // Sweep starts that the sequencing rules give for one-element refreshes
+  // and one COEF or SWAP waiting from cycle waiting_from. Returns the cycle
+  // in which that message is sent, or -1.
+  function automatic longint plan_starts(longint waiting_from, output longint starts[$], output int overruns);
+    longint sent;
+    longint last_start;
+    bit     held;
+    bit     blocked;
+    bit     rise;
+    bit     start;
+    bit     waiting;
+    int     next;
+    sent       = -1;
+    last_start = -1000;
+    held       = 1'b0;
+    blocked    = 1'b0;
+    next       = 0;
+    overruns   = 0;
+    starts.delete();
+    for (longint now = burst_rises[0]; now <= burst_rises[burst_rises.size() - 1] + 2 * SENT_TO_START; now++) begin
+      rise = next < burst_rises.size() && burst_rises[next] == now;
+      if (rise)
+        next++;
+      waiting = sent < 0 && now >= waiting_from;
+      start   = (held || rise) && !blocked && !(sent >= 0 && now > sent && now < sent + SENT_TO_START);
+      if (held && rise && !start)
+        overruns++;
+      held = held ? (!start || rise) : (rise && !start);
+      if (start) begin
+        starts.push_back(now);
+        blocked    = waiting;
+        last_start = now;
+      end else if (waiting && now >= last_start + START_TO_CLEAR) begin
+        sent    = now;
+        blocked = 1'b0;
+      end
+    end
+    return sent;
+  endfunction
+
+  function automatic bit starts_seen(int first, longint planned[$]);
+    if (results.size() - first != planned.size())
+      return 1'b0;
+    foreach (planned[index])
+      if (results[first + index].first_cycle - START_TO_CODE != planned[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void report_starts(int first, longint planned[$], string what);
+    int seen;
+    seen = results.size() - first;
+    for (int index = 0; index < seen && index < planned.size(); index++) begin
+      if (results[first + index].first_cycle - START_TO_CODE != planned[index]) begin
+        fail($sformatf("%s: sweep start %0d in cycle %0d, expected %0d", what, index,
+                       results[first + index].first_cycle - START_TO_CODE, planned[index]));
+        return;
+      end
+    end
+    fail($sformatf("%s: %0d sweep starts, expected %0d", what, seen, planned.size()));
+  endfunction
+
+  // Refreshes before the message on the old configuration, the rest on the new one
+  function automatic void check_burst_configs(int first, longint sent, int old_config, int new_config, string what);
+    int want;
+    for (int index = first; index < results.size(); index++) begin
+      want = (sent < 0 || results[index].first_cycle - START_TO_CODE < sent) ? old_config : new_config;
+      if (!results[index].matched[want])
+        fail($sformatf("%s: refresh from cycle %0d is not on configuration %0d", what, results[index].first_cycle, want));
+    end
+  endfunction
+
+  task automatic read_status_during_burst();
+    logic [31:0] status;
+    status_from.delete();
+    status_to.delete();
+    status_value.delete();
+    while (burst_running) begin
+      read_status(status);
+      status_from.push_back(request_cycle);
+      status_to.push_back(ack_cycle);
+      status_value.push_back(status);
+    end
+  endtask
+
+  // A STATUS bit that is high in cycles [rises, falls), checked on every read
+  // whose transfer is clear of a change by margin. One read inside
+  // [low_from, low_to] must show it low.
+  function automatic void check_status_bit(int position, longint rises[$], longint falls[$], int margin,
+                                           longint low_from, longint low_to, string what);
+    bit want;
+    bit near;
+    int low_reads;
+    low_reads = 0;
+    foreach (status_value[index]) begin
+      near = 1'b0;
+      want = 1'b0;
+      foreach (rises[edge_index]) begin
+        near |= status_from[index] - margin < rises[edge_index] && rises[edge_index] <= status_to[index] + margin;
+        near |= status_from[index] - margin < falls[edge_index] && falls[edge_index] <= status_to[index] + margin;
+        want |= rises[edge_index] <= status_from[index] && status_from[index] < falls[edge_index];
+      end
+      if (near)
+        continue;
+      if (status_value[index][position] !== want)
+        fail($sformatf("%s: STATUS read from cycle %0d to %0d gives %08h, bit %0d expected %0d", what,
+                       status_from[index], status_to[index], status_value[index], position, want));
+      else if (!want && status_from[index] >= low_from && status_to[index] <= low_to)
+        low_reads++;
+    end
+    if (low_reads == 0)
+      fail($sformatf("%s: no STATUS read between cycles %0d and %0d shows bit %0d low", what, low_from, low_to, position));
+  endfunction
+
+  task automatic settle_burst();
+    idle_cycles(4);
+    wait_outputs_idle(64);
+    stream_on = 1'b0;
+  endtask
+
+  task automatic check_overruns(int overruns, string what);
+    check_register(REG_STATUS, {16'h0, 8'(overruns), 8'h0}, ST_ALL, {what, ": STATUS after the burst"});
+    clear_flags();
+  endtask
+
+  task automatic start_monitored_burst(int first_config, int second_config);
+    stream_refresh.elements   = 1;
+    stream_refresh.candidates = (longint'(1) << first_config) | (longint'(1) << second_config);
+    stream_on = 1'b1;
+  endtask
+
+  // An exchange armed and the next update waiting for it, from register loads
+  task automatic arm_with_waiting_update(int armed_temp, int waiting_temp);
+    clock_for_loading();
+    write_temperatures(armed_temp);
+    write_register(REG_COMMAND, CMD_UPDATE);
+    wait_status_clear(ST_UPDATE_BUSY, "update before a burst");
+    check_register(REG_STATUS, ST_ARMED, ST_ALL, "STATUS with an exchange armed");
+    write_temperatures(waiting_temp);
+    write_register(REG_COMMAND, CMD_UPDATE);
+    check_register(REG_STATUS, ST_ARMED | ST_UPDATE_BUSY, ST_ALL, "STATUS with an update waiting for the exchange");
+  endtask
+
+  // Held update under a burst from idle. The first sweep start performs the
+  // exchange, and the held update's SWAP then waits for a sweep start and
+  // blocks the next one until its FENCE has returned.
+  task automatic held_update_burst(int spacing, int length, bit reads);
+    int     armed_temp;
+    int     waiting_temp;
+    int     first;
+    int     overruns;
+    longint start;
+    longint sent;
+    longint exchange;
+    longint planned[$];
+    string  what;
+    what         = $sformatf("held update under triggers %0d cycles apart", spacing);
+    armed_temp   = burst_temps[(burst_active + 1) % 3];
+    waiting_temp = burst_temps[(burst_active + 2) % 3];
+    arm_with_waiting_update(armed_temp, waiting_temp);
+    clock_at_speed();
+    idle_cycles(20);
+
+    first = results.size();
+    start_monitored_burst(config_id(burst_coef, armed_temp), config_id(burst_coef, waiting_temp));
+    fork
+      trigger_burst(spacing, (length + spacing - 1) / spacing);
+      if (reads) begin
+        idle_cycles(2);
+        read_status_during_burst();
+      end
+    join
+    settle_burst();
+    start    = burst_rises[0];
+    sent     = plan_starts(start + HELD_SWAP, planned, overruns);
+    exchange = first_after(planned, sent);
+    check_overruns(overruns, what);
+    burst_active = (burst_active + 2) % 3;
+
+    if (sent < 0 || exchange < 0) begin
+      fail($sformatf("%s: the burst of %0d cycles is too short for the SWAP and its exchange", what, length));
+      return;
+    end
+    note($sformatf("%s: first sweep start in cycle s = %0d, SWAP sent in s + %0d (s + %0d without other traffic), %s %0d",
+                   what, start, sent - start, HELD_SWAP, "next sweep start in s +", exchange - start));
+    if (results.size() <= first || results[first].first_cycle != start + START_TO_CODE)
+      fail($sformatf("%s: the first sweep start is not decided in the cycle after its trigger", what));
+    if (!starts_seen(first, planned))
+      report_starts(first, planned, what);
+    check_burst_configs(first, sent, config_id(burst_coef, armed_temp), config_id(burst_coef, waiting_temp), what);
+    if (reads) begin
+      check_status_bit(4, '{0, sent + 1}, '{start + START_TO_EXCHANGE, exchange + START_TO_EXCHANGE}, 0,
+                       start + START_TO_EXCHANGE, sent, {what, ", ARMED"});
+      check_status_bit(3, '{0}, '{sent + SENT_TO_START}, 2, sent + SENT_TO_START + 2,
+                       burst_rises[burst_rises.size() - 1], {what, ", UPDATE_BUSY"});
+    end
+  endtask
+
+  // The plan for each cycle in which a request may have been performed,
+  // which is somewhere in its register transfer. Returns the matching cycle
+  // or -1, with the plan of the last cycle tried.
+  function automatic longint match_plan(int first, longint from, longint to, int delay,
+                                        output longint sent, output longint planned[$], output int overruns);
+    for (longint performed = from; performed <= to; performed++) begin
+      sent = plan_starts(performed + delay, planned, overruns);
+      if (starts_seen(first, planned))
+        return performed;
+    end
+    return -1;
+  endfunction
+
+  function automatic longint first_after(longint planned[$], longint sent);
+    foreach (planned[index])
+      if (sent >= 0 && planned[index] > sent)
+        return planned[index];
+    return -1;
+  endfunction
+
+  // Update from idle, with its own exchange among the triggers
+  task automatic idle_update_burst(int spacing);
+    int     old_temp;
+    int     new_temp;
+    int     first;
+    int     overruns;
+    longint requested;
+    longint acknowledged;
+    longint performed;
+    longint sent;
+    longint exchange;
+    longint planned[$];
+    string  what;
+    what     = $sformatf("update from idle under triggers %0d cycles apart", spacing);
+    old_temp = burst_temps[burst_active];
+    new_temp = burst_temps[(burst_active + 1) % 3];
+    clock_for_loading();
+    write_temperatures(new_temp);
+    clock_at_speed();
+
+    first = results.size();
+    start_monitored_burst(config_id(burst_coef, old_temp), config_id(burst_coef, new_temp));
+    fork
+      trigger_burst(spacing, (IDLE_SWAP + 400) / spacing);
+      begin
+        idle_cycles(20);
+        write_register(REG_COMMAND, CMD_UPDATE);
+        requested    = request_cycle;
+        acknowledged = ack_cycle;
+        read_status_during_burst();
+      end
+    join
+    settle_burst();
+    performed = match_plan(first, requested, acknowledged, IDLE_SWAP, sent, planned, overruns);
+    exchange  = first_after(planned, sent);
+    check_overruns(overruns, what);
+    burst_active = (burst_active + 1) % 3;
+
+    if (performed < 0) begin
+      report_starts(first, planned, {what, " (update performed at the acknowledge)"});
+      return;
+    end
+    note($sformatf("%s: sweep starts as planned for the update performed in cycle %0d, SWAP sent in %0d, %s %0d",
+                   what, performed, sent, "exchange in", exchange));
+    check_burst_configs(first, sent, config_id(burst_coef, old_temp), config_id(burst_coef, new_temp), what);
+    check_status_bit(4, '{sent + 1}, '{exchange + START_TO_EXCHANGE}, 0, exchange + START_TO_EXCHANGE,
+                     burst_rises[burst_rises.size() - 1], {what, ", ARMED"});
+    check_status_bit(3, '{0}, '{sent + SENT_TO_START}, 2, sent + SENT_TO_START + 2,
+                     burst_rises[burst_rises.size() - 1], {what, ", UPDATE_BUSY"});
+  endtask
+
+  // Beam commit during a burst: the second refresh that starts after the
+  // commit is accepted runs on the new beam
+  task automatic commit_burst(int spacing);
+    int     temp;
+    int     old_coef;
+    int     new_coef;
+    int     first;
+    int     overruns;
+    int     later;
+    longint requested;
+    longint acknowledged;
+    longint performed;
+    longint sent;
+    longint planned[$];
+    string  what;
+    what     = $sformatf("commit under triggers %0d cycles apart", spacing);
+    temp     = burst_temps[burst_active];
+    old_coef = burst_coef;
+    new_coef = -1;
+    for (int coef = 0; coef < residual_coef; coef++)
+      if (new_coef < 0 && coef != old_coef && first_codes_differ(config_id(old_coef, temp), config_id(coef, temp)))
+        new_coef = coef;
+    if (new_coef < 0) begin
+      fail("testbench: no coefficient set gives other first codes");
+      return;
+    end
+    clock_for_loading();
+    write_coefficients(new_coef);
+    clock_at_speed();
+
+    first = results.size();
+    start_monitored_burst(config_id(old_coef, temp), config_id(new_coef, temp));
+    fork
+      trigger_burst(spacing, 300 / spacing);
+      begin
+        idle_cycles(20);
+        write_register(REG_COMMAND, CMD_COMMIT);
+        requested    = request_cycle;
+        acknowledged = ack_cycle;
+      end
+    join
+    settle_burst();
+    performed = match_plan(first, requested, acknowledged + 1, 1, sent, planned, overruns);
+    check_overruns(overruns, what);
+    burst_coef = new_coef;
+
+    if (performed < 0) begin
+      report_starts(first, planned, {what, " (commit performed after the acknowledge)"});
+      return;
+    end
+    note($sformatf("%s: sweep starts as planned for the commit performed in cycle %0d, COEF sent in %0d",
+                   what, performed, sent));
+    check_burst_configs(first, sent, config_id(old_coef, temp), config_id(new_coef, temp), what);
+    later = 0;
+    for (int index = first; index < results.size(); index++) begin
+      if (results[index].first_cycle - START_TO_CODE > acknowledged) begin
+        later++;
+        if (later >= 2 && !results[index].matched[config_id(new_coef, temp)])
+          fail($sformatf("%s: refresh %0d after the acknowledge still runs on the old beam", what, later));
+      end
+    end
+  endtask
+
+  // STATUS or SWEEPS read raised at a fixed clock phase, with a burst of
+  // eight triggers that begins offset cycles later. clk follows cfg_clk, so
+  // the read is performed in the same cycle at every offset.
+  task automatic read_against_burst(logic [11:0] address, int offset, output logic [31:0] data, output longint start);
+    longint base;
+    @(negedge cfg_clk);
+    base = cycle;
+    fork
+      begin
+        wait_cycle(base + 16);
+        host_raise(1'b0, address, 32'h0);
+        host_finish(data);
+      end
+      begin
+        wait_cycle(base + 1 + offset);
+        trigger_burst(6, 8);
+      end
+    join
+    start = burst_rises[0];
+    idle_cycles(40);
+  endtask
+
+  // ARMED falls in cycle s + 10 after the sweep start decided in cycle s
+  // that performs the exchange, however soon the next starts follow. A SWEEPS
+  // read performed in the cycle of a sweep start returns the count before it,
+  // which finds the trigger offset at which a read is performed in cycle s.
+  task automatic armed_timing();
+    localparam int OFFSETS = 32;
+    logic [31:0] count_before;
+    logic [31:0] data;
+    longint      start;
+    bit          old_count[OFFSETS];
+    int          hit;
+    int          armed_temp;
+    int          waiting_temp;
+    clock_for_loading();
+    mute_monitor();
+
+    // Offset of a read in cycle s
+    hit = -1;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      read_register(REG_SWEEPS, count_before);
+      read_against_burst(REG_SWEEPS, offset, data, start);
+      old_count[offset] = data == count_before;
+      if (hit < 0 && old_count[offset])
+        hit = offset;
+    end
+    for (int offset = 0; offset < OFFSETS; offset++)
+      if (old_count[offset] != (hit >= 0 && offset >= hit))
+        fail($sformatf("SWEEPS read against a burst at trigger offset %0d returns the %s count", offset,
+                       old_count[offset] ? "old" : "new"));
+    if (hit < START_TO_EXCHANGE + 1) begin
+      fail($sformatf("testbench: a read is performed in the cycle of a sweep start at trigger offset %0d", hit));
+      return;
+    end
+    note($sformatf("a read raised at this phase is performed in cycle s of a burst from trigger offset %0d", hit));
+
+    // ARMED in cycles s + 9 and s + 10
+    for (int delay = START_TO_EXCHANGE - 1; delay <= START_TO_EXCHANGE; delay++) begin
+      armed_temp   = burst_temps[(burst_active + 1) % 3];
+      waiting_temp = burst_temps[(burst_active + 2) % 3];
+      arm_with_waiting_update(armed_temp, waiting_temp);
+      read_against_burst(REG_STATUS, hit - delay, data, start);
+      if (data[4] != (delay < START_TO_EXCHANGE) || !data[3])
+        fail($sformatf("STATUS read performed in cycle s + %0d of a burst with triggers 6 cycles apart: %08h",
+                       delay, data));
+      else
+        note($sformatf("STATUS read performed in cycle s + %0d of a burst: %08h", delay, data));
+      wait_status_clear(ST_UPDATE_BUSY, "update released by a burst");
+      trigger();
+      idle_cycles(40);
+      burst_active = (burst_active + 2) % 3;
+    end
+    clear_flags();
+    monitor_on = 1'b1;
+  endtask
+
+  task automatic test_armed();
+    int count;
+    start_bench(1'b0);
+    choose_burst_sets();
+
+    // One element a tile, first set of curves active
+    clock_for_loading();
+    load_curves(6'((1 << burst_temps[0]) | (1 << burst_temps[1]) | (1 << burst_temps[2])));
+    load_coordinates(1);
+    set_elements(1);
+    write_coefficients(burst_coef);
+    write_register(REG_COMMAND, CMD_COMMIT);
+    wait_status_clear(ST_COMMIT_BUSY, "beam before the bursts");
+    write_temperatures(burst_temps[0]);
+    write_register(REG_COMMAND, CMD_UPDATE);
+    wait_status_clear(ST_UPDATE_BUSY, "curves before the bursts");
+    count = results.size();
+    expect_refresh(1, config_bit(burst_coef, burst_temps[0]));
+    trigger();
+    wait_results(count + 1, 400);
+    burst_active = 0;
+
+    // Bursts
+    held_update_burst(6, 2400, 1'b1);
+    armed_timing();
+    for (int spacing = 2; spacing <= 8; spacing++)
+      held_update_burst(spacing, HELD_SWAP + 50 + 8 * spacing, 1'b0);
+    idle_update_burst(5);
+    commit_burst(7);
+    check_register(REG_STATUS, 32'h0, ST_ALL, "STATUS after the bursts");
+  endtask
+
+  // ===========================================================================
   // Test selection
   // ===========================================================================
 
@@ -2403,6 +3081,8 @@ module hpg_top_tb;
       "resets":     test_resets();
       "sweeps":     test_sweeps();
       "sweep_wrap": test_sweep_wrap();
+      "segments":   test_segments();
+      "armed":      test_armed();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     idle_cycles(20);
