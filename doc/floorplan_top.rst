@@ -565,9 +565,9 @@ The flow places and repairs against its own constraints
 (``flow/top/hpg_top_flow.sdc``), which are the functional ones with
 ``scan_en`` left free, so that the shift paths from flop to flop get hold
 repair. The paths of ``scan_en`` itself are not timed there, because the
-enable is static in each mode. ``test_mode`` stays at 0, because with it free
-the reset bypass put ``cfg_rst_n`` on every load enable of the register port,
-and that unbuffered net led timing-driven placement at -2.1 ns.
+enable is static in each mode. ``test_mode`` stays at 0, its functional
+value, so that placement does not time the reset bypass, which only shift
+mode uses and times.
 
 5.3 Derates and cells
 ---------------------

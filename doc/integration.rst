@@ -203,11 +203,14 @@ Edge   Event
 7      first edge at which a trigger can be sampled
 =====  ================================================================
 
-No trigger or register access is taken before edge 6. After a configuration
-reset alone the register port takes a new request from the third
-``cfg_clk`` edge at which its synchronizer samples ``cfg_rst_n`` high. What
-a reset of one domain does to an access in flight is stated in the
-Starogard-HPG interface specification, section 1.
+No trigger or register access is taken before edge 6. The register port
+takes the synchronized configuration reset through one more ``cfg_clk``
+register, so a configuration reset clears the port on the second ``cfg_clk``
+edge after ``cfg_rst_n`` falls. After a configuration reset alone the port
+takes a new request from the fourth ``cfg_clk`` edge at which the
+synchronizer samples ``cfg_rst_n`` high. What a reset of one domain does to
+an access in flight is stated in the Starogard-HPG interface specification,
+section 1.
 
 6 Scan
 ======

@@ -16,6 +16,9 @@ Signal           Kind          Frequency   Notes
 ``cfg_rst_n``    reset, low                configuration domain
 ===============  ============  ==========  ==========================================
 
+``cfg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low and neither
+reset is asserted.
+
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Both clocks must run while either reset is
 asserted. In the figures below, edge 1 of a domain is the first edge of its
@@ -61,21 +64,28 @@ idle code in the configuration domain.
 -----------------------
 
 A configuration reset alone clears the configuration side of the register
-port on the first ``cfg_clk`` edge after ``cfg_rst_n`` falls: its request to
-the compute domain, ``reg_ack``, ``reg_rdata`` and its state. The port takes a
-new request from edge 3 of the configuration domain on.
+port on the second ``cfg_clk`` edge after ``cfg_rst_n`` falls, because the
+port takes the synchronized reset through one more register. Its request to
+the compute domain, ``reg_ack``, ``reg_rdata`` and its state are cleared
+together at that edge. Until then the port works as without the reset, so
+``reg_ack`` can still rise on the first edge for a transfer that was under
+way, even where the host has lowered ``reg_req``. A request that meets the
+edge at which the reset arrives is either not passed on or passed on whole,
+with its address and data. The port takes a new request from edge 4 of the configuration domain
+on.
 
-The compute side completes any access that it has already taken, but gives
-no acknowledge for it, and releases its acknowledge when it sees the request
-low. The synchronized reset invalidates the coordinate pointer and the staged
-low halves (section 4.4) for as long as it is seen in the compute domain, and
-this invalidation wins over a write of them in the same cycle. A request that
-the host still holds after the reset is taken as a new request. Nothing else
-in the compute domain is changed.
+The compute side completes any access that was passed on to it before the
+reset reached the port, but no ``reg_ack`` is given for it, and it releases
+its acknowledge when it sees the request low. The synchronized reset
+invalidates the coordinate pointer and the staged low halves (section 4.4)
+for as long as it is seen in the compute domain, and this invalidation wins
+over a write of them in the same cycle. A request that the host still holds
+after the reset is taken as a new request. Nothing else in the compute domain
+is changed.
 
 ``cfg_rst_n`` must be held low for at least five ``cfg_clk`` cycles (50 ns),
-which covers its synchronizer and the crossing of the reset into the compute
-domain.
+which covers its synchronizer, the port's reset register and the crossing of
+the reset into the compute domain.
 
 2 Modes
 =======
@@ -146,6 +156,34 @@ acknowledged and has no effect, and a read of one returns zero.
 
 Some writes are withheld, that is, not acknowledged until a condition clears
 (sections 4.1 and 5). A withheld write has no effect until it is performed.
+
+With ``clk`` at 889 ps and ``cfg_clk`` at 10 ns, ``reg_ack`` rises at the
+latest on the ``cfg_clk`` edge listed below, counted from edge 0, the edge at
+which the port takes the request. That is the first edge that samples
+``reg_req`` high, and never earlier than the third edge after the previous
+``reg_ack`` rose. The figures hold outside the reset cases of section 1.
+
+===========================================================  ======================
+Access                                                       Latest ``reg_ack``
+                                                             edge
+===========================================================  ======================
+Performed at once, that is, every access not listed below    3
+``CURVE`` high-half write and low-half read                  3
+``COORD_HI`` write                                           3 plus the slot wait
+``COORD_LO`` read                                            4 plus the slot wait
+Withheld write                                               the fourth after the
+                                                             start of cycle ``W``
+===========================================================  ======================
+
+The slot wait is the time for which a coordinate access waits for the sweep
+slot (section 5), counted in ``cfg_clk`` cycles and rounded up. The access
+waits at most ``N - 1`` ``clk`` cycles, so at ``N`` = 2,048 the slot wait is
+at most 182, and ``reg_ack`` rises at the latest on edge 185 for a write and
+186 for a read. Cycle ``W`` is the first ``clk`` cycle in which the write is
+no longer withheld. For a write that waits for a COEF or SWAP, it is the cycle
+in which the FENCE that follows that message is chosen. A withheld write has
+no bound of its own, because a curve update can wait for a trigger
+(section 5).
 
 3.2 Refresh trigger
 -------------------
@@ -231,18 +269,21 @@ same cycle.
 4.2 STATUS
 ----------
 
-The status bits are listed below.
+The status bits are listed below. Cycle ``d`` is the cycle in which a FENCE
+is chosen, as the Starogard-HPG specification, section 6, counts it.
 
 ======  ==================  ==============================================================
 Bits    Name                Meaning
 ======  ==================  ==============================================================
 0       ``SWEEP``           the sequencer is issuing the SRAM addresses of a sweep
 1       ``HELD``            a trigger is held
-2       ``COMMIT_BUSY``     a commit is waiting or its FENCE has not returned
+2       ``COMMIT_BUSY``     a commit is waiting or its FENCE has not returned, until cycle
+                            ``d + 29`` of that FENCE
 3       ``UPDATE_BUSY``     an update is in progress, its SWAP is waiting, or its FENCE
-                            has not returned
-4       ``ARMED``           a SWAP has been sent and the exchange has not yet been
-                            performed by a sweep start
+                            has not returned, until cycle ``d + 29`` of that FENCE
+4       ``ARMED``           a SWAP has been sent, until cycle ``s + 10``, where ``s`` is
+                            the cycle of the sweep start that performs the exchange
+                            (the Starogard-HPG specification, section 6)
 5       ``ERROR``           an SRAM data access was dropped (sections 4.4 and 4.5)
 15:8    ``OVERRUNS``        triggers counted as overruns, saturating at 255
 ======  ==================  ==============================================================
@@ -293,11 +334,13 @@ reuse the same ``{y, x}``.
 
 Address ``0x200 + 2*w`` is the low half and ``0x201 + 2*w`` the high half of
 curve word ``w``. A low-half write stages 32 bits and marks them valid, for
-any ``w``. A high-half write writes ``{wdata, staged}`` into word ``w``. A
-low-half read reads word ``w``, returns its low half and latches its high
-half. A high-half read returns the latched high half, whatever ``w`` it names.
-Either reset invalidates the staged half. A high-half write without a valid
-staged half is acknowledged but not performed, and sets ``STATUS.ERROR``.
+any ``w``. A high-half write writes ``{wdata, staged}`` into word ``w``. The
+staged half is not used up by a high-half write, so repeated high-half writes
+reuse it. A low-half read reads word ``w``, returns its low half and latches
+its high half. A high-half read returns the latched high half, whatever ``w``
+it names. Either reset invalidates the staged half. A high-half write without
+a valid staged half is acknowledged but not performed, and sets
+``STATUS.ERROR``.
 
 4.6 SWEEPS
 ----------

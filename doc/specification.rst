@@ -407,10 +407,13 @@ Edge   Event
 7      first edge at which a trigger can be sampled
 =====  ================================================================
 
-The synchronized configuration reset is brought into the compute domain by a
-two-stage synchronizer that the compute reset clears. While it is low, the
-coordinate pointer and the staged halves are held invalid. The minimum reset
-lengths are given in the Starogard-HPG interface specification, section 1.
+The register port takes the synchronized configuration reset through one
+more ``cfg_clk`` register, so that the reset reaches every flop of the port
+at the same edge. The synchronized configuration reset is brought into the
+compute domain by a two-stage synchronizer that the compute reset clears.
+While it is low, the coordinate pointer and the staged halves are held
+invalid. The minimum reset lengths are given in the Starogard-HPG interface
+specification, section 1.
 
 5.4 Sequencing
 --------------

@@ -14,8 +14,8 @@ source $root/constraints/hpg_top_func.sdc
 # ------------------------------------------------------------------------------
 
 # The enable is static in each mode and fans out to every scan flop, so its
-# own paths are not timed in the flow. test_mode stays at 0, because with it
-# free the reset bypass put cfg_rst_n on every load enable of the register
-# port, which led timing-driven placement at -2.1 ns before buffering.
+# own paths are not timed in the flow. test_mode stays at 0, its functional
+# value, so that placement does not time the reset bypass, which only shift
+# mode uses and times.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
