@@ -12,7 +12,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("out")
 parser.add_argument("--tile", type=int, default=5)
-parser.add_argument("--buffers", type=int, default=8)
+# Eight buffers left 2.7 ps of hold on the hop into tile 5 of run
+# top_17_rtl_mends at SS, which the cascade check passes, so the fault takes
+# twelve.
+parser.add_argument("--buffers", type=int, default=12)
 arguments = parser.parse_args()
 
 if not os.path.isfile(arguments.netlist):
