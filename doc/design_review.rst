@@ -14,9 +14,11 @@ section 9) added DR-18 to DR-20. Each
 finding below gives the failing case, its severity, the fix taken into the
 specification and the test or run that covers it. Failing cases keep the
 figures of the plan and runs that the reviews read. Where a layout run covers
-a finding, the table gives the figure of the delivered top run
-top_14_clean_eco_margin and, where it differs, the run that first showed
-the fix.
+a finding, the table gives the figure of run top_14_clean_eco_margin, the
+top of release 1.2, and, where it differs, the run that first showed the
+fix. Run top_17_rtl_mends, the top of release 1.4, ran every covering test
+and check again, and the Starogard-HPG project checks, section 6, give its
+results.
 
 2 Findings
 ==========

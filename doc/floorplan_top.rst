@@ -291,10 +291,9 @@ By the sign-off constraints, 26 hold endpoints of run fp4 at FF miss by up to
 flow constraints, gives a setup slack of 49.6 ps and a hold slack of 10.0 ps,
 with no routing overflow. Run fp4 ended at global routing. The outline was
 first routed, extracted and signed off in run top_11_ten_chains. On the
-delivered run top_14_clean_eco_margin, which keeps it, sign-off reads a
-setup slack of 56.0 ps at SS and a hold slack of 10.1 ps at FF, with 58.8 ps
-of hold at the curve SRAM's write data and 42.7 ps at ``refresh_trigger``,
-and a static drop of 0.587% on VDD and 0.632% on VSS.
+delivered run top_17_rtl_mends, which keeps it, sign-off reads a setup
+slack of 48.8 ps at SS and a hold slack of 9.8 ps at FF, at
+``refresh_trigger``, and a static drop of 0.587% on VDD and 0.633% on VSS.
 
 2 Scan
 ======
@@ -434,13 +433,13 @@ pin.
 3.2 Configuration clock
 -----------------------
 
-``cfg_clk`` clocks the 81 flops of the register port's configuration side,
+``cfg_clk`` clocks the 82 flops of the register port's configuration side,
 the two stages of its reset synchronizer and the lockup latch of chain 9. It
 has a tree of its own, built in the same step, and its paths to the compute
 clock are bounded as section 5.2 states. Its pin is on the north edge and its
 flops lie in the control region at the south edge, so ``make top-clock``
 also judges its root-to-register latency against the 595 ps limit. Run
-top_14_clean_eco_margin reads 403.6 ps at SS and 289.6 ps at FF.
+top_17_rtl_mends reads 401.6 ps at SS and 287.9 ps at FF.
 
 4 Supply
 ========
@@ -508,8 +507,8 @@ and put a strap centre within 0.1 um of each bump column.
 
 The static drop budget is 2% of the supply, of which the top's grid takes
 1.5% and each tile 0.5%. The IR figures use 4 mW for each 2048x39 SRAM and
-2 mW for the 256x64 SRAM. In run top_14_clean_eco_margin sign-off measured
-0.587% on VDD and 0.632% on VSS at 153.4 mW, both worst at the curve SRAM.
+2 mW for the 256x64 SRAM. In run top_17_rtl_mends sign-off measured 0.587%
+on VDD and 0.633% on VSS at 153.2 mW, both worst at the curve SRAM.
 Added to the tile's 0.199% and 0.177%, the drop is 0.786% and 0.809%
 (``make checks-ir``).
 

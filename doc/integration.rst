@@ -13,31 +13,31 @@ is fed from bumps over the block. The function and the timing of a refresh
 are given in the Starogard-HPG specification, and every port and register in
 the Starogard-HPG interface specification.
 
-The design is not signed off. Revision 2, release 1.3, is described in
-section 11; sections 2 to 10 describe revision 1, release 1.2. The
-delivered top of release 1.2 is that of run top_14_clean_eco_margin, in which ``make signoff`` rebuilt both levels from
-a clean checkout. The top was built to GDS as variant ``base`` on the
-rebuilt tile views, and the post-route ECO stage then wrote variant
-``base_eco`` with its default hold margin of 10 ps at FF. The run repeats
-earlier runs bit for bit. Every database of the tile has the same SHA-1 as
-in tile run tile_10_cut_keepout, every database of the top up to the routed
-one as in top_12_clean_rebuild, and every database of the ECO stage as in
-top_13_eco_hold_margin. The stage added 17 hold buffers and 8 slew buffers
-and routed again the 51 nets that it touched. The tile's figures keep the
-name of tile_10_cut_keepout, and the top's synthesis and placement are those
-of top_11_ten_chains.
+The design is not signed off. These notes describe release 1.4, which is
+revision 2 of the design with three mends of the top RTL (section 11). Its
+top is that of run top_17_rtl_mends, in which ``make signoff`` rebuilt both
+levels from the sources of commit 322d14f. The top was placed and routed
+anew as variant ``base`` on the rebuilt tile views, and the post-route ECO
+stage then wrote variant ``base_eco`` with its default hold margin of 10 ps
+at FF. The stage added 12 hold buffers and 4 slew buffers, changed the
+threshold voltage of 3 cells and routed 37 nets again. The tile is that of
+tile run tile_10_cut_keepout. Its sign-off holds the rebuilt LEF and Liberty
+views equal to the committed ones, and its slack, area and wire length equal
+those of that run, so the tile's figures keep its name.
 
 The tile ends its sign-off with PASS, 29 checks passing. The top ends it
-OPEN, with 29 checks passing and the parasitics check open as a ``tool:``
-row (section 10). Every figure below names the run that gave it.
+OPEN, with 28 checks passing and the parasitics check open as a ``tool:``
+row (section 10). That run of the top wrote its figures to the record
+instead of comparing them, so its record check does not count. Every figure
+below names the run that gave it.
 
 2 Outline
 =========
 
-The measured outline of top_14_clean_eco_margin is listed below.
+The measured outline of top_17_rtl_mends is listed below.
 
 ======================  ==============================================
-Figure                  top_14_clean_eco_margin
+Figure                  top_17_rtl_mends
 ======================  ==============================================
 Die width               210.816 um
 Die height              542.160 um
@@ -69,19 +69,20 @@ SRAM pin may lie on the boundary.
 
 Port delays count from the mean clock arrival at the top's registers, and
 every minimum delay is 0 ps. The table gives the budget of each functional
-interface and its worst slack in top_14_clean_eco_margin, setup at SS and
-hold at FF in functional mode. The slacks are the port slack by bus of that
-run's hand-off timing reports (section 9.1), which agree with the worst
-slack of each endpoint in its sign-off timing wherever both give a figure.
+interface and its worst slack in top_17_rtl_mends, setup at SS and hold at
+FF in functional mode. The slacks are the port slack by bus that the
+hand-off's timing session (section 9.1) gives on the final database of that
+run, and they agree with the worst slack of each endpoint in its sign-off
+timing wherever both give a figure.
 
 ========================================  =======  ===========  ========  ==========  ========
 Ports                                     Edge     Clock        Delay     Setup       Hold
 ========================================  =======  ===========  ========  ==========  ========
-``refresh_trigger``                       north    ``clk``      400 ps    108.9 ps    42.7 ps
-``drive_valid``, ``drive_code``           east     ``clk``      445 ps    277.5 ps    54.3 ps
-``reg_req``, ``reg_write``,               north    ``cfg_clk``  5 ns      4,079.7 ps  202.5 ps
+``refresh_trigger``                       north    ``clk``      400 ps    219.9 ps    9.8 ps
+``drive_valid``, ``drive_code``           east     ``clk``      445 ps    271.0 ps    52.1 ps
+``reg_req``, ``reg_write``,               north    ``cfg_clk``  5 ns      4,108.5 ps  208.1 ps
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``                north    ``cfg_clk``  5 ns      4,215.7 ps  321.2 ps
+``reg_ack``, ``reg_rdata``                north    ``cfg_clk``  5 ns      4,217.5 ps  320.7 ps
 ========================================  =======  ===========  ========  ==========  ========
 
 The narrowest margins at a functional port are those of ``refresh_trigger``,
@@ -92,7 +93,7 @@ Every input, the clocks included, is taken as driven by a
 ``BUFx4_ASAP7_75t_R``. The drive outputs carry 4 fF, the serializer flop
 beside each pin, and the register port and scan outputs 10 fF. The arrival
 of ``rst_n`` and ``cfg_rst_n`` is bounded to 889 ps, which they meet with
-837.6 ps and 459.4 ps to spare at SS in top_14_clean_eco_margin, and their
+845.5 ps and 420.7 ps to spare at SS in top_17_rtl_mends, and their
 removal is not timed. Paths between the two clocks are bounded to 889 ps and
 carry no hold check.
 ``scan_en`` and ``test_mode`` are static in each mode. The scan ports are
@@ -104,9 +105,9 @@ top level floorplan, clocks and budgets, section 5.
 
 Pins lie on M4 on the east and west edges and on M5 on the north and south
 edges. The floorplan script places each group by rule from the tile and SRAM
-views. The positions below hold for top_14_clean_eco_margin, whose pins are
-placed exactly as in top_11_ten_chains. Each coordinate falls within the
-24 nm width of its pin.
+views. The positions below were read from the final database of
+top_17_rtl_mends and are those of release 1.2. Each coordinate falls within
+the 24 nm width of its pin.
 
 ======  ===========================================  ==========================================
 Edge    Ports                                        Position
@@ -142,7 +143,7 @@ Clock          Functional mode   Shift mode   Uncertainty
 
 The top balances its own registers against those inside the tiles, so the
 insertion that it presents at ``clk`` covers the whole hierarchy. The figures
-of top_14_clean_eco_margin are listed below, in three groups. The first five
+of top_17_rtl_mends are listed below, in three groups. The first five
 rows are flat timing over every flop of the top and the twelve tiles
 (``make checks-clock``). The next three come from ``make top-clock``, which
 reads each tile through its timing view and counts the SRAM clock pins with
@@ -153,22 +154,22 @@ derates.
 =================================================  ===================  ===================
 Figure                                             SS                   FF
 =================================================  ===================  ===================
-``clk`` port to the tile clock pins                356.7 to 366.7 ps    237.7 to 248.2 ps
-``clk`` port to every flop                         445.8 to 499.3 ps    297.3 to 336.6 ps
-Skew across the hierarchy                          53.5 ps              39.3 ps
-Tile clock pin to its flops, largest               129.1 ps             84.9 ps
-Clock pins of neighbouring tiles                   6.7 ps               6.2 ps
+``clk`` port to the tile clock pins                348.9 to 369.2 ps    238.9 to 256.2 ps
+``clk`` port to every flop                         434.7 to 502.0 ps    300.6 to 344.8 ps
+Skew across the hierarchy                          67.2 ps              44.2 ps
+Tile clock pin to its flops, largest               129.1 ps             84.8 ps
+Clock pins of neighbouring tiles                   13.9 ps              11.2 ps
 Tile clock pin to its registers, timing view       88.3 to 133.8 ps     60.0 to 90.1 ps
-``clk`` port to any register or SRAM               430.3 to 500.5 ps    294.0 to 338.3 ps
-``cfg_clk`` port to any register                   398.5 to 403.6 ps    284.3 to 289.6 ps
-``clk`` mean arrival at its port registers         453.3 ps             302.6 ps
-``cfg_clk`` mean arrival at its port registers     394.3 ps             282.4 ps
-``cfg_clk`` port to the latest port register       425.7 ps             304.9 ps
+``clk`` port to any register or SRAM               425.0 to 503.0 ps    293.8 to 346.3 ps
+``cfg_clk`` port to any register                   396.0 to 401.6 ps    282.2 to 287.9 ps
+``clk`` mean arrival at its port registers         450.9 ps             306.8 ps
+``cfg_clk`` mean arrival at its port registers     391.7 ps             280.2 ps
+``cfg_clk`` port to the latest port register       423.1 ps             303.2 ps
 =================================================  ===================  ===================
 
 The specification limits the path from the root to any flop to 595 ps and
 the skew across the hierarchy to 100 ps. Counted over the pins of
-``make top-clock``, the skew is 70.3 ps at SS and 44.2 ps at FF, because the
+``make top-clock``, the skew is 78.0 ps at SS and 52.5 ps at FF, because the
 earliest of them is an SRAM clock pin. Because the port budgets of section
 3.1 count from the mean arrival at the top's registers, the chip's own timing
 of these interfaces must add that insertion to the clock at the port.
@@ -203,14 +204,15 @@ Edge   Event
 7      first edge at which a trigger can be sampled
 =====  ================================================================
 
-No trigger or register access is taken before edge 6. The register port
-takes the synchronized configuration reset through one more ``cfg_clk``
-register, so a configuration reset clears the port on the second ``cfg_clk``
-edge after ``cfg_rst_n`` falls. After a configuration reset alone the port
-takes a new request from the fourth ``cfg_clk`` edge at which the
-synchronizer samples ``cfg_rst_n`` high. What a reset of one domain does to
-an access in flight is stated in the Starogard-HPG interface specification,
-section 1.
+No trigger or register access is taken before edge 6.
+
+A configuration reset clears the register port on the second ``cfg_clk``
+edge after ``cfg_rst_n`` falls, because the port takes the synchronized
+reset through one more ``cfg_clk`` register. After a configuration reset
+alone the port takes a new request from edge 4, counting as edge 1 the first
+``cfg_clk`` edge at which the synchronizer samples ``cfg_rst_n`` high. What a
+reset of one domain does to an access in flight is stated in the
+Starogard-HPG interface specification, section 1.
 
 6 Scan
 ======
@@ -219,7 +221,7 @@ section 1.
 ----------
 
 The design has ten scan chains, listed below with their lengths in
-top_14_clean_eco_margin as ``make checks-scan-top`` traced them on the final
+top_17_rtl_mends as ``make checks-scan-top`` traced them on the final
 netlists of that run and of tile run tile_10_cut_keepout. Chains 0 to 7 run
 port to port through the tile stack by abutment, and the top's own flops
 have chains 8 and 9 with a port pair each.
@@ -229,17 +231,17 @@ Chain    Clock        Route                                      Length
 =======  ===========  =========================================  ===========================
 0 to 7   ``clk``      ``scan_in[k]``, tiles 0 to 11, each        3,180 or 3,192 flops and
                       ending in a lockup latch, ``scan_out[k]``  12 latches, in phase
-8        ``clk``      ``scan_in[8]``, the top's ``clk`` flops,   1,648 flops and 1 latch,
-                      a lockup latch, ``scan_out[8]``            in phase
-9        ``cfg_clk``  ``scan_in[9]``, the top's ``cfg_clk``      81 flops and 1 latch,
-                      flops, a lockup latch, ``scan_out[9]``     inverted
+8        ``clk``      ``scan_in[8]``, the top's ``clk`` flops,   1,669 flops and 1 latch,
+                      a lockup latch, ``scan_out[8]``            inverted
+9        ``cfg_clk``  ``scan_in[9]``, the top's ``cfg_clk``      82 flops and 1 latch,
+                      flops, a lockup latch, ``scan_out[9]``     in phase
 =======  ===========  =========================================  ===========================
 
-The ten chains hold 27,205 flops. The four flops of the reset synchronizers
+The ten chains hold 27,227 flops. The four flops of the reset synchronizers
 have an asynchronous reset and stay off the chains. Each scan input passes
-through hold delay cells before the first flop of its chain, 36
-``HB2xp67_ASAP7_75t_R`` cells in all in top_14_clean_eco_margin, which leave
-62.7 to 81.0 ps of hold at the scan inputs at FF (``make checks-cascade``).
+through hold delay cells before the first flop of its chain, 34
+``HB2xp67_ASAP7_75t_R`` cells in all in top_17_rtl_mends, which leave
+63.5 to 70.4 ps of hold at the scan inputs at FF (``make checks-cascade``).
 
 Every scan flop is an ``SDFHx1``, which has only an inverted output, so each
 stage inverts. A chain delivers its input after as many cycles as it has
@@ -271,7 +273,7 @@ relies on the functional timing.
 
 The supply mesh is fed at bumps on M9. Each net has a bump every 50 um in
 both directions, with ``VSS`` offset 25 um from ``VDD`` in x and y, over the
-542.16 um die of top_14_clean_eco_margin. The 40 ``VDD`` bumps are at
+542.16 um die of top_17_rtl_mends. The 40 ``VDD`` bumps are at
 (36.7 + 50i, 36.7 + 50j) um for j up to 9 and the 44 ``VSS`` bumps at
 (11.7 + 50i, 11.7 + 50j) um for j up to 10, with i from 0 to 3. Each feeds
 the strap beneath it at three points across a 16 um pad. A bump whose pad
@@ -281,23 +283,23 @@ and the last ``VSS`` row 30.5 um from the north edge.
 The static drop limit of 2% of the supply per rail is shared as 0.5% inside
 the tile and 1.5% in the top's grid. The drop is listed below, at TT
 (0.70 V) and at the workload's power, for tile run tile_10_cut_keepout and
-top run top_14_clean_eco_margin, from the sign-off runs of that run added by
+top run top_17_rtl_mends, from the sign-off runs of that run added by
 ``make checks-ir``.
 
 ======  ===========  ===========  ===========  =======
 Rail    Tile         Top          Sum          Limit
 ======  ===========  ===========  ===========  =======
 VDD     0.199%       0.587%       0.786%       2.0%
-VSS     0.177%       0.632%       0.809%       2.0%
+VSS     0.177%       0.633%       0.809%       2.0%
 ======  ===========  ===========  ===========  =======
 
-The worst point of the top's grid in top_14_clean_eco_margin is the curve
-SRAM on the south edge. The workload draws 153.4 mW at TT over its refresh
-window in top_14_clean_eco_margin, 4.556 mW of it in each tile
-(tile_10_cut_keepout). Each SRAM is taken at the power of its model plus the
+The worst point of the top's grid in top_17_rtl_mends is the curve SRAM on
+the south edge. The workload draws 153.2 mW at TT over its refresh window in
+top_17_rtl_mends, 4.557 mW of it in each tile, as the tile's sign-off of
+that run gives it. Each SRAM is taken at the power of its model plus the
 specification's 4 mW for a ``fakeram7_2048x39`` and 2 mW for the
 ``fakeram_256x64``. The tile's own drop check (``make tile-ir``), run in
-top_14_clean_eco_margin at a uniform toggle rate of 0.01 that draws
+top_17_rtl_mends at a uniform toggle rate of 0.01 that draws
 8.344 mW, gives 0.380% on ``VDD`` and 0.413% on ``VSS``, within the tile's
 0.5%.
 
@@ -308,13 +310,14 @@ The ``fakeram`` macros have one typical timing view for every corner, which
 the constraints derate by 10% instead of the 5% of the cells, and their
 layouts are abstracts. Every figure of a path that starts or ends at an
 SRAM, and the drop and power of section 7, are therefore estimates. The
-narrowest such margin of top_14_clean_eco_margin is hold at FF into the
-write data of coordinate SRAM 0 (``g_coord[0].u_coord_ram.u_sram/wd_in[6]``,
-from ``u_sequencer.ram_wdata[6]``), +10.5 ps in both modes on the SRAM's
-typical view. It lies just above the 10 ps to which the ECO stage repairs
-hold at FF. The narrowest margin of the whole top, +10.1 ps of hold at FF
-in both modes into the scan input of ``u_sequencer.gather_data[36]``, rests
-on no SRAM view.
+narrowest such margin of top_17_rtl_mends is hold at FF into the write
+data of the curve SRAM (``u_curve_ram.u_sram/wd_in[1]``, from
+``u_blend.ram_wdata[1]``), +11.8 ps in both modes on the SRAM's typical
+view. The narrowest margin of the whole top, +9.8 ps of hold at FF in both
+modes from ``refresh_trigger`` into ``u_sequencer.trigger_sample``, rests on
+no SRAM view. It lies 0.2 ps under the 10 ps to which the ECO stage repairs
+hold at FF, because the stage's own timing found no hold path under
++10.1 ps at FF.
 
 9 Hand-off views
 ================
@@ -452,12 +455,16 @@ File                        Written by
 ``hpg_top_ff_early.lib``
 ==========================  =====================================================
 
-The top's hand-off was written at commit ef89d29 on the build of
-top_14_clean_eco_margin (``make handoff-top HANDOFF_BUILD=``), and every
-figure of this section comes from that database. Its views and timing
-reports equal byte for byte those written while the models were developed
-on the final database of top_13_eco_hold_margin, which is the same
-database. The abstract equals the one of release 1.1 byte for byte.
+The hand-off of release 1.4 was written on the build of run
+top_17_rtl_mends (``make handoff-top HANDOFF_BUILD=``), where every readback
+passed and the late and early models lay within 8.69 ps of flat timing at SS
+(setup at ``reg_wdata[29]``), 4.77 ps at TT (setup at ``reg_wdata[26]``) and
+2.66 ps at FF (the latest insertion of ``cfg_clk`` on its falling edge).
+The scripts are those of release 1.2, whose hand-off was written at commit
+ef89d29 on the build of top_14_clean_eco_margin. The detailed figures of the
+rest of this section, the tables of differences and clock tree paths and
+the checks of broken copies, come from that hand-off and were not taken
+again on the new layout.
 
 Each model is timed with the standard cells, the tile's Liberty view and the
 SRAM models of its corner, the hand-off SPEF of the corner and the
@@ -722,9 +729,12 @@ View                                                   Result
 ``hpg_top.lef``                                        pass, 29 ports of each net, equal to its straps
 Late and early models at SS, TT and FF                 pass, 190 ports, both ``pg_pin`` groups, and
                                                        190 signal pins related to both
-Late and early models at SS against flat timing        pass, 30 figures, largest 8.77 ps
-Late and early models at TT against flat timing        pass, 30 figures, largest 4.80 ps
+Late and early models at SS against flat timing        pass, 30 figures, largest 8.69 ps
+                                                       (8.77 ps in top_14_clean_eco_margin)
+Late and early models at TT against flat timing        pass, 30 figures, largest 4.77 ps
+                                                       (4.80 ps)
 Late and early models at FF against flat timing        pass, 30 figures, largest 2.66 ps
+                                                       (2.66 ps)
 Abstract with the grid's boundary pins only            fail, ``VDD`` lacks 29 of 29 straps
 Abstract without one ``VDD`` strap                     fail, ``VDD`` lacks 1 of 29 straps
 Abstract with an extra ``VDD`` rectangle               fail, 1 rectangle that is not a strap
@@ -813,7 +823,7 @@ configuration, with the run that gave its figure.
 =========================  ===============================================================
 Check                      State
 =========================  ===============================================================
-Parasitics (``tool:``)     top_14_clean_eco_margin: 891 of 13,210 loaded nets carry no
+Parasitics (``tool:``)     top_17_rtl_mends: 891 of 13,143 loaded nets carry no
                            parasitics at SS, TT and FF. They are the 803 cascade and
                            88 scan nets between abutted tiles, the same as in every
                            run since top_11_ten_chains. ``make checks-abutment`` on
@@ -826,17 +836,14 @@ Parasitics (``tool:``)     top_14_clean_eco_margin: 891 of 13,210 loaded nets ca
                            capacitance, stands in and passes in this run.
 =========================  ===============================================================
 
-Under revision 2 the same row stands as ``hpg_top_rev2:parasitics``, with
-the same 891 nets and evidence from run top_16_rev2_eco (section 11.4).
-
 Because the release bars of ``signoff run --release`` allow no open item,
 this row fails the top's release sign-off. It did so in
 top_12_clean_rebuild and again on the build of top_14_clean_eco_margin, in
 both of which the tile's release sign-off passed.
 
-The narrowest timing margin of top_14_clean_eco_margin, +10.1 ps of hold at
-FF, rests on no SRAM view. The narrowest on a path at an SRAM, +10.5 ps of
-hold at FF, is an estimate (section 8).
+The narrowest timing margin of top_17_rtl_mends, +9.8 ps of hold at FF,
+rests on no SRAM view. The narrowest on a path at an SRAM, +11.8 ps of hold
+at FF, is an estimate (section 8).
 
 The hand-off itself has the gaps below.
 
@@ -851,92 +858,72 @@ The hand-off itself has the gaps below.
   abstract layout, so the figures of every path at an SRAM, the power and
   the drop are estimates (section 8).
 
-11 Revision 2
-=============
+11 Release 1.4
+==============
 
-11.1 What changes
------------------
+11.1 Revision 2 register
+------------------------
 
-Revision 2 (release 1.3) adds the read-only register ``SWEEPS`` at word
-address 0x007, which counts sweep starts, and reads ``ID`` as 0x4850_4702.
-The Starogard-HPG interface specification, sections 4.6, 4.7 and 5, gives
-the register, both revisions of the register map and the outcome where a
-``SWEEPS`` read meets a sweep start, a reset or scan shift. Software that
-reads ``ID`` tells the revisions apart: revision 1 reads 0x4850_4701 and
-reads 0x007 as zero.
+Release 1.4 is revision 2 of the design. Revision 2 adds the read-only
+register ``SWEEPS`` at word address 0x007, which counts sweep starts, and
+reads ``ID`` as 0x4850_4702. The Starogard-HPG interface specification,
+sections 4.6, 4.7 and 5, gives the register, both revisions of the register
+map and the outcome where a ``SWEEPS`` read meets a sweep start, a reset or
+scan shift. Software that reads ``ID`` tells the revisions apart, since
+revision 1 reads 0x4850_4701 and reads 0x007 as zero. Releases 1.3 and 1.4
+both read 0x4850_4702.
 
-Nothing changes at the pins. Revision 2 is an ECO on the final top database
-of release 1.2, and its sign-off keeps the ports, the pin shapes and their
-order and the outline of that database (its ``[frozen]`` table). The tile
-and its views are those of release 1.2, and so are the constraints of both
-modes, the supply grid and its bumps. The scan chains keep their ports:
-chain 8 grows by the 17 new registers, ahead of its lockup latch, so a
-chip-level shift of chain 8 takes 1,665 flops and its latch, and the
-longest chain is still a tile chain of 3,192 flops (section 6.1).
+The register adds no port. Its registers lie on chain 8 with the other
+compute-domain flops of the top, and the longest chain is still a tile chain
+of 3,192 flops (section 6.1).
 
-11.2 The change in the layout
------------------------------
-
-The design has no spare cells, so revision 2 is an all-layer ECO: its new
-cells stand in free sites of the release's rows and need new base layers.
-In run top_16_rev2_eco the ECO added 531 cells (514 copied gates and the
-17 new registers) next to ``hpg_regs`` at the south end of the control
-column, removed the 304 gates of the old read multiplexer, and moved no
-start cell. The edit was routed with every signal wire taken up, so the
-wires of revision 2 differ from the release's all over the die, although
-no pin, port or clock tree cell moved. Repair then added 24 buffers. The
-frozen table of its sign-off holds the ports, pins, pin order, outline,
-placement and clock tree of release 1.2, except the new registers and the
-removed gates (section 11.4).
-
-A metal-only ECO of the same change would need spare cells placed and
-tied off in release 1.2 beside ``hpg_regs``. Written by hand, reusing the
-release's read multiplexer, the change needs 17 flops (16 count bits and
-the decode register), a 16-bit incrementer of about 16 half adders, and
-one AND-OR stage into each of the 16 low read data bits, about 70 gates in
-all. The spares would have to be scan flops, so that the count joins a
-chain without a new base layer, and enough of them would have to stand
-within a few rows of ``hpg_regs`` for the new nets to close timing at
-1.125 GHz.
-
-11.3 Views
+11.2 Mends
 ----------
 
-``make rev2-handoff`` writes the hand-off of revision 2 under
-``build/handoff/rev2``, with the files of the top listed in section 9.1,
-written by the same scripts from the revision 2 database. The tile's files
-are those of release 1.2. In run top_16_rev2_eco the late and early models lay within 8.78 ps of
-flat timing at SS, 4.80 ps at TT and 2.65 ps at FF (bound 10 ps), against
-8.77, 4.80 and 2.66 ps for release 1.2 on the same machine. The models keep
-the limits of section 9.4. The abstract LEF and the SS
-model name the same 192 pins as release 1.2's, with the same first three lines under
-each LEF pin; their timing figures differ, and the LEF's obstructions were
-not compared.
+Release 1.4 mends three faults of the top RTL of release 1.3. Their effect at
+the ports is listed below. The Starogard-HPG interface specification,
+sections 1.2, 3.1 and 4.2, gives the figures.
 
-11.4 Sign-off of revision 2
----------------------------
+=================================  ===============================================
+Mend                               Effect at the ports
+=================================  ===============================================
+``STATUS.ARMED`` is cleared by a   ``ARMED`` falls in cycle ``s + 10`` after the
+count of its own                   sweep start ``s`` that performs the exchange,
+                                   however closely further sweep starts follow.
+                                   In release 1.3 sweep starts 8 or fewer cycles
+                                   apart kept it set, and a waiting curve update
+                                   did not go on until they paused.
+The register port takes the        A configuration reset clears the port on the
+configuration reset through one    second ``cfg_clk`` edge after ``cfg_rst_n``
+more ``cfg_clk`` register          falls, where it did on the first, and a new
+                                   request is taken from edge 4, where it was
+                                   from edge 3. Until the second edge the port
+                                   works as without the reset, so ``reg_ack``
+                                   can still rise on the first edge. A request
+                                   that meets the edge at which the reset arrives
+                                   is passed on whole or not at all, where
+                                   before its address and data could be torn.
+The tiles take the top's           None in the delivered layout. The tile is
+``SEGMENTS``                       hardened at 32 segments and the top is laid
+                                   out only at 32. A top elaborated at 16 from
+                                   the sources now selects segment and fraction
+                                   for 16 in every tile (the Starogard-HPG
+                                   specification, sections 2 and 3.4).
+=================================  ===============================================
 
-Revision 2 is signed off with ``signoff/hpg_top_rev2.toml``, which includes
-the top's locked limits and a ``[frozen]`` table that starts from release
-1.2's final top database. In run top_16_rev2_eco it ended OPEN with 29
-checks passing and the parasitics check open as the ``tool:`` row
-``hpg_top_rev2:parasitics``, on the same 891 abutment nets as the release
-(section 10). Its frozen check found no change of ports, pins, pin order,
-outline, placement or clock tree outside the 17 new registers and the 304
-removed gates, and its goals passed (no start cell moved, 24 repair cells
-of at most 59).
+The minimum length of ``cfg_rst_n`` is still five ``cfg_clk`` cycles
+(section 5).
 
-For chip integration the figures that change are the ones below, from the
-sign-off and project checks of run top_16_rev2_eco; every other figure of
-sections 2 to 7 stands.
+11.3 Layout
+-----------
 
-======================================  ===========================================
-Figure                                  Revision 2
-======================================  ===========================================
-Setup and hold slack, SS and FF         +46.0 ps, +10.2 ps (functional mode)
-Placed own cells, registers             12,006, 1,750
-Power at TT, workload                   153.5 mW
-Drop with the tile added, VDD / VSS     0.786% / 0.809%
-Root to flop, skew (SS, flat)           496.2 ps, 52.8 ps
-Chain 8                                 1,665 flops and its lockup latch
-======================================  ===========================================
+The top of release 1.4 is a new place and route from the sources, run
+top_17_rtl_mends, and every figure of sections 2 to 8 and 10 comes from it.
+Its outline, pins, tile, supply grid and bumps are those of release 1.2, and
+so are the constraints of both modes. Against release 1.2, chain 8 gains the
+17 registers of ``SWEEPS`` and the 4 of the exchange count, and chain 9 the
+port's reset register, so the two chains hold 1,669 and 82 flops.
+
+Release 1.3 made revision 2 as an all-layer ECO on the final top database of
+release 1.2. The scripts of that ECO are kept under ``eco/rev2`` and run at
+commit 4f16ca7.

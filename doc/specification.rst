@@ -673,9 +673,9 @@ to far fewer gates than estimated, so at the first synthesis the tile came to
 43% of its estimate and the design to about 132,000 cells against the 303,000
 estimated. The delivered tile (tile_10_cut_keepout) still synthesizes to
 10,352 cells and holds 12,453 placed cells. The top's own logic synthesizes
-to 9,477 cells and holds 11,755 placed cells (top_14_clean_eco_margin), so
-the design holds 12 x 12,453 + 11,755 = 161,191 placed cells without fill
-and tap cells.
+to 9,624 cells and holds 11,682 placed cells (top_17_rtl_mends), so the
+design holds 12 x 12,453 + 11,682 = 161,118 placed cells without fill and
+tap cells.
 
 8 Clocking and floorplan
 ========================
@@ -685,7 +685,7 @@ tile at the middle of the tile's west edge. The top's tree reaches each tile
 pin early by the tile's own insertion, so that tile and top registers are
 balanced across the hierarchy. The SRAMs are clocked from the register tree.
 The configuration clock ``cfg_clk`` enters on the north edge and clocks only
-the configuration side of the register port, whose 81 flops form scan chain
+the configuration side of the register port, whose 82 flops form scan chain
 9, and the two stages of its reset synchronizer.
 
 The tile is a 2:1 rectangle with the element flowing west to east and the
@@ -696,11 +696,13 @@ port budgets of the two levels are given in the two parts that follow, Tile
 floorplan, clocking and ports and Starogard-HPG top level floorplan, clocks
 and budgets. Figures in them that rest on the SRAM models are estimates.
 
-The RTL was frozen at commit 06947c3 and changed once after that, in commit
-dd75894, which added scan chains 8 and 9 and one ``rst_n`` register a tile
-after the equivalence and model comparison reports of top run 09. The
-outlines of the delivered runs, tile_10_cut_keepout and
-top_14_clean_eco_margin, are listed below.
+The RTL was frozen at commit 06947c3. Commit dd75894 then added scan chains
+8 and 9 and one ``rst_n`` register a tile after the equivalence and model
+comparison reports of top run 09. The top RTL changed again for revision 2
+(section 9) and for three mends of release 1.4 in ``hpg_top``,
+``hpg_cascade_src`` and ``hpg_sequencer``, and the tile RTL did not. The
+outlines of the delivered runs, tile_10_cut_keepout and top_17_rtl_mends,
+are listed below.
 
 =====  ====================  ===================================  ==============
 Level  Die                   Sized by                             Utilization
@@ -735,62 +737,11 @@ The interface specification, sections 4.6, 4.7 and 5, gives the register
 with both revisions and the outcome wherever a read meets a sweep start, a
 reset or scan shift. No port of the top or the tile changes.
 
-9.2 ECO method
---------------
+9.2 Build
+---------
 
-Release 1.2 is frozen, so revision 2 is made on the release's routed top
-database and the tile is not touched. The RTL and test changes form one
-patch, ``eco/rev2.patch``, which ``make rev2-sources`` applies to copies of
-the RTL, the testbench, the reset check's bench and the reference model
-under the build folder. The steps below follow.
-
-1. The patched RTL is synthesized with the release's scripts and settings
-   (``make rev2-synth``).
-2. The registers of the two synthesized netlists are compared by name, and
-   the next-state function of every register common to both is compared by
-   proof, with every register output, port and macro output as a cut point
-   (``make rev2-cones``). The patched netlist has 17 new registers, the
-   count and its decode register, and 16 changed ones, ``access_rdata[15:0]``.
-   The other 1,717 are proved unchanged.
-3. The fan-in cones of the new and changed registers are copied from the
-   patched netlist into the database, matched by register name, and the
-   gates that lose every load are removed (``make rev2-patch-db``). The cones
-   hold 514 gates, because each ``access_rdata`` bit takes its whole read
-   multiplexer, and 304 gates of the old multiplexer go.
-4. New cells are placed next to their fan-in and legalized with every start
-   cell locked, so that no start cell moves.
-5. The new registers become scan flops at the end of chain 8, ahead of its
-   lockup latch, and are clocked from the compute tree leaves of the nearest
-   ``hpg_regs`` flops.
-6. The edit is routed. ``make rev2-eco`` routes only the nets whose pins
-   changed, together with the kept nets whose wires cross a new cell or its
-   pins, as one round of the post-route ECO stage in which every other net
-   is held. ``make rev2-eco-all`` takes up every signal wire and routes all
-   nets with nothing held. In run top_16_rev2_eco the first still had 49
-   router markers after three routes and was stopped; the second was clean
-   after one route. Revision 2 is signed off on the route of all nets
-   (variant ``rev2_all``), so its wires differ from the release's all over
-   the die, while cells, pins and the clock tree are kept.
-7. The stage's repair rounds restore setup, slew and the 10 ps hold margin
-   at FF with new buffers, Vt swaps and pin swaps only, so that no start
-   cell changes its footprint or moves, followed by fill and GDS
-   (``make rev2-eco-rounds``).
-
-The design has no spare cells, so the ECO places new cells on the base
-layers and is an all-layer change. A metal-only ECO would need spare gates
-and flops, placed and tied off in the release, near the register file.
-
-9.3 Sign-off and targets
-------------------------
-
-Revision 2 has its own sign-off configuration, ``signoff/hpg_top_rev2.toml``,
-with the same locked limits as the release. Its ``[frozen]`` table starts
-from the release's final top database and keeps ports, pins, pin order,
-outline, placement and the clock tree. It excepts, with the reason, the 17
-new registers, which are new clock tree sinks, and the 304 removed gates,
-and is written from the edit by ``make rev2-frozen``. Its goals bound the
-frozen figures: no start cell moves, no more than the 304 swept gates are
-removed, the 531 cells of the edit remain, the design holds 1,750
-registers, and the repair adds no more than 59 cells. The last bound allows
-two hold cells for each of the 17 new flop-to-flop scan links and the 25
-buffers that the release's own post-route stage needed for the whole top.
+Revision 2 is part of the sources and is laid out with the rest of the top.
+Release 1.3 made it instead as an all-layer ECO on the final top database
+of release 1.2, with its own sign-off configuration and a ``[frozen]``
+table (run top_16_rev2_eco). That ECO's patch, scripts and configuration
+are kept outside the build and run at commit 4f16ca7.

@@ -24,6 +24,9 @@ The checks and the limits that they hold are listed below.
 =========================  ====================================  ==========================================
 Target                     Check                                 Pass rule
 =========================  ====================================  ==========================================
+``checks-reset-domains``   fan-out of each synchronized reset    each reaches only asynchronous reset pins
+                           in the top RTL                        and, with no logic between, the D pin of
+                                                                 one flop a clock
 ``checks-reset-rtl``       four-state reset of the top RTL       no control output unknown after reset
 ``checks-reset-netlist``   the same on the synthesized top and   as above
                            tile netlists
@@ -174,6 +177,8 @@ passes only when every check reports a miss.
 =========  ==================================================================  ======================================
 Check      Bad input                                                           Expected result
 =========  ==================================================================  ======================================
+Domains    a copy of ``rtl/hpg_top.sv`` whose register port takes the          the port's flops reached through logic,
+           synchronizer's output again                                         ``cross_req`` among them
 Reset      ``tests/cases/checks/reset_fault.patch`` removes the reset of the   ``drive_valid`` unknown after reset
            sequencer's ``slot_sweep``, the valid bit of the sweep slot, in a
            copy of the RTL
@@ -184,7 +189,7 @@ Chains     ``tests/cases/checks/break_chain.py`` moves ``scan_in[0]`` of tile  c
            top database
 SLVT       ``tests/cases/checks/slvt_swap.py`` swaps every logic cell of the   share over 28%
            tile database for its SLVT twin
-Clock      ``tests/cases/checks/delay_tile_clock.py`` puts eight ``BUFx2``     neighbouring tile clock pins over 20
+Clock      ``tests/cases/checks/delay_tile_clock.py`` puts twelve ``BUFx2``    neighbouring tile clock pins over 20
            between the top's tree and the clock pin of tile 5                  ps
 Cascade    the flat session of the clock fault                                 hold below 0 ps on the hop from tile
                                                                                4 to tile 5
@@ -226,34 +231,38 @@ judges, which is the result of the post-route ECO stage (``base_eco``).
 6 Results
 =========
 
-The results on top run top_14_clean_eco_margin, whose rebuild of the tile
-is bit for bit tile run tile_10_cut_keepout, are listed below. They come
-from the checks that ``make signoff`` ran on the tile's ``base`` and the
-top's ``base_eco`` databases, the tile views of the same build and the
-sign-off reports of both levels.
+The results on top run top_17_rtl_mends, whose rebuild of the tile gives
+the views of tile run tile_10_cut_keepout, are listed below. They come from
+the checks that ``make signoff`` ran on the tile's ``base`` and the top's
+``base_eco`` databases, the tile views of the same build and the sign-off
+reports of both levels. ``checks-ir`` was run again after the top's record
+run, because the tile's report was being written again when ``make
+signoff`` reached it.
 
 =========================  ==========================================  ===============================================
 Check                      Run on                                      Result
 =========================  ==========================================  ===============================================
+Reset domains              ``designs/hpg_top.json``                    pass, each synchronized reset reaches one
+                                                                       flop a clock, with no logic between
 Reset, RTL                 ``designs/hpg_top.json``                    pass, no control output unknown
 Reset, netlist             ``1_2_yosys.v`` of top and tile             pass, no control output unknown
 Scan, tile                 ``6_final.odb`` of the tile                 pass, 8 chains, 2,123 flops
-Scan, top                  ``6_final.odb`` of top and tile             pass, 10 chains, 27,205 flops, chains 0 to 7
+Scan, top                  ``6_final.odb`` of top and tile             pass, 10 chains, 27,227 flops, chains 0 to 7
                                                                        port to port through tiles 0 to 11
-Chains, top                ``6_final.odb`` of the top                  pass, 1,729 of 1,729 top scan flops on
+Chains, top                ``6_final.odb`` of the top                  pass, 1,751 of 1,751 top scan flops on
                                                                        exactly one chain
 SLVT, tile                 ``6_final.odb`` of the tile                 pass, 9.3% of 12,453 cells
-SLVT, top                  ``6_final.odb`` of the top                  pass, 2.5% of 11,755 cells
-Clock                      flat sessions at SS and FF                  pass, root to flop 499.3 ps (SS), skew
-                                                                       across the hierarchy 53.5 ps (SS) and
-                                                                       39.3 ps (FF), tile skew 40.0 ps,
-                                                                       neighbouring pins 6.7 ps
-Cascade hold               flat sessions, both modes                   pass at every hop, worst 55.3 ps at FF
-                                                                       (tile 11 back to the top), 87.5 ps
-                                                                       between tiles; scan inputs 62.7 ps at
+SLVT, top                  ``6_final.odb`` of the top                  pass, 2.9% of 11,682 cells
+Clock                      flat sessions at SS and FF                  pass, root to flop 502.0 ps (SS), skew
+                                                                       across the hierarchy 67.2 ps (SS) and
+                                                                       44.2 ps (FF), tile skew 40.0 ps,
+                                                                       neighbouring pins 13.9 ps
+Cascade hold               flat sessions, both modes                   pass at every hop, worst 61.2 ps at FF
+                                                                       (tile 11 back to the top), 83.4 ps
+                                                                       between tiles; scan inputs 63.5 ps at
                                                                        FF at worst
-Flat                       flat and model sessions, both modes, SS,    pass, worst flat slack +56.0 ps setup at SS
-                           TT and FF                                   and +10.1 ps hold at FF; every tile port
+Flat                       flat and model sessions, both modes, SS,    pass, worst flat slack +48.8 ps setup at SS
+                           TT and FF                                   and +9.4 ps hold at FF; every tile port
                                                                        within 10 ps of the model view, largest
                                                                        9.0 ps (hold at SS)
 IR                         sign-off reports of both levels             pass, VDD 0.786% and VSS 0.809% summed
@@ -265,41 +274,56 @@ tile timing views against flat timing". With one ``rst_n`` register a tile
 the reset pins no longer stand out.
 
 On the bad inputs of ``make checks-faults`` every check fails as it must on
-the build of run top_14_clean_eco_margin (8 of 8): the clock check at the
-late tile's pin, the cascade check at the hop into that tile, the model
-comparison at ``elem_y[0]`` of every tile, and the reset, scan, chains, SLVT
-and IR checks.
+the build of run top_17_rtl_mends (9 of 9): the reset-domain check at the
+register port, the clock check at the late tile's pin, the cascade check at
+the hop into that tile (-94.1 ps), the model comparison at ``elem_y[0]`` of
+every tile, and the reset, scan, chains, SLVT and IR checks. The late tile
+takes twelve buffers ahead of its clock pin: with the eight of earlier runs
+the hop kept 2.7 ps of hold on this layout, and the cascade check passed the
+bad input in the first ``make checks-faults`` of the run.
 
 7 Testbench, coverage and mutants
 =================================
 
 The self-checking testbench (``tb/hpg_top_tb.sv``) is written from the
 specification and compares every drive code of every tile with cases that
-the reference model generates. Its seven runs are listed below with their
-times in the sign-off bench checks of the tile and of the top in run
-top_14_clean_eco_margin. The times vary with the load on the machine.
+the reference model generates. Its eleven runs are listed below with their
+times in the sign-off bench checks of the tile (the first seven runs) and
+of the top in run top_17_rtl_mends. The times vary with the load on the
+machine.
 
 =============  ======  ======  ==========================================================
 Run            Tile s  Top s   Checks
 =============  ======  ======  ==========================================================
-smoke          1.1     1.2     short refreshes, a commit and an update, STATUS
-workload       67.7    61.9    every coordinate word loaded at speed, back-to-back full
+smoke          0.7     0.7     short refreshes, a commit and an update, STATUS
+workload       48.3    50.9    every coordinate word loaded at speed, back-to-back full
                                refreshes with a commit and an update between them,
                                ``FIGURE refresh_cycles``
-resets         3.2     2.5     both resets at minimum length from a random start, each
+resets         2.2     2.2     both resets at minimum length from a random start, each
                                alone in mid-traffic and swept across a transfer, first
                                access after each
-races          1.9     1.8     a commit and an update at every cycle offset around a
+races          1.4     1.5     a commit and an update at every cycle offset around a
                                trigger
-banks          1.6     1.0     held updates, a second trigger one edge either side of
+banks          0.9     1.3     held updates, a second trigger one edge either side of
                                the SWAP of a held update, commits and updates under
                                full-rate triggers, the saturated residual case
-startup        1.2     1.2     triggers in the first cycles after reset, one- and
+startup        0.7     0.7     triggers in the first cycles after reset, one- and
                                two-element refreshes, changes under full-rate short
                                refreshes
-access         1.0     1.2     register map, every bit of one coordinate and one curve
+access         0.8     0.8     register map, every bit of one coordinate and one curve
                                word, accesses under back-to-back refreshes
+sweeps                 1.3     ``SWEEPS`` after reset and single refreshes, a held
+                               trigger and overruns, writes, a read in the cycle of a
+                               sweep start, either reset in mid-count
+sweep_wrap             3.9     65,536 one-element sweeps, read at 0xFFFF, 0 and 1
+segments               0.1     segment and fraction at depths where 16 and 32 segments
+                               differ
+armed                  1.0     ``ARMED`` and a waiting update under triggers 2 to 8
+                               cycles apart, an update from idle and a commit among them
 =============  ======  ======  ==========================================================
+
+``make bench16`` runs all eleven at 16 segments, with cases that the
+reference model writes for 16 into the build folder.
 
 The workload is also the power workload of both levels, and sign-off reads the
 period of ``clk`` over the run, not only in the power window. The run
@@ -310,14 +334,16 @@ refreshes, 3,654 ns in all. Loading the 24,576 coordinates through the
 register port takes 2.27 ms of simulated time before the window, about 2.55
 million ``clk`` cycles. This load is most of the run time, and on the tile's
 final netlist one run of the workload took 13 to 14 minutes in run
-top_14_clean_eco_margin. The other runs load registers with ``clk`` at the
+top_14_clean_eco_margin. The sign-off command notes that the runs take more
+than its 40 s aim (64 s at the top in run top_17_rtl_mends), which slows its
+gate-level and mutant checks. The other runs load registers with ``clk`` at the
 10 ns period of ``cfg_clk``, since every clock edge costs about the same in
 simulation whatever the design does.
 
-Both levels reach 100% of lines and branches. At the tile all 30 general and
-20 control mutants are caught. At the top 28 of 30 general and 20 of 20
-control mutants are caught (whole sign-off run of top_14_clean_eco_margin,
-with the held update probes in ``banks``). Two top mutants survive,
+Both levels reach 100% of lines and branches (879 lines and 494 branches at
+the top). At the tile all 30 general and 20 control mutants are caught. At
+the top 28 of 30 general and 20 of 20 control mutants are caught (sign-off
+runs of top_17_rtl_mends, with the held update probes in ``banks``). Two top mutants survive,
 ``hpg_blend.sv:164`` and ``hpg_tile_cascade.sv:89``, and both are equivalent
 to the design, as shown below after ``hpg_blend.sv:125``, which only the held
 update probes catch.
@@ -373,84 +399,83 @@ pipeline without stalls, so the extra message takes no other message's
 place. The drive outputs and the register port are not reached. The sign-off
 proof left it undecided.
 
-8 Revision 2
-============
+8 Revision 2 and the mends of release 1.4
+=========================================
 
-Revision 2 is verified on copies of the release's sources, to which
-``make rev2-sources`` applies ``eco/rev2.patch``. Besides the RTL, the patch
-changes the testbench, the reset check's bench and the reference model. The
-testbench copy expects ``ID`` 0x4850_4702, no longer counts 0x007 among the
-unlisted addresses, and has the two runs below, which
-``designs/hpg_top_rev2.json`` adds to the seven of section 7. Their times are
-those of the sign-off bench check of the patched design, in which all nine
-runs took 107 s on a loaded machine.
+Revision 2's changes to the testbench, the reset check's bench and the
+reference model are part of the sources. The testbench expects ``ID``
+0x4850_4702 and has the runs ``sweeps`` and ``sweep_wrap`` for ``SWEEPS``.
+The expected count is the number of refreshes that the drive monitor has
+seen since the last compute reset, so every ``SWEEPS`` read is also checked
+against the drive outputs. The ``sweeps`` run finds the cycle in which a
+read is performed through the rule for ``ELEMENTS``: for each of 24 trigger
+offsets it raises an ``ELEMENTS`` write and then a ``SWEEPS`` read from the
+same clock phase, with ``clk`` following ``cfg_clk``, and requires exactly
+one offset at which both accesses give the old value. Four wrong counters
+were built by hand on scratch copies when revision 2 was made (run
+top_16_rev2_eco), and are not kept: a read that returns the count after a
+start in the same cycle, a count cleared by the configuration reset, a
+count that stops at 0xFFFF and a count cleared by a write. The ``sweeps``
+run failed on the first, second and fourth, and ``sweep_wrap`` on the
+third.
 
-=============  ======  ==========================================================
-Run            Top s   Checks
-=============  ======  ==========================================================
-sweeps         1.3     ``SWEEPS`` after reset and after single refreshes, one
-                       sweep with a held trigger and two overruns behind it,
-                       writes, a read in the cycle of a sweep start, ``cfg_rst_n``
-                       and ``rst_n`` in mid-count, ``rst_n`` in each cycle of a
-                       read, the first read after each reset
-sweep_wrap     7.4     65,536 one-element sweeps with a trigger every second
-                       cycle (about 131,000 ``clk`` cycles), read at 0xFFFF, 0
-                       and 1
-=============  ======  ==========================================================
+Each mend of release 1.4 has a test of its own, listed below. Each was run
+on a copy of the sources with revision 2 and without the mends, where it
+fails, and passes on the mended RTL (run top_17_rtl_mends).
 
-The expected count is the number of refreshes that the drive monitor has seen
-since the last compute reset, so every ``SWEEPS`` read is also checked against
-the drive outputs.
+=============================  ==========================================  =================================
+Test                           Checks                                      Without the mend
+=============================  ==========================================  =================================
+``make bench16``               every bench run with the top, and so the    every run fails, smoke included
+                               tiles, at 16 segments, with cases that the
+                               reference model writes for 16
+Bench run ``segments``         drive codes of every tile at the depths     23 errors at 16 segments
+                               where 16 and 32 segments select a
+                               different record or fraction, at both
+                               counts (code 21 at depth 40 with 16)
+Bench run ``armed``            ``ARMED`` in cycle ``s + 10`` after the     399 errors at 32 segments
+                               sweep start that performs the exchange,
+                               and the sweep starts, SWAP and curves of
+                               every refresh while triggers come 2 to 8
+                               cycles apart, for a waiting update, an
+                               update from idle and a commit
+``make checks-reset-domains``  each synchronized reset reaches only        14 endpoints on 81 flop bits
+                               asynchronous reset pins and the D pin of    of the register port
+                               one flop a clock, with no logic between
+=============================  ==========================================  =================================
 
-The cycle in which the host's read is performed cannot be seen at the ports,
-so the ``sweeps`` run finds it through the rule for ``ELEMENTS``. A write of
-``ELEMENTS`` performed in the cycle of a sweep start applies only to the next
-sweep, while a ``SWEEPS`` read in that cycle returns the old count. For each
-of 24 trigger offsets the run raises first an ``ELEMENTS`` write and then a
-``SWEEPS`` read from the same clock phase, with ``clk`` following ``cfg_clk``
-so that the crossing takes the same number of cycles every time. It requires
-the first code of each refresh one cycle later at each offset, equal access
-latencies, and exactly one offset at which both accesses give the old value,
-with the new count before it and the new ``ELEMENTS`` after it. That offset
-was 11. A read that returned the new count in the cycle of the start leaves
-no such offset and fails the run.
+The testbench takes the design's ``SEGMENTS`` as a parameter, and passes it
+to the top only when built for a count other than 32, since a sign-off bench
+may not override the design's parameters. It fails when its cases were
+written for another count. The ``armed`` run cannot see the cycle of a SEG
+at the ports: a late first SEG is caught through the SWAP cycle at most
+spacings, and an early one only through ``ARMED``, since no SEG leaves while
+it is set. It times ``ARMED`` through a ``STATUS`` read performed in cycle
+``s + 9`` and one in ``s + 10``, where ``s`` is found through a ``SWEEPS``
+read stepped across the sweep start, and on scratch copies whose ``ARMED``
+fell one cycle early or late the run failed. With triggers every 6 cycles
+the update's SWAP is chosen in cycle ``s + 406`` at 32 segments and
+``s + 214`` at 16, by the rules of the specification, sections 5.4 and 6:
+the sweep start of cycle ``s + 396`` finds it waiting and blocks the next
+start until its FENCE has returned.
 
-The results on the patched design are listed below, beside those of the
-release in section 7. Coverage and mutants ran with ``-j 4``.
+The register port now takes the configuration reset one edge late. The
+``resets`` run's port monitor therefore allows ``reg_ack`` to rise on the
+first ``cfg_clk`` edge of a configuration reset, where the host has
+lowered ``reg_req`` together with the reset and the port still finishes
+the transfer (interface specification, section 1.2).
 
-====================  ================  ================
-Check                 Revision 2        Release 1.2
-====================  ================  ================
-bench                 9 runs pass       7 runs pass
-lines                 870 of 870        863 of 863
-branches              490 of 490        486 of 486
-general mutants       28 of 30          28 of 30
-control mutants       20 of 20          20 of 20
-====================  ================  ================
+The reset-domain check reads the top RTL with Yosys, with the tile, the
+SRAM and clock-gate wrappers and the reset synchronizers as black boxes,
+and follows each synchronizer output through the logic. A synchronous reset
+or an enable reached through logic, a second flop of the same clock, a black
+box input or an output port fails it, and a cell that it cannot classify
+fails it as unable to run. The sign-off command does not judge reset-domain crossings.
 
-The sign-off run of revision 2 in run top_16_rev2_eco, on ``-j 6``, gave
-the same figures: 100% of lines and branches, 28 of 30 general and 20 of 20
-control mutants, and the nine bench runs in 105 s.
+The sign-off bench of the tile drives the tile through a copy of the top RTL
+without the ``SEGMENTS`` override on the tiles (``make tile-bench-harness``),
+which at the top's default of 32 elaborates to the same design.
 
-The two surviving mutants are those of the release, ``hpg_blend.sv:164`` and
-``hpg_tile_cascade.sv:89``, shown equivalent in section 7. The draw placed
-no mutant in the sweep counter. Four wrong counters were therefore built by
-hand on scratch copies, which are not kept: a read that returns the count
-after a start in the same cycle, a count cleared by the configuration reset,
-a count that stops at 0xFFFF and a count cleared by a write. The ``sweeps``
-run failed on the first, second and fourth, and ``sweep_wrap`` on the third.
-
-The patched reset bench also reads ``SWEEPS`` after its one refresh and
-requires 1. ``make rev2-reset-rtl`` passes on the patched RTL (490 samples,
-none unknown), and ``make rev2-reset-fault`` shows that the same bench fails
-on the release RTL, which gives the old ``ID``. The netlist check of ``make
-rev2-checks`` ran the same bench on the patched synthesized top netlist
-with the release's synthesized tile netlist in run top_16_rev2_eco, as the
-release's check does with its own, and passed (no control
-output unknown after reset); ``make rev2-reset-netlist``, which takes the
-top netlist as ``REV2_RESET_NETLIST``, was not run on its own. ``make rev2-model-test`` runs
-the patched model's self-tests (35 pass), and the new count test fails on a
-model whose configuration reset clears the count. CI runs ``make
-ci-rev2-function`` after the proofs on their two threads: the patch, the
-model self-tests and lock, design and bench of the patched design, 3 min 8 s
-when run alone.
+The top's sign-off in run top_17_rtl_mends passed its bench check with all
+eleven runs in 64 s, 100% of lines and branches, and 28 of 30 general and
+20 of 20 control mutants. The two survivors are those of section 7.

@@ -21,7 +21,9 @@ are the placed instances without fill.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 level made with ``--record``. The sign-off command compares later runs with
-it. The figures now in the file come from the ``--record`` runs of both
-levels on the build of top_14_clean_eco_margin (section 7 of its record),
-and, for the revision 2 configuration ``hpg_top_rev2``, from its sign-off
+it. The figures now in the file come from the ``--record`` run of the tile
+on the build of top_14_clean_eco_margin (section 7 of its record), which
+every later tile run matches, from the ``--record`` run of the top in
+top_17_rtl_mends (section 3 of its record), and, for the revision 2 ECO's
+configuration ``hpg_top_rev2``, which is no longer built, from its sign-off
 run in top_16_rev2_eco (section 4 of its record).

@@ -14,22 +14,22 @@ hpg_tile,setup_slack_ns,0.016003
 hpg_tile,synth_cells,10352
 hpg_tile,timed_endpoints,11053
 hpg_tile,wire_length_um,49171.2
-hpg_top,bench_active_end_ns,2.27046e+06
-hpg_top,bench_active_start_ns,2.26681e+06
+hpg_top,bench_active_end_ns,2.27047e+06
+hpg_top,bench_active_start_ns,2.26682e+06
 hpg_top,bench_refresh_cycles,2060
-hpg_top,cell_area_um2,1744.79
+hpg_top,cell_area_um2,1736.62
 hpg_top,core_area_um2,114068
 hpg_top,die_area_um2,114296
-hpg_top,excepted_endpoints,504
+hpg_top,excepted_endpoints,344
 hpg_top,exceptions,16
-hpg_top,hold_slack_ns,0.010109
+hpg_top,hold_slack_ns,0.009813
 hpg_top,max_delays_ns,5.889
 hpg_top,period_ns,0.889
-hpg_top,power_mw,153.427
-hpg_top,setup_slack_ns,0.056007
-hpg_top,synth_cells,9477
-hpg_top,timed_endpoints,11520
-hpg_top,wire_length_um,223760
+hpg_top,power_mw,153.218
+hpg_top,setup_slack_ns,0.048795
+hpg_top,synth_cells,9624
+hpg_top,timed_endpoints,11608
+hpg_top,wire_length_um,223295
 hpg_top_rev2,bench_active_end_ns,2.27046e+06
 hpg_top_rev2,bench_active_start_ns,2.26681e+06
 hpg_top_rev2,bench_refresh_cycles,2060
