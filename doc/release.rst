@@ -1,28 +1,142 @@
-==========================================
-Starogard-HPG releases 1.3 and 1.2
-==========================================
+==============================================
+Starogard-HPG releases 1.4, 1.3 and 1.2
+==============================================
 
 1 Releases
 ==========
 
-Two releases stand. Release 1.2 is revision 1 of the design and is frozen.
-Release 1.3 is revision 2, made as an ECO on the final top database of
-release 1.2. Neither is signed off: the top ends its sign-off OPEN in both,
+Three releases stand. Release 1.4 is revision 2 with three mends of the top
+RTL, laid out anew from the sources, and replaces release 1.3, which made
+revision 2 as an ECO on the final top database of release 1.2. Release 1.2
+is revision 1. None is signed off: the top ends its sign-off OPEN in each,
 on the parasitics check alone, which stands as a ``tool:`` row.
 
 =======  ========  =======  ===================================================
 Release  Revision  Commit   State
 =======  ========  =======  ===================================================
+1.4      2         884f602  tile PASS, 29 checks; top OPEN, 28 checks
+                            passed, parasitics open (``tool:``)
 1.3      2         96cbbcc  top (``hpg_top_rev2``) OPEN, 29 checks passed,
                             parasitics open (``tool:``); tile of release 1.2
 1.2      1         ef89d29  tile PASS, 29 checks; top OPEN, 29 checks passed,
                             parasitics open (``tool:``)
 =======  ========  =======  ===================================================
 
-2 Release 1.3 (revision 2)
-==========================
+2 Release 1.4 (revision 2, mended)
+==================================
 
 2.1 Release
+-----------
+
+Release 1.4 of Starogard-HPG is commit 884f602. It keeps the register map
+and ``ID`` of revision 2 (0x4850_4702, with ``SWEEPS`` at 0x007), its ports,
+pins, outline, tile, constraints and supply grid, and mends three faults of
+the top RTL of release 1.3. The changes seen at the ports are listed below.
+
+=============================  ==============================================
+Mend                           Effect at the ports
+=============================  ==============================================
+The tiles take the top's       None at 32 segments, the value at which the
+``SEGMENTS``                   tile is hardened and the top is built. A top
+                               elaborated at 16 now blends and selects 16
+                               segments alike.
+``ARMED`` clears a fixed time  ``STATUS.ARMED`` falls in cycle ``s + 10``
+after the exchange             after the sweep start that performs the
+                               exchange, however closely further sweeps
+                               follow, and a waiting update then goes on.
+                               Before, triggers 8 or fewer cycles apart kept
+                               it set, and the update and every withheld
+                               write waited until they paused.
+The register port registers    The port is cleared on the second ``cfg_clk``
+the configuration reset        edge after ``cfg_rst_n`` falls, not the first,
+                               and takes a new request from edge 4, not 3. A
+                               request that meets the edge at which the reset
+                               arrives is passed on whole or not at all.
+=============================  ==============================================
+
+The Starogard-HPG interface specification, sections 1.2, 3.1 and 4.2, gives
+the figures, and the integration notes, section 11, what changes for chip
+integration.
+
+2.2 Contents
+------------
+
+The contents are those of release 1.2 (section 4.2), with revision 2's
+RTL, testbench and model changes in the sources. The revision 2 ECO of
+release 1.3 (its patch, make targets, scripts and sign-off configuration)
+is kept under ``eco/rev2``, outside the build and CI. It runs at commit
+4f16ca7, where ``make rev2`` builds release 1.3 from a clean checkout.
+
+2.3 Build
+---------
+
+``make signoff`` builds both levels, signs them off, runs the own checks and
+writes both hand-offs. In run top_17_rtl_mends it ran as one target at
+commit 322d14f, on a build folder that held only a tile build of the same
+sources, which the target builds again. The tile's databases and views are
+those of release 1.2. The top was placed and routed anew, and its ECO stage
+changed 16 cells and routed 37 nets again. The tile's and the top's sign-off
+were run again on that build after the tile's bench had been given a copy
+of the top RTL without the ``SEGMENTS`` override (run top_17_rtl_mends,
+section 3).
+
+2.4 Sign-off
+------------
+
+The verdicts of run top_17_rtl_mends are listed below. Only SIGNOFF PASS
+counts as signed off.
+
+=========  ==================================  ================================
+Level      Run                                 Verdict
+=========  ==================================  ================================
+hpg_tile   sign-off of the tile, run again     PASS, 29 checks
+hpg_top    sign-off with ``--record``          OPEN, 28 checks passed,
+                                               parasitics open (``tool:``)
+=========  ==================================  ================================
+
+The top's record run writes its figures into ``runs/signoff.csv`` and so
+judges no record. The parasitics check finds the 891 abutment nets of every
+earlier top run, of 13,143 loaded nets. Every project check passed, and
+each failed on its bad input under ``make checks-faults`` (9 of 9). The top's
+late and early models lie within 8.69 ps, 4.77 ps and 2.66 ps of flat timing at SS, TT and FF.
+
+The main figures are listed below beside those of release 1.2 (section
+4.5). Timing is from the sign-off runs with 5% OCV, in the functional mode,
+which binds.
+
+=======================================  ====================  ====================
+Figure                                   Release 1.2           Release 1.4
+=======================================  ====================  ====================
+Setup slack at SS                        +56.0 ps              +48.8 ps
+Hold slack at FF                         +10.1 ps              +9.8 ps
+Worst slew at SS                         255.1 ps of 320 ps    252.5 ps of 320 ps
+Placed own cells, registers              11,755, 1,733         11,682, 1,755
+Power at TT, workload                    153.4 mW              153.2 mW
+Drop with the tile added, VDD / VSS      0.786 / 0.809%        0.786 / 0.809%
+SLVT share of the top's own cells        2.5%                  2.9%
+Root to flop, skew (SS, flat)            499.3 ps, 53.5 ps     502.0 ps, 67.2 ps
+Neighbouring tile clock pins (SS)        6.7 ps                13.9 ps
+Tile ports, model against flat           largest 9.0 ps        largest 9.0 ps
+Scan chains 8 and 9                      1,648 and 81 flops    1,669 and 82 flops
+=======================================  ====================  ====================
+
+2.5 Open items
+--------------
+
+The items of release 1.2 (section 4.6) stand, with the figures of run
+top_17_rtl_mends, and the items below are added.
+
+* The ECO stage's route needed all 8 of its attempts in run
+  top_17_rtl_mends, so a larger repair could fail the stage. Corner spacing
+  against held wires clears slowly.
+* ``ID`` reads 0x4850_4702 as in release 1.3, so software cannot tell
+  release 1.4 from release 1.3 by the register.
+* ``signoff run --release`` was not run; it would fail on the open row.
+
+3 Release 1.3 (revision 2)
+==========================
+
+3.1 Release
 -----------
 
 Release 1.3 of Starogard-HPG is commit 96cbbcc. Revision 2 adds the
@@ -35,8 +149,11 @@ and the reference model, so that the committed sources remain release 1.2.
 The Starogard-HPG specification, section 9, gives the method, and run
 top_16_rev2_eco its result.
 
-2.2 Contents
+3.2 Contents
 ------------
+
+The locations below are those of commit 96cbbcc. The committed files now
+stand under ``eco/rev2``, outside the build.
 
 ==============================  ==============================================  ==========
 Item                            Location                                        Kind
@@ -55,20 +172,21 @@ Sign-off report                 ``build/signoff/hpg_top_rev2``                  
 
 The tile, its views and its hand-off are those of release 1.2.
 
-2.3 Build
+3.3 Build
 ---------
 
-``make rev2`` builds revision 2 from a clean checkout: the release's top
-database (rebuilt by ``make signoff-build`` where it is missing), the patch,
-its synthesis, the cones, the edit of the database, the route of all nets
-with the repair rounds, fill and GDS, then sign-off, the own checks and the
-hand-off. ``make signoff`` still rebuilds and signs off release 1.2. Run
+At commit 96cbbcc, ``make rev2`` builds revision 2 from a clean checkout:
+the release's top database (rebuilt by ``make signoff-build`` where it is
+missing), the patch, its synthesis, the cones, the edit of the database,
+the route of all nets with the repair rounds, fill and GDS, then sign-off,
+the own checks and the hand-off, and ``make signoff`` rebuilds and signs
+off release 1.2. Run
 top_16_rev2_eco ran these steps one by one on an empty build folder; ``make
 rev2`` and ``make signoff`` as single targets were not run. The route of
 the touched nets alone (``make rev2-eco``) is scripted too, but did not
-reach a clean result in that run (section 2.5).
+reach a clean result in that run (section 3.5).
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 Run top_16_rev2_eco signed off revision 2 with ``make rev2-signoff``
@@ -85,7 +203,7 @@ cells (at most 59). The tile's sign-off is that of release 1.2 on the same
 tile GDS (PASS, 29 checks), which the levels check read. Every own check of
 ``make rev2-checks`` passed.
 
-The main figures beside those of release 1.2 (section 3.5) are listed
+The main figures beside those of release 1.2 (section 4.5) are listed
 below, from the sign-off runs of run top_16_rev2_eco.
 
 =======================================  ====================  ====================
@@ -102,11 +220,11 @@ Root to flop, skew (SS, flat)            499.3 ps, 53.5 ps     496.2 ps, 52.8 ps
 Tile ports, model against flat           largest 9.0 ps        largest 9.0 ps
 =======================================  ====================  ====================
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items below stand open in release 1.3, besides those of release 1.2
-that it keeps (section 3.6).
+that it keeps (section 4.6).
 
 * The parasitics check stands open as the ``tool:`` row
   ``hpg_top_rev2:parasitics``, with the same 891 abutment nets and the same
@@ -122,10 +240,10 @@ that it keeps (section 3.6).
 * ``signoff run --release`` was not run for revision 2; it would fail on
   the open row, as the release's does.
 
-3 Release 1.2 (revision 1)
+4 Release 1.2 (revision 1)
 ==========================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 of Starogard-HPG is commit ef89d29. It holds the RTL of both
@@ -147,13 +265,13 @@ database of the flow are those of release 1.1.
 The design is **not signed off**. The tile ends its sign-off run with SIGNOFF
 PASS. The top ends its run with SIGNOFF OPEN, because the parasitics check
 stands open as a ``tool:`` row, and the release bars fail it for that reason
-alone (section 3.4).
+alone (section 4.4).
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release consists of the files listed below. The built views come from
-the rebuild of section 3.3.
+the rebuild of section 4.3.
 
 ==============================  ==============================================  ==========
 Item                            Location                                        Kind
@@ -175,11 +293,11 @@ Sign-off reports                ``build/signoff/hpg_tile``,                     
 
 The committed tile views carry a first line that names their generator.
 The tile's sign-off configuration holds them to the views just rebuilt with
-a ``[[rebuilt]]`` entry, which passed in the rebuild of section 3.3. The top's
+a ``[[rebuilt]]`` entry, which passed in the rebuild of section 4.3. The top's
 views are described in the Starogard-HPG integration notes, section 9.4,
 with what was and was not checked about them.
 
-3.3 Rebuild
+4.3 Rebuild
 -----------
 
 ``make signoff`` ran on a fresh clone of commit 0c83c33 with an empty
@@ -201,10 +319,10 @@ Run top_16_rev2_eco rebuilt release 1.2 once more on an empty build folder
 at commit 846dc7b, whose release flow is that of release 1.3, and ran the
 steps of ``make signoff`` after the rebuild one by one. Its ECO stage
 printed the same lines, both sign-off runs gave the verdicts and figures of
-section 3.4, every own check passed with the same figures, and the top's
+section 4.4, every own check passed with the same figures, and the top's
 models lay within 8.77, 4.80 and 2.66 ps of flat timing at SS, TT and FF.
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 The verdicts are listed below. Only SIGNOFF PASS counts as signed off.
@@ -243,7 +361,7 @@ databases. The late
 and early models of the top's hand-off lie within 8.77 ps of flat timing at
 SS, 4.80 ps at TT and 2.66 ps at FF, against a bound of 10 ps.
 
-3.5 Figures
+4.5 Figures
 -----------
 
 The main figures of the release are listed below. Timing is from the
@@ -265,13 +383,13 @@ Root to flop, skew (SS, flat)            103 to 143 ps, 40 ps  499.3 ps, 53.5 ps
 Tile ports, model against flat           n/a                   largest 9.0 ps
 =======================================  ====================  ====================
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The items below stand open in release 1.2.
 
 * The parasitics check of the top stands open as a ``tool:`` row
-  (section 3.4), so the top cannot reach SIGNOFF PASS while the tiles abut.
+  (section 4.4), so the top cannot reach SIGNOFF PASS while the tiles abut.
 * The SRAMs have one typical timing view, so every SRAM path, the drop and
   the power are estimates. The narrowest hold margin of the top at FF,
   +10.1 ps, is the margin that the ECO stage restores.

@@ -157,8 +157,14 @@ hpg_top, ``--record``          SIGNOFF OPEN     28 passed, parasitics open (``to
 
 The parasitics check finds 891 of 13,143 loaded nets without parasitics at
 SS, TT and FF, the same cascade and scan nets between abutted tiles as in
-every earlier top run. The main figures are listed below against release
-1.2 (run top_14_clean_eco_margin).
+every earlier top run. ``make checks-abutment`` on the final database and
+sign-off's SPEF reads::
+
+    abutment_nets: 12252 nets in build/signoff/hpg_top/parasitics/SS.spef, 0 of them without wire
+    abutment_nets: 891 nets of macro pins only without wire, 891 with touching pins, 0 apart, 0 other nets without wire
+
+The main figures are listed below against release 1.2 (run
+top_14_clean_eco_margin).
 
 =======================================  ====================  ====================
 Figure                                   Run top_14            Run top_17
