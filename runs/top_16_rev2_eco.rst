@@ -83,7 +83,7 @@ equal to the committed ``signoff/hpg_top_rev2_frozen.toml``.
 The design has no spare cells, so this is an all-layer ECO: the 531 new
 cells stand in free sites of the release's rows and need new base layers.
 A metal-only ECO would need spare scan flops and gates, placed and tied off
-in release 1.2 beside ``hpg_regs`` (the integration notes, section 11.2).
+in release 1.2 beside ``hpg_regs`` (the integration notes of release 1.3, section 11.2).
 
 3 Route
 =======
