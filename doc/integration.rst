@@ -877,42 +877,31 @@ The register adds no port. Its registers lie on chain 8 with the other
 compute-domain flops of the top, and the longest chain is still a tile chain
 of 3,192 flops (section 6.1).
 
-11.2 Mends
-----------
+11.2 Status, configuration reset and segments
+----------------------------------------------
 
-Release 1.4 mends three faults of the top RTL of release 1.3. Their effect at
-the ports is listed below. The Starogard-HPG interface specification,
-sections 1.2, 3.1 and 4.2, gives the figures.
+Three behaviours of release 1.4 at the ports are listed below. The
+Starogard-HPG interface specification, sections 1.2, 3.1 and 4.2, gives
+their figures, and the release notes compare them with release 1.3.
 
 =================================  ===============================================
-Mend                               Effect at the ports
+Behaviour                          Where it is given
 =================================  ===============================================
-``STATUS.ARMED`` is cleared by a   ``ARMED`` falls in cycle ``s + 10`` after the
-count of its own                   sweep start ``s`` that performs the exchange,
-                                   however closely further sweep starts follow.
-                                   In release 1.3 sweep starts 8 or fewer cycles
-                                   apart kept it set, and a waiting curve update
-                                   did not go on until they paused.
-The register port takes the        A configuration reset clears the port on the
-configuration reset through one    second ``cfg_clk`` edge after ``cfg_rst_n``
-more ``cfg_clk`` register          falls, where it did on the first, and a new
-                                   request is taken from edge 4, where it was
-                                   from edge 3. Until the second edge the port
-                                   works as without the reset, so ``reg_ack``
-                                   can still rise on the first edge. A request
-                                   that meets the edge at which the reset arrives
-                                   is passed on whole or not at all, where
-                                   before its address and data could be torn.
-The tiles take the top's           None in the delivered layout. The tile is
-``SEGMENTS``                       hardened at 32 segments and the top is laid
-                                   out only at 32. A top elaborated at 16 from
-                                   the sources now selects segment and fraction
-                                   for 16 in every tile (the Starogard-HPG
-                                   specification, sections 2 and 3.4).
+``STATUS.ARMED``                   ``ARMED`` falls in cycle ``s + 10`` after the
+                                   sweep start ``s`` that performs the exchange,
+                                   however closely further sweep starts follow
+                                   (interface specification, section 4.2).
+Configuration reset of the         Interface specification, section 1.2, and
+register port                      section 5 above.
+``SEGMENTS``                       The tile is hardened at 32 segments and the
+                                   top is laid out only at 32. A top elaborated
+                                   at 16 from the sources selects segment and
+                                   fraction for 16 in every tile (the
+                                   Starogard-HPG specification, sections 2 and
+                                   3.4).
 =================================  ===============================================
 
-The minimum length of ``cfg_rst_n`` is still five ``cfg_clk`` cycles
-(section 5).
+The minimum length of ``cfg_rst_n`` is five ``cfg_clk`` cycles (section 5).
 
 11.3 Layout
 -----------
@@ -920,9 +909,9 @@ The minimum length of ``cfg_rst_n`` is still five ``cfg_clk`` cycles
 The top of release 1.4 is a new place and route from the sources, run
 top_17_rtl_mends, and every figure of sections 2 to 8 and 10 comes from it.
 Its outline, pins, tile, supply grid and bumps are those of release 1.2, and
-so are the constraints of both modes. Against release 1.2, chain 8 gains the
-17 registers of ``SWEEPS`` and the 4 of the exchange count, and chain 9 the
-port's reset register, so the two chains hold 1,669 and 82 flops.
+so are the constraints of both modes. Chain 8 holds 1,669 flops, among them
+the 17 registers of ``SWEEPS`` and the 4 of the exchange count, and chain 9
+holds 82, among them the port's reset register.
 
 Release 1.3 made revision 2 as an all-layer ECO on the final top database of
 release 1.2. The scripts of that ECO are kept under ``eco/rev2`` and run at

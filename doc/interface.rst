@@ -74,9 +74,10 @@ edge at which the reset arrives is either not passed on or passed on whole,
 with its address and data. The port takes a new request from edge 4 of the configuration domain
 on.
 
-The compute side completes any access that was passed on to it before the
-reset reached the port, but no ``reg_ack`` is given for it, and it releases
-its acknowledge when it sees the request low. The synchronized reset
+The compute side completes every access that was passed on to it, and
+releases its acknowledge when it sees the request low. Such an access is
+acknowledged at the port only where ``reg_ack`` rises on the first edge, as
+above, and otherwise not at all. The synchronized reset
 invalidates the coordinate pointer and the staged low halves (section 4.4)
 for as long as it is seen in the compute domain, and this invalidation wins
 over a write of them in the same cycle. A request that the host still holds
@@ -451,9 +452,7 @@ register accesses never meet each other.
        ``cfg_clk`` edges of the reset, or performed once after it on the
        reset state.
    * - ``cfg_rst_n`` alone during a register access
-     - The host side is dropped, and the compute side completes the access
-       without an acknowledge. A request still held after the reset is a new
-       one.
+     - As section 1.2. A request still held after the reset is a new one.
    * - ``rst_n`` and ``cfg_rst_n`` together
      - Both sides return to idle. A request still held after both resets is a
        new one.
