@@ -94,19 +94,20 @@ checks-chains-top: ## Checks: scan chain arrangement of the top database
 # Nets between abutted tiles
 # ==============================================================================
 
-# Sign-off's parasitics check finds no wire on the nets that join abutted tile
-# pins. This lists them, fails unless every such net has touching pins, and
-# counts how many of them the sign-off extraction carries. It fails on a
-# placed database, where no net is routed.
-CHECK_ABUTMENT_SPEF ?= build/signoff/hpg_top/parasitics/SS.spef
+# The nets between abutted tiles join two tile pins that touch, and the
+# post-route stage gives each a strap (flow/top/straps.tcl). This fails
+# unless every net of two tile pins has touching pins and a wire that lies
+# inside them on their layer, and the top's final extraction gives it with
+# both pins, and fails on any other net without a wire.
+CHECK_ABUTMENT_SPEF ?= $(CHECK_TOP_SPEF)
 
-checks-abutment: ## Checks: nets between abutted tiles, their pins and their extraction
+checks-abutment: ## Checks: straps of the nets between abutted tiles, inside their pins, and their extraction
 	@$(call check_need,$(CHECK_TOP_ODB))
 	@$(call check_need,$(CHECK_ABUTMENT_SPEF))
 	mkdir -p $(CHECK_WORK)
 	ODB=$(CHECK_TOP_ODB) OUT=$(CHECK_WORK)/abutment_nets.txt SPEF=$(CHECK_ABUTMENT_SPEF) \
 		openroad -exit -no_init -no_splash scripts/abutment_nets.tcl > $(CHECK_WORK)/abutment_nets.log 2>&1; \
-		status=$$?; grep "^abutment_nets" $(CHECK_WORK)/abutment_nets.log; exit $$status
+		status=$$?; grep -h "^abutment_nets\|^FAIL\|^pass" $(CHECK_WORK)/abutment_nets.log; exit $$status
 
 # ==============================================================================
 # SLVT share
@@ -192,7 +193,7 @@ checks-ir: ## Checks: tile and top static IR drop added per rail
 # ==============================================================================
 
 CHECK_TARGETS := checks-reset-domains checks-reset-rtl checks-reset-netlist checks-scan-tile checks-scan-top checks-chains-top \
-	checks-vt-tile checks-vt-top checks-clock checks-flat checks-cascade checks-ir
+	checks-vt-tile checks-vt-top checks-clock checks-flat checks-cascade checks-ir checks-abutment
 
 # A dry run (make -n) lists the commands of every check instead of a summary
 # of checks that did not run.
@@ -298,6 +299,16 @@ checks-faults: $(CHECK_MODELS)/asap7_cells.v ## Checks: each check fails on its 
 		status=$$?; cat $(CHECK_FAULTS)/flat_verdict.txt; \
 		[ $$status -eq 1 ] || exit $$status; \
 		grep -q "^FAIL  SS  .*/elem_y\[0\] " $(CHECK_FAULTS)/flat_verdict.txt || { echo "FAIL  not at elem_y[0]"; exit 3; }; \
+		exit 1'; \
+	fault straps sh -c 'ODB=$(CHECK_TOP_ODB) OUT=$(CHECK_FAULTS)/shifted_strap.odb \
+			openroad -exit -no_init -no_splash tests/cases/checks/shift_strap.tcl > $(CHECK_FAULTS)/shift_strap.log 2>&1 \
+			|| { grep -h "^FAIL" $(CHECK_FAULTS)/shift_strap.log; exit 2; }; \
+		ODB=$(CHECK_FAULTS)/shifted_strap.odb OUT=$(CHECK_FAULTS)/abutment_nets.txt SPEF=$(CHECK_ABUTMENT_SPEF) \
+			openroad -exit -no_init -no_splash scripts/abutment_nets.tcl > $(CHECK_FAULTS)/straps_verdict.txt 2>&1; \
+		status=$$?; grep -h "^abutment_nets\|^FAIL" $(CHECK_FAULTS)/straps_verdict.txt; \
+		[ $$status -eq 1 ] || exit $$status; \
+		grep -q "^FAIL  casc_data.100. FAIL wire .* outside its pins" $(CHECK_FAULTS)/straps_verdict.txt \
+			|| { echo "FAIL  not at the moved strap"; exit 3; }; \
 		exit 1'; \
 	fault ir $(PYTHON) scripts/ir_budget.py --report tile tests/cases/checks/ir_over/hpg_tile.json \
 		--report top tests/cases/checks/ir_over/hpg_top.json; \

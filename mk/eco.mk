@@ -95,7 +95,7 @@ ECO_ROUTE = \
 # Stage
 # ------------------------------------------------------------------------------
 
-.PHONY: top-eco top-eco-rules top-eco-timing
+.PHONY: top-eco top-eco-finish top-eco-rules top-eco-timing
 
 top-eco: ## post-route repair of TOP_VARIANT as variant ECO_VARIANT, to GDS
 	@if [ "$(ECO_VARIANT)" = "$(TOP_VARIANT)" ]; then echo "top-eco: ECO_VARIANT must differ from TOP_VARIANT"; exit 1; fi
@@ -111,9 +111,28 @@ top-eco: ## post-route repair of TOP_VARIANT as variant ECO_VARIANT, to GDS
 	@start=$$(date +%s); last=0; \
 	for round in $$(seq $(ECO_ROUNDS)); do $(ECO_ROUND); done; \
 	echo "top-eco: $$last rounds routed in $$(( ($$(date +%s) - start) / 60 )) min"; \
-	cp $(ECO_RESULTS)/6_0_eco_$$last.odb $(ECO_RESULTS)/6_1_fill.odb; \
-	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/6_0_eco_$$last.odb $(ECO_RESULTS)/6_0_eco_routed.odb; \
+	cp $(ECO_RESULTS)/6_0_eco_$$last.sdc $(ECO_RESULTS)/6_0_eco_routed.sdc
+	$(MAKE) --no-print-directory top-eco-finish
+
+# ------------------------------------------------------------------------------
+# Straps, final report and GDS
+# ------------------------------------------------------------------------------
+
+# The cascade and scan nets between abutted tiles join pins whose shapes
+# touch, so no route gives them a wire. flow/top/straps.tcl lays one wire
+# inside the two pin shapes of each, so that the final extraction carries
+# them. The straps come after the last route, so no route session moves or
+# checks them as routed nets.
+top-eco-finish: ## straps between abutted tile pins, final report, GDS, rule and timing checks of ECO_VARIANT
+	@test -f $(ECO_RESULTS)/6_0_eco_routed.odb || { echo "top-eco: no $(ECO_RESULTS)/6_0_eco_routed.odb"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.* $(ECO_LOGS)/6_0_straps.log
+	STRAP_INPUT=$(ECO_RESULTS)/6_0_eco_routed.odb STRAP_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+		openroad -exit -no_init -no_splash flow/top/straps.tcl > $(ECO_LOGS)/6_0_straps.log 2>&1 || \
+		{ grep -h "^FAIL\|Error" $(ECO_LOGS)/6_0_straps.log; echo "top-eco: straps failed, see $(ECO_LOGS)/6_0_straps.log"; exit 1; }
+	@grep -h "^straps:" $(ECO_LOGS)/6_0_straps.log
+	cp $(ECO_RESULTS)/6_0_eco_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_0_eco_routed.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1
 	@test -f $(ECO_RESULTS)/6_final.gds || { echo "top-eco: no GDS, see $(ECO_LOGS)/6_eco_finish.log"; exit 1; }
 	$(MAKE) --no-print-directory top-eco-rules
