@@ -307,7 +307,7 @@ checks-faults: $(CHECK_MODELS)/asap7_cells.v ## Checks: each check fails on its 
 			openroad -exit -no_init -no_splash scripts/abutment_nets.tcl > $(CHECK_FAULTS)/straps_verdict.txt 2>&1; \
 		status=$$?; grep -h "^abutment_nets\|^FAIL" $(CHECK_FAULTS)/straps_verdict.txt; \
 		[ $$status -eq 1 ] || exit $$status; \
-		grep -q "^FAIL  casc_data.100. FAIL wire .* outside its pins" $(CHECK_FAULTS)/straps_verdict.txt \
+		grep -q "^FAIL  casc_data.*100.* FAIL wire .* outside its pins" $(CHECK_FAULTS)/straps_verdict.txt \
 			|| { echo "FAIL  not at the moved strap"; exit 3; }; \
 		exit 1'; \
 	fault ir $(PYTHON) scripts/ir_budget.py --report tile tests/cases/checks/ir_over/hpg_tile.json \
