@@ -103,8 +103,11 @@ The tiles are stacked at their height rounded up to the M4 pitch, so that the
 west and east M4 pins of every tile lie on the top's tracks. The tile of
 38.88 um is 810 tracks high, so the tiles abut. An earlier tile of 38.34 um
 (798.75 tracks) left nine of the twelve tile clock pins without router
-access. The cascade and scan nets between neighbouring tiles carry no top
-wire, because their M5 pins touch at the shared edge.
+access. The router gives the cascade and scan nets between neighbouring
+tiles no wire, because their M5 pins touch at the shared edge. The
+post-route stage lays one strap on each, inside the two pin shapes, so that
+the top's extraction carries them (Starogard-HPG integration notes, section
+11.4).
 
 1.2 Macros
 ----------

@@ -13,23 +13,30 @@ is fed from bumps over the block. The function and the timing of a refresh
 are given in the Starogard-HPG specification, and every port and register in
 the Starogard-HPG interface specification.
 
-The design is not signed off. These notes describe release 1.4, which is
-revision 2 of the design with three mends of the top RTL (section 11). Its
-top is that of run top_17_rtl_mends, in which ``make signoff`` rebuilt both
-levels from the sources of commit 322d14f. The top was placed and routed
-anew as variant ``base`` on the rebuilt tile views, and the post-route ECO
-stage then wrote variant ``base_eco`` with its default hold margin of 10 ps
-at FF. The stage added 12 hold buffers and 4 slew buffers, changed the
-threshold voltage of 3 cells and routed 37 nets again. The tile is that of
-tile run tile_10_cut_keepout. Its sign-off holds the rebuilt LEF and Liberty
-views equal to the committed ones, and its slack, area and wire length equal
-those of that run, so the tile's figures keep its name.
+Release 1.5 is signed off, and these notes describe it. It is revision 2
+of the design with three mends of the top RTL (section 11). Its top is that
+of run top_17_rtl_mends, in which ``make signoff`` rebuilt both levels from
+the sources of commit 322d14f. The top was placed and routed anew as
+variant ``base`` on the rebuilt tile views, and the post-route ECO stage
+then wrote variant ``base_eco`` with its default hold margin of 10 ps at
+FF. The stage added 12 hold buffers and 4 slew buffers, changed the
+threshold voltage of 3 cells and routed 37 nets again. In run
+top_18_abutment_straps the stage's last part was run again on that routed
+database, and laid a strap on each of the 891 nets between abutted tiles
+(section 11.4) before the final report and GDS. The straps move no cell and
+no other wire, and sign-off reads the same slack, power and drop as in
+top_17_rtl_mends, so the figures of the layout keep that run's name. The
+tile is that of tile run tile_10_cut_keepout. Its sign-off holds the
+rebuilt LEF and Liberty views equal to the committed ones, and its slack,
+area and wire length equal those of that run, so the tile's figures keep
+its name.
 
-The tile ends its sign-off with PASS, 29 checks passing. The top ends it
-OPEN, with 28 checks passing and the parasitics check open as a ``tool:``
-row (section 10). That run of the top wrote its figures to the record
-instead of comparing them, so its record check does not count. Every figure
-below names the run that gave it.
+Both levels end their sign-off with SIGNOFF PASS: the tile with 29 checks
+passing (run top_17_rtl_mends), the top with 29 passing in its run with
+``--record`` (run top_18_abutment_straps). Under the release bars
+(``signoff run --release``, run top_18_abutment_straps) the tile passes with
+29 checks and the top with 30, the record check included. No row stands in
+the pending list. Every figure below names the run that gave it.
 
 2 Outline
 =========
@@ -455,9 +462,10 @@ File                        Written by
 ``hpg_top_ff_early.lib``
 ==========================  =====================================================
 
-The hand-off of release 1.4 was written on the build of run
-top_17_rtl_mends (``make handoff-top HANDOFF_BUILD=``), where every readback
-passed and the late and early models lay within 8.69 ps of flat timing at SS
+The hand-off of release 1.5 was written on the build of run
+top_18_abutment_straps (``make handoff-top HANDOFF_BUILD=``), where every
+readback passed and the late and early models lay within 8.69 ps of flat
+timing at SS
 (setup at ``reg_wdata[29]``), 4.77 ps at TT (setup at ``reg_wdata[26]``) and
 2.66 ps at FF (the latest insertion of ``cfg_clk`` on its falling edge).
 The scripts are those of release 1.2, whose hand-off was written at commit
@@ -817,29 +825,9 @@ The limits of the views that still stand are listed below.
 10 Open items
 =============
 
-Only the row below stands in the pending list of the sign-off
-configuration, with the run that gave its figure.
-
-=========================  ===============================================================
-Check                      State
-=========================  ===============================================================
-Parasitics (``tool:``)     top_17_rtl_mends: 891 of 13,143 loaded nets carry no
-                           parasitics at SS, TT and FF. They are the 803 cascade and
-                           88 scan nets between abutted tiles, the same as in every
-                           run since top_11_ten_chains. ``make checks-abutment`` on
-                           the final database and sign-off extraction of this run
-                           shows that each joins two tile pins whose shapes touch and
-                           has no wire in the routed database, and that none is in the
-                           command's own SPEF, so there is nothing to extract. Flat
-                           timing across the hierarchy (``make checks-flat``), which
-                           times these nets with the tiles' pin loads and wire
-                           capacitance, stands in and passes in this run.
-=========================  ===============================================================
-
-Because the release bars of ``signoff run --release`` allow no open item,
-this row fails the top's release sign-off. It did so in
-top_12_clean_rebuild and again on the build of top_14_clean_eco_margin, in
-both of which the tile's release sign-off passed.
+No row stands in the pending list of the sign-off configurations, and both
+levels pass the release bars (run top_18_abutment_straps). The items below
+are estimates or limits of the hand-off, not misses.
 
 The narrowest timing margin of top_17_rtl_mends, +9.8 ps of hold at FF,
 rests on no SRAM view. The narrowest on a path at an SRAM, +11.8 ps of hold
@@ -858,8 +846,8 @@ The hand-off itself has the gaps below.
   abstract layout, so the figures of every path at an SRAM, the power and
   the drop are estimates (section 8).
 
-11 Release 1.4
-==============
+11 Releases 1.4 and 1.5
+=======================
 
 11.1 Revision 2 register
 ------------------------
@@ -916,3 +904,29 @@ holds 82, among them the port's reset register.
 Release 1.3 made revision 2 as an all-layer ECO on the final top database of
 release 1.2. The scripts of that ECO are kept under ``eco/rev2`` and run at
 commit 4f16ca7.
+
+11.4 Straps between abutted tiles
+---------------------------------
+
+The cascade and scan nets between neighbouring tiles, 803 cascade and 88
+scan nets, join an output pin of one tile to an input pin of the next. The
+pins are M5 shapes of 0.024 x 0.2 um at the tiles' common edge, and the two
+pins of a net touch end to end, so the router gives these nets no wire.
+From release 1.5 the top's final database carries one strap on each: an M5
+wire of the pins' width along their common centre line, 0.2 um long from
+the centre of one pin to the centre of the other, joined to both pins. With
+its end extensions it spans 0.224 um and lies inside the two pin shapes, so
+the merged GDS holds no metal that the tiles' pins do not already hold. The
+strap is laid after the last route of the post-route ECO stage
+(``flow/top/straps.tcl``, run by ``make top-eco-finish``), and
+``make checks-abutment`` holds every strap inside its pins and finds the
+net in the top's SPEF with both pins.
+
+The top's extraction, and so the hand-off SPEF of each corner, now gives
+these nets, each with a resistance of 4.25 ohm and 0.016 to 0.021 fF of
+wire in run top_18_abutment_straps. The tile's SPEF already holds the same
+pin metal on each side, so that metal is counted twice, which is
+pessimistic by that amount. The top's pins and outline do not change, and
+its LEF abstract written from the strapped database equals the one written
+from the database without straps, apart from its header line.
+

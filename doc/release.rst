@@ -1,31 +1,95 @@
-==============================================
-Starogard-HPG releases 1.4, 1.3 and 1.2
-==============================================
+====================================================
+Starogard-HPG releases 1.5, 1.4, 1.3 and 1.2
+====================================================
 
 1 Releases
 ==========
 
-Three releases stand. Release 1.4 is revision 2 with three mends of the top
-RTL, laid out anew from the sources, and replaces release 1.3, which made
-revision 2 as an ECO on the final top database of release 1.2. Release 1.2
-is revision 1. None is signed off: the top ends its sign-off OPEN in each,
-on the parasitics check alone, which stands as a ``tool:`` row.
+Four releases stand. Release 1.5 is release 1.4 with straps on the nets
+between abutted tiles, and is signed off: both levels end their sign-off
+with SIGNOFF PASS and pass the release bars. Release 1.4 is revision 2 with
+three mends of the top RTL, laid out anew from the sources, and replaces
+release 1.3, which made revision 2 as an ECO on the final top database of
+release 1.2. Release 1.2 is revision 1. In releases 1.2 to 1.4 the top ends
+its sign-off OPEN, on the parasitics check alone, which stood as a
+``tool:`` row.
 
-=======  ========  =======  ===================================================
-Release  Revision  Commit   State
-=======  ========  =======  ===================================================
-1.4      2         884f602  tile PASS, 29 checks; top OPEN, 28 checks
-                            passed, parasitics open (``tool:``)
-1.3      2         96cbbcc  top (``hpg_top_rev2``) OPEN, 29 checks passed,
-                            parasitics open (``tool:``); tile of release 1.2
-1.2      1         ef89d29  tile PASS, 29 checks; top OPEN, 29 checks passed,
-                            parasitics open (``tool:``)
-=======  ========  =======  ===================================================
+=======  ========  ========  ==================================================
+Release  Revision  Commit    State
+=======  ========  ========  ==================================================
+1.5      2         RELEASE   tile PASS, 29 checks; top PASS, 29 checks; both
+                             PASS under ``--release``
+1.4      2         884f602   tile PASS, 29 checks; top OPEN, 28 checks
+                             passed, parasitics open (``tool:``)
+1.3      2         96cbbcc   top (``hpg_top_rev2``) OPEN, 29 checks passed,
+                             parasitics open (``tool:``); tile of release 1.2
+1.2      1         ef89d29   tile PASS, 29 checks; top OPEN, 29 checks passed,
+                             parasitics open (``tool:``)
+=======  ========  ========  ==================================================
 
-2 Release 1.4 (revision 2, mended)
-==================================
+2 Release 1.5 (revision 2, signed off)
+======================================
 
 2.1 Release
+-----------
+
+Release 1.5 of Starogard-HPG is commit RELEASE. Its RTL, register map,
+``ID`` (0x4850_4702), ports, pins, outline, tile, constraints and supply
+grid are those of release 1.4, and nothing changes at the ports. The top's
+final database carries one strap on each of the 891 cascade and scan nets
+between abutted tiles, whose pins touch so that the router gives them no
+wire. Each strap is an M5 wire inside the two pin shapes that it joins, so
+it adds no metal to the GDS, and the top's extraction then carries every
+loaded net. The integration notes, section 11.4, describe the straps.
+
+2.2 Build
+---------
+
+``make signoff`` lays the straps in the post-route ECO stage, after its
+last route (``make top-eco-finish``), and then writes the final report and
+GDS. In run top_18_abutment_straps that last part of the stage ran on the
+routed ECO database of run top_17_rtl_mends, which release 1.4 built from
+the sources, and the sign-off, the own checks and the top's hand-off were
+run again on the result. ``make top-eco`` as a whole then ran on the same
+build's routed top and wrote the same final database, DEF and netlist, bit
+for bit. ``make signoff`` as one target from a clean checkout was not run
+for this release.
+
+2.3 Sign-off
+------------
+
+The verdicts of run top_18_abutment_straps are listed below, with the
+number of checks passed. The tile's plain sign-off is that of run
+top_17_rtl_mends, on the same tile database and sources.
+
+=========  ==================================  ================================
+Level      Run                                 Verdict
+=========  ==================================  ================================
+hpg_tile   sign-off (run top_17_rtl_mends)     PASS, 29
+hpg_tile   ``--release``                       PASS, 29
+hpg_top    sign-off with ``--record``          PASS, 29
+hpg_top    ``--release``                       PASS, 30
+=========  ==================================  ================================
+
+The parasitics check finds parasitics on 13,143 of 13,143 loaded nets at
+SS, TT and FF. Every other figure of the top's sign-off equals that of run
+top_17_rtl_mends (section 3.4) except the wire length, 223,473 um against
+223,295 um, which gains the 178.2 um of the straps. Every project check passed, and
+each of the ten failed on its bad input under ``make checks-faults``, the
+abutment check on a strap moved by one M5 pitch. The top's hand-off models
+lie within 8.69 ps, 4.77 ps and 2.66 ps of flat timing at SS, TT and FF.
+
+2.4 Open items
+--------------
+
+The items of release 1.4 (section 3.5) stand, apart from the parasitics row
+and the release run, which are closed. ``make signoff`` as one target was
+not run on the sources of release 1.5 (section 2.2).
+
+3 Release 1.4 (revision 2, mended)
+==================================
+
+3.1 Release
 -----------
 
 Release 1.4 of Starogard-HPG is commit 884f602. It keeps the register map
@@ -58,16 +122,16 @@ The Starogard-HPG interface specification, sections 1.2, 3.1 and 4.2, gives
 the figures, and the integration notes, section 11, what changes for chip
 integration.
 
-2.2 Contents
+3.2 Contents
 ------------
 
-The contents are those of release 1.2 (section 4.2), with revision 2's
+The contents are those of release 1.2 (section 5.2), with revision 2's
 RTL, testbench and model changes in the sources. The revision 2 ECO of
 release 1.3 (its patch, make targets, scripts and sign-off configuration)
 is kept under ``eco/rev2``, outside the build and CI. It runs at commit
 4f16ca7, where ``make rev2`` builds release 1.3 from a clean checkout.
 
-2.3 Build
+3.3 Build
 ---------
 
 ``make signoff`` builds both levels, signs them off, runs the own checks and
@@ -80,7 +144,7 @@ were run again on that build after the tile's bench had been given a copy
 of the top RTL without the ``SEGMENTS`` override (run top_17_rtl_mends,
 section 3).
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 The verdicts of run top_17_rtl_mends are listed below. Only SIGNOFF PASS
@@ -101,7 +165,7 @@ each failed on its bad input under ``make checks-faults`` (9 of 9). The top's
 late and early models lie within 8.69 ps, 4.77 ps and 2.66 ps of flat timing at SS, TT and FF.
 
 The main figures are listed below beside those of release 1.2 (section
-4.5). Timing is from the sign-off runs with 5% OCV, in the functional mode,
+5.5). Timing is from the sign-off runs with 5% OCV, in the functional mode,
 which binds.
 
 =======================================  ====================  ====================
@@ -120,10 +184,10 @@ Tile ports, model against flat           largest 9.0 ps        largest 9.0 ps
 Scan chains 8 and 9                      1,648 and 81 flops    1,669 and 82 flops
 =======================================  ====================  ====================
 
-2.5 Open items
+3.5 Open items
 --------------
 
-The items of release 1.2 (section 4.6) stand, with the figures of run
+The items of release 1.2 (section 5.6) stand, with the figures of run
 top_17_rtl_mends, and the items below are added.
 
 * The ECO stage's route needed all 8 of its attempts in run
@@ -133,10 +197,10 @@ top_17_rtl_mends, and the items below are added.
   release 1.4 from release 1.3 by the register.
 * ``signoff run --release`` was not run; it would fail on the open row.
 
-3 Release 1.3 (revision 2)
+4 Release 1.3 (revision 2)
 ==========================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 of Starogard-HPG is commit 96cbbcc. Revision 2 adds the
@@ -149,7 +213,7 @@ and the reference model, so that the committed sources remain release 1.2.
 The Starogard-HPG specification, section 9, gives the method, and run
 top_16_rev2_eco its result.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The locations below are those of commit 96cbbcc. The committed files now
@@ -172,7 +236,7 @@ Sign-off report                 ``build/signoff/hpg_top_rev2``                  
 
 The tile, its views and its hand-off are those of release 1.2.
 
-3.3 Build
+4.3 Build
 ---------
 
 At commit 96cbbcc, ``make rev2`` builds revision 2 from a clean checkout:
@@ -184,9 +248,9 @@ off release 1.2. Run
 top_16_rev2_eco ran these steps one by one on an empty build folder; ``make
 rev2`` and ``make signoff`` as single targets were not run. The route of
 the touched nets alone (``make rev2-eco``) is scripted too, but did not
-reach a clean result in that run (section 3.5).
+reach a clean result in that run (section 4.5).
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 Run top_16_rev2_eco signed off revision 2 with ``make rev2-signoff``
@@ -203,7 +267,7 @@ cells (at most 59). The tile's sign-off is that of release 1.2 on the same
 tile GDS (PASS, 29 checks), which the levels check read. Every own check of
 ``make rev2-checks`` passed.
 
-The main figures beside those of release 1.2 (section 4.5) are listed
+The main figures beside those of release 1.2 (section 5.5) are listed
 below, from the sign-off runs of run top_16_rev2_eco.
 
 =======================================  ====================  ====================
@@ -220,11 +284,11 @@ Root to flop, skew (SS, flat)            499.3 ps, 53.5 ps     496.2 ps, 52.8 ps
 Tile ports, model against flat           largest 9.0 ps        largest 9.0 ps
 =======================================  ====================  ====================
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The items below stand open in release 1.3, besides those of release 1.2
-that it keeps (section 4.6).
+that it keeps (section 5.6).
 
 * The parasitics check stands open as the ``tool:`` row
   ``hpg_top_rev2:parasitics``, with the same 891 abutment nets and the same
@@ -240,10 +304,10 @@ that it keeps (section 4.6).
 * ``signoff run --release`` was not run for revision 2; it would fail on
   the open row, as the release's does.
 
-4 Release 1.2 (revision 1)
+5 Release 1.2 (revision 1)
 ==========================
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 of Starogard-HPG is commit ef89d29. It holds the RTL of both
@@ -265,13 +329,13 @@ database of the flow are those of release 1.1.
 The design is **not signed off**. The tile ends its sign-off run with SIGNOFF
 PASS. The top ends its run with SIGNOFF OPEN, because the parasitics check
 stands open as a ``tool:`` row, and the release bars fail it for that reason
-alone (section 4.4).
+alone (section 5.4).
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release consists of the files listed below. The built views come from
-the rebuild of section 4.3.
+the rebuild of section 5.3.
 
 ==============================  ==============================================  ==========
 Item                            Location                                        Kind
@@ -293,11 +357,11 @@ Sign-off reports                ``build/signoff/hpg_tile``,                     
 
 The committed tile views carry a first line that names their generator.
 The tile's sign-off configuration holds them to the views just rebuilt with
-a ``[[rebuilt]]`` entry, which passed in the rebuild of section 4.3. The top's
+a ``[[rebuilt]]`` entry, which passed in the rebuild of section 5.3. The top's
 views are described in the Starogard-HPG integration notes, section 9.4,
 with what was and was not checked about them.
 
-4.3 Rebuild
+5.3 Rebuild
 -----------
 
 ``make signoff`` ran on a fresh clone of commit 0c83c33 with an empty
@@ -319,10 +383,10 @@ Run top_16_rev2_eco rebuilt release 1.2 once more on an empty build folder
 at commit 846dc7b, whose release flow is that of release 1.3, and ran the
 steps of ``make signoff`` after the rebuild one by one. Its ECO stage
 printed the same lines, both sign-off runs gave the verdicts and figures of
-section 4.4, every own check passed with the same figures, and the top's
+section 5.4, every own check passed with the same figures, and the top's
 models lay within 8.77, 4.80 and 2.66 ps of flat timing at SS, TT and FF.
 
-4.4 Sign-off
+5.4 Sign-off
 ------------
 
 The verdicts are listed below. Only SIGNOFF PASS counts as signed off.
@@ -361,7 +425,7 @@ databases. The late
 and early models of the top's hand-off lie within 8.77 ps of flat timing at
 SS, 4.80 ps at TT and 2.66 ps at FF, against a bound of 10 ps.
 
-4.5 Figures
+5.5 Figures
 -----------
 
 The main figures of the release are listed below. Timing is from the
@@ -383,13 +447,14 @@ Root to flop, skew (SS, flat)            103 to 143 ps, 40 ps  499.3 ps, 53.5 ps
 Tile ports, model against flat           n/a                   largest 9.0 ps
 =======================================  ====================  ====================
 
-4.6 Open items
+5.6 Open items
 --------------
 
 The items below stand open in release 1.2.
 
 * The parasitics check of the top stands open as a ``tool:`` row
-  (section 4.4), so the top cannot reach SIGNOFF PASS while the tiles abut.
+  (section 5.4), so the top of this release does not reach SIGNOFF PASS.
+  Release 1.5 closes it with straps on the nets between abutted tiles.
 * The SRAMs have one typical timing view, so every SRAM path, the drop and
   the power are estimates. The narrowest hold margin of the top at FF,
   +10.1 ps, is the margin that the ECO stage restores.

@@ -146,10 +146,15 @@ own worst path. The common clock of a port path lies in the top's tree, so
 the removal is the same in both views. The worst slack of each session keeps
 the removal.
 
-The 891 nets between abutted tiles have no wire at the top, and the timer
-then drops the tiles' own parasitics on them too. The flat view sets the wire
-capacitance of both tiles' nets, from the tile SPEF, as the load of the
-driving tile's net, and leaves out their resistance. The views are written
+The 891 nets between abutted tiles carry a strap each at the top (Starogard-HPG
+integration notes, section 11.4), so the top's SPEF gives them and the timer
+joins them to the tiles' own parasitics. In run top_18_abutment_straps the
+flat sessions found no driver with partial parasitics. Without the straps,
+as up to run top_17_rtl_mends, the timer dropped the tiles' own parasitics
+on these nets (891 drivers with partial parasitics), and the flat view then
+sets the wire capacitance of both tiles' nets, from the tile SPEF, as the
+load of the driving tile's net, leaving out their resistance. That step is
+kept and restores nothing on a strapped top. The views are written
 without case analysis, so in ``shift`` mode the model keeps the checks of
 ``elem_x``, ``elem_y`` and ``elem_r`` that scan enable turns off inside the
 tile. Such checks are counted and printed, not compared, because they can
@@ -231,13 +236,12 @@ judges, which is the result of the post-route ECO stage (``base_eco``).
 6 Results
 =========
 
-The results on top run top_17_rtl_mends, whose rebuild of the tile gives
-the views of tile run tile_10_cut_keepout, are listed below. They come from
-the checks that ``make signoff`` ran on the tile's ``base`` and the top's
+The results on top run top_18_abutment_straps are listed below. That run
+laid the straps on the routed ECO database of run top_17_rtl_mends, whose
+rebuild of the tile gives the views of tile run tile_10_cut_keepout. They
+come from ``make signoff-checks`` on the tile's ``base`` and the top's
 ``base_eco`` databases, the tile views of the same build and the sign-off
-reports of both levels. ``checks-ir`` was run again after the top's record
-run, because the tile's report was being written again when ``make
-signoff`` reached it.
+reports of both levels.
 
 =========================  ==========================================  ===============================================
 Check                      Run on                                      Result
@@ -258,7 +262,7 @@ Clock                      flat sessions at SS and FF                  pass, roo
                                                                        44.2 ps (FF), tile skew 40.0 ps,
                                                                        neighbouring pins 13.9 ps
 Cascade hold               flat sessions, both modes                   pass at every hop, worst 61.2 ps at FF
-                                                                       (tile 11 back to the top), 83.4 ps
+                                                                       (tile 11 back to the top), 83.5 ps
                                                                        between tiles; scan inputs 63.5 ps at
                                                                        FF at worst
 Flat                       flat and model sessions, both modes, SS,    pass, worst flat slack +48.8 ps setup at SS
@@ -266,6 +270,9 @@ Flat                       flat and model sessions, both modes, SS,    pass, wor
                                                                        within 10 ps of the model view, largest
                                                                        9.0 ps (hold at SS)
 IR                         sign-off reports of both levels             pass, VDD 0.786% and VSS 0.809% summed
+Abutment                   ``6_final.odb`` and ``6_final.spef`` of     pass, 891 nets of two tile pins, each
+                           the top                                     strapped inside its touching pins and
+                                                                       in the SPEF with both pins
 =========================  ==========================================  ===============================================
 
 The causes of the differences with the views of run 09, and the figures of
@@ -274,10 +281,11 @@ tile timing views against flat timing". With one ``rst_n`` register a tile
 the reset pins no longer stand out.
 
 On the bad inputs of ``make checks-faults`` every check fails as it must on
-the build of run top_17_rtl_mends (9 of 9): the reset-domain check at the
-register port, the clock check at the late tile's pin, the cascade check at
-the hop into that tile (-94.1 ps), the model comparison at ``elem_y[0]`` of
-every tile, and the reset, scan, chains, SLVT and IR checks. The late tile
+the build of run top_18_abutment_straps (10 of 10): the reset-domain check
+at the register port, the clock check at the late tile's pin, the cascade
+check at the hop into that tile (-93.9 ps), the model comparison at
+``elem_y[0]`` of every tile, the abutment check at a strap moved by one M5
+pitch, and the reset, scan, chains, SLVT and IR checks. The late tile
 takes twelve buffers ahead of its clock pin: with the eight of earlier runs
 the hop kept 2.7 ps of hold on this layout, and the cascade check passed the
 bad input in the first ``make checks-faults`` of the run.

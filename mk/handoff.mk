@@ -105,6 +105,11 @@ HANDOFF_CHECKS = CHECK_WORK=$(HANDOFF_TOP)/checks CHECK_THREADS=$(HANDOFF_THREAD
 	CHECK_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) CHECK_TILE_RESULTS=$(TILE_RESULTS) CHECK_TILE_LIBS=$(TOP_TILE_VIEWS) \
 	CHECK_TILE_REPORT=$(HANDOFF_TILE_REPORT) CHECK_TOP_REPORT=$(HANDOFF_TOP_REPORT)
 
+# The two checks whose output the hand-off keeps run through this name, not
+# through MAKE, so that make -n prints them instead of running them and
+# writing their reports.
+HANDOFF_SUBMAKE = $(MAKE)
+
 # A miss of the design is written to the reports and does not stop the
 # hand-off. A report without its check's verdict line stops it.
 handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF, early and late Liberty, netlist, SPEF, SDC, timing and IR reports
@@ -193,12 +198,12 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 		grep -q "^pass  model comparison" $$report || { echo "FAIL  model comparison: see $$report"; exit 1; }; \
 	done
 
-	-$(MAKE) --no-print-directory checks-flat $(HANDOFF_CHECKS) > $(HANDOFF_TOP)/timing/tile_ports.txt 2>&1
+	-$(HANDOFF_SUBMAKE) --no-print-directory checks-flat $(HANDOFF_CHECKS) > $(HANDOFF_TOP)/timing/tile_ports.txt 2>&1
 	grep -E "^(pass|FAIL)  (flat|[A-Z]+:)" $(HANDOFF_TOP)/timing/tile_ports.txt
 	@grep -qE "^(pass|FAIL)  flat timing across the hierarchy" $(HANDOFF_TOP)/timing/tile_ports.txt || \
 		{ echo "FAIL  handoff: make checks-flat gave no verdict, see $(HANDOFF_TOP)/timing/tile_ports.txt"; exit 1; }
 
-	-$(MAKE) --no-print-directory checks-ir $(HANDOFF_CHECKS) > $(HANDOFF_TOP)/hpg_top_ir.txt 2>&1
+	-$(HANDOFF_SUBMAKE) --no-print-directory checks-ir $(HANDOFF_CHECKS) > $(HANDOFF_TOP)/hpg_top_ir.txt 2>&1
 	cat $(HANDOFF_TOP)/hpg_top_ir.txt
 	@grep -qE "^(pass|FAIL)  static IR drop across the hierarchy" $(HANDOFF_TOP)/hpg_top_ir.txt || \
 		{ echo "FAIL  handoff: make checks-ir gave no verdict, see $(HANDOFF_TOP)/hpg_top_ir.txt"; exit 1; }

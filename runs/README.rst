@@ -24,6 +24,6 @@ level made with ``--record``. The sign-off command compares later runs with
 it. The figures now in the file come from the ``--record`` run of the tile
 on the build of top_14_clean_eco_margin (section 7 of its record), which
 every later tile run matches, from the ``--record`` run of the top in
-top_17_rtl_mends (section 3 of its record), and, for the revision 2 ECO's
+top_18_abutment_straps (section 3 of its record), and, for the revision 2 ECO's
 configuration ``hpg_top_rev2``, which is no longer built, from its sign-off
 run in top_16_rev2_eco (section 4 of its record).

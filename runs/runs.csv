@@ -41,3 +41,4 @@ top_14_clean_eco_margin,top,sign-off,56.0,0,10.1,0,0,1745,11755,top_14_clean_eco
 top_15_clean_shared_scripts,top,sign-off,56.0,0,10.1,0,0,1745,11755,top_15_clean_shared_scripts.rst
 top_16_rev2_eco,top,sign-off,46.0,0,10.2,0,0,1770,12006,top_16_rev2_eco.rst
 top_17_rtl_mends,top,sign-off,48.8,0,9.8,0,0,1737,11682,top_17_rtl_mends.rst
+top_18_abutment_straps,top,sign-off,48.8,0,9.8,0,0,1737,11682,top_18_abutment_straps.rst

@@ -29,7 +29,7 @@ hpg_top,power_mw,153.218
 hpg_top,setup_slack_ns,0.048795
 hpg_top,synth_cells,9624
 hpg_top,timed_endpoints,11608
-hpg_top,wire_length_um,223295
+hpg_top,wire_length_um,223473
 hpg_top_rev2,bench_active_end_ns,2.27046e+06
 hpg_top_rev2,bench_active_start_ns,2.26681e+06
 hpg_top_rev2,bench_refresh_cycles,2060

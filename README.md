@@ -10,22 +10,21 @@ refresh sequencer, the curve blend engine and the cascade source. It is built in
 ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts, as one hardened tile
 (`hpg_tile`) placed twelve times under the top (`hpg_top`).
 
-<img src="runs/top_17_rtl_mends.png" alt="Routed top" width="220">
+<img src="runs/top_18_abutment_straps.png" alt="Routed top" width="220">
 
 ## Status
 
-Release 1.4 is revision 2 of the design with three mends of the top RTL,
-laid out anew from the sources by `make signoff` (run top_17_rtl_mends).
-The design is **not signed off**. The tile ends its sign-off with SIGNOFF
-PASS. The top (210.816 x 542.16 um) ends its record run OPEN with
-28 checks passing and one open: parasitics, which stands as a
-`tool:` row in `signoff/pending`. The sign-off command finds 891 loaded
-nets without parasitics, every one of them a cascade or scan net between
-abutted tiles. `make checks-abutment` shows that each joins two touching
-tile pins and carries no wire, so the command has nothing to extract there.
-Flat timing across the hierarchy (`make checks-flat`), which times these
-nets with the tiles' pin loads and wire capacitance, is the check that
-stands in. Every project check passes on the build.
+Release 1.5 is signed off: both levels end their sign-off with SIGNOFF
+PASS, and with PASS under the release bars (`signoff run --release`), in
+run top_18_abutment_straps. It is release 1.4 (revision 2 with three mends
+of the top RTL, laid out anew from the sources by `make signoff` in run
+top_17_rtl_mends) with one change to the top's final database: the 891
+cascade and scan nets between abutted tiles, which join two tile pins whose
+shapes touch and so get no wire from the router, now carry a strap each.
+The strap lies on the pins' layer inside the two pin shapes, so it adds no
+metal, and the top's extraction then carries every loaded net.
+`make checks-abutment` holds each strap inside its pins and finds each such
+net in the top's SPEF with both pins.
 
 Revision 2 adds the read-only register `SWEEPS` at 0x007 and reads `ID` as
 0x4850_4702. It was first made as an all-layer ECO on release 1.2's final
@@ -66,7 +65,7 @@ measured figure and the run that gave it.
 | Coverage of lines and branches | at least 90% | 100% at both levels | top_17_rtl_mends | met |
 | Mutants caught | 85% of 30, 70% of 20 | tile 30/30, 20/20; top 28/30, 20/20 | top_17_rtl_mends | met |
 | DRC and LVS | clean | both levels clean | tile_10_cut_keepout, top_17_rtl_mends | met |
-| Parasitics of every loaded net | extracted | 891 abutment nets without wire | top_17_rtl_mends | open (`tool:`) |
+| Parasitics of every loaded net | extracted | 13,143 of 13,143 at SS, TT and FF, the 891 nets between abutted tiles by their straps | top_18_abutment_straps | met |
 
 Power at TT in the workload's refresh window is 4.556 mW a tile and
 153.2 mW for the whole top. The sign-off command counts each SRAM macro at
@@ -82,7 +81,9 @@ there.
 `make signoff` runs the post-route ECO stage (`make top-eco`), which repairs
 slew, capacitance, setup and hold on the routed top to a hold margin of
 10 ps at FF (`ECO_HOLD_MARGIN`), routes only the nets that it touched and
-checks the rules around them after each route. In top_17_rtl_mends it
+checks the rules around them after each route. After its last route it
+lays the straps between abutted tiles (`make top-eco-finish`, which also
+writes the final report and GDS). In top_17_rtl_mends it
 changed 16 cells and routed 37 nets again, and hold at FF rose from +8.4 ps
 to +10.1 ps. Its route of those nets needed all 8 of its attempts, because
 corner spacing against held wires clears slowly (see the run record).
@@ -130,9 +131,10 @@ Verilog, SymbiYosys with Z3, KLayout and Python 3. Only `SIGNOFF PASS` from
 | `make checks-reset-domains` | the fan-out of each synchronized reset in the top RTL, and with `-fault` its failure on a bad input |
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-views`, `make top-gds` | the tile to GDS and its hand-off views, the top to GDS on them |
+| `make top-eco`, `make top-eco-finish` | the top's post-route ECO stage, and its last part alone: straps between abutted tiles, final report and GDS, rule and timing checks |
 | `make checks`, `make checks-faults` | the project's own checks, and their failure on bad inputs |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, timing and IR reports) under `build/handoff` |
-| `make checks-abutment` | the nets between abutted tiles, which stand in the `tool:` row, and their extraction |
+| `make checks-abutment` | the straps of the nets between abutted tiles, inside their pins, and their extraction |
 | `make signoff` | rebuild both levels from a clean checkout with the ECO stage, sign both off, run the own checks and write both hand-offs (about 3 hours) |
 | `make help` | every target |
 
