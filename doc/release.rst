@@ -17,7 +17,7 @@ its sign-off OPEN, on the parasitics check alone, which stood as a
 =======  ========  ========  ==================================================
 Release  Revision  Commit    State
 =======  ========  ========  ==================================================
-1.5      2         RELEASE   tile PASS, 29 checks; top PASS, 29 checks; both
+1.5      2         ca06556   tile PASS, 29 checks; top PASS, 29 checks; both
                              PASS under ``--release``
 1.4      2         884f602   tile PASS, 29 checks; top OPEN, 28 checks
                              passed, parasitics open (``tool:``)
@@ -33,7 +33,7 @@ Release  Revision  Commit    State
 2.1 Release
 -----------
 
-Release 1.5 of Starogard-HPG is commit RELEASE. Its RTL, register map,
+Release 1.5 of Starogard-HPG is commit ca06556. Its RTL, register map,
 ``ID`` (0x4850_4702), ports, pins, outline, tile, constraints and supply
 grid are those of release 1.4, and nothing changes at the ports. The top's
 final database carries one strap on each of the 891 cascade and scan nets

@@ -14,7 +14,7 @@ ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts, as one hardened tile
 
 ## Status
 
-Release 1.5 is signed off: both levels end their sign-off with SIGNOFF
+Release 1.5 (commit ca06556) is signed off: both levels end their sign-off with SIGNOFF
 PASS, and with PASS under the release bars (`signoff run --release`), in
 run top_18_abutment_straps. It is release 1.4 (revision 2 with three mends
 of the top RTL, laid out anew from the sources by `make signoff` in run
