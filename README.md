@@ -14,9 +14,10 @@ ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts, as one hardened tile
 
 ## Status
 
-Release 1.5 (commit ca06556) is signed off: both levels end their sign-off with SIGNOFF
-PASS, and with PASS under the release bars (`signoff run --release`), in
-run top_18_abutment_straps. It is release 1.4 (revision 2 with three mends
+Release 1.5 (commit ca06556) is signed off: both levels end their
+sign-off with SIGNOFF PASS (the top in run top_18_abutment_straps, the
+tile in top_17_rtl_mends on the same tile database), and both pass the
+release bars (`signoff run --release`) in run top_18_abutment_straps. It is release 1.4 (revision 2 with three mends
 of the top RTL, laid out anew from the sources by `make signoff` in run
 top_17_rtl_mends) with one change to the top's final database: the 891
 cascade and scan nets between abutted tiles, which join two tile pins whose
