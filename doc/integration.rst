@@ -729,7 +729,17 @@ hand-off of top_13_eco_hold_margin, whose final database is the same, and
 the rows of the late and early models on this database, those with 22
 figures before the clock insertion was added to the comparison. The broken
 copies of the late and early models were read by hand with the scripts of
-``make handoff-top``, and make does not repeat them.
+``make handoff-top``. ``make handoff-faults`` repeats fourteen of the
+readback rows on copies of the current abstract and late SS model that
+``tests/cases/handoff/break_views.py`` breaks: the five abstract rows, and
+the model cut short at 100,000 bytes, without ``refresh_trigger``,
+with ``VDD`` as an input pin, without the ``VDD`` group, with ``VSS`` of
+power type, without the ``VDD`` voltage entry, without ``voltage_name`` on
+``VSS``, without the power relation at ``refresh_trigger`` and with
+``reg_ack`` related to ``clk``. In run top_18_abutment_straps each of the
+fourteen failed its readback check with the expected line, and ``make
+signoff`` runs the target after the top's hand-off. The comparison rows are
+not repeated by make.
 
 =====================================================  ===============================================
 View                                                   Result

@@ -36,7 +36,7 @@ handoff_need = for file in $(1); do \
 handoff_report = grep -q "$$(sha256sum < $(2) | cut -d' ' -f1)" $(1) || \
 	{ echo "FAIL  handoff: $(2) is not the file that $(1) signed off"; exit 1; }
 
-.PHONY: handoff handoff-tile handoff-top handoff-top-build views-commit
+.PHONY: handoff handoff-tile handoff-top handoff-top-build views-commit handoff-faults
 
 handoff: ## Hand-off: views and reports of tile and top under HANDOFF_DIR
 	$(MAKE) --no-print-directory handoff-tile
@@ -215,6 +215,48 @@ handoff-top: $(if $(HANDOFF_BUILD),handoff-top-build) ## Hand-off: top GDS, LEF,
 		$(foreach corner,SS TT FF,$(HANDOFF_TOP)/timing/hpg_top_models_$(corner).txt))
 	cd $(HANDOFF_TOP) && sha256sum hpg_top* timing/* > SHA256SUMS
 	ls -l $(HANDOFF_TOP) $(HANDOFF_TOP)/timing
+
+# ==============================================================================
+# Bad inputs of the top's readback checks
+# ==============================================================================
+
+# Broken copies of the top's abstract and of its late SS model, one fault
+# each (tests/cases/handoff/break_views.py), are read back as make
+# handoff-top reads its views: the abstract against the final database, the
+# model by Yosys and then by OpenSTA against the netlist. Each must give a
+# FAIL line holding the text that cases.tsv names; a copy that passes, or
+# fails without a FAIL line or for another reason, fails the target.
+HANDOFF_FAULTS = $(HANDOFF_DIR)/faults
+
+handoff-faults: ## Hand-off: the top's readback checks fail on broken copies of its views
+	@$(call handoff_need,$(HANDOFF_TOP)/hpg_top.lef $(HANDOFF_TOP)/hpg_top_ss_late.lib $(HANDOFF_TOP)/hpg_top.v \
+		$(HANDOFF_TOP_RESULTS)/6_final.odb)
+	rm -rf $(HANDOFF_FAULTS)
+	$(PYTHON) tests/cases/handoff/break_views.py --lef $(HANDOFF_TOP)/hpg_top.lef \
+		--lib $(HANDOFF_TOP)/hpg_top_ss_late.lib --out $(HANDOFF_FAULTS)
+	@shown=0; total=0; tab=$$(printf '\t'); \
+	while IFS="$$tab" read -r name kind says; do \
+		total=$$((total + 1)); log=$(HANDOFF_FAULTS)/$$name.log; \
+		if [ "$$kind" = lef ]; then \
+			HANDOFF_LEF=$(HANDOFF_FAULTS)/$$name.lef HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+				$(HANDOFF_SESSION) flow/scripts/handoff_lef_readback.tcl > $$log 2>&1; \
+		elif yosys -q -l $(HANDOFF_FAULTS)/$$name.yosys.log -p "read_liberty -lib $(HANDOFF_FAULTS)/$$name.lib; \
+				write_verilog -blackboxes $(HANDOFF_FAULTS)/$$name.v" > /dev/null 2>&1; then \
+			HANDOFF_LIB=$(HANDOFF_FAULTS)/$$name.lib HANDOFF_NETLIST=$(HANDOFF_TOP)/hpg_top.v \
+			HANDOFF_BLACKBOX=$(HANDOFF_FAULTS)/$$name.v \
+				$(HANDOFF_SESSION) flow/scripts/handoff_readback.tcl > $$log 2>&1; \
+		else \
+			echo "FAIL  liberty readback: Yosys cannot read $$name.lib: $$(grep -h -m1 -i error $(HANDOFF_FAULTS)/$$name.yosys.log)" > $$log; \
+		fi; \
+		line=$$(grep -h -m1 "^FAIL" $$log); \
+		if grep -q "^pass  " $$log; then verdict="PASSED the bad input"; \
+		elif [ -z "$$line" ]; then verdict="could not run, no FAIL line (see $$log)"; \
+		elif ! printf '%s\n' "$$line" | grep -qF -- "$$says"; then verdict="failed for another reason: $$line"; \
+		else shown=$$((shown + 1)); verdict="fails as it must: $$(printf '%s' "$$line" | cut -c1-150)"; fi; \
+		printf '%-26s %s\n' $$name "$$verdict"; \
+	done < $(HANDOFF_FAULTS)/cases.tsv; \
+	echo "handoff-faults: $$shown of $$total broken views failed their readback check"; \
+	test $$total -gt 0 && test $$shown -eq $$total
 
 # ==============================================================================
 # Committed tile views

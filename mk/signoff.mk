@@ -88,4 +88,5 @@ signoff: ## Sign-off: rebuild tile and top to GDS, sign off both levels, run the
 	@status=0; \
 	$(MAKE) --no-print-directory -k signoff-levels signoff-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-top HANDOFF_BUILD= TOP_TILE=routed || status=1; \
+	$(MAKE) --no-print-directory handoff-faults TOP_TILE=routed || status=1; \
 	exit $$status

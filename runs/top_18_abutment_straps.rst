@@ -165,6 +165,14 @@ corner holds 13,143 nets, and the late and early models lie within
 from its header line, one written by the same script from the database
 without straps.
 
+``make handoff-faults``, new in this run, read 14 broken copies of the new
+abstract and late SS model with the hand-off's readback scripts. Its first
+run caught 13: the copy without the ``VDD`` voltage entry left a stray
+group that Yosys could not parse, so it failed for another reason. With the
+entry's line removed whole it gave::
+
+    handoff-faults: 14 of 14 broken views failed their readback check
+
 6 Stage run again
 =================
 
