@@ -44,28 +44,30 @@ what each changes at the ports.
 | A configuration reset just before the edge that takes a request could pass on a torn request | the register port takes the synchronized reset one `cfg_clk` register later | `make checks-reset-domains` |
 
 The table below compares each target of the requirements with the latest
-measured figure and the run that gave it.
+measured figure and the run that gave it. Run top_18_abutment_straps signed
+off and checked the layout of run top_17_rtl_mends with the straps added,
+and read the same figures.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Refresh of 2,048 elements | at most 2,112 cycles | 2,060 cycles | bench `workload` | met |
 | Cascade in-to-out latency | at most 3 cycles | 2 cycles, every tile | specification, bench | met |
-| Tile setup at SS, hold at FF, with 5% OCV | slack at least 0 | +16.0 ps, +19.6 ps (sign-off, func and shift) | tile_10_cut_keepout, top_17_rtl_mends | met |
-| Top setup at SS, hold at FF, with 5% OCV | slack at least 0 | +48.8 ps, +9.8 ps (sign-off, func and shift) | top_17_rtl_mends | met |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over, worst slew 252.5 ps of 320 | top_17_rtl_mends | met |
-| SLVT share | at most 28% of cells | tile 9.3%, top's own cells 2.9% | tile_10_cut_keepout, top_17_rtl_mends | met |
+| Tile setup at SS, hold at FF, with 5% OCV | slack at least 0 | +16.0 ps, +19.6 ps (sign-off, func and shift) | tile_10_cut_keepout, top_18_abutment_straps | met |
+| Top setup at SS, hold at FF, with 5% OCV | slack at least 0 | +48.8 ps, +9.8 ps (sign-off, func and shift) | top_18_abutment_straps | met |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over, worst slew 252.5 ps of 320 | top_18_abutment_straps | met |
+| SLVT share | at most 28% of cells | tile 9.3%, top's own cells 2.9% | tile_10_cut_keepout, top_18_abutment_straps | met |
 | Tile clock insertion and skew | at most 350 ps, 80 ps | 103 to 143 ps at SS over every flop, 40 ps | tile_10_cut_keepout | met |
-| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 502.0 ps, 67.2 ps at SS and 344.8 ps, 44.2 ps at FF (flat, no OCV) | top_17_rtl_mends | met |
-| Neighbouring tile clock pins | within 20 ps | 13.9 ps | top_17_rtl_mends | met |
-| Static IR drop at the workload's power | 2% per rail, tile and top added | VDD 0.199% + 0.587% = 0.786%, VSS 0.177% + 0.633% = 0.809% | tile_10_cut_keepout, top_17_rtl_mends | met (estimate) |
-| Tile models against flat timing | within 10 ps at every tile port | largest 9.0 ps at SS, 6.8 ps at TT, 5.7 ps at FF, both modes | top_17_rtl_mends | met |
-| Top outline | about 2.5:1, at most 120,000 um2 | 210.816 x 542.16 um, 2.57:1, 114,296 um2 | top_17_rtl_mends | met |
+| Root to flop, skew across the hierarchy | at most 595 ps, 100 ps | 502.0 ps, 67.2 ps at SS and 344.8 ps, 44.2 ps at FF (flat, no OCV) | top_18_abutment_straps | met |
+| Neighbouring tile clock pins | within 20 ps | 13.9 ps | top_18_abutment_straps | met |
+| Static IR drop at the workload's power | 2% per rail, tile and top added | VDD 0.199% + 0.587% = 0.786%, VSS 0.177% + 0.633% = 0.809% | tile_10_cut_keepout, top_18_abutment_straps | met (estimate) |
+| Tile models against flat timing | within 10 ps at every tile port | largest 9.0 ps at SS, 6.7 ps at TT, 5.7 ps at FF, both modes | top_18_abutment_straps | met |
+| Top outline | about 2.5:1, at most 120,000 um2 | 210.816 x 542.16 um, 2.57:1, 114,296 um2 | top_18_abutment_straps | met |
 | Tile outline | 2:1, at most 3,024 um2 | 77.76 x 38.88 um, 3,023 um2 | tile_10_cut_keepout | met |
 | Tile cells | at most 48,000 (estimate 24,000) | 10,352 at synthesis, 12,453 placed | tile_01_synthesis, tile_10_cut_keepout | met |
 | Top's own cells | at most 30,000 (estimate 15,000) | 9,624 at synthesis, 11,682 placed | top_17_rtl_mends | met |
-| Coverage of lines and branches | at least 90% | 100% at both levels | top_17_rtl_mends | met |
-| Mutants caught | 85% of 30, 70% of 20 | tile 30/30, 20/20; top 28/30, 20/20 | top_17_rtl_mends | met |
-| DRC and LVS | clean | both levels clean | tile_10_cut_keepout, top_17_rtl_mends | met |
+| Coverage of lines and branches | at least 90% | 100% at both levels | top_18_abutment_straps | met |
+| Mutants caught | 85% of 30, 70% of 20 | tile 30/30, 20/20; top 28/30, 20/20 | top_18_abutment_straps | met |
+| DRC and LVS | clean | both levels clean | tile_10_cut_keepout, top_18_abutment_straps | met |
 | Parasitics of every loaded net | extracted | 13,143 of 13,143 at SS, TT and FF, the 891 nets between abutted tiles by their straps | top_18_abutment_straps | met |
 
 Power at TT in the workload's refresh window is 4.556 mW a tile and
