@@ -54,6 +54,10 @@ Target                     Check                                 Pass rule
                            and at the scan inputs, SS and FF     least 25 ps from each ``scan_in`` port
                                                                  in both modes
 ``checks-ir``              static IR drop of both levels added   at most 2% per rail
+``checks-abutment``        straps of the nets between abutted    every net of two tile pins strapped on
+                           tiles, in the top's database and      its pins' layer inside the two touching
+                           its final SPEF                        pin shapes, and in the SPEF with both
+                                                                 pins; no other net without a wire
 =========================  ====================================  ==========================================
 
 3 Method
@@ -202,6 +206,8 @@ Flat       ``tests/cases/checks/shift_model_arc.py`` makes the setup tables    m
            of ``elem_y[0]`` in the SS tile view 50 ps slower                   about 50 ps below flat slack
 IR         ``tests/cases/checks/ir_over`` holds reports with 0.62% in the      2.07% against 2%
            tile and 1.45% in the top
+Abutment   ``tests/cases/checks/shift_strap.tcl`` moves the strap of           the strap outside its pins
+           ``casc_data[100]`` by one M5 pitch in a copy of the top database
 =========  ==================================================================  ======================================
 
 5 Inputs
