@@ -294,7 +294,10 @@ The table lists every finding of both reviews.
      - low
      - None in the block. The integration notes ask for a keep-out along the
        south and west edges, as for the block's own pins.
-     - Not covered by a test.
+     - ``make top-boundary`` on the final database of run
+       top_18_abutment_straps: the SRAM obstructions reach the south and west
+       edges on M1 to M4. The integration notes, section 2, list the layers
+       to keep clear at each edge. No abutting block was placed and checked.
    * - F-7
      - Text errors: a 12 nm gap between tiles that belonged to an earlier
        tile height, the register port pin span and the ``refresh_trigger``

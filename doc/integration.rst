@@ -68,6 +68,36 @@ placed against the top along these edges must keep 0.1 um of M4 clear of the
 boundary, as it must along the edges that carry the top's pins, because an
 SRAM pin may lie on the boundary.
 
+``make top-boundary`` (``flow/top/boundary_metal.tcl``) lists, for each edge
+and routing layer, the distance from the boundary to the nearest shape of
+the final top: macro and cell pins and obstructions as their abstracts give
+them, ports, supply straps and wires. On the final database of run
+top_18_abutment_straps it reads as below, in um.
+
+======  ==================================  ==================================
+Edge    Shapes on the boundary (0 um)       Nearest shape on the other layers
+======  ==================================  ==================================
+South   M1 to M3 curve SRAM obstruction,    M6 0.369, M7 0.531, M8 and M9
+        M4 curve SRAM ``VSS`` pin, M5       2.740 (``VSS``)
+        ports
+North   M5 ports                            M1 to M4 0.056 (coordinate SRAM
+                                            obstruction), M6 and M7 0.048
+                                            (wires), M8 and M9 0.620 (``VDD``)
+West    M1 to M4 coordinate SRAM            M5 0.048 (``clk`` wire), M7 1.728,
+        obstruction, M6 and M8 ``VSS``      M9 3.757 (``VSS``)
+        ports
+East    M1 cell rails, M2, M6 and M8        M3 0.054 (wire), M5 0.128, M7
+        ``VSS`` ports, M4 ports             0.644, M9 1.684 (``VDD``)
+======  ==================================  ==================================
+
+A block placed against the top must therefore keep its own minimum spacing
+from the boundary on every layer on which the top reaches it: M1 to M5 on
+the south edge, M1 to M4, M6 and M8 on the west edge, M5 on the north edge,
+and M1, M2, M4, M6 and M8 on the east edge. The script judges
+no spacing. It fails only on a shape outside the die, and
+``make top-boundary-fault`` shows that on a copy whose die is 1 um
+narrower.
+
 3 Ports
 =======
 

@@ -49,7 +49,7 @@ TOP_TILE_LIB_FF = $(TOP_TILE_VIEWS)/hpg_tile_ff.lib
 # Flow stages
 # ------------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-floorplan-check top-floorplan-fault top-place top-report top-early top-image
+.PHONY: top-synth top-floorplan top-floorplan-check top-floorplan-fault top-place top-report top-early top-image top-boundary top-boundary-fault
 .PHONY: top-cts top-grt top-route top-gds top-clock top-clock-fault top-signoff
 
 top-synth: $(TOP_TILE_LIB_SS) ## synthesize the top's own logic with the tiles as macros
@@ -110,6 +110,26 @@ top-early: ## sign-off early check on the synthesized netlist
 	signoff run signoff/hpg_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile_views=$(TOP_TILE_VIEWS)
 
 TOP_IMAGE_ODB ?= $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+TOP_BOUNDARY_ODB ?= build/top/results/asap7/hpg_top/$(SIGNOFF_TOP_VARIANT)/6_final.odb
+TOP_BOUNDARY_REPORT_DIR ?= build/top/reports/asap7/hpg_top/$(SIGNOFF_TOP_VARIANT)
+
+top-boundary: ## nearest metal of the final top to each die edge, layer by layer
+	@mkdir -p $(TOP_BOUNDARY_REPORT_DIR)
+	TOP_ODB=$(TOP_BOUNDARY_ODB) openroad -exit -no_init -no_splash flow/top/boundary_metal.tcl \
+	  > $(TOP_BOUNDARY_REPORT_DIR)/boundary_metal.txt 2>&1; status=$$?; \
+	  grep -h "^edge\|^south\|^north\|^west\|^east\|^pass\|^FAIL" $(TOP_BOUNDARY_REPORT_DIR)/boundary_metal.txt; exit $$status
+
+top-boundary-fault: ## make top-boundary fails on a copy of the final top whose die is 1 um narrower
+	@mkdir -p $(TOP_FAULTS)
+	ODB=$(TOP_BOUNDARY_ODB) OUT=$(TOP_FAULTS)/narrow.odb \
+	  openroad -exit -no_init -no_splash tests/cases/checks/shrink_die.tcl > $(TOP_FAULTS)/narrow.log 2>&1 \
+	  || { grep -h "^FAIL" $(TOP_FAULTS)/narrow.log; exit 2; }
+	@TOP_ODB=$(TOP_FAULTS)/narrow.odb openroad -exit -no_init -no_splash flow/top/boundary_metal.tcl \
+	  > $(TOP_FAULTS)/boundary.log 2>&1; status=$$?; grep -h "^FAIL" $(TOP_FAULTS)/boundary.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  boundary: .* outside the east edge" $(TOP_FAULTS)/boundary.log; then \
+	    echo "top-boundary-fault: the boundary report did not fail at the east edge"; exit 1; fi
+	@echo "top-boundary-fault: the boundary report failed on the narrowed die"
 
 top-image: ## layout picture of the placed database
 	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_IMAGE_ODB) TOP_IMAGE=$(TOP_REPORTS)/placed.png \

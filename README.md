@@ -136,6 +136,7 @@ Verilog, SymbiYosys with Z3, KLayout and Python 3. Only `SIGNOFF PASS` from
 | `make tile-views`, `make top-gds` | the tile to GDS and its hand-off views, the top to GDS on them |
 | `make top-eco`, `make top-eco-finish` | the top's post-route ECO stage, and its last part alone: straps between abutted tiles, final report and GDS, rule and timing checks |
 | `make checks`, `make checks-faults` | the project's own checks, and their failure on bad inputs |
+| `make top-boundary` | the nearest metal of the final top to each die edge, layer by layer, for a block placed against it |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, timing and IR reports) under `build/handoff` |
 | `make handoff-faults` | the readback checks of the top's hand-off on 14 broken copies of its abstract and SS model, each of which must fail |
 | `make checks-abutment` | the straps of the nets between abutted tiles, inside their pins, and their extraction |
