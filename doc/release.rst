@@ -52,8 +52,13 @@ routed ECO database of run top_17_rtl_mends, which release 1.4 built from
 the sources, and the sign-off, the own checks and the top's hand-off were
 run again on the result. ``make top-eco`` as a whole then ran on the same
 build's routed top and wrote the same final database, DEF and netlist, bit
-for bit. ``make signoff`` as one target from a clean checkout was not run
-for this release.
+for bit. The top was then built again from a fresh clone of commit a6cfa46,
+with only the tile's build copied into its empty build folder: synthesis,
+placement, route and the ECO stage with its straps gave the same final
+database, DEF and netlist, bit for bit, and the same GDS apart from its
+time stamps (run top_18_abutment_straps, section 7). ``make signoff`` as one
+target from a clean checkout, which also rebuilds the tile and signs both
+levels off, was not run for this release.
 
 2.3 Sign-off
 ------------
@@ -84,7 +89,8 @@ lie within 8.69 ps, 4.77 ps and 2.66 ps of flat timing at SS, TT and FF.
 
 The items of release 1.4 (section 3.5) stand, apart from the parasitics row
 and the release run, which are closed. ``make signoff`` as one target was
-not run on the sources of release 1.5 (section 2.2).
+not run on the sources of release 1.5 (section 2.2), and the tile was not
+built again for it.
 
 3 Release 1.4 (revision 2, mended)
 ==================================

@@ -192,3 +192,28 @@ Its routed database, the strapped database, the final database, DEF,
 netlist and SDC have the same SHA-1 as those of variant ``base_eco`` that
 sign-off judged. The SPEF differs only in its date line, and the GDS only
 in the time stamps of its library and structure records.
+
+7 Top built again from a fresh clone
+====================================
+
+The top was then built again from a fresh clone of commit a6cfa46 in a
+build folder of its own, which held only a copy of this build's tile
+folder (databases and views of tile run tile_10_cut_keepout). ``make
+top-place``, ``make top-gds`` and ``make top-eco``, each with
+``TOP_TILE=routed`` as ``make signoff`` runs them, took 117 min, with the
+trial CI beside them for its first 27 min. The synthesized netlist differs
+from this build's only in the source paths of its attributes. Every
+database from the floorplan to the final one of variant ``base``, and in
+variant ``base_eco`` the routed, strapped and final databases, the DEF and
+the netlist, have the same SHA-1 as this build's. The SPEF differs only in
+its date line and the GDS only in its time stamps. The SDC that the flow
+writes lists two derate lines of the coordinate SRAM in another order;
+sign-off and the own checks read the committed constraints instead. The
+ECO stage's route again took all 8 of its attempts::
+
+    top-eco: 1 rounds routed in 65 min
+    straps: 891 nets between abutted tiles strapped, 178.200 um of wire
+    [INFO FLW-0971] eco: 0 rule markers in 5 windows around the 37 nets routed, 0 nets to route again, 0 keep-outs
+
+Sign-off, the own checks and the hand-off were not run on that build,
+since it holds the same databases as the one they judged.
