@@ -768,8 +768,10 @@ power type, without the ``VDD`` voltage entry, without ``voltage_name`` on
 ``VSS``, without the power relation at ``refresh_trigger`` and with
 ``reg_ack`` related to ``clk``. In run top_18_abutment_straps each of the
 fourteen failed its readback check with the expected line, and ``make
-signoff`` runs the target after the top's hand-off. The comparison rows are
-not repeated by make.
+signoff`` runs the target after the top's hand-off. Make does not repeat
+the three other readback rows (the previous hand-off's model, ``VSS`` as
+power pin of ``drive_code[5]`` and the relation in the bus group) or the
+eight rows of model comparisons and tile views that follow them.
 
 =====================================================  ===============================================
 View                                                   Result
